@@ -46,10 +46,10 @@ SLICE_SYNTH_SHA := $(call slice_hash,$(SLICE_RTL) $(SLICE_FLOW)/config.mk $(SLIC
 SLICE_FLOORPLAN_SHA := $(call slice_hash,$(SLICE_COMMON) $(CURDIR)/flow/common/scan.tcl $(SLICE_FLOW)/floorplan.tcl) $(SLICE_SYNTH_SHA)
 SLICE_PDN_SHA := $(call slice_hash,$(SLICE_COMMON) $(SLICE_FLOW)/pdn.tcl) $(SLICE_FLOORPLAN_SHA)
 SLICE_PLACE_SHA := $(call slice_hash,$(SLICE_COMMON) $(CURDIR)/flow/common/scan.tcl $(CURDIR)/flow/common/scan_order.tcl $(SLICE_FLOW)/place.tcl $(SLICE_FLOW)/picture.py) $(SLICE_PDN_SHA)
-SLICE_CTS_SHA := $(call slice_hash,$(SLICE_COMMON) $(SLICE_FLOW)/common.tcl $(CURDIR)/flow/common/scan_order.tcl $(SLICE_FLOW)/cts.tcl) $(SLICE_PLACE_SHA)
-SLICE_GRT_SHA := $(call slice_hash,$(SLICE_COMMON) $(SLICE_FLOW)/common.tcl $(SLICE_FLOW)/grt.tcl) $(SLICE_CTS_SHA)
-SLICE_ROUTE_SHA := $(call slice_hash,$(SLICE_COMMON) $(SLICE_FLOW)/common.tcl $(CURDIR)/flow/common/finish.tcl $(SLICE_FLOW)/route.tcl) $(SLICE_GRT_SHA)
-SLICE_ECO_SHA := $(call slice_hash,$(SLICE_COMMON) $(SLICE_FLOW)/common.tcl $(SLICE_FLOW)/eco.tcl) $(SLICE_ROUTE_SHA)
+SLICE_CTS_SHA := $(call slice_hash,$(SLICE_COMMON) $(SLICE_FLOW)/common.tcl $(CURDIR)/flow/common/report.tcl $(CURDIR)/flow/common/scan_order.tcl $(SLICE_FLOW)/cts.tcl) $(SLICE_PLACE_SHA)
+SLICE_GRT_SHA := $(call slice_hash,$(SLICE_COMMON) $(SLICE_FLOW)/common.tcl $(CURDIR)/flow/common/report.tcl $(SLICE_FLOW)/grt.tcl) $(SLICE_CTS_SHA)
+SLICE_ROUTE_SHA := $(call slice_hash,$(SLICE_COMMON) $(SLICE_FLOW)/common.tcl $(CURDIR)/flow/common/report.tcl $(CURDIR)/flow/common/finish.tcl $(SLICE_FLOW)/route.tcl) $(SLICE_GRT_SHA)
+SLICE_ECO_SHA := $(call slice_hash,$(SLICE_COMMON) $(SLICE_FLOW)/common.tcl $(CURDIR)/flow/common/report.tcl $(CURDIR)/flow/common/eco.tcl $(SLICE_FLOW)/eco.tcl) $(SLICE_ROUTE_SHA)
 SLICE_FINAL_SHA := $(call slice_hash,$(SLICE_COMMON) $(CURDIR)/flow/common/finish.tcl $(SLICE_FLOW)/final.tcl $(SLICE_FLOW)/picture.py) $(SLICE_ECO_SHA)
 SLICE_VIEWS_SHA := $(call slice_hash,$(SLICE_COMMON) $(SLICE_FLOW)/views.tcl) $(SLICE_FINAL_SHA)
 
@@ -174,7 +174,7 @@ QUAD_WITH_VIEWS := env SLICE_VIEWS=$(QUAD_VIEWS)
 
 # With the routed views, the slice's mean clock latency comes from its tree report.
 QUAD_LATENCY_INPUTS := $(if $(filter $(QUAD_SLICE_VIEW),$(QUAD_VIEWS)),,$(BUILD)/l3_slice/reports/4_cts_summary.txt)
-QUAD_CLOCK := $(QUAD_FLOW)/common.tcl $(QUAD_FLOW)/clock.tcl $(QUAD_SDC)
+QUAD_CLOCK := $(QUAD_FLOW)/common.tcl $(QUAD_FLOW)/clock.tcl flow/common/report.tcl $(QUAD_SDC)
 
 .PHONY: quadrant-synth quadrant-view quadrant-floorplan quadrant-pdn quadrant-place quadrant-picture quadrant-early
 .PHONY: quadrant-cts quadrant-route quadrant-eco quadrant-final
@@ -240,7 +240,7 @@ QUAD_ECO ?= repair
 quadrant-eco: export ROUTE_THREADS = $(QUAD_ROUTE_THREADS)
 quadrant-eco: quadrant-route
 	$(QUAD_STAGE) eco $(QUAD_BUILD)/5_2_eco.odb $(QUAD_BUILD)/5_route.odb $(QUAD_VIEW_INPUTS) $(QUAD_LATENCY_INPUTS) \
-	  $(QUAD_CLOCK) flow/common/finish.tcl $(QUAD_FLOW)/eco.tcl -- \
+	  $(QUAD_CLOCK) flow/common/finish.tcl flow/common/eco.tcl $(QUAD_FLOW)/eco.tcl -- \
 	  env ECO_MODE=$(QUAD_ECO) $(QUAD_WITH_VIEWS) $(QUAD_OPENROAD) $(QUAD_FLOW)/eco.tcl
 
 quadrant-final: quadrant-eco

@@ -1,4 +1,5 @@
 # Clock figures of the quadrant's stages after placement
+source flow/common/report.tcl
 
 # Mean clock latency of the slice's flops at one corner (SS or FF), in ps, and where it was read.
 # The slice's tree report gives the mean, and the routed view's clock tree arcs must bound it. The
@@ -113,22 +114,6 @@ proc report_clock_tree {corner file title} {
     puts [join $lines \n]
 }
 
-# Worst slack and TNS for setup at SS and hold at FF
-proc report_slack {file title} {
-    set lines [list $title]
-    foreach {side corner} {max SS min FF} {
-        set check [expr {$side eq "max" ? "setup" : "hold"}]
-        lappend lines [format "  %s at %s: worst slack %.1f ps, TNS %.1f ps, %d endpoints failing at any corner" \
-            $check $corner \
-            [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]] \
-            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side]] \
-            [sta::endpoint_violation_count $side]]
-    }
-    set stream [open $file a]
-    puts $stream [join $lines \n]
-    close $stream
-    puts [join $lines \n]
-}
 
 # Spine flops that take a slice output, through buffers and inverters alone
 proc boundary_capture_flops {} {
@@ -182,29 +167,6 @@ proc remove_boundary_hold_margin {} {
     set_clock_uncertainty -hold 8 $::boundary_clock_pins
 }
 
-# Hold buffers against all cell area outside the slices
-proc report_hold_buffers {file} {
-    set block [ord::get_db_block]
-    set cell_area 0.0
-    set hold_area 0.0
-    set hold_count 0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
-        set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-        set cell_area [expr {$cell_area + $area}]
-        if {[regexp {^hold[0-9]} [$inst getName]]} {
-            set hold_area [expr {$hold_area + $area}]
-            incr hold_count
-        }
-    }
-    set line [format "hold buffers: %d, %.1f um2 of %.1f um2 of cells (%.1f%%)" $hold_count $hold_area \
-        $cell_area [expr {100 * $hold_area / $cell_area}]]
-    set stream [open $file a]
-    puts $stream $line
-    close $stream
-    puts $line
-}
 
 # Delay ladder
 # SLVT buffers and HB delay cells, each with its delay at SS when it drives one clock buffer, from

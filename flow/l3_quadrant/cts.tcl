@@ -462,7 +462,7 @@ report_groups FF $summary
 set ::clock_tree_built 1
 read_sdc flow/l3_quadrant/l3_quadrant.func.sdc
 estimate_parasitics -placement
-report_slack $summary "before repair"
+report_slack $summary "before repair" SS FF
 
 # Timing repair
 # Setup is repaired at SS and hold at FF, with 10 ps to spare everywhere and 20 ps on the paths into
@@ -482,6 +482,6 @@ write_db $build/4_cts.odb
 remove_boundary_hold_margin
 report_clock_tree SS $summary "after repair"
 report_clock_tree FF $summary "after repair"
-report_slack $summary "after repair (placement parasitics)"
+report_slack $summary "after repair (placement parasitics)" SS FF
 report_checks -path_delay max -group_path_count 10 -format summary -scenes SS > $build/reports/4_cts_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format summary -scenes FF > $build/reports/4_cts_hold.rpt

@@ -2,6 +2,7 @@
 source flow/l3_quadrant/common.tcl
 source flow/l3_quadrant/clock.tcl
 source flow/common/finish.tcl
+source flow/common/eco.tcl
 set_thread_count 4
 
 read_corners
@@ -25,7 +26,7 @@ proc read_extraction {} {
     }
 }
 read_extraction
-report_slack $summary "routed, before the ECO (extracted parasitics)"
+report_slack $summary "routed, before the ECO (extracted parasitics)" SS FF
 
 # A routed top that meets setup, hold, slew and capacitance passes on unchanged. Extraction drops
 # the router's patches from the database in memory, so the file is copied rather than written again.
@@ -57,22 +58,7 @@ global_route -congestion_iterations 50
 # Repair
 # Cells that exist now are locked, so that only new and resized cells move in legalization. Hold
 # keeps 5 ps in hand, and 15 ps on the slice boundary, since each new buffer costs a reroute.
-proc net_pins {net} {
-    return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-        dict set pins_before [$net getName] [net_pins $net]
-    }
-}
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
+set before [eco_begin $block]
 global_route -start_incremental
 repair_design -max_wire_length 150 -slew_margin 10
 repair_timing -setup -setup_margin 10
@@ -80,35 +66,7 @@ add_boundary_hold_margin 10
 repair_timing -hold -hold_margin 5
 remove_boundary_hold_margin
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $cells_before [$inst getName]]} {
-        $inst setPlacementStatus PLACED
-    }
-}
-
-# Nets of every cell that is new, resized or moved are counted, and so are nets whose pins changed,
-# such as those of a buffer that the resizer removed.
-set changed_nets [dict create]
-set changed_cells 0
-foreach inst [$block getInsts] {
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} continue
-    incr changed_cells
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set changed_nets [$net getName] $net
-        }
-    }
-}
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net getSigType] in {POWER GROUND} || [dict exists $changed_nets $name]} continue
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-        dict set changed_nets $name $net
-    }
-}
+lassign [eco_end $block $before] changed_cells changed_nets
 global_route -end_incremental -congestion_report_file $reports/5_2_eco_congestion.rpt
 
 # Every signal wire is taken off and the top is routed again on the new global routes. With only the
@@ -139,6 +97,6 @@ close $stream
 read_extraction
 report_clock_tree SS $summary "after the ECO, extracted"
 report_clock_tree FF $summary "after the ECO, extracted"
-report_slack $summary "after the ECO (extracted parasitics)"
+report_slack $summary "after the ECO (extracted parasitics)" SS FF
 report_checks -path_delay max -group_path_count 10 -format summary -scenes SS > $reports/5_2_eco_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format summary -scenes FF > $reports/5_2_eco_hold.rpt

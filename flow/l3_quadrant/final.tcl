@@ -36,7 +36,7 @@ foreach corner {SS FF} {
 # Timing
 report_clock_tree SS $summary "final, extracted"
 report_clock_tree FF $summary "final, extracted"
-report_slack $summary "final (extracted parasitics)"
+report_slack $summary "final (extracted parasitics)" SS FF
 report_hold_buffers $summary
 report_checks -path_delay max -group_path_count 20 -format summary -scenes SS > $reports/6_final_setup.rpt
 report_checks -path_delay min -group_path_count 20 -format summary -scenes FF > $reports/6_final_hold.rpt

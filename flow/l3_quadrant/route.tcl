@@ -157,7 +157,7 @@ for {set round 0} {$round < 3} {incr round} {
 }
 report_clock_tree SS $summary "global route, rebalanced"
 report_clock_tree FF $summary "global route, rebalanced"
-report_slack $summary "global route, before repair (global route parasitics)"
+report_slack $summary "global route, before repair (global route parasitics)" SS FF
 
 # Repair on global route parasitics
 # The first routed top lost up to 110 ps of setup between global and detailed routing: a scan input
@@ -180,7 +180,7 @@ estimate_parasitics -global_routing
 remove_boundary_hold_margin
 report_clock_tree SS $summary "global route, after repair"
 report_clock_tree FF $summary "global route, after repair"
-report_slack $summary "global route, after repair (global route parasitics)"
+report_slack $summary "global route, after repair (global route parasitics)" SS FF
 report_hold_buffers $summary
 write_guides $build/5_route.guide
 write_db $build/5_1_grt.odb
@@ -240,7 +240,7 @@ foreach corner {SS FF} {
 }
 report_clock_tree SS $summary "routed, extracted"
 report_clock_tree FF $summary "routed, extracted"
-report_slack $summary "routed (extracted parasitics)"
+report_slack $summary "routed (extracted parasitics)" SS FF
 report_checks -path_delay max -group_path_count 10 -format summary -scenes SS > $reports/5_route_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format summary -scenes FF > $reports/5_route_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_route_electrical.rpt

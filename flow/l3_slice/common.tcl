@@ -1,6 +1,7 @@
 # Two-corner timing and clock tree figures for the slice's stages after placement
 source $::env(PROJECT_ROOT)/flow/common/asap7.tcl
 source $::env(PROJECT_ROOT)/flow/l3_slice/settings.tcl
+source $::env(PROJECT_ROOT)/flow/common/report.tcl
 
 # A stage's database with the slow and fast Liberty, the SRAM views in both, the functional
 # constraints and the platform's wire model
@@ -148,18 +149,3 @@ proc report_clock_tree {corner file title} {
   puts [join $lines \n]
 }
 
-# Worst slack and TNS for setup at the slow corner and hold at the fast one
-proc report_slack {file title} {
-  set lines [list $title]
-  foreach {side corner} {max slow min fast} {
-    set check [expr {$side eq "max" ? "setup" : "hold"}]
-    lappend lines [format "  %s at %s: worst slack %.1f ps, TNS %.1f ps, %d endpoints failing at any corner" $check $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side]] \
-      [sta::endpoint_violation_count $side]]
-  }
-  set stream [open $file a]
-  puts $stream [join $lines \n]
-  close $stream
-  puts [join $lines \n]
-}

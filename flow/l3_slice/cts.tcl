@@ -304,7 +304,7 @@ read_slice_sdc
 estimate_parasitics -placement
 report_clock_tree slow $summary "tree with port registers moved"
 report_clock_tree fast $summary "tree with port registers moved"
-report_slack $summary "before repair"
+report_slack $summary "before repair" slow fast
 
 # Timing repair
 # Setup is repaired at SS, then hold at FF with 10 ps to spare, because hold inside the slice reads
@@ -315,33 +315,14 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# Hold buffers
-set cell_area 0.0
-set hold_area 0.0
-set hold_count 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^hold[0-9]} [$inst getName]]} {
-    set hold_area [expr {$hold_area + $area}]
-    incr hold_count
-  }
-}
-set line [format "hold buffers: %d, %.1f um2 of %.1f um2 of cells (%.1f%%)" $hold_count $hold_area \
-  $cell_area [expr {100 * $hold_area / $cell_area}]]
-set stream [open $summary a]
-puts $stream $line
-close $stream
-puts $line
+report_hold_buffers $summary
 
 write_db $::env(SLICE_BUILD)/4_cts.odb
 
 # Reports
 report_clock_tree slow $summary "after repair"
 report_clock_tree fast $summary "after repair"
-report_slack $summary "after repair (placement parasitics)"
+report_slack $summary "after repair (placement parasitics)" slow fast
 report_checks -path_delay max -group_path_count 10 -format summary -scenes slow > $reports/4_cts_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format summary -scenes fast > $reports/4_cts_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_cts_electrical.rpt

@@ -1,5 +1,6 @@
 # l3_slice timing ECO on the routed database: repair on extracted parasitics, reroute what changed
 source $::env(PROJECT_ROOT)/flow/l3_slice/common.tcl
+source $::env(PROJECT_ROOT)/flow/common/eco.tcl
 set_thread_count 8
 
 open_slice_corners 5_route.odb
@@ -21,7 +22,7 @@ proc read_extraction {} {
   }
 }
 read_extraction
-report_slack $summary "routed, before the ECO (extracted parasitics)"
+report_slack $summary "routed, before the ECO (extracted parasitics)" slow fast
 
 # A routed slice that meets setup and hold passes on unchanged. Extraction drops the router's patches
 # from the database in memory, so the file is copied rather than written again.
@@ -42,56 +43,16 @@ global_route -congestion_iterations 50
 # Cells that exist now are locked, so that only new and resized cells move in legalization. Hold is
 # repaired with 5 ps to spare, against the 10 ps of the earlier stages, because each new buffer here
 # costs a reroute of its nets.
-proc net_pins {net} {
-  return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
-}
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
+set before [eco_begin $block]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
 repair_hold 5
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $cells_before [$inst getName]]} {
-    $inst setPlacementStatus PLACED
-  }
-}
 
-# Nets of every cell that is new, resized or moved lose their wires and are routed again.
-set changed_nets [dict create]
-set changed_cells 0
-foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} continue
-  incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed_nets [$net getName] $net
-    }
-  }
-}
-# So do nets whose pins changed, such as those of a buffer that the resizer removed.
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] in {POWER GROUND} || [dict exists $changed_nets $name]} continue
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    dict set changed_nets $name $net
-  }
-}
+# Nets of every cell that is new, resized or moved lose their wires and are routed again, and so do
+# nets whose pins changed.
+lassign [eco_end $block $before] changed_cells changed_nets
 dict for {name net} $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -113,6 +74,6 @@ write_db $::env(SLICE_BUILD)/5_2_eco.odb
 read_extraction
 report_clock_tree slow $summary "after the ECO, extracted"
 report_clock_tree fast $summary "after the ECO, extracted"
-report_slack $summary "after the ECO (extracted parasitics)"
+report_slack $summary "after the ECO (extracted parasitics)" slow fast
 report_checks -path_delay max -group_path_count 10 -format summary -scenes slow > $reports/5_2_eco_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format summary -scenes fast > $reports/5_2_eco_hold.rpt

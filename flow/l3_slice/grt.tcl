@@ -22,7 +22,7 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_clock_tree slow $summary "global route"
-report_slack $summary "global route, before repair (global route parasitics)"
+report_slack $summary "global route, before repair (global route parasitics)" slow fast
 
 # Repair on global route parasitics
 # Slews get 5% to spare, since the first routed slice read one pin 0.8 ps over its limit.
@@ -42,7 +42,7 @@ global_route -end_incremental -congestion_report_file $reports/5_congestion_repa
 check_placement -verbose
 estimate_parasitics -global_routing
 report_clock_tree slow $summary "global route, after repair"
-report_slack $summary "global route, after repair (global route parasitics)"
+report_slack $summary "global route, after repair (global route parasitics)" slow fast
 write_guides $::env(SLICE_BUILD)/5_route.guide
 write_db $::env(SLICE_BUILD)/5_1_grt.odb
 

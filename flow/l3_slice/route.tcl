@@ -39,7 +39,7 @@ foreach corner {slow fast} {
 }
 report_clock_tree slow $summary "routed, extracted"
 report_clock_tree fast $summary "routed, extracted"
-report_slack $summary "routed (extracted parasitics)"
+report_slack $summary "routed (extracted parasitics)" slow fast
 report_checks -path_delay max -group_path_count 10 -format summary -scenes slow > $reports/5_route_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format summary -scenes fast > $reports/5_route_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_route_electrical.rpt
