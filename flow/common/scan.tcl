@@ -78,6 +78,37 @@ proc swap_scan_flops {block} {
   return $swapped
 }
 
+# Put a cell beside a port's pin, inside the core
+proc place_beside_pin {block inst bterm} {
+  set core [$block getCoreArea]
+  set box [$bterm getBBox]
+  set master [$inst getMaster]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Take scan_in[chain] into the chain through a buffer beside the pin, since an input port must not
+# drive a flop straight. Returns the net that the chain's first flop takes.
+proc connect_scan_input {block chain} {
+  set input [$block findBTerm "scan_in\[$chain\]"]
+  set port_net [$input getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $input connect $port_net
+  }
+  if {[llength [$port_net getITerms]]} {
+    error "scan_in\[$chain\] already has loads"
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_in_buffer_$chain"]
+  place_beside_pin $block $buffer $input
+  [$buffer findITerm A] connect $port_net
+  set net [odb::dbNet_create $block "scan_head_$chain"]
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
 # Drive scan_out[chain] from the chain's last net through a buffer beside the pin, since an output
 # port must not come straight from a flop.
 proc connect_scan_output {block chain net} {
@@ -85,15 +116,28 @@ proc connect_scan_output {block chain net} {
   $output disconnect
   set name "scan_out_buffer_$chain"
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
-  set core [$block getCoreArea]
-  set box [$output getBBox]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  place_beside_pin $block $buffer $output
   [$buffer findITerm A] connect $net
   set port_net [odb::dbNet_create $block "scan_out\[$chain\]"]
   [$buffer findITerm Y] connect $port_net
   $output connect $port_net
   return $buffer
+}
+
+# Stitch one chain through the flops in the order given. The last flop moves to the end if it may
+# not end a chain (can_end_chain in scan_order.tcl).
+proc stitch_scan_chain {block chain flops} {
+  for {set index [expr {[llength $flops] - 1}]} {![can_end_chain [lindex $flops $index]]} {incr index -1} {}
+  set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
+  set net [connect_scan_input $block $chain]
+  foreach flop $flops {
+    [$flop findITerm SI] connect $net
+    set net [[$flop findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$flop getName]_scan"]
+      [$flop findITerm QN] connect $net
+    }
+  }
+  connect_scan_output $block $chain $net
+  puts "scan chain $chain: [llength $flops] flops"
 }

@@ -22,11 +22,12 @@ proc snap {value grid {direction down}} {
 }
 
 # Core size
-# Utilization counts cells, taps and macros over the core. Cells are the synthesized netlist before
-# scan. Taps are estimated as one every 50 um of row (they alternate between rows 25 um apart) and
-# about four row ends a row, some 4% of the cell area.
-# The core area is their sum over 53%, and its height is 1.5 times its width. With the plan's
-# 3,300 um2 of cells and 12,200 um2 of macros that is about 29,200 um2, or 140 x 210 um.
+# The outline was fixed at RTL freeze, from the frozen netlist's cells, taps and macros at 53% and
+# a core 1.5 times as tall as wide. The starting utilization of this netlist is printed beside it.
+# Taps are estimated as one every 50 um of row (they alternate between rows 25 um apart) and about
+# four row ends a row.
+set core_width 141.696
+set core_height 213.840
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -40,14 +41,10 @@ foreach inst [$block getInsts] {
 }
 set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L]
 set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set rows [expr {sqrt($core_area * $aspect_ratio) / $row_height}]
-set taps [expr {$rows * (sqrt($core_area / $aspect_ratio) / 50.0 + 4)}]
-set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $target_utilization}]
-set core_width [snap [expr {sqrt($core_area / $aspect_ratio)}] [expr {8 * $site_width}] up]
-set core_height [snap [expr {$core_width * $aspect_ratio}] $macro_grid_y up]
-puts [format "cells %.0f um2, macros %.0f um2, taps %.0f um2 (%.0f), core %.3f x %.3f um" \
-  $cell_area $macro_area [expr {$taps * $tap_area}] $taps $core_width $core_height]
+set taps [expr {$core_height / $row_height * ($core_width / 50.0 + 4)}]
+puts [format "cells %.0f um2, macros %.0f um2, taps %.0f um2 (%.0f), core %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $macro_area [expr {$taps * $tap_area}] $taps $core_width $core_height \
+  [expr {100 * ($cell_area + $macro_area + $taps * $tap_area) / ($core_width * $core_height)}]]
 
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

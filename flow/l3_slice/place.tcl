@@ -55,26 +55,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set half [expr {[llength $band] / 2}]
   set order [concat [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]] \
     [lsort -integer -decreasing -index 1 [lrange $band $half end]]]
-  set order [lmap flop $order {lindex $flop 0}]
-  for {set index [expr {[llength $order] - 1}]} {![can_end_chain [lindex $order $index]]} {incr index -1} {}
-  set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
-
-  set input [$block findBTerm "scan_in\[$chain\]"]
-  set net [$input getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $input connect $net
-  }
-  foreach flop $order {
-    [$flop findITerm SI] connect $net
-    set net [[$flop findITerm QN] getNet]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block "[$flop getName]_scan"]
-      [$flop findITerm QN] connect $net
-    }
-  }
-  connect_scan_output $block $chain $net
-  puts "scan chain $chain: [llength $order] flops"
+  stitch_scan_chain $block $chain [lmap flop $order {lindex $flop 0}]
 }
 
 # Timing summary of the slow corner: worst slack, TNS and the ten worst paths

@@ -1,8 +1,6 @@
 # l3_slice floorplan plan, shared by the flow stages and the floorplan check
 
 # outline
-set target_utilization 0.53
-set aspect_ratio 1.5
 set core_margin 1.08
 set row_height 0.27
 set site_width 0.054
