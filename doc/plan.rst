@@ -604,19 +604,46 @@ Power grid
 
 A slice uses M1 and M2 followpins and M5 and M6 straps, and brings VDD and VSS
 out as M6 pins. The M5 straps cross the SRAMs and join their M4 supply pins.
-The top adds M7 straps over the whole die, which reach the slices' M6 pins and
-the spine, and an M8 and M9 mesh fed from bump points on M9 at a 50 um pitch
-for each rail.
+The top's own rows, and with them its M1 and M2 followpins, stop one row and
+ten sites short of every slice. The top adds M7 straps over the whole die,
+which reach the slices' M6 pins and the spine, and an M8 and M9 mesh fed from
+bumps on M9 at a 50 um pitch for each rail, the VSS array half a pitch east and
+north of the VDD array.
 
 A slice draws about 24 mW, 13.6 mW in its SRAMs (8 x 1.5 mW data and 4 x 0.4
 mW tag) and about 10 mW in its logic. The spine draws about 8 mW, so the
 quadrant draws about 4 x 24 + 8 = 104 mW. The 2% static IR limit is split, 0.5%
 inside a slice and 1.5% at the top, because the drops of the two levels add.
 At the 0.7 V typical supply, at which the drop is judged, that is 3.5 mV in a
-slice and 10.5 mV at the top. With about 34 mA into a slice and 150 mA into the
-quadrant, the slice grid must show no more than about 0.1 ohm from its M6 pins
-to its worst cell, and the top no more than about 0.07 ohm from the bumps to
-the slice pins.
+slice and 10.5 mV at the top.
+
+Sign-off's workload gives more than this estimate. The SRAM models' own power
+figures put 58.2 mW of a slice's 68.5 mW in its SRAMs, so each slice draws
+about 100 mA, and the quadrant 291 mW (run quadrant_route_3). The top's
+grid is sized for that current:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - straps
+     - why
+   * - M7
+     - 0.544 um, a VSS and a VDD strap side by side every 5.4 um, one pair on
+       each slice column's centre line
+     - each of a slice's 41 M6 straps a rail carries about 2.4 mA, and the
+       distance along it to the next M7 strap sets most of the drop
+   * - M8, M9
+     - 1.8 um with 1.2 um between, a VDD and a VSS strap every 6 um
+     - the widest that the rules allow (2 um); a bump then spreads its current
+       over about 1.3 ohm a square for each rail and layer
+
+Sign-off's drop analysis draws a slice's current from the middle of each of
+its M6 pin straps, so one M7 pair runs on each slice column's centre line. With
+the first grid (M7 pairs every 10.8 um, M8 and M9 straps of 1.6 um every 25 um)
+the top dropped 4.76% on VSS. The same slice currents on the grid above gave
+0.80% on VSS and 0.86% on VDD in an analysis of the power-grid stage alone (run
+quadrant_grid_1, slices only, the spine's 17 mW left out).
 
 Resets and modes
 ================

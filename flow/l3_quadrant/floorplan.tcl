@@ -100,9 +100,16 @@ proc cut_rows_at {block box} {
     }
 }
 
+# The rows under the slices go as well, with one row and ten sites beside each slice, so that the
+# top's followpin rails stop short of the slices' pin strips and own rails.
+set halo_x [ord::microns_to_dbu 0.54]
+set halo_y [ord::microns_to_dbu 0.27]
 set boxes [dict create]
 foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
-    dict set boxes $name [[$block findInst $name] getBBox]
+    set box [[$block findInst $name] getBBox]
+    dict set boxes $name $box
+    cut_rows_at $block [odb::new_Rect [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+        [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
 }
 set core [$block getCoreArea]
 foreach {south north} {u_slice0 u_slice1 u_slice3 u_slice2} {

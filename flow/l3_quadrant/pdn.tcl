@@ -15,12 +15,18 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Straps over the whole die
-# M7 runs upright over the slices and reaches their M6 pins. M8 and M9 form the mesh that the bumps
-# feed, a VDD and a VSS strap every 25 um each way, so that each rail has a strap under every bump
-# of its 50 um pitch and one between.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
+# M7 runs upright over the slices and reaches their M6 pins. A slice draws about 100 mA through
+# 41 M6 straps of each rail, each 0.288 um wide, so M7 feeds them every 5.4 um, a VSS and a VDD
+# strap side by side, with one such pair on each slice column's centre line.
+set slice_box [[[ord::get_db_block] findInst u_slice0] getBBox]
+set slice_centre [ord::dbu_to_microns [expr {([$slice_box xMin] + [$slice_box xMax]) / 2}]]
+set m7_offset [expr {fmod($slice_centre - 0.35, 5.4)}]
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.156 -pitch 5.4 -offset $m7_offset
+
+# M8 and M9 form the mesh that the bumps feed. It is as dense as the rules allow, with straps of
+# 1.8 um (they stop at 2 um) and 1.2 um between them, a VDD and a VSS strap every 6 um each way.
+add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 1.5
+add_pdn_stripe -grid top -layer M9 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 1.5
 
 # pdngen's default via arrays break the cut spacing of V6 and of the vias above M8, so their cut
 # pitch is set by hand.
