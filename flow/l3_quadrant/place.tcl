@@ -121,31 +121,51 @@ foreach entry $port_registers {
     [lindex $entry 1] setPlacementStatus PLACED
 }
 
+# L2 link stages
+# A stage's buffer and output register take the slice's l2_ready unregistered. Left free, the north
+# stages' buffers settled near the south pins, 300 um from the enable that the ready drives, and
+# missed setup by 76 ps at SS. So once the cells are spread, each stage is drawn into a box in the
+# spine beside its slice's L2 pins, keeping the placer's order of its cells in each direction. The
+# placer's own fences diverged on these boxes (GPL-0305).
+set box_width [ord::microns_to_dbu 14.0]
+set box_margin [ord::microns_to_dbu 4.0]
+set box_gap [ord::microns_to_dbu 1.08]
+set stages [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^g_l2_link\\?\[(\d)\\?\]\.u_stage\.} [$inst getName] -> link]} {
+        lassign [$inst getLocation] x y
+        dict lappend stages $link [list $inst $x $y]
+    }
+}
+dict for {link cells} $stages {
+    set slice [$block findInst u_slice$link]
+    set low [expr {[[[$slice findITerm l2_valid] getBBox] yMin] - $box_margin}]
+    set high [expr {[[[$slice findITerm "l2_data\[63\]"] getBBox] yMax] + $box_margin}]
+    set box [$slice getBBox]
+    if {[$slice getOrient] eq "MY"} {
+        set left [expr {[$box xMax] + $box_gap}]
+    } else {
+        set left [expr {[$box xMin] - $box_gap - $box_width}]
+    }
+    set count [llength $cells]
+    set rank 0
+    foreach cell [lsort -integer -index 1 $cells] {
+        dict set new_x [lindex $cell 0] [expr {$left + $rank * ($box_width - [ord::microns_to_dbu 1.0]) / $count}]
+        incr rank
+    }
+    set rank 0
+    foreach cell [lsort -integer -index 2 $cells] {
+        set inst [lindex $cell 0]
+        $inst setLocation [dict get $new_x $inst] [expr {$low + $rank * ($high - $low) / $count}]
+        incr rank
+    }
+    puts "L2 link $link stage: $count cells drawn beside u_slice$link"
+}
+
 # Scan chains
 # The spine has chains 32 to 35 of the top's scan ports. Chain 35 takes the cfg_clk flops alone,
 # and the clk_core flops are shared out among 32 to 34 in bands from west to east, each band run
 # south to north and back. The clock-tree stage then regroups each chain by clock leaf.
-
-proc stitch {block chain flops} {
-    for {set index [expr {[llength $flops] - 1}]} {![can_end_chain [lindex $flops $index]]} {incr index -1} {}
-    set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
-    set input [$block findBTerm "scan_in\[$chain\]"]
-    set net [$input getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "scan_in\[$chain\]"]
-        $input connect $net
-    }
-    foreach flop $flops {
-        [$flop findITerm SI] connect $net
-        set net [[$flop findITerm QN] getNet]
-        if {$net eq "NULL"} {
-            set net [odb::dbNet_create $block "[$flop getName]_scan"]
-            [$flop findITerm QN] connect $net
-        }
-    }
-    connect_scan_output $block $chain $net
-    puts "scan chain $chain: [llength $flops] flops"
-}
 
 set cfg_clock [[$block findBTerm cfg_clk] getNet]
 set core_flops {}
@@ -166,9 +186,9 @@ for {set chain 0} {$chain < 3} {incr chain} {
     set half [expr {[llength $band] / 2}]
     set order [concat [lsort -integer -index 2 [lrange $band 0 [expr {$half - 1}]]] \
         [lsort -integer -decreasing -index 2 [lrange $band $half end]]]
-    stitch $block [expr {32 + $chain}] [lmap flop $order {lindex $flop 0}]
+    stitch_scan_chain $block [expr {32 + $chain}] [lmap flop $order {lindex $flop 0}]
 }
-stitch $block 35 [lmap flop [lsort -integer -index 1 $cfg_flops] {lindex $flop 0}]
+stitch_scan_chain $block 35 [lmap flop [lsort -integer -index 1 $cfg_flops] {lindex $flop 0}]
 
 # Electrical and timing repair, legalization
 # scan_en and the core reset reach every flop of the spine. A fanout limit makes repair build them
