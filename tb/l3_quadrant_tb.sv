@@ -296,10 +296,15 @@ module l3_quadrant_tb;
   end
 
   // resets: both pins released between clock edges
+  // Assertions inside the design hold only once its registers have been reset. The slices' reset
+  // comes through the spine's synchronizer and register, three cycles after core_rst_n, so checking
+  // starts ten cycles into the first reset.
   initial begin
+    $assertoff;
     core_rst_n = 0;
     cfg_rst_n = 0;
     #(10 * period_ns + 0.37);
+    $asserton;
     cfg_rst_n = 1;
     #(3 * period_ns);
     core_rst_n = 1;
