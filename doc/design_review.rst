@@ -9,8 +9,9 @@ failing case, and the specification carries the fix of every row that is not
 marked open. Bench runs are named by their +test name, and the protocol models
 (message model and tag pipeline model) run with ``make model``. R15 to R17 were
 found by the bench's runs on the RTL, and R18 to R23 by the protocol models
-while the specification was written. R24 to R26 are open. New findings are
-added at the end of the table with the next free number.
+while the specification was written. R24 to R26 are open. R27 was found by
+the top's first whole sign-off run. New findings are added at the end of the
+table with the next free number.
 
 .. list-table::
    :header-rows: 1
@@ -347,3 +348,14 @@ added at the end of the table with the next free number.
        gap comes at the latest after a few lines, but the specification
        gives no bound.
      - none. No bench run holds a read off this way.
+   * - R27
+     - The top's grid was sized for the plan's 24 mW a slice. Sign-off's
+       workload draws 68.5 mW in each slice, 58.2 mW of it in the SRAM
+       models, so about 100 mA reach each slice through its M6 straps. With
+       M7 pairs every 10.8 um and M8 and M9 straps of 1.6 um every 25 um,
+       the top dropped 4.76% on VSS against 1.5%.
+     - high
+     - M7 pairs every 5.4 um with one on each slice column's centre line,
+       and M8 and M9 straps of 1.8 um every 6 um. The power plan now gives
+       both the plan's figure and sign-off's.
+     - the top's whole sign-off run (ir); the grid analysis quadrant_grid_1

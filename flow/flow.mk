@@ -51,7 +51,7 @@ SLICE_GRT_SHA := $(call slice_hash,$(SLICE_COMMON) $(SLICE_FLOW)/common.tcl $(CU
 SLICE_ROUTE_SHA := $(call slice_hash,$(SLICE_COMMON) $(SLICE_FLOW)/common.tcl $(CURDIR)/flow/common/report.tcl $(CURDIR)/flow/common/finish.tcl $(SLICE_FLOW)/route.tcl) $(SLICE_GRT_SHA)
 SLICE_ECO_SHA := $(call slice_hash,$(SLICE_COMMON) $(SLICE_FLOW)/common.tcl $(CURDIR)/flow/common/report.tcl $(CURDIR)/flow/common/eco.tcl $(SLICE_FLOW)/eco.tcl) $(SLICE_ROUTE_SHA)
 SLICE_FINAL_SHA := $(call slice_hash,$(SLICE_COMMON) $(CURDIR)/flow/common/finish.tcl $(SLICE_FLOW)/final.tcl $(SLICE_FLOW)/picture.py) $(SLICE_ECO_SHA)
-SLICE_VIEWS_SHA := $(call slice_hash,$(SLICE_COMMON) $(SLICE_FLOW)/views.tcl) $(SLICE_FINAL_SHA)
+SLICE_VIEWS_SHA := $(call slice_hash,$(SLICE_COMMON) $(SLICE_FLOW)/common.tcl $(CURDIR)/flow/common/report.tcl $(SLICE_FLOW)/views.tcl) $(SLICE_FINAL_SHA)
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-grt slice-route slice-eco slice-final slice-views slice-check
 slice-synth: $(SLICE_BUILD)/1_synth.odb
@@ -172,8 +172,8 @@ QUAD_VIEWS := $(if $(strip $(foreach file,$(QUAD_VIEW_FILES),$(if $(wildcard $(Q
 QUAD_VIEW_INPUTS := $(addprefix $(QUAD_VIEWS)/,$(QUAD_VIEW_FILES))
 QUAD_WITH_VIEWS := env SLICE_VIEWS=$(QUAD_VIEWS)
 
-# With the routed views, the slice's mean clock latency comes from its tree report.
-QUAD_LATENCY_INPUTS := $(if $(filter $(QUAD_SLICE_VIEW),$(QUAD_VIEWS)),,$(BUILD)/l3_slice/reports/4_cts_summary.txt)
+# With the routed views, the slice's mean clock latency comes from the views' latency files.
+QUAD_LATENCY_INPUTS := $(if $(filter $(QUAD_SLICE_VIEW),$(QUAD_VIEWS)),,$(addprefix $(QUAD_VIEWS)/,l3_slice_SS.latency l3_slice_FF.latency))
 QUAD_CLOCK := $(QUAD_FLOW)/common.tcl $(QUAD_FLOW)/clock.tcl flow/common/report.tcl $(QUAD_SDC)
 
 .PHONY: quadrant-synth quadrant-view quadrant-floorplan quadrant-pdn quadrant-place quadrant-picture quadrant-early

@@ -2,10 +2,11 @@
 source flow/common/report.tcl
 
 # Mean clock latency of the slice's flops at one corner (SS or FF), in ps, and where it was read.
-# The slice's tree report gives the mean, and the routed view's clock tree arcs must bound it. The
-# view's clock_to_output arcs were tried first, but what they add to the flops' own delay varies by
-# 100 ps from port to port. Against the trial view, whose clock is ideal, the latency is nil and the
-# spine is balanced to the slice pins, so that boundary timing stays consistent with the view.
+# The routed view's latency file gives the mean as the view sees it, and the view's clock tree arcs
+# must bound it. The view's clock_to_output arcs were tried first, but what they add to the flops'
+# own delay varies by 100 ps from port to port. Against the trial view, whose clock is ideal, the
+# latency is nil and the spine is balanced to the slice pins, so that boundary timing stays
+# consistent with the view.
 proc slice_latency {corner} {
     global slice_view
     set lib $slice_view/l3_slice_$corner.lib
@@ -15,19 +16,13 @@ proc slice_latency {corner} {
     if {[string match "*Trial view*" [lindex [split $text \n] 0]]} {
         return [list 0.0 "trial view, whose clock is ideal"]
     }
-    set report build/l3_slice/reports/4_cts_summary.txt
-    set name [dict get {SS slow FF fast} $corner]
-    set latency ""
-    set heading ""
-    set stream [open $report]
-    while {[gets $stream line] >= 0} {
-        if {[regexp {clk_core at (\S+)$} $line -> heading]} continue
-        if {$heading eq $name && [regexp {flops .* mean ([-0-9.]+) ps} $line -> value]} {
-            set latency $value
-        }
-    }
+    set file $slice_view/l3_slice_$corner.latency
+    set stream [open $file]
+    set line [gets $stream]
     close $stream
-    if {$latency eq ""} { error "$report gives no mean latency at $name" }
+    if {![regexp {^mean clock latency ([-0-9.]+) ps} $line -> latency]} {
+        error "$file gives no mean latency: $line"
+    }
     foreach side {min max} {
         if {![regexp "timing_type : ${side}_clock_tree_path;\[^v\]*values\\(\"(\[-0-9.\]+)" $text -> $side]} {
             error "$lib has no $side clock tree arc"
@@ -36,7 +31,7 @@ proc slice_latency {corner} {
     if {$latency < $min || $latency > $max} {
         error "the slice's mean latency $latency ps lies outside its view's clock tree, $min to $max ps"
     }
-    return [list $latency [format "slice's tree report, within the view's clock tree of %.1f to %.1f ps" $min $max]]
+    return [list $latency [format "slice view, within its clock tree of %.1f to %.1f ps" $min $max]]
 }
 
 # Latency in ps of the rising clock at a pin and one corner, midway between early and late

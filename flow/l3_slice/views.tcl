@@ -1,6 +1,5 @@
 # l3_slice hand-off views at one corner (VIEW_CORNER: SS, TT or FF); the corner-free views come with SS
-source $::env(PROJECT_ROOT)/flow/common/asap7.tcl
-source $::env(PROJECT_ROOT)/flow/l3_slice/settings.tcl
+source $::env(PROJECT_ROOT)/flow/l3_slice/common.tcl
 set_thread_count 4
 
 set corner $::env(VIEW_CORNER)
@@ -24,6 +23,15 @@ read_spef $views/l3_slice_$corner.spef
 
 # Timing model
 write_timing_model -library_name l3_slice_$corner $views/l3_slice_$corner.lib
+
+# Clock latency
+# The quadrant balances its spine to each slice's clock pin plus the mean latency of the slice's
+# flops as this view sees them, with no driving cell on the clock port.
+set flop_times [dict values [dict get [clock_latencies default] flop]]
+set stream [open $views/l3_slice_$corner.latency w]
+puts $stream [format "mean clock latency %.1f ps over %d flops, %.1f to %.1f ps" [mean $flop_times] \
+  [llength $flop_times] [tcl::mathfunc::min {*}$flop_times] [tcl::mathfunc::max {*}$flop_times]]
+close $stream
 
 # Abstract, netlist and constraints
 # Fill and tap cells carry no logic and stay out of the netlist.
