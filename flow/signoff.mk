@@ -65,6 +65,7 @@ HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_l3_slice := $(BUILD)/l3_slice/6_final.gds:l3_slice.gds \
   $(SIGNOFF_SLICE_VIEWS)/l3_slice.lef:l3_slice.lef \
   $(foreach corner,SS TT FF,$(SIGNOFF_SLICE_VIEWS)/l3_slice_$(corner).lib:l3_slice_$(corner).lib) \
+  $(foreach corner,SS TT FF,$(SIGNOFF_SLICE_VIEWS)/l3_slice_$(corner).latency:l3_slice_$(corner).latency) \
   $(FLAT_SLICE_OUT)/layout/final.v:l3_slice.v \
   $(foreach corner,SS TT FF,$(FLAT_SLICE_OUT)/parasitics/$(corner).spef:l3_slice_$(corner).spef) \
   $(foreach mode,func shift,flow/l3_slice/l3_slice.$(mode).sdc:l3_slice.$(mode).sdc)

@@ -179,3 +179,13 @@ the run did not reach the stage that gives the figure.
      - none
      - 0
      - 5,264 hold buffers, 6.0% of cell area
+   * - `slice_route_4 <slice_route_4.rst>`__
+     - 94ad24c
+     - l3_slice
+     - detailed route, views and whole sign-off (PASS)
+     - +0.15
+     - 0.0
+     - +6.4
+     - none
+     - 0
+     - 3.05% hold buffers; 26,408 cells
