@@ -125,14 +125,53 @@ foreach entry $port_registers {
 # A stage's buffer and output register take the slice's l2_ready unregistered. Left free, the north
 # stages' buffers settled near the south pins, 300 um from the enable that the ready drives, and
 # missed setup by 76 ps at SS. So once the cells are spread, each stage is drawn into a box in the
-# spine beside its slice's L2 pins, keeping the placer's order of its cells in each direction. The
-# placer's own fences diverged on these boxes (GPL-0305).
+# spine beside its slice's L2 pins, keeping the placer's order of its cells in each direction. A
+# stage is its named flops and the gates of their data and enable cones, which synthesis leaves
+# unnamed: with the flops alone moved, the enable gates stayed 200 um away (setup -85 ps at SS).
+# The placer's own fences diverged on these boxes (GPL-0305).
+proc stage_cone {flops} {
+    set cells [dict create]
+    foreach flop $flops {
+        dict set cells [$flop getName] $flop
+    }
+    set pending $flops
+    set depth 0
+    while {[llength $pending] && $depth < 8} {
+        set next {}
+        foreach inst $pending {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI}} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} continue
+                set cell [$driver getInst]
+                set master [$cell getMaster]
+                if {[$master isBlock] || [$master isSequential] || [$cell isFixed]} continue
+                if {[dict exists $cells [$cell getName]]} continue
+                dict set cells [$cell getName] $cell
+                lappend next $cell
+            }
+        }
+        set pending $next
+        incr depth
+    }
+    return [dict values $cells]
+}
+
 set box_width [ord::microns_to_dbu 14.0]
 set box_margin [ord::microns_to_dbu 4.0]
 set box_gap [ord::microns_to_dbu 1.08]
-set stages [dict create]
+set stage_flops [dict create]
 foreach inst [$block getInsts] {
-    if {[regexp {^g_l2_link\\?\[(\d)\\?\]\.u_stage\.} [$inst getName] -> link]} {
+    if {[regexp {^g_l2_link\\?\[(\d)\\?\]\.u_stage\.} [$inst getName] -> link]
+        && [[$inst getMaster] isSequential]} {
+        dict lappend stage_flops $link $inst
+    }
+}
+set stages [dict create]
+dict for {link flops} $stage_flops {
+    foreach inst [stage_cone $flops] {
         lassign [$inst getLocation] x y
         dict lappend stages $link [list $inst $x $y]
     }
@@ -234,8 +273,8 @@ foreach entry $port_registers {
     set farthest [expr {max($farthest, [ord::dbu_to_microns [expr {int($distance)}]])}]
 }
 set summary [open $build/reports/4_place_summary.txt w]
-puts $summary [format "worst slack %.1f ps, TNS %.1f ps (SS, func, placement parasitics, trial slice view)" \
-    [sta::time_sta_ui $worst] [sta::time_sta_ui $total]]
+puts $summary [format "worst slack %.1f ps, TNS %.1f ps (SS, func, placement parasitics, ideal clocks, slice views from %s)" \
+    [sta::time_sta_ui $worst] [sta::time_sta_ui $total] $slice_view]
 puts $summary [format "spine cells %d, cell area %.0f um2, %.1f%% of the core outside the slices" \
     $cells $area [expr {100.0 * $area / $free}]]
 puts $summary [format "port registers %d, the farthest %.1f um from its pin" [llength $port_registers] $farthest]
