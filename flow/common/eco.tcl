@@ -23,6 +23,23 @@ proc eco_begin {block} {
   return [list $pins $cells]
 }
 
+# A cell that repair resized in place keeps the lock of eco_begin, so legalization could not move it
+# off a neighbour that it now overlaps. Cells whose master changed are released before legalization.
+proc eco_release_resized {block before} {
+  set cells_before [lindex $before 1]
+  set released 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "LOCKED" || ![dict exists $cells_before $name]} continue
+    if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+      incr released
+    }
+  }
+  puts "ECO: $released resized cells released for legalization"
+  return $released
+}
+
 # Unlock what eco_begin locked. Returns the count of new or changed cells and the nets to route
 # again: those of every cell that is new, resized or moved, and those whose pins changed, such as
 # the nets of a buffer that the resizer removed.

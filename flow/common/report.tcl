@@ -16,7 +16,7 @@ proc report_slack {file title slow fast} {
   puts [join $lines \n]
 }
 
-# Hold buffers against all standard-cell area, taps and blocks left out
+# Hold buffers against all standard-cell area, with taps, fill and blocks left out
 proc report_hold_buffers {file} {
   set block [ord::get_db_block]
   set cell_area 0.0
@@ -24,7 +24,7 @@ proc report_hold_buffers {file} {
   set hold_count 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER)} [$master getName]]} continue
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     set cell_area [expr {$cell_area + $area}]
     if {[regexp {^hold[0-9]} [$inst getName]]} {

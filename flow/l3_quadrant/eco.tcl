@@ -65,6 +65,7 @@ repair_timing -setup -setup_margin 10
 add_boundary_hold_margin 10
 repair_timing -hold -hold_margin 5
 remove_boundary_hold_margin
+eco_release_resized $block $before
 detailed_placement
 lassign [eco_end $block $before] changed_cells changed_nets
 global_route -end_incremental -congestion_report_file $reports/5_2_eco_congestion.rpt

@@ -48,6 +48,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
 repair_hold 5
+eco_release_resized $block $before
 detailed_placement
 
 # Nets of every cell that is new, resized or moved lose their wires and are routed again, and so do
