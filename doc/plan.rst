@@ -502,6 +502,17 @@ micron, of which we count 60%, about 22, as usable next to the registers'
 cells. The channel then offers about 440 tracks against 332 wires, a quarter in
 hand.
 
+Spine placement
+---------------
+
+The top's rows stop one row and ten sites short of every slice, so that its
+followpins never reach a slice's pin strip. Each L2 link stage uses the slice's
+l2_ready unregistered for its buffer and output register, so the whole stage,
+its flops and the gates of their data and enable cones, is drawn after global
+placement into a box 14 um wide in the spine beside its slice's L2 pins. The
+request data then crosses the spine from the south pins in a full cycle, and
+the ready path stays short.
+
 Clocking
 ========
 
