@@ -189,3 +189,23 @@ the run did not reach the stage that gives the figure.
      - none
      - 0
      - 3.05% hold buffers; 26,408 cells
+   * - `quadrant_grid_1 <quadrant_grid_1.rst>`__
+     - 0f575db
+     - l3_quadrant
+     - power grid, static drop only
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - drop 0.80% VSS, 0.86% VDD from the slices alone
+   * - `quadrant_route_4 <quadrant_route_4.rst>`__
+     - d321487
+     - l3_quadrant
+     - final database and GDS, whole sign-off
+     - -85.3
+     - -5,043.0
+     - -6.5
+     - none
+     - 0
+     - 5.17% hold buffers; 35,506 cells
