@@ -586,7 +586,10 @@ Each slice's timing view gives the clock latency of each port, and the top
 tree is built to those latencies. The views are written from the routed slice,
 one corner to a session, from an SDC without set_driving_cell, because a view
 that counts the clock port's driver reads hold about 23 ps better than flat
-timing. Boundary hold at FF is then checked and repaired on flat extracted
+timing. Each view also writes the mean latency of the slice's flops as the view
+sees it (178.0 ps at SS and 129.2 ps at FF for slice_route_4), and the spine
+is balanced to the slice pin arrival plus that mean. The slice's own tree
+report, which counts the driver and placement parasitics, had given 217.5 ps. Boundary hold at FF is then checked and repaired on flat extracted
 timing of both levels, with 20 ps of margin.
 
 Port budgets
