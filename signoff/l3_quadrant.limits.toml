@@ -67,3 +67,9 @@ min = 16000
 [[goal]]
 figure = "bench_slice_lookups_mps"
 min = 1000
+
+# Outline fixed at RTL freeze: two slice columns, the spine and the south I/O channel,
+# 343.764 x 463.320 um (159,272.7 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 159273

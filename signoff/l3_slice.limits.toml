@@ -28,3 +28,9 @@ top_supply_layer = "M6"
 [power.macro_mw]
 fakeram_256x128 = 1.5
 fakeregfile_64x64 = 0.4
+
+# Outline fixed at RTL freeze: cells, taps and the 12 SRAMs at the specification's 53% starting
+# utilization, 143.856 x 216.000 um (31,072.9 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 31073
