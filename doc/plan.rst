@@ -33,17 +33,17 @@ Levels and instances
    * - Level
      - Top module
      - Contents
-     - Cells (estimate)
+     - Cells at synthesis
      - Macros
    * - l3_slice
      - l3_slice
      - one slice, hardened and placed four times
-     - 24,000
+     - 26,400 (12 tracker entries)
      - 4 fakeregfile_64x64 (tags), 8 fakeram_256x128 (data)
    * - l3_quadrant
      - l3_quadrant
      - spine logic and four l3_slice instances
-     - 13,000 of its own
+     - 20,600 of its own
      - 4 l3_slice
 
 The instances are u_slice0 (south-west, MY), u_slice1 (north-west, MY),
@@ -52,9 +52,19 @@ order on the ring. A slice learns its index from two tie-off inputs
 (slice_index) and its quadrant number from a spine register, so all four
 copies share one netlist. The tracker depth TRACKER_ENTRIES is the one sizing
 parameter. It may lie between 12 and 24 and is chosen to bring l3_slice
-nearest 24,000 cells. The first ASAP7 synthesis of the slice at 16 entries
-gave 27,052 cells, and a trial synthesis at 12 gave about 25,000, so the
-default is 12, the legal value nearest the target.
+nearest the 24,000 cells first planned. The first ASAP7 synthesis of the slice
+at 16 entries gave 27,052 cells, and 12 entries gave 26,400, so the default is
+12, the smallest legal value. The slice stays about 10% over the first
+estimate, because the tracker is searched by every snoop and castout in one
+cycle and its compare logic does not shrink with the entry count.
+
+The spine came out at about 20,600 cells against the 13,000 first planned. Most
+of them are the data switch's credit buffers. Of the spine's 9,860 flops the
+switch holds 6,711: 4,724 in the receive buffers of the four slice data ports
+(eight 147-bit entries each, one for each credit that a slice's dout may hold)
+and 1,181 in the ring receive buffer. The four L2 link stages take 1,356 flops
+and the four ring stations 996. Neither number was padded or cut to meet the
+estimate. The buffers are as deep as the credit loops need at 1.0 GHz.
 
 Operation
 =========

@@ -127,6 +127,17 @@ check-flat-timing-bad:
 	  $(CHECK_STA) scripts/flat_timing.tcl)
 
 # The two rails' lists swap names, so every point lies on the other rail's strap.
+# Cells of each routed database by kind (a report for the run records, not a check)
+.PHONY: cell-kinds
+cell-kinds:
+	@mkdir -p $(CHECKS_DIR); failed=0; \
+	for database in $(CHECK_DATABASES); do \
+	  log=$(CHECKS_DIR)/cell_kinds.$$(basename $$(dirname $$database)).log; \
+	  CHECK_ODB=$$database $(CHECK_OPENROAD) scripts/cell_kinds.tcl > $$log 2>&1 || failed=1; \
+	  grep -E '^(cell_kinds|CELL)' $$log || tail -5 $$log; \
+	done; \
+	exit $$failed
+
 check-bumps-bad:
 	@mkdir -p $(CHECKS_DIR); \
 	sed -e 's/^sources\.VDD /sources.SWAP /' -e 's/^sources\.VSS /sources.VDD /' -e 's/^sources\.SWAP /sources.VSS /' \
