@@ -232,9 +232,13 @@ stitch_scan_chain $block 35 [lmap flop [lsort -integer -index 1 $cfg_flops] {lin
 # Electrical and timing repair, legalization
 # scan_en and the core reset reach every flop of the spine. A fanout limit makes repair build them
 # a tree and not a chain of buffers.
+# On the 41 worst slew pins of the routed quadrant_route_4, extraction read 1.25 to 1.55 times the
+# slew that the placement estimate gave (an OR4x1 over 138 um: 305 ps estimated, 434 ps extracted;
+# a scan flop's QN over 94 um: 240 and 370 ps). Repair therefore keeps 35% of the slew limit in
+# hand, and wires stay under 150 um, so that routing sees these buffers.
 estimate_parasitics -placement
 set_max_fanout 24 [current_design]
-repair_design
+repair_design -max_wire_length 150 -slew_margin 35 -cap_margin 20
 repair_timing -setup -setup_margin 0 -max_passes 200
 detailed_placement
 optimize_mirroring

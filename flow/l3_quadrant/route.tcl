@@ -163,9 +163,9 @@ report_slack $summary "global route, before repair (global route parasitics)" SS
 # The first routed top lost up to 110 ps of setup between global and detailed routing: a scan input
 # ran 450 um unbuffered to a north slice (1.5 ns of slew once extracted), and the wire buffers on
 # the north slices' L2 ready paths came out slower. Wires are held to 150 um, and setup is
-# repaired with 40 ps in hand.
+# repaired with 40 ps in hand. The slew margin is the placement stage's, for the same reason.
 add_boundary_hold_margin 10
-repair_design -max_wire_length 150
+repair_design -max_wire_length 150 -slew_margin 35 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_congestion_repair_design.rpt
