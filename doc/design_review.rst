@@ -9,9 +9,10 @@ failing case, and the specification carries the fix of every row that is not
 marked open. Bench runs are named by their +test name, and the protocol models
 (message model and tag pipeline model) run with ``make model``. R15 to R17 were
 found by the bench's runs on the RTL, and R18 to R23 by the protocol models
-while the specification was written. R24 to R26 are open. R27 was found by
-the top's first whole sign-off run. New findings are added at the end of the
-table with the next free number.
+while the specification was written. R27 was found by the top's first whole
+sign-off run. R28 to R35 came from a review of the fixes for R24 to R26, which
+got only the requirements and the changed sections of the specification. New
+findings are added at the end of the table with the next free number.
 
 .. list-table::
    :header-rows: 1
@@ -61,8 +62,9 @@ table with the next free number.
      - high
      - The entry lives until the fourth beat is in the data SRAM, so every
        read of the line waits until then. A line read starts only in a cycle
-       with no castout beat ready, so a write waits at most for the 3 beats
-       left of a read line.
+       with no castout beat for its bank ready, or after 4 such beats have
+       gone ahead of it (R26), so a write waits at most for the 4 beats of
+       one read line.
      - castout_read, workload
    * - R5
      - Nothing writes the tag SRAMs after reset, so the first snoop reads X,
@@ -320,12 +322,17 @@ table with the next free number.
        castout of the set takes it again. The castouts lock up with 49 of
        the 64 complete.
      - high
-     - Open. No fix is made. The case with 8 castouts per cluster and the
-       case with CTRL.accept clear both complete. A possible fix is to
-       accept no castout into a set while one of the slice's own castouts
-       of that set waits in the skid buffer.
-     - a directed probe of the bench, which is not one of the twelve runs
-       (castout_set sends 8 castouts per cluster with CTRL.accept clear)
+     - A slice accepts no castout from another node, whatever its set,
+       while a castout of its own cluster waits in its skid buffer, taken in
+       the snoop's cycle 1 together with CTRL.accept. The own castout then
+       waits only for accept entries taken before it arrived, and each of
+       those ends with its combined response or its fourth CO_DATA beat.
+     - castout_set. It runs the case with ring castouts retried 1 or 2
+       cycles after RETRY, with the generator seed that locked the RTL before
+       the fix at 45 of 64, and the case as stated on a second set. A directed
+       case checks that a foreign castout is declined while an own castout
+       waits in the skid buffer and accepted after it. random (seeds 1 and 2)
+       checks every accept against the rule.
    * - R25
      - An L2 READ waits after its lookup met a snoop of its line in T1 or
        T2. Such a failure is followed by no release event, so the READ asks
@@ -335,19 +342,28 @@ table with the next free number.
        set. A steady stream of snoops to that line, each retried because the
        slice or the cluster answers nack, can keep the READ out for ever.
      - medium
-     - Open. No fix is made.
-     - none. The tag pipeline model checks no progress, and no bench run
-       sends such a stream.
+     - The oldest request of the skid buffer counts the lookups it loses and
+       at 3 clears its way: for two cycles the snoops of its set are
+       answered nack without a lookup, and in the third it takes the slot.
+       Its first cleared lookup starts at most 11 cycles after it first
+       asks, and a READ that misses gets its MISS beat within 18 cycles
+       under any stream of snoops from other nodes (see R29 to R31 and
+       R33 for the conditions).
+     - snoop_storm (MISS beat within 18 cycles under a READ snoop of the line
+       in every cycle, and at most 4 nacks to the snoops of an L2 read's line
+       while it gives way and clears)
    * - R26
      - A line read starts only in a cycle with no castout beat ready. When
        castout data for one slice arrives without a gap, that slice's fills,
        supplies and victim reads wait for as long as the stream lasts.
      - medium
-     - Open. No fix is made. The ring sends castout data for one slice in
-       packets of four beats and shares ring_rx among four slices, so a
-       gap comes at the latest after a few lines, but the specification
-       gives no bound.
-     - none. No bench run holds a read off this way.
+     - Once 4 castout beats for its bank have been written while a line
+       read was ready to start, the read starts in the next cycle, and it
+       keeps its bank for its four beats. A read waits for at most 4 beats,
+       a beat for at most one read line, and a hit with castout beats ready
+       gets its first beat within 12 cycles.
+     - castout_read (first FILL beat within 12 cycles at the slice pins while
+       castout data for the read's bank arrives without a gap)
    * - R27
      - The top's grid was sized for the plan's 24 mW a slice. Sign-off's
        workload draws 68.5 mW in each slice, 58.2 mW of it in the SRAM
@@ -359,3 +375,111 @@ table with the next free number.
        and M8 and M9 straps of 1.8 um every 6 um. The power plan now gives
        both the plan's figure and sign-off's.
      - the top's whole sign-off run (ir); the grid analysis quadrant_grid_1
+   * - R28
+     - Slice 0 holds the castout entry of line X for cluster 0. A READ of X
+       from another cluster reaches slice 0 one cycle ahead of every retry
+       of cluster 0's ring castout of X. The READ is answered nack for the
+       castout entry, and the castout snoop is answered nack because the
+       READ is in T1. Cluster 0 also nacks the READ, so both are retried
+       for ever, and with READ snoops of X in every cycle it happens
+       without any special timing.
+     - high
+     - An own castout snoop that finds its castout entry is answered with
+       the keep advice whatever other lookup of the line is in T1 or T2, as
+       rule 5 already does for WRITEBACK. No lookup in T1 or T2 can change a
+       waiting castout entry.
+     - model_cases (READ snoops of the line in every cycle while the castout
+       waits, so every ring castout follows one by a cycle)
+   * - R29
+     - After the R25 fix a request can still starve on a resource. Snoops
+       that hit keep every tracker entry busy, so an L2 READ that waits for
+       a free entry is woken by each freed entry, which a snoop of another
+       line then takes before the READ's cleared lookup. A castout can lose
+       the way that a freed entry released to a READ snoop of that way's
+       line in the same way.
+     - medium
+     - Snoop and accept entries hold at most TRACKER_ENTRIES minus 2, so a
+       waiting request finds entries once the earlier work of its link has
+       ended. A clearing nacks every snoop of the request's set, not only
+       those of its line, so its lookup meets no lookup of its set and a
+       way freed by the event is still free.
+     - castout_set (an L2 hit meets the 8-cycle bound while 28 READ hits want
+       snoop entries). The castout that loses a way to a snoop is not run.
+   * - R30
+     - The 18-cycle bound was stated for any snoops, and the 8-cycle bound
+       for a read that lost one cycle of arbitration. A READ snoop of the
+       same line that hits and is looked up first takes an entry, and the
+       read then waits for that snoop's combined response. A snoop of
+       another line can take the last free entry, and an accepted castout
+       can take the hit way as its victim.
+     - medium
+     - Both bounds now state their exact conditions. The 8-cycle bound
+       excludes a read with a snoop of its line, or a castout snoop to its
+       set while CTRL.accept is set, at the slice pin from 2 cycles before
+       the request to the request's cycle. The 18-cycle bound is for a READ
+       of a line the slice does not hold, with CTRL.accept clear, no entry
+       for the line and no own castout or WRITEBACK snoop meanwhile. A hit
+       has no bound under snoops of its line, and the specification says
+       so. The 8-cycle bound also names the free entry within the limit on
+       work from the L2 link, which it had left out.
+     - snoop_storm (MISS beat within 18 cycles at the slice pins)
+   * - R31
+     - A waiting request asked again after any freed entry, tag write or
+       miss notice, and at a lost-lookup count of 3 each wake was a
+       clearing. An own castout C2 waits for the castout entry of C1 in its
+       set, and unrelated events wake it every few cycles. Each clearing
+       nacks the snoop in its third cycle, which can be C1's retried ring
+       castout every time, so C2 waits for ever.
+     - medium
+     - A request waits for the kind of event that can lift its failure: a
+       freed entry, a written pending tag write or a sent miss notice. A
+       clearing never keeps out a castout or WRITEBACK snoop of the slice's
+       own cluster, and in the third cycle lets it take the slot, because
+       the entry that the request waits for may wait for that snoop.
+     - castout_set, in each slice (a castout that waits for a freed entry
+       nacks no snoop when the castout ahead of it writes its tag at PLACE).
+       No run aligns an own castout's retries with the wakes.
+   * - R32
+     - The R26 rule blocked a line read for a ready castout beat of either
+       bank. With slice 0 taking accepted castouts at the link rate while
+       its cluster reads hits from it, reads and writes alternate in
+       blocks of four beats, and each direction gets half of its 16 GB/s
+       although the streams use different banks.
+     - medium
+     - Only castout beats for the read's own bank hold it back, and only
+       they count toward the 4. Beats for the other bank are written while
+       the read runs. The placement of accepted castouts on the lowest
+       slice that offers is unchanged.
+     - castout_read, workload (ring_rx_mbps)
+   * - R33
+     - A woken request with a lost-lookup count of 2 loses once more. The
+       lost-once rule lets it take the slot in the next cycle and nack that
+       snoop, while the clearing rule makes that cycle the first of a
+       clearing, so the two rules give different partial responses.
+     - low
+     - From the cycle after the count reaches 3, the clearing takes the
+       place of the lost-once rule and of giving way.
+     - none. snoop_storm passes through that cycle, but does not check which
+       snoop is answered nack.
+   * - R34
+     - The row "two castouts to one set" said that a foreign castout of the
+       set is answered none while an own castout waits. Rule 7 answers a
+       foreign castout that hits with ack, and the skid-buffer condition
+       declines accepts of every set, not only this one.
+     - low
+     - The row now says that such a castout is not accepted, is answered
+       from the tag state, and that the skid-buffer condition holds for
+       every set.
+     - random (seeds 1 and 2) and castout_set check these answers against the
+       acceptance rule of R24.
+   * - R35
+     - Every peer declines a castout while its own castouts wait, and the
+       home's keep advice is low, so no slice answers supplier. For a dirty
+       castout the sections under review did not say where the line goes,
+       and a DROP would lose the only dirty copy.
+     - low
+     - None in the design. The collection point names the home slice in
+       PLACE when no slice answered supplier, and the home's castout entry
+       is kept on PLACE whatever its keep advice was, so nothing is dropped.
+       The specification now says so where acceptance can be declined.
+     - castout_set (every castout of the R24 case completes with no loss)

@@ -442,13 +442,19 @@ applies gives the answer.
 
 1. During the 64-cycle sweep after reset, the answer is nack.
 2. A snoop of a reserved kind gets presp_valid and no other bit.
-3. When an L2 request takes the lookup slot, the snoop is answered nack
-   without a lookup.
+3. When an L2 request takes the lookup slot, or keeps the snoop out while
+   it clears its way (see "L2 requests"), the snoop is answered nack without
+   a lookup.
 4. An own castout snoop is answered with supplier set to the slice's keep
-   advice (ack and nack low) when its castout entry waits for it and no
-   other lookup of the line is in T1 or T2. The entry then waits for the
+   advice (ack and nack low) when its castout entry waits for it, whatever
+   other lookup of the line is in T1 or T2, and the entry then waits for the
    combined response. Otherwise it is answered nack, which covers a castout
-   that is still in the skid buffer or in T1 or T2.
+   that is still in the skid buffer or in T1 or T2. A lookup in T1 or T2
+   cannot change a waiting castout entry, because a READ, READ_OWN or UPGRADE
+   of the line has a tracker hit and changes nothing, and a castout from
+   another node is not accepted with a tracker hit. Were the castout snoop
+   nacked for such a lookup, READ snoops of the line, which the casting
+   cluster answers nack, could keep it and themselves retrying for ever.
 5. An own WRITEBACK snoop is answered ack when its victim entry waits for it,
    whatever other lookup of the line is in T1 or T2, and the entry then waits
    for the combined response. Otherwise it is answered nack. A lookup in T1
@@ -486,12 +492,37 @@ applies gives the answer.
      - ack
      - none
 
-A snoop that needs an entry when none is free is answered nack instead. The
-slice accepts a castout from another node when CTRL.accept is set, the line
-has no tracker hit, the set has no castout or accept entry (counting those
-that the lookups in T1 and T2 take), the set has a way that no entry and no
-lookup in T1 or T2 holds, and an entry is free, or two when the way that it
-would take holds a dirty line. An ack without an entry changes nothing.
+A snoop that needs an entry is answered nack instead when none is free, or
+when snoop and accept entries (counting the dormant entry of an accept)
+already hold TRACKER_ENTRIES minus 2. The slice accepts a castout from another
+node when all of these hold:
+
+* CTRL.accept is set and no castout of its own cluster waits in its skid
+  buffer, both taken in the snoop's cycle 1,
+* the line has no tracker hit,
+* the set has no castout or accept entry, counting those that the lookups in
+  T1 and T2 take,
+* the set has a way that no entry and no lookup in T1 or T2 holds,
+* an entry is free, or two when the way that it would take holds a dirty
+  line, within the limit on snoop and accept entries.
+
+An own castout waits in the skid buffer from the cycle after l2_valid and
+l2_ready were both high for it at the slice pin until cycle 3 of the lookup in
+which it takes its castout entry. A castout snoop that reaches the slice pin
+at least one cycle after such a castout was taken there, and whose cycle 1 is
+no later than that cycle 3, is therefore declined. The first condition keeps
+accept entries off the set's castout entry and off the tracker entries that a
+waiting own castout needs. Without it, an accept entry can hold an own castout
+back while the accepted castout's home slice answers its ring castout nack for
+the same reason, and each RETRY frees the accept entry only for the next
+retried castout to take it again. With it, an own castout waits only for
+accept entries taken before it reached the skid buffer. Each of these ends
+with its combined response or its fourth CO_DATA beat, and neither waits for a
+castout in a skid buffer. Declining costs only the place of the line. When no
+slice answers supplier, PLACE names the home slice (see "Combined
+responses"), and the home's castout entry waits for it whatever the keep
+advice was, so a dirty castout is never dropped. An ack without an entry
+changes nothing.
 
 The quadrant merges the four slice answers into one partial response. Its
 ack, nack and supplier bits are each the OR of the slices' bits, and
@@ -649,16 +680,26 @@ younger requests of the link are looked up again after it. A request of a
 reserved kind is taken and dropped without a lookup.
 
 A failed request waits for a release event when an event is the only thing
-that can lift its failure. This holds when its line has a live entry, when its
-set has a castout or accept entry (counting those that the lookups in T1 and T2
-take), when no entry is free for it, when a READ finds the pending writes or
-the miss notices full, and for every failure of a lookup that met no lookup of
-its set in T1 or T2. Such a request asks for the lookup slot again only after
-the slice has freed a tracker entry, written a pending tag write into the tag
-SRAM or sent a miss notice, counted from cycle 1 of its failed lookup, and it
-then competes as a new request does. It never waits for an event that does not
-come, because each of these causes is an entry, a pending write or a notice
-that already exists, and each ends only with one of these events.
+that can lift its failure. This holds when its line has a live entry, when a
+READ hits in a way that an entry holds, when its set has a castout or accept
+entry (counting those that the lookups in T1 and T2 take), when no entry is
+free for it, when a READ finds the pending writes or the miss notices full,
+and for every failure of a lookup that met no lookup of its set in T1 or T2.
+Such a request asks for the lookup slot again only after the event that can
+lift its failure, counted from cycle 1 of its failed lookup:
+
+* a freed tracker entry, when an entry or the lack of a free entry explains
+  the failure, and for a failure that met no lookup of its set,
+* a pending tag write written into the tag SRAM, when the pending writes were
+  full,
+* a miss notice sent, when the miss notices were full.
+
+It then competes as a new request does, or clears its way as described below.
+It never waits for an event that does not come, because each of these causes
+is an entry, a pending write or a notice that already exists, and each ends
+only with its event. A request that waits for a free entry gets one once the
+earlier work of its own link has ended, because snoop and accept entries leave
+at least two entries free of theirs (see "Snoops and partial responses").
 
 Any other failure came from lookups of its set in T1 or T2, which may have left
 nothing behind, so no event may come. The request then asks again at once but
@@ -666,13 +707,50 @@ gives way to every snoop. It takes the slot from a snoop only in the cycle
 after it lost to a snoop that, like the lookup then in T1, is neither for its
 line nor a castout that holds a victim way in its set, so that its lookup meets
 none of the lookups that can fail it for long. While it gives way, the younger
-requests of its link wait too. With a snoop every cycle neither side starves.
-A snoop is answered nack only for a new request, for one woken by an event or
-for one that passed that test, so the nacks are bounded by the requests and
-events of the slice, and a request that gives way gets the slot at the first
-snoop that passes the test or at the first free slot. For example, the castout
-that follows a kept castout of its set waits for the first one's entry to be
-freed and is not looked up while castout snoops of the set pass.
+requests of its link wait too. A request that gives way gets the slot at the
+first snoop that passes the test or at the first free slot. For example, the
+castout that follows a kept castout of its set waits for the first one's entry
+to be freed and is not looked up while castout snoops of the set pass.
+
+Snoops that all fail the test would keep the request out for ever. An example
+is a stream of READ snoops to the line of an L2 READ, which are retried
+because the requesting cluster answers them nack while its READ is under way.
+The oldest request of the skid buffer therefore counts the lookups that it
+loses: every cycle in which it asks for the slot and a snoop takes it, and
+every lookup of it that fails. The count restarts when the request leaves the
+skid buffer. From the cycle after the count reaches 3, the request clears its
+way every time that it asks, after a release event too, and this takes the
+place of the lost-once rule and of giving way:
+
+1. In the first two cycles in which it asks, a snoop of its set is answered
+   nack without a lookup, unless it is a castout or WRITEBACK snoop from the
+   slice's own cluster. Any other snoop is looked up. Neither the request
+   nor a younger request of its link takes a lookup.
+2. In the third cycle it takes the slot, and that cycle's snoop is answered
+   nack without a lookup. An own castout or WRITEBACK snoop in that cycle is
+   looked up instead, and the request takes the slot in the next cycle in
+   which it asks.
+
+Its lookup then meets no lookup of its set in T1 or T2 but own castout and
+WRITEBACK snoops, which take no entry. If it fails, an entry, the lack of one,
+the pending writes or the miss notices explain the failure, and it waits for
+the event. The one exception is a castout that finds every way of its set held
+by entries and by the line of such a snoop, which clears its way again. So a
+request loses at most 3 lookups to the snoops and lookups
+ahead of it before it clears its way. In the longest case three lookups fail 3
+cycles apart and two cycles clear, so its first cleared lookup starts (cycle
+1) at most 11 cycles after the cycle in which the request first asks for the
+slot, plus one cycle for each own castout or WRITEBACK snoop that it lets pass
+in a third cycle.
+
+A snoop is answered nack without a lookup only for a new request, for one
+woken by an event, for one that passed the test, and in a clearing, which
+costs at most 3 nacks. A request clears its way once when its count reaches 3
+and then at most once for each event of the kind that it waits for, so these
+nacks stay bounded by the requests and events of the slice. A clearing never
+keeps out a castout or WRITEBACK snoop of the slice's own cluster, because the
+entry that the request waits for may wait for exactly that snoop, and an
+unrelated event could otherwise nack it at every retry.
 
 A READ that hits hands the line over to the cluster. The slice sends four FILL
 beats that carry its own state as the granted state, and invalidates its way
@@ -696,9 +774,10 @@ A CASTOUT is taken when all of these hold:
   invalid way that only a castout lookup in T1 or T2 held without taking an
   entry.
 
-Only an L2 castout, and a castout from another node while CTRL.accept is set,
-holds a victim way during its lookup. The castout then reserves the line's own
-way if the line is valid in the set, otherwise the lowest invalid way,
+Only an L2 castout, and a castout from another node that meets the first
+condition for acceptance under "Snoops and partial responses", holds a victim
+way during its lookup. The castout then reserves the line's own way if the
+line is valid in the set, otherwise the lowest invalid way,
 otherwise the pseudo-LRU way among those not held. An invalid way that a
 castout lookup in T1 or T2 held is free once that lookup has taken no entry,
 and the castout takes the lowest such way rather than evict a line. An
@@ -1054,15 +1133,33 @@ These bounds count from the slice pin to the slice pin.
 * The first FILL beat of an L2 read that hits comes 7 cycles after the
   request, or 8 when the request lost one cycle of arbitration to a snoop.
   The bound is 8. It holds for a request that finds no earlier request of
-  its link waiting in the slice, no earlier packet of the slice waiting or
-  leaving, its bank free, no castout beat ready to be written in the slice
-  when its read starts, and a dout credit. The slice sends its packets in
+  its link waiting in the slice, an entry free for it within the limit on
+  work from the L2 link, no earlier packet of the slice waiting or leaving,
+  its bank free, no castout beat for its bank ready to be written when its
+  read starts, and a dout credit. The slice sends its packets in
   the order it decided them, one line every 4 cycles, so a hit behind
-  another packet waits for it. A line read does not start while a castout
-  beat is ready to be written, so a hit behind castout data waits for it in
-  the same way. A castout lookup of the same set in T1 or T2
-  holds its chosen victim way, so a read that hits in that way is looked up
-  again and waits about 3 cycles more. The bound does not cover that read.
+  another packet waits for it. A lookup of the same line in T1 or T2, or a
+  castout lookup of the same set that holds its chosen victim way, fails
+  the read's lookup, and the read is looked up again. The bound therefore
+  does not cover a read with a snoop of its line, or a castout snoop from
+  another node to its set while CTRL.accept is set, at the slice pin from 2
+  cycles before the request to the cycle of the request.
+* With castout beats for its bank ready to be written when its read would
+  start, and the other conditions of the bound above, the first FILL beat
+  of an L2 read that hits comes at most 12 cycles after the request,
+  because such beats hold a line read back for at most 4 cycles.
+* An L2 READ of a line that the slice does not hold gets its MISS beat at
+  most 18 cycles after the request, whatever snoops of other nodes arrive,
+  when CTRL.accept is clear from the request to the MISS beat, the slice
+  holds no entry for the line (no castout or write-back of it in flight),
+  no MISS beat waits to leave, no castout or WRITEBACK snoop from its own
+  cluster arrives meanwhile, and the other conditions of the 8-cycle bound
+  hold. The 11 cycles of the clearing bound under "L2 requests" are added
+  to the 7 of an undisturbed read. A READ snoop of the line in every cycle
+  is such a case. A read that hits has no such bound under snoops, because
+  a snoop of its line that is looked up first takes an entry and holds the
+  read until that snoop's combined response, and a snoop of another line
+  can take the entry that the read needs.
 
 At the top pins the spine adds 2 cycles before the slice pin (pin register
 and link-stage register) and 4 after it (station register, switch buffer,
@@ -1106,10 +1203,14 @@ the testbench must accept both.
        entry waits.
    * - two castouts to one set
      - The later waits in the skid buffer until the earlier's entry is
-       freed, because a set holds one castout or accept entry. An accepted
-       castout blocks an own castout of the set in the same way, and an own
-       castout makes the slice answer a foreign castout of the set with
-       none.
+       freed, because a set holds one castout or accept entry. An accept
+       entry blocks an own castout of the set in the same way, but a slice
+       takes no accept entry while an own castout waits in its skid buffer,
+       so the own castout waits only for accept entries taken before it
+       arrived. A castout from another node of the set is then not accepted
+       while an own castout entry of the set lives, and not accepted for any
+       set while an own castout waits in the skid buffer. It is answered from
+       the tag state, ack on a hit and none on a miss.
    * - castout and a snoop to its victim line
      - From the castout's lookup on, the victim line is guarded and its
        READ, READ_OWN and UPGRADE snoops are answered nack. A dirty victim
@@ -1137,7 +1238,20 @@ the testbench must accept both.
        request that waits after a failed lookup takes no part until it may
        ask again. A request that failed only on the lookups ahead of it takes
        the slot from a snoop only after losing to a snoop that passes the
-       test under "L2 requests".
+       test under "L2 requests". From the cycle after a request has lost 3
+       lookups, it clears its way as described there instead, and takes the
+       slot in the third cycle in which it asks, unless an own castout or
+       WRITEBACK snoop arrives in that cycle.
+   * - line read and castout beats in the data banks
+     - A line read (fill, supply or victim) is ready to start when its
+       packet is first in line and the dout path has room. It starts in a
+       cycle in which no castout beat for its bank is ready to be written,
+       or once 4 castout beats for its bank have been written while it was
+       ready. It then keeps its bank for its four beats, and a castout beat
+       for that bank waits. Beats for the other bank are written meanwhile.
+       A line read therefore waits for at most 4 castout beats, and a
+       castout beat for at most the 4 beats of one line read. A beat that
+       waits for its victim's read is not ready.
    * - two slices' beats for ring_tx
      - Round robin by packet. The order between slices is free, and the
        beats of one packet stay together.

@@ -198,13 +198,15 @@ Units
 
 Arbitration gives the lookup slot to a snoop, except that an L2 request that
 has lost once wins the next cycle. That cycle's snoop is answered nack without
-a lookup, so neither side starves and a new L2 request waits at most one
-cycle. Only a request that may ask for the slot takes part. After a failed
-lookup the request waits until the slice frees a tracker entry, writes a
-pending tag write or sends a miss notice, when one of these events is the only
-thing that can change its outcome. That is the case when an entry, a full
-pending-write queue or full miss-notice queue explains the failure, or when
-the lookup met no lookup of its set in T1 or T2. Without the wait, a replayed
+a lookup, so a new L2 request waits at most one cycle for the slot. Only a
+request that may ask for the slot takes part. After a failed lookup the
+request waits for the event that can change its outcome, when there is one: a
+freed tracker entry when an entry or the lack of one explains the failure, or
+when the lookup met no lookup of its set in T1 or T2, a written pending tag
+write when the pending-write queue was full, and a sent miss notice when the
+miss-notice queue was full. An event of another kind does not wake it, because
+a request that has lost three lookups clears its way on every wake, which costs
+snoops nacks. Without the wait, a replayed
 request would win every other cycle, and with two slices one cycle apart on
 the ring every castout snoop could be answered nack by one of them, so no
 castout would ever complete.
@@ -217,11 +219,26 @@ holding a victim way in its set. Were it to ask again with the lost-once
 priority, a castout waiting behind a kept castout of its set would meet every
 castout snoop of that set, win the slot and nack the next snoop, and with
 castouts to one set from all four clusters every castout snoop would be nacked
-by some slice. Only L2 castouts, and castouts from another node while
-CTRL.accept is set, hold a victim way during their lookup, because no other
-lookup can take a castout or accept entry. A set counts as holding a castout
+by some slice. Only L2 castouts, and castouts from another node that the slice
+may accept (CTRL.accept set and no castout of its own cluster in its skid
+buffer), hold a victim way during their lookup, because no other lookup can
+take a castout or accept entry. A set counts as holding a castout
 entry only once a lookup has taken one, so a castout lookup ahead that took no
 entry neither fails the castout behind it nor keeps it off an empty way.
+
+Giving way alone does not bound the wait. READ snoops of the line of an L2
+READ, which its own cluster answers nack and which therefore come back as
+retries, all fail the test, and at every free slot the lookup meets the
+previous one in T1. The oldest request of the skid buffer therefore counts the
+cycles in which a snoop took the slot from it and its failed lookups, with 2
+bits that saturate at 3. At 3 it clears its way each time it asks: for two
+cycles the snoops of its set are answered nack without a lookup, and in the
+third cycle it takes the slot. Castout and WRITEBACK snoops of the slice's own
+cluster are let through, because the entry that the request waits for may be
+waiting for one of them. The cleared lookup meets no lookup of its set, so if
+it fails it waits for an event. A read of a line that the slice does not hold
+then gets its MISS beat within 18 cycles under any stream of snoops from
+other nodes.
 
 Tracker and allocation
 ----------------------
@@ -268,7 +285,13 @@ could nack each other's snoops for ever.
 Four entries are kept for snoops. Work that starts on the L2 link (castouts,
 their victims and transfers) holds at most TRACKER_ENTRIES minus 4 entries, so
 a tracker full of castouts still answers snoops and two slices cannot block
-each other. A castout or accept whose victim way holds a dirty line takes a
+each other. In the other direction, snoop and accept entries hold at most
+TRACKER_ENTRIES minus 2, so an L2 request that waits for an entry finds two
+free once the earlier work of its link has ended, however many snoops hit in
+the meantime. A slice takes no accept entry while a castout of its own cluster
+waits in its skid buffer. An accept entry could otherwise keep that castout
+out of its set while the accepted castout's home slice does the same to it,
+and the two would retry for ever. A castout or accept whose victim way holds a dirty line takes a
 second, dormant entry at its lookup, which becomes the victim entry when the
 line is kept. The combined response therefore never needs a free entry, and
 the dormant entry is freed when the castout is not kept. A castout entry
@@ -314,12 +337,14 @@ Incoming castout data is written from the head of the din receive buffer into
 the way that its entry reserved. The din buffer must drain at a beat a cycle,
 because the spine's ring_rx buffer serves all four slices, and a beat that
 waits there for one slice holds the beats for the others behind it. A line read
-therefore starts only in a cycle in which no castout beat is ready to be
-written, in either bank, and once started it keeps its bank for its four beats.
-A write waits at most 3 cycles, when its data arrives just after a read has
-begun. The din loop has 2 spare entries, so such a wait can hold up the spine's
-next beat for this slice for one cycle. A read waits as long as castout data
-reaches the head of the din buffer without a gap. No read of a kept line can
+therefore starts only in a cycle in which no castout beat for its bank is ready
+to be written, and once started it keeps its bank for its four beats. Beats for
+the other bank go on meanwhile. So that gapless castout data cannot hold a read
+off for ever, a read that has seen 4 beats for its bank written ahead of it
+starts in the next cycle regardless (a 3-bit count per slice). A read therefore
+waits for at most 4 beats, and a write waits at most 4 cycles, when a read has
+begun just before it. The din loop has 2 spare entries, so such a wait can hold
+up the spine's next beat for this slice for up to 2 cycles. No read of a kept line can
 meet its pending beats, because the line's entry lives until the fourth beat is
 in the SRAM and every read of the line waits for the entry. A dirty line that a
 kept line displaces is read out before any beat of the new line is written,
@@ -424,8 +449,9 @@ way is sent to the bank in cycle 3, the SRAM reads in cycle 5 and the first
 beat is at the pin in cycle 7. The arbitration rule costs an L2 request at most
 one cycle, so the first beat arrives in cycle 8 at worst, which is the bound.
 There is no margin, and any added stage on this path breaks the bound. The
-bound needs the bank and dout to be free and no castout beat ready to be
-written when the read starts. A hit behind another line on dout
+bound needs the bank and dout to be free and no castout beat for its bank
+ready to be written when the read starts. Castout beats can add at most 4
+cycles, for 12. A hit behind another line on dout
 waits in order, because dout carries one line every 4 cycles, and the
 testbench reports that wait.
 
@@ -766,9 +792,9 @@ the latency bound.
 The protocol and the tag pipeline are model-checked in Murphi with rumur, and
 ``make model`` runs both outside CI with 4 threads. It fails when rumur is
 missing, when a model reports an error and when a model runs past 300 s. Each
-model has one switch for every rule fix it relies on, and clearing a switch
-replays the counterexample that led to the fix. The figures below are from
-the last run of ``make model``.
+model has one switch for every rule fix whose failure it can show, and
+clearing a switch replays the counterexample that led to the fix. The figures
+below are from the last run of ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -784,27 +810,59 @@ the last run of ``make model``.
        castouts, peer victims and the dirty-victim flow
      - single owner and supplier, data value, response order, unexpected
        messages, and that every tracker entry can be freed
-     - no error, 3,553,267 states, 178 s
+     - no error, 3,553,267 states, 142 s
    * - l3_tag_pipe
-     - one slice and one set cycle by cycle, with two ways, three lines,
-       three tracker entries, the arbitration, the T1 and T2 compare, the
-       pending-write bypass, victim choice, the sweep and one data bank with
-       its write buffer
-     - duplicate tags, way reservation, stale answers, the write buffer and
-       the arbitration bound, safety only
-     - no error, 15,009,101 states, 91 s
+     - one slice and one set cycle by cycle, with one way, two lines, three
+       tracker entries and one skid-buffer entry, the arbitration with giving
+       way, release events and clearing, the T1 and T2 compare, the
+       pending-write bypass, victim choice, acceptance, the sweep and retry
+       storms
+     - duplicate tags, way reservation, stale answers, the arbitration bound,
+       and that every L2 request can be taken and every tracker entry freed
+     - no error, 256,868 states, 37 s (6 s to explore, the rest for
+       liveness)
 
 The message model leaves out tracker capacity, credits, reset and parity. It
 moves a data packet as one message and hands a snoop, and later its combined
 response, to every agent in one step, so beat order and timing are left to the
-pipeline model. The pipeline model leaves out READ, UPGRADE and WRITEBACK
-snoops, dirty own castouts, pseudo-LRU and the register side, and it lets a
-combined response come sooner than 12 cycles, which covers the real timing.
-Its liveness proof runs past five minutes, so it checks safety only, and
-progress in the pipeline is checked by the bench alone (castout_set and
-snoop_storm). The models found six faults in the rules while the
-specification was written (R18 to R23 in "Design review"), and settled the
-cluster's rules in "Ersekujvar-L3 quadrant interface", section "L2 requests".
+bench. The pipeline model leaves out READ, UPGRADE and WRITEBACK snoops, dirty
+own castouts, pseudo-LRU and the register side, and it lets a combined
+response come sooner than 12 cycles, which covers the real timing.
+
+The pipeline model once had two ways, three lines and the data bank, and its
+liveness check then ran past five minutes at 15 million states. It was cut to
+the smallest size at which the review's cases still arise. One way and two
+lines are enough for two castouts to meet on one way (S5), for a castout to
+displace a dirty line with a dormant entry (R23) and for a lookup to meet the
+victim guard (R18). Three entries are the fewest that leave snoop and accept
+entries the one entry that TRACKER_ENTRIES minus 2 becomes at this size. The
+skid buffer holds one request, so younger requests of the link and the L2
+share of TRACKER_ENTRIES minus 4 are left out. The data bank and its write
+buffer are left out as well, because a line read ends and a kept line's
+fourth CO_DATA beat is written in whatever cycle the environment chooses. Beat
+order, forwarding from the write buffer and the read priority of R4 and R26
+are therefore checked by the bench alone.
+
+The liveness properties ask that from every reachable state some path takes
+the L2 request and frees every tracker entry. An environment that may always
+go quiet meets this trivially, so the environment may also start a retry
+storm while an L2 request waits. From then on a snoop of one kind and line
+comes every cycle, or a peer castout of a new line every cycle, except for an
+own castout snoop that a castout entry waits for, and every combined response
+to a snoop or accept entry is RETRY. The storm never ends. With their fixes
+switched off, the storms reproduce the faults of R24, R25 and R28. Clearing
+CLEAR_WAY gives R25 (an L2 READ that gives way to a READ_OWN of its line in
+every cycle), and clearing CASTOUT_SNOOP_PASSES gives R28. R24 shows only with
+both CLEAR_WAY and DECLINE_WHILE_CASTOUT_WAITS cleared, L2 castouts alone and
+a storm of peer castouts of new lines, because in a single slice either rule
+alone gets the own castout past the accept entries. The cases of R29 and R31
+need more ways, lines or own castouts than the model holds, so their rules
+(the snoop share, waking on the cause of the failure) are in the model without
+a switch, and with either taken out the check still passes.
+
+The models found six faults in the rules while the specification was written
+(R18 to R23 in "Design review"), and settled the cluster's rules in
+"Ersekujvar-L3 quadrant interface", section "L2 requests".
 
 Once the bench passes, mutants run in CI and a survivor gets a better test.
 Line and branch coverage runs in CI from RTL freeze on.

@@ -1,43 +1,54 @@
 -- Ersekujvar-L3 slice tag pipeline, one set, cycle by cycle
 
--- The environment fills the input registers (snoop pin, L2 link, combined
--- response, CO_DATA beat) in three rules, and the last of them runs one
--- clk_core cycle. Separate rules make the choices add instead of multiply.
--- The ingress registers hold cycle 0, T1 the end of cycle 1 and T2 the end of
--- cycle 2. Cycle 3 answers from T2 and allocates the tracker entry.
+-- Every rule but two runs one clk_core cycle, so the states between rules
+-- are cycle boundaries. The ingress registers hold cycle 0, T1 the end of
+-- cycle 1 and T2 the end of cycle 2. Cycle 3 answers from T2 and allocates
+-- the tracker entry.
 
 const
-  WAYS: 2;
-  LINES: 3;
+  WAYS: 1;
+  LINES: 2;
   ENTRIES: 3;
-  SKID_DEPTH: 1;
   WRITE_QUEUE: 3;
-  BEATS: 2;
-  BUFFER_DEPTH: 1;
   SWEEP_CYCLES: 2;
 
-  -- At most two snoop lookups in the pipe at once; false lets a snoop come
-  -- every cycle (needed to replay the arbitration counterexample).
+  -- A peer's castout of a line that no other request of the model uses
+  NEW_LINE: LINES;
+
+  -- Snoop and accept entries may hold this many, as TRACKER_ENTRIES minus 2
+  -- does in the slice
+  SNOOP_SHARE: ENTRIES - 2;
+
+  -- At most two snoop lookups in the pipe at once outside a retry storm
   SNOOP_LIMIT: true;
 
-  -- Design rules under test. Setting one false replays its counterexample.
+  -- CTRL.accept
+  ACCEPT: true;
+
+  -- The environment may start a retry storm while an L2 request waits
+  RETRY_STORMS: true;
+
+  -- Design rules under test. Setting one false replays its counterexample,
+  -- except that R24's lock-up needs both DECLINE_WHILE_CASTOUT_WAITS and
+  -- CLEAR_WAY false, because in one slice either rule lets the castout in.
   COMPARE_T1_T2: true;
   SKIP_RESERVED_WAYS: true;
-  HOLD_UNTIL_WRITTEN: true;
   SWEEP_AFTER_RESET: true;
   L2_WINS_AFTER_LOSS: true;
   GUARD_VICTIM_LINE: true;
+  DECLINE_WHILE_CASTOUT_WAITS: true;
+  CLEAR_WAY: true;
+  CASTOUT_SNOOP_PASSES: true;
 
 type
   Way: 0..WAYS-1;
   Line: 0..LINES-1;
+  LineId: 0..LINES;
   EntryIndex: 0..ENTRIES-1;
   EntryCount: 0..ENTRIES;
-  Beat: 0..BEATS-1;
-  SkidIndex: 0..SKID_DEPTH-1;
   WayMask: array [Way] of boolean;
 
-  State: enum {I, S, O, M};
+  State: enum {I, S, O};
 
   Tag: record
     line: Line;
@@ -62,12 +73,17 @@ type
     from_l2: boolean;
     snoop: SnoopKind;
     l2: L2Kind;
-    skid_slot: SkidIndex;
-    line: Line;
-    nack_only: boolean;
+    line: LineId;
+    holds: boolean;
     tracker_hit: boolean;
+    entry_hit: boolean;
+    castout_in_set: boolean;
+    crowded: boolean;
+    freed: boolean;
+    written: boolean;
     own_entry: EntryIndex;
-    reserved: WayMask;
+    entry_ways: WayMask;
+    ahead_ways: WayMask;
     view: TagSet;
     hit: boolean;
     hit_way: Way;
@@ -76,40 +92,40 @@ type
     victim_way: Way;
     victim_valid: boolean;
     victim_line: Line;
+    victim_dirty: boolean;
+    ahead_free: WayMask;
   end;
 
-  EntryKind: enum {FREE, SNOOP_HIT, TRANSFER, OWN_CASTOUT, ACCEPT, VICTIM};
+  EntryKind: enum {FREE, SNOOP_HIT, TRANSFER, OWN_CASTOUT, ACCEPT_ENTRY, VICTIM};
   Phase: enum {WAIT_SNOOP, WAIT_CRESP, WAIT_DATA, READ_OUT, WAIT_WRITEBACK};
 
   Entry: record
     kind: EntryKind;
     phase: Phase;
-    line: Line;
+    line: LineId;
     way: Way;
-    snoop: SnoopKind;
     state: State;
     order: 0..ENTRIES-1;
-    beat: Beat;
     guard_valid: boolean;
     guard_line: Line;
   end;
   Tracker: array [EntryIndex] of Entry;
 
-  SkidEntry: record
+  -- The skid buffer holds one request
+  Cause: enum {ENTRY_FREED, TAG_WRITTEN};
+  Request: record
+    valid: boolean;
     kind: L2Kind;
     line: Line;
-    state: State;
     in_flight: boolean;
-  end;
-
-  BufferBeat: record
-    way: Way;
-    beat: Beat;
-    line: Line;
+    waiting: boolean;
+    cause: Cause;
+    yielding: boolean;
+    lost: 0..3;
+    step: 0..2;
   end;
 
   CrespClass: enum {RETRY, DONE, PLACE_HERE, PLACE_ELSEWHERE};
-  InputPhase: enum {CHOOSE_SNOOP, CHOOSE_L2, CHOOSE_CRESP};
   CastoutPhase: enum {NO_CASTOUT, CASTOUT_SENT};
 
 var
@@ -119,8 +135,7 @@ var
   sweep: 0..SWEEP_CYCLES;
 
   snoop_pin: Lookup;
-  skid: array [SkidIndex] of SkidEntry;
-  skid_count: 0..SKID_DEPTH;
+  request: Request;
   l2_lost: boolean;
 
   t1: Lookup;
@@ -132,18 +147,16 @@ var
   cresp_valid: boolean;
   cresp_class: CrespClass;
 
-  data: array [Way] of array [Beat] of Line;
-  buffer: array [0..BUFFER_DEPTH-1] of BufferBeat;
-  buffer_count: 0..BUFFER_DEPTH;
-  credits: 0..BUFFER_DEPTH;
-  beat_valid: boolean;
-  write_turn: boolean;
-
   castout: CastoutPhase;
   castout_line: Line;
-  data_beat: 0..BEATS;
 
-  input: InputPhase;
+  storm: boolean;
+  storm_kind: SnoopKind;
+  storm_line: LineId;
+
+  -- release events of the cycle
+  freed: boolean;
+  written: boolean;
 
 
 -- Tags
@@ -155,7 +168,7 @@ end;
 
 function Dirty(state: State): boolean;
 begin
-  return state = O | state = M;
+  return state = O;
 end;
 
 function Merge(set: TagSet; bypass: WriteQueue): TagSet;
@@ -187,6 +200,11 @@ end;
 
 -- Tracker
 
+function SameLine(a: LineId; b: LineId): boolean;
+begin
+  return a = b & a != NEW_LINE;
+end;
+
 function Live(e: EntryIndex): boolean;
 begin
   return entry[e].kind != FREE;
@@ -194,10 +212,19 @@ end;
 
 function CastoutType(kind: EntryKind): boolean;
 begin
-  return kind = OWN_CASTOUT | kind = ACCEPT;
+  return kind = OWN_CASTOUT | kind = ACCEPT_ENTRY;
 end;
 
-function FreeCount(): EntryCount;
+-- A castout or accept entry whose way holds a dirty line keeps a dormant
+-- entry until its combined response
+function Dormant(e: EntryIndex): boolean;
+begin
+  return CastoutType(entry[e].kind) & (entry[e].phase = WAIT_SNOOP | entry[e].phase = WAIT_CRESP)
+         & Valid(true_set[entry[e].way]) & Dirty(true_set[entry[e].way].state)
+         & true_set[entry[e].way].line != entry[e].line;
+end;
+
+function Available(): EntryCount;
 var count: EntryCount;
 begin
   count := 0;
@@ -206,21 +233,31 @@ begin
       count := count + 1;
     end;
   end;
+  for e: EntryIndex do
+    if Dormant(e) then
+      count := count - 1;
+    end;
+  end;
   return count;
 end;
 
--- A castout or accepted victim keeps one more entry in reserve until its
--- combined response, for the dirty line that it may displace.
-function Available(): EntryCount;
-var count: EntryCount;
+-- Room for a snoop or accept entry that needs this many
+function SnoopRoom(need: EntryCount): boolean;
+var share: EntryCount;
 begin
-  count := FreeCount();
-  if exists e: EntryIndex do
-       CastoutType(entry[e].kind) & (entry[e].phase = WAIT_SNOOP | entry[e].phase = WAIT_CRESP)
-     end then
-    count := count - 1;
+  if Available() < need then
+    return false;
   end;
-  return count;
+  share := 0;
+  for e: EntryIndex do
+    if entry[e].kind = SNOOP_HIT | entry[e].kind = ACCEPT_ENTRY then
+      share := share + 1;
+      if Dormant(e) then
+        share := share + 1;
+      end;
+    end;
+  end;
+  return share + need <= SNOOP_SHARE;
 end;
 
 function FirstFree(): EntryIndex;
@@ -248,18 +285,18 @@ begin
   return mask;
 end;
 
--- Ways that a lookup in T2 will take in its cycle 3
+-- Ways that a lookup in T2 holds: its hit way and its victim way
 function LookupWays(lookup: Lookup): WayMask;
 var mask: WayMask;
 begin
   for w: Way do
     mask[w] := false;
   end;
-  if lookup.valid & !lookup.nack_only & !lookup.tracker_hit then
+  if lookup.valid then
     if lookup.hit then
       mask[lookup.hit_way] := true;
     end;
-    if lookup.victim_ok then
+    if lookup.holds & lookup.victim_ok then
       mask[lookup.victim_way] := true;
     end;
   end;
@@ -290,6 +327,7 @@ procedure Release(e: EntryIndex);
 begin
   undefine entry[e];
   entry[e].kind := FREE;
+  freed := true;
 end;
 
 function Oldest(): EntryIndex;
@@ -302,20 +340,6 @@ begin
   error "no entry waits for a combined response";
 end;
 
-procedure PopSkid(slot: SkidIndex);
-begin
-  for i := 0 to SKID_DEPTH - 1 do
-    if i >= slot & i + 1 < SKID_DEPTH then
-      skid[i] := skid[i + 1];
-    end;
-  end;
-  undefine skid[SKID_DEPTH - 1];
-  skid_count := skid_count - 1;
-  if t1.valid & t1.from_l2 & t1.skid_slot > slot then
-    t1.skid_slot := t1.skid_slot - 1;
-  end;
-end;
-
 
 -- Combined response for the oldest waiting entry
 
@@ -325,19 +349,17 @@ var
   victim: EntryIndex;
 begin
   way := entry[e].way;
-  if Valid(true_set[way]) & Dirty(true_set[way].state) then
+  if Valid(true_set[way]) & Dirty(true_set[way].state) & true_set[way].line != entry[e].line then
     victim := FirstFree();
     entry[victim].kind := VICTIM;
     entry[victim].phase := READ_OUT;
     entry[victim].line := true_set[way].line;
     entry[victim].way := way;
-    entry[victim].beat := 0;
   end;
   Rewrite(way, entry[e].line, entry[e].state);
   entry[e].phase := WAIT_DATA;
   entry[e].guard_valid := false;
   undefine entry[e].guard_line;
-  data_beat := 0;
   if entry[e].kind = OWN_CASTOUT then
     castout := NO_CASTOUT;
     undefine castout_line;
@@ -354,7 +376,6 @@ begin
   case SNOOP_HIT:
     if cresp_class = DONE then
       Rewrite(entry[e].way, entry[e].line, I);
-      undefine data[entry[e].way];
     end;
     Release(e);
   case OWN_CASTOUT:
@@ -368,7 +389,7 @@ begin
       castout := NO_CASTOUT;
       undefine castout_line;
     end;
-  case ACCEPT:
+  case ACCEPT_ENTRY:
     if cresp_class = PLACE_HERE then
       Keep(e);
     else
@@ -380,22 +401,87 @@ begin
 end;
 
 
--- Cycle 3: partial response and tracker allocation
+-- Data bank, abstracted: a line read ends, or a kept line's fourth CO_DATA
+-- beat is written (not before its victim's read has ended)
 
-procedure SetGuard(e: EntryIndex; lookup: Lookup);
+function ReadOut(): EntryCount;
 begin
-  entry[e].guard_valid := lookup.victim_valid;
-  if lookup.victim_valid then
-    entry[e].guard_line := lookup.victim_line;
+  for e: EntryIndex do
+    if Live(e) & entry[e].phase = READ_OUT then
+      return e;
+    end;
+  end;
+  return ENTRIES;
+end;
+
+function Written(): EntryCount;
+begin
+  for e: EntryIndex do
+    if CastoutType(entry[e].kind) & entry[e].phase = WAIT_DATA
+       & !exists f: EntryIndex do
+            entry[f].kind = VICTIM & entry[f].phase = READ_OUT & entry[f].way = entry[e].way
+          end then
+      return e;
+    end;
+  end;
+  return ENTRIES;
+end;
+
+procedure DataCycle(data: 0..2);
+var e: EntryCount;
+begin
+  if data = 1 then
+    e := ReadOut();
+    if entry[e].kind = TRANSFER then
+      Release(e);
+    else
+      entry[e].phase := WAIT_WRITEBACK;
+    end;
+  elsif data = 2 then
+    Release(Written());
   end;
 end;
 
-procedure Answer(lookup: Lookup; old_true: TagSet);
+
+-- Cycle 3: partial response, tracker allocation, L2 retire or replay
+
+procedure SetGuard(e: EntryIndex; valid: boolean; line: Line);
+begin
+  entry[e].guard_valid := valid;
+  if valid then
+    entry[e].guard_line := line;
+  end;
+end;
+
+-- A castout takes an empty way that only a castout lookup ahead held, if
+-- that lookup took no entry, rather than evict a line
+function TakesAheadFree(lookup: Lookup): boolean;
+begin
+  return (exists w: Way do lookup.ahead_free[w] end) & (!lookup.victim_ok | lookup.victim_valid);
+end;
+
+function AheadFreeWay(lookup: Lookup): Way;
+begin
+  for w: Way do
+    if lookup.ahead_free[w] then
+      return w;
+    end;
+  end;
+  error "no empty way freed by a lookup ahead";
+end;
+
+procedure Answer(lookup: Lookup; old_true: TagSet; var taken: boolean;
+                 var replay: boolean; var held: boolean; var cause: Cause);
 var
   e: EntryIndex;
   hit: boolean;
+  found: boolean;
+  way: Way;
+  victim_valid: boolean;
+  victim_line: Line;
+  need: EntryCount;
 begin
-  if !lookup.valid | lookup.nack_only then
+  if !lookup.valid then
     return;
   end;
 
@@ -412,8 +498,32 @@ begin
     end;
   end;
 
+  -- final victim way of a castout lookup
+  found := false;
+  victim_valid := false;
+  need := 1;
+  if lookup.from_l2 & lookup.holds & lookup.hit then
+    found := true;
+    way := lookup.hit_way;
+  elsif lookup.holds & !lookup.hit then
+    if TakesAheadFree(lookup) then
+      found := true;
+      way := AheadFreeWay(lookup);
+    elsif lookup.victim_ok then
+      found := true;
+      way := lookup.victim_way;
+      victim_valid := lookup.victim_valid;
+      if victim_valid then
+        victim_line := lookup.victim_line;
+        if lookup.victim_dirty then
+          need := 2;
+        end;
+      end;
+    end;
+  end;
+
   if !lookup.from_l2 then
-    if lookup.tracker_hit then
+    if lookup.tracker_hit & lookup.snoop != CASTOUT_FOREIGN then
       if lookup.snoop = CASTOUT_OWN & !isundefined(lookup.own_entry) then
         assert entry[lookup.own_entry].kind = OWN_CASTOUT & entry[lookup.own_entry].phase = WAIT_SNOOP
                "own castout entry changed under its snoop";
@@ -423,34 +533,42 @@ begin
     end;
     switch lookup.snoop
     case READ_OWN:
-      if lookup.hit & Available() > 0 then
+      if lookup.hit & SnoopRoom(1) then
         e := FirstFree();
         entry[e].kind := SNOOP_HIT;
         entry[e].line := lookup.line;
         entry[e].way := lookup.hit_way;
-        entry[e].snoop := lookup.snoop;
         Wait(e);
       end;
     case CASTOUT_FOREIGN:
-      if !lookup.hit & lookup.victim_ok & Available() >= 2
-         & !exists f: EntryIndex do CastoutType(entry[f].kind) end then
+      if lookup.holds & !lookup.hit & !lookup.tracker_hit & !lookup.castout_in_set & found
+         & SnoopRoom(need) then
+        assert victim_valid = Valid(old_true[way])
+               & (victim_valid -> (old_true[way].line = victim_line
+                                   & Dirty(old_true[way].state) = (need = 2)))
+               "victim chosen from stale tag state";
         e := FirstFree();
-        entry[e].kind := ACCEPT;
+        entry[e].kind := ACCEPT_ENTRY;
         entry[e].line := lookup.line;
-        entry[e].way := lookup.victim_way;
+        entry[e].way := way;
         entry[e].state := O;
-        SetGuard(e, lookup);
+        SetGuard(e, victim_valid, victim_line);
         Wait(e);
+        taken := true;
       end;
     else
     end;
     return;
   end;
 
-  -- L2 requests stay in the skid buffer until a lookup succeeds
+  -- L2 request: retire, or replay and say whether an event must come first
   if lookup.l2 = L2_READ then
-    if lookup.tracker_hit | (lookup.hit & Available() = 0) then
-      skid[lookup.skid_slot].in_flight := false;
+    if lookup.tracker_hit | (lookup.hit & (Available() = 0 | writes.count = WRITE_QUEUE)) then
+      replay := true;
+      held := lookup.entry_hit | !lookup.tracker_hit;
+      if !lookup.tracker_hit & Available() > 0 then
+        cause := TAG_WRITTEN;
+      end;
       return;
     end;
     if lookup.hit then
@@ -459,25 +577,35 @@ begin
       entry[e].phase := READ_OUT;
       entry[e].line := lookup.line;
       entry[e].way := lookup.hit_way;
-      entry[e].beat := 0;
       Rewrite(lookup.hit_way, lookup.line, I);
     end;
-    PopSkid(lookup.skid_slot);
   else
-    if lookup.tracker_hit | !lookup.victim_ok | Available() < 2
-       | exists f: EntryIndex do CastoutType(entry[f].kind) end then
-      skid[lookup.skid_slot].in_flight := false;
+    if lookup.tracker_hit | lookup.castout_in_set | !found | Available() < need then
+      replay := true;
+      held := lookup.entry_hit | lookup.castout_in_set | Available() = 0;
       return;
     end;
     e := FirstFree();
     entry[e].kind := OWN_CASTOUT;
     entry[e].phase := WAIT_SNOOP;
     entry[e].line := lookup.line;
-    entry[e].way := lookup.victim_way;
-    entry[e].state := skid[lookup.skid_slot].state;
-    SetGuard(e, lookup);
-    PopSkid(lookup.skid_slot);
+    entry[e].way := way;
+
+    -- A line already in the set keeps its way and the stronger state
+    if lookup.hit then
+      entry[e].state := lookup.hit_state;
+    else
+      assert victim_valid = Valid(old_true[way])
+             & (victim_valid -> (old_true[way].line = victim_line
+                                 & Dirty(old_true[way].state) = (need = 2)))
+             "victim chosen from stale tag state";
+      entry[e].state := S;
+    end;
+    SetGuard(e, victim_valid, victim_line);
+    taken := true;
   end;
+  undefine request;
+  request.valid := false;
 end;
 
 
@@ -494,9 +622,9 @@ procedure Compare(var lookup: Lookup; ahead: Lookup);
 var
   merged: TagSet;
   mask: WayMask;
-  ahead_ways: WayMask;
+  ahead_now: WayMask;
 begin
-  if !lookup.valid | lookup.nack_only then
+  if !lookup.valid then
     return;
   end;
   merged := lookup.view;
@@ -513,21 +641,21 @@ begin
 
   -- A hit on the victim way of the castout lookup just ahead is a tracker hit
   if GUARD_VICTIM_LINE & Guarded(lookup) & lookup.hit & !lookup.tracker_hit
-     & ahead.valid & !ahead.nack_only & !ahead.tracker_hit
-     & ahead.victim_ok & ahead.victim_way = lookup.hit_way then
+     & ahead.valid & ahead.holds & ahead.victim_ok & ahead.victim_way = lookup.hit_way then
     lookup.tracker_hit := true;
   end;
 
   -- victim: an unreserved invalid way, else the first unreserved way
   lookup.victim_ok := false;
-  if lookup.tracker_hit | lookup.hit
-     | !((lookup.from_l2 & lookup.l2 = L2_CASTOUT) | (!lookup.from_l2 & lookup.snoop = CASTOUT_FOREIGN)) then
-    undefine lookup.reserved;
+  if !lookup.holds | lookup.hit then
+    undefine lookup.entry_ways;
+    undefine lookup.ahead_ways;
     return;
   end;
-  ahead_ways := LookupWays(ahead);
+  ahead_now := LookupWays(ahead);
   for w: Way do
-    mask[w] := SKIP_RESERVED_WAYS & (lookup.reserved[w] | ahead_ways[w]);
+    mask[w] := SKIP_RESERVED_WAYS & (lookup.entry_ways[w] | lookup.ahead_ways[w] | ahead_now[w]);
+    lookup.ahead_free[w] := mask[w] & !lookup.entry_ways[w] & !Valid(merged[w]);
   end;
   for w: Way do
     if !lookup.victim_ok & !mask[w] & !Valid(merged[w]) then
@@ -545,202 +673,163 @@ begin
     lookup.victim_valid := Valid(merged[lookup.victim_way]);
     if lookup.victim_valid then
       lookup.victim_line := merged[lookup.victim_way].line;
+      lookup.victim_dirty := Dirty(merged[lookup.victim_way].state);
     end;
   end;
-  undefine lookup.reserved;
+  undefine lookup.entry_ways;
+  undefine lookup.ahead_ways;
 end;
 
 
 -- Cycle 1: arbitration, tracker search, T1 and T2 compare, SRAM read
 
+-- An own castout waits in the skid buffer from the cycle after its transfer
+-- at the pin until cycle 3 of the lookup that takes its entry
+function CastoutWaits(arrived: boolean): boolean;
+begin
+  return request.valid & request.kind = L2_CASTOUT & !arrived;
+end;
+
+-- Only an L2 castout, and a castout from another node that the slice may
+-- accept, holds a victim way during its lookup
+function SnoopHolds(kind: SnoopKind; arrived: boolean): boolean;
+begin
+  return kind = CASTOUT_FOREIGN & ACCEPT
+         & !(DECLINE_WHILE_CASTOUT_WAITS & CastoutWaits(arrived));
+end;
+
+-- A lookup that an L2 request giving way may not follow: one of its line, or
+-- a castout that holds a victim way in its set
+function Crowds(lookup: Lookup): boolean;
+begin
+  return lookup.valid & (lookup.line = request.line | lookup.holds);
+end;
+
 procedure Arbitrate(var lookup: Lookup; old_entry: Tracker; old_t1: Lookup; old_t2: Lookup;
-                    old_sram: TagSet; old_writes: WriteQueue);
+                    old_sram: TagSet; old_writes: WriteQueue; arrived: boolean);
 var
-  slot: 0..SKID_DEPTH;
-  snoop_nacked: boolean;
-  reserved: WayMask;
-  ahead_ways: WayMask;
+  eligible: boolean;
+  snoop_request: boolean;
+  own_snoop: boolean;
+  cleared: boolean;
+  l2_wins: boolean;
 begin
   undefine lookup;
   lookup.valid := false;
 
-  -- oldest L2 request not already in the pipe
-  slot := SKID_DEPTH;
-  for i := SKID_DEPTH - 1 to 0 by -1 do
-    if i < skid_count & !skid[i].in_flight then
-      slot := i;
-    end;
+  eligible := request.valid & !request.in_flight & !request.waiting;
+  snoop_request := snoop_pin.valid & sweep = 0;
+  own_snoop := snoop_request & snoop_pin.snoop = CASTOUT_OWN;
+  if snoop_request then
+    snoop_pin.holds := SnoopHolds(snoop_pin.snoop, arrived);
   end;
 
-  -- snoop first, except for an L2 request that lost once
-  snoop_nacked := snoop_pin.valid & (sweep > 0 | (slot < SKID_DEPTH & l2_lost & L2_WINS_AFTER_LOSS));
-  if snoop_pin.valid & !snoop_nacked then
-    lookup := snoop_pin;
-    if slot < SKID_DEPTH then
-      assert !l2_lost "L2 request lost arbitration twice";
-      l2_lost := true;
+  -- A request that has lost 3 lookups clears its way: two cycles in which
+  -- snoops of its set other than own castouts are answered nack without a
+  -- lookup, and a third in which it takes the slot unless an own castout
+  -- snoop comes.
+  cleared := false;
+  if eligible & CLEAR_WAY & request.lost = 3 then
+    if request.step < 2 then
+      l2_wins := false;
+      cleared := snoop_request & !own_snoop;
+      request.step := request.step + 1;
+    else
+      l2_wins := !own_snoop;
     end;
-  elsif slot < SKID_DEPTH then
+    l2_lost := false;
+
+  -- Otherwise snoop first, except for an L2 request that lost once. A
+  -- request that gives way counts a loss only to a snoop that, like the
+  -- lookup in T1, does not crowd it.
+  else
+    l2_wins := eligible & sweep = 0 & (!snoop_request | (l2_lost & L2_WINS_AFTER_LOSS));
+    if eligible & snoop_request & !l2_wins & !request.yielding then
+      assert !l2_lost "L2 request lost arbitration twice";
+    end;
+    l2_lost := eligible & !l2_wins
+               & (!request.yielding | (!Crowds(snoop_pin) & !Crowds(old_t1)));
+  end;
+  if CLEAR_WAY & eligible & !l2_wins & snoop_request & !cleared & request.lost < 3 then
+    request.lost := request.lost + 1;
+  end;
+
+  if l2_wins then
     lookup.valid := true;
     lookup.from_l2 := true;
-    lookup.l2 := skid[slot].kind;
-    lookup.line := skid[slot].line;
-    lookup.skid_slot := slot;
-    lookup.nack_only := false;
-    skid[slot].in_flight := true;
-    l2_lost := false;
-  end;
-
-  if !lookup.valid then
+    lookup.l2 := request.kind;
+    lookup.line := request.line;
+    lookup.holds := request.kind = L2_CASTOUT;
+    request.in_flight := true;
+    if CLEAR_WAY then
+      request.step := 0;
+    end;
+  elsif snoop_request & !cleared then
+    lookup := snoop_pin;
+  else
     return;
   end;
 
   -- tracker search and T1/T2 compare
   lookup.tracker_hit := false;
+  lookup.entry_hit := false;
+  if lookup.holds then
+    lookup.castout_in_set := false;
+  end;
   for e: EntryIndex do
-    if CastoutType(old_entry[e].kind) & GUARD_VICTIM_LINE & Guarded(lookup)
-       & old_entry[e].guard_valid & old_entry[e].guard_line = lookup.line then
-      lookup.tracker_hit := true;
+    if CastoutType(old_entry[e].kind) then
+      if lookup.holds then
+        lookup.castout_in_set := true;
+      end;
+      if GUARD_VICTIM_LINE & Guarded(lookup)
+         & old_entry[e].guard_valid & old_entry[e].guard_line = lookup.line then
+        lookup.tracker_hit := true;
+        lookup.entry_hit := true;
+      end;
     end;
-    if old_entry[e].kind != FREE & old_entry[e].line = lookup.line then
+    if old_entry[e].kind != FREE & SameLine(old_entry[e].line, lookup.line) then
       lookup.tracker_hit := true;
+      lookup.entry_hit := true;
       if !lookup.from_l2 & lookup.snoop = CASTOUT_OWN
          & old_entry[e].kind = OWN_CASTOUT & old_entry[e].phase = WAIT_SNOOP then
         lookup.own_entry := e;
       end;
     end;
   end;
-  if GUARD_VICTIM_LINE & Guarded(lookup) & old_t2.valid & !old_t2.nack_only
-     & !old_t2.tracker_hit & old_t2.victim_ok & old_t2.victim_valid
-     & old_t2.victim_line = lookup.line then
+  if GUARD_VICTIM_LINE & Guarded(lookup) & old_t2.valid & old_t2.holds
+     & old_t2.victim_ok & old_t2.victim_valid & old_t2.victim_line = lookup.line then
     lookup.tracker_hit := true;
   end;
   if COMPARE_T1_T2 then
-    if (old_t1.valid & !old_t1.nack_only & old_t1.line = lookup.line)
-       | (old_t2.valid & !old_t2.nack_only & old_t2.line = lookup.line) then
+    if (old_t1.valid & SameLine(old_t1.line, lookup.line))
+       | (old_t2.valid & SameLine(old_t2.line, lookup.line)) then
       lookup.tracker_hit := true;
-      undefine lookup.own_entry;
+      if !CASTOUT_SNOOP_PASSES then
+        undefine lookup.own_entry;
+      end;
     end;
   end;
-
-  -- reserved ways; SRAM read and pending writes for the bypass
-  reserved := EntryWays(old_entry);
-  ahead_ways := LookupWays(old_t2);
-  for w: Way do
-    lookup.reserved[w] := reserved[w] | ahead_ways[w];
+  if lookup.from_l2 then
+    lookup.crowded := old_t1.valid | old_t2.valid;
+    lookup.freed := false;
+    lookup.written := false;
   end;
-  -- The SRAM returns the set as it was before this cycle's write, and the
-  -- bypass takes every write pending in this cycle, the one being written too.
+
+  -- Reserved ways, SRAM read and pending writes for the bypass. The SRAM
+  -- returns the set as it was before this cycle's write, and the bypass
+  -- takes every write pending in this cycle, the one being written too.
+  if lookup.holds then
+    lookup.entry_ways := EntryWays(old_entry);
+    lookup.ahead_ways := LookupWays(old_t2);
+  end;
   lookup.view := Merge(old_sram, old_writes);
-end;
-
-
--- Data array: one bank, reads first, one write after every read line
-
--- Bank reads take matching beats from the write buffer
-function ReadMatches(way: Way; beat: Beat; line: Line): boolean;
-var found: boolean;
-begin
-  found := !isundefined(data[way][beat]) & data[way][beat] = line;
-  for i := 0 to BUFFER_DEPTH - 1 do
-    if i < buffer_count & buffer[i].way = way & buffer[i].beat = beat then
-      found := buffer[i].line = line;
-    end;
-  end;
-  return found;
-end;
-
-procedure DataCycle();
-var
-  reader: 0..ENTRIES;
-  written: BufferBeat;
-  blocked: boolean;
-begin
-  reader := ENTRIES;
-  for e: EntryIndex do
-    if reader = ENTRIES & Live(e) & entry[e].phase = READ_OUT then
-      reader := e;
-    end;
-  end;
-
-  if buffer_count > 0 then
-    blocked := exists e: EntryIndex do
-      entry[e].kind = VICTIM & entry[e].phase = READ_OUT & entry[e].way = buffer[0].way
-    end;
-  else
-    blocked := true;
-  end;
-
-  if reader < ENTRIES & !(write_turn & !blocked) then
-    assert ReadMatches(entry[reader].way, entry[reader].beat, entry[reader].line)
-           "bank read returned another line's beat";
-    if entry[reader].beat = BEATS - 1 then
-      write_turn := true;
-      if entry[reader].kind = TRANSFER then
-        if !Valid(true_set[entry[reader].way]) then
-          undefine data[entry[reader].way];
-        end;
-        Release(reader);
-      else
-        entry[reader].phase := WAIT_WRITEBACK;
-        undefine entry[reader].beat;
-      end;
-    else
-      entry[reader].beat := entry[reader].beat + 1;
-    end;
-  elsif !blocked then
-    written := buffer[0];
-    data[written.way][written.beat] := written.line;
-    for i := 0 to BUFFER_DEPTH - 1 do
-      if i + 1 < BUFFER_DEPTH then
-        buffer[i] := buffer[i + 1];
-      end;
-    end;
-    undefine buffer[BUFFER_DEPTH - 1];
-    buffer_count := buffer_count - 1;
-    credits := credits + 1;
-    write_turn := false;
-    if HOLD_UNTIL_WRITTEN & written.beat = BEATS - 1 then
-      for e: EntryIndex do
-        if CastoutType(entry[e].kind) & entry[e].phase = WAIT_DATA & entry[e].way = written.way then
-          for b: Beat do
-            assert !isundefined(data[written.way][b]) & data[written.way][b] = entry[e].line
-                   "castout entry freed before its beats are written";
-          end;
-          Release(e);
-        end;
-      end;
-    end;
-  end;
-
-  -- CO_DATA beat from din into the write buffer
-  if beat_valid then
-    assert buffer_count < BUFFER_DEPTH "write buffer overflow";
-    for e: EntryIndex do
-      if CastoutType(entry[e].kind) & entry[e].phase = WAIT_DATA & data_beat < BEATS then
-        buffer[buffer_count].way := entry[e].way;
-        buffer[buffer_count].beat := data_beat;
-        buffer[buffer_count].line := entry[e].line;
-        buffer_count := buffer_count + 1;
-        if !HOLD_UNTIL_WRITTEN & data_beat = BEATS - 1 then
-          Release(e);
-        end;
-      end;
-    end;
-    credits := credits - 1;
-    data_beat := data_beat + 1;
-    if data_beat = BEATS then
-      undefine data_beat;
-    end;
-    beat_valid := false;
-  end;
 end;
 
 
 -- One clk_core cycle. Every stage reads the registers as they were at the
 -- start of the cycle.
 
-procedure Clock();
+procedure Clock(arrived: boolean; data: 0..2);
 var
   old_entry: Tracker;
   old_t1: Lookup;
@@ -748,6 +837,12 @@ var
   old_sram: TagSet;
   old_writes: WriteQueue;
   old_true: TagSet;
+  next_t1: Lookup;
+  taken: boolean;
+  replay: boolean;
+  held: boolean;
+  cause: Cause;
+  seen: boolean;
 begin
   old_entry := entry;
   old_t1 := t1;
@@ -755,6 +850,15 @@ begin
   old_sram := sram;
   old_writes := writes;
   old_true := true_set;
+  taken := false;
+  replay := false;
+  held := false;
+  cause := ENTRY_FREED;
+
+  -- cycle 1
+  Arbitrate(next_t1, old_entry, old_t1, old_t2, old_sram, old_writes, arrived);
+  undefine snoop_pin;
+  snoop_pin.valid := false;
 
   -- combined response register
   if cresp_valid then
@@ -764,19 +868,14 @@ begin
   end;
 
   -- cycle 3
-  Answer(old_t2, old_true);
+  Answer(old_t2, old_true, taken, replay, held, cause);
 
-  -- data bank and write buffer
-  DataCycle();
+  DataCycle(data);
 
   -- cycle 2
-  t2 := t1;
+  t2 := old_t1;
   Compare(t2, old_t2);
-
-  -- cycle 1
-  Arbitrate(t1, old_entry, old_t1, old_t2, old_sram, old_writes);
-  undefine snoop_pin;
-  snoop_pin.valid := false;
+  t1 := next_t1;
 
   -- tag write port: the sweep, else the oldest pending write
   if sweep > 0 then
@@ -794,7 +893,57 @@ begin
     end;
     undefine writes.slot[WRITE_QUEUE - 1];
     writes.count := writes.count - 1;
+    written := true;
   end;
+
+  -- The lookups behind a castout or accept entry taken now count it for
+  -- their set, because their tracker search came too early to see it.
+  if taken then
+    if t1.valid & t1.holds then
+      t1.castout_in_set := true;
+    end;
+    if t2.valid & t2.holds then
+      t2.castout_in_set := true;
+    end;
+  end;
+
+  -- Release events count from cycle 1 of an L2 lookup. A replayed request
+  -- that saw none of the kind it needs waits for one, unless only lookups
+  -- ahead failed it. It then asks again at once but gives way to snoops.
+  if t1.valid & t1.from_l2 then
+    t1.freed := freed;
+    t1.written := written;
+  end;
+  if t2.valid & t2.from_l2 then
+    t2.freed := t2.freed | freed;
+    t2.written := t2.written | written;
+  end;
+  if replay then
+    seen := (cause = ENTRY_FREED & (old_t2.freed | freed))
+            | (cause = TAG_WRITTEN & (old_t2.written | written));
+    request.in_flight := false;
+    request.waiting := !seen & !(old_t2.crowded & !held);
+    request.yielding := !seen & old_t2.crowded & !held;
+    if request.waiting then
+      request.cause := cause;
+    end;
+    if CLEAR_WAY & request.lost < 3 then
+      request.lost := request.lost + 1;
+    end;
+  elsif request.valid & !request.in_flight then
+    if request.waiting then
+      seen := (request.cause = ENTRY_FREED & freed) | (request.cause = TAG_WRITTEN & written);
+    else
+      seen := freed | written;
+    end;
+    if seen then
+      request.waiting := false;
+      undefine request.cause;
+      request.yielding := false;
+    end;
+  end;
+  freed := false;
+  written := false;
 end;
 
 
@@ -806,7 +955,7 @@ begin
   undefine sram;
   for w: Way do
     true_set[w].state := I;
-    sram[w].state := M;
+    sram[w].state := O;
     sram[w].line := 0;
   end;
   undefine writes;
@@ -815,8 +964,8 @@ begin
 
   undefine snoop_pin;
   snoop_pin.valid := false;
-  undefine skid;
-  skid_count := 0;
+  undefine request;
+  request.valid := false;
   l2_lost := false;
   undefine t1;
   t1.valid := false;
@@ -831,21 +980,17 @@ begin
   cresp_valid := false;
   undefine cresp_class;
 
-  undefine data;
-  undefine buffer;
-  buffer_count := 0;
-  credits := BUFFER_DEPTH;
-  beat_valid := false;
-  write_turn := false;
-
   castout := NO_CASTOUT;
   undefine castout_line;
-  undefine data_beat;
-  input := CHOOSE_SNOOP;
+  storm := false;
+  undefine storm_kind;
+  undefine storm_line;
+  freed := false;
+  written := false;
 end;
 
 
--- Environment: snoop pin
+-- Environment
 
 -- The cluster sends its ring castout again only after a retry
 function OwnSnoopPending(): boolean;
@@ -855,119 +1000,153 @@ begin
          | (t2.valid & !t2.from_l2 & t2.snoop = CASTOUT_OWN);
 end;
 
-rule "no snoop"
-  input = CHOOSE_SNOOP
-==>
+-- In a retry storm a snoop of one kind and line comes every cycle, unless
+-- the own castout snoop that a castout entry waits for takes the cycle, and
+-- every combined response to a snoop or accept entry is RETRY. It stands for
+-- requesters that retry for ever because other agents answer nack (R24, R25,
+-- R28). A storm of peer castouts may bring a new line every cycle. A storm
+-- starts only while an L2 request waits and never ends.
+ruleset kind: SnoopKind; line: LineId do
+  rule "retry storm"
+    RETRY_STORMS & !storm & request.valid
+    & kind != CASTOUT_OWN
+    & (kind = READ_OWN -> line != NEW_LINE)
+    & (kind = CASTOUT_FOREIGN
+       -> (line = NEW_LINE | (line = LINES - 1 & (castout = NO_CASTOUT | line != castout_line))))
+  ==>
+  begin
+    storm := true;
+    storm_kind := kind;
+    storm_line := line;
+  end;
+end;
+
+function CastoutEntryWaits(): boolean;
 begin
-  input := CHOOSE_L2;
+  return exists e: EntryIndex do entry[e].kind = OWN_CASTOUT & entry[e].phase = WAIT_SNOOP end;
 end;
 
--- Peer victims come only for the last line, to bound the state space
-ruleset kind: SnoopKind; line: Line do
-  rule "snoop"
-    input = CHOOSE_SNOOP
-    & (!SNOOP_LIMIT | !(t1.valid & !t1.from_l2 & t2.valid & !t2.from_l2))
-    & (kind != CASTOUT_OWN | (castout = CASTOUT_SENT & line = castout_line & !OwnSnoopPending()))
-    & (kind != CASTOUT_FOREIGN | line = LINES - 1)
-    & (kind != CASTOUT_FOREIGN | castout = NO_CASTOUT | line != castout_line)
-  ==>
-  begin
-    undefine snoop_pin;
-    snoop_pin.valid := true;
-    snoop_pin.from_l2 := false;
-    snoop_pin.snoop := kind;
-    snoop_pin.line := line;
-    snoop_pin.nack_only := false;
-    input := CHOOSE_L2;
-  end;
-end;
-
-
--- Environment: L2 link (l2_ready is low while the skid buffer is full or
--- the slice sweeps)
-
-rule "no L2 request"
-  input = CHOOSE_L2
-==>
+-- Peer victims come only for the last line outside a storm, to bound the
+-- state space
+function SnoopAllowed(kind: SnoopKind; line: LineId): boolean;
 begin
-  input := CHOOSE_CRESP;
+  return (storm -> ((kind = CASTOUT_OWN & CastoutEntryWaits())
+                    | (kind = storm_kind & line = storm_line)))
+         & (storm | !SNOOP_LIMIT | !(t1.valid & !t1.from_l2 & t2.valid & !t2.from_l2))
+         & (kind != CASTOUT_OWN | (castout = CASTOUT_SENT & line = castout_line & !OwnSnoopPending()))
+         & (kind != CASTOUT_FOREIGN | line = LINES - 1 | (line = NEW_LINE & storm))
+         & (kind != CASTOUT_FOREIGN | castout = NO_CASTOUT | line != castout_line);
 end;
 
-ruleset line: Line do
-  rule "L2 read"
-    input = CHOOSE_L2 & skid_count < SKID_DEPTH & sweep = 0
-    & (castout = NO_CASTOUT | line != castout_line)
-  ==>
-  begin
-    skid[skid_count].kind := L2_READ;
-    skid[skid_count].line := line;
-    skid[skid_count].in_flight := false;
-    skid_count := skid_count + 1;
-    input := CHOOSE_CRESP;
+-- l2_ready is low while the skid buffer is full or the slice sweeps. One own
+-- castout is out at a time, of a line that the L3 does not hold when it is
+-- sent. Own castouts are clean; dirty lines come in as accepted peer victims.
+function L2Allowed(kind: L2Kind; line: Line): boolean;
+begin
+  if kind = L2_READ then
+    return castout = NO_CASTOUT | line != castout_line;
+  end;
+  return castout = NO_CASTOUT
+         & !(storm & storm_kind = CASTOUT_FOREIGN & storm_line = line)
+         & !(exists w: Way do Valid(true_set[w]) & true_set[w].line = line end)
+         & !(exists e: EntryIndex do CastoutType(entry[e].kind) & entry[e].line = line end);
+end;
+
+function ClassOf(code: 1..4): CrespClass;
+begin
+  switch code
+  case 1: return RETRY;
+  case 2: return DONE;
+  case 3: return PLACE_HERE;
+  else return PLACE_ELSEWHERE;
   end;
 end;
 
--- One own castout at a time, of a line that the L3 does not hold. Own
--- castouts are clean; dirty lines come in as accepted peer victims.
-ruleset line: Line do
-  rule "L2 castout"
-    input = CHOOSE_L2 & skid_count < SKID_DEPTH & sweep = 0 & castout = NO_CASTOUT
-    & !exists w: Way do Valid(true_set[w]) & true_set[w].line = line end
-    & !exists e: EntryIndex do CastoutType(entry[e].kind) & entry[e].line = line end
-    & !exists i: SkidIndex do i < skid_count & skid[i].line = line end
-  ==>
-  begin
-    skid[skid_count].kind := L2_CASTOUT;
-    skid[skid_count].line := line;
-    skid[skid_count].state := S;
-    skid[skid_count].in_flight := false;
-    skid_count := skid_count + 1;
-    castout := CASTOUT_SENT;
-    castout_line := line;
-    input := CHOOSE_CRESP;
-  end;
+function CrespAllowed(class: CrespClass): boolean;
+var kind: EntryKind;
+begin
+  kind := entry[Oldest()].kind;
+  return (kind = SNOOP_HIT -> (class = RETRY | class = DONE))
+         & (kind != SNOOP_HIT -> class != DONE)
+         & ((storm & kind != OWN_CASTOUT) -> class = RETRY);
 end;
 
-
--- Environment: combined response for the oldest waiting entry and a CO_DATA
--- beat after PLACE, sent on credits, then the clock
-
-ruleset beat: boolean do
-  rule "no combined response"
-    input = CHOOSE_CRESP & (beat -> (credits > 0 & !isundefined(data_beat)))
+-- One clk_core cycle. The parameters fill the input registers: the snoop
+-- pin (none, READ_OWN of a line, the peer victim, the own castout, a peer
+-- castout of a new line), the L2 link (none, READ of a line, CASTOUT of a
+-- line) and the combined response for the oldest waiting entry (none or a
+-- class), and say what the data bank finishes.
+ruleset snoop: 0..LINES + 3; l2: 0..2 * LINES; cresp: 0..4; data: 0..2 do
+  rule "cycle"
+    (l2 > 0 -> (!request.valid & sweep = 0))
+    & (cresp > 0 -> waiting > 0)
+    & (data = 1 -> ReadOut() < ENTRIES)
+    & (data = 2 -> Written() < ENTRIES)
+    & (snoop = 0 -> !storm)
+    & (snoop = LINES + 2 -> castout = CASTOUT_SENT)
+    & (snoop > 0 & snoop <= LINES -> SnoopAllowed(READ_OWN, snoop - 1))
+    & (snoop = LINES + 1 -> SnoopAllowed(CASTOUT_FOREIGN, LINES - 1))
+    & (snoop = LINES + 3 -> SnoopAllowed(CASTOUT_FOREIGN, NEW_LINE))
+    & (snoop = LINES + 2 -> SnoopAllowed(CASTOUT_OWN, castout_line))
+    & (l2 > 0 & l2 <= LINES -> L2Allowed(L2_READ, l2 - 1))
+    & (l2 > LINES -> L2Allowed(L2_CASTOUT, l2 - LINES - 1))
+    & (cresp > 0 -> CrespAllowed(ClassOf(cresp)))
   ==>
   begin
-    beat_valid := beat;
-    input := CHOOSE_SNOOP;
-    Clock();
-  end;
-
-  ruleset class: CrespClass do
-    rule "combined response"
-      input = CHOOSE_CRESP & waiting > 0 & (beat -> (credits > 0 & !isundefined(data_beat)))
-      & (entry[Oldest()].kind = SNOOP_HIT -> (class = RETRY | class = DONE))
-      & (entry[Oldest()].kind != SNOOP_HIT -> class != DONE)
-    ==>
-    begin
-      cresp_valid := true;
-      cresp_class := class;
-      beat_valid := beat;
-      input := CHOOSE_SNOOP;
-      Clock();
+    if snoop > 0 then
+      undefine snoop_pin;
+      snoop_pin.valid := true;
+      snoop_pin.from_l2 := false;
+      if snoop <= LINES then
+        snoop_pin.snoop := READ_OWN;
+        snoop_pin.line := snoop - 1;
+      elsif snoop = LINES + 1 then
+        snoop_pin.snoop := CASTOUT_FOREIGN;
+        snoop_pin.line := LINES - 1;
+      elsif snoop = LINES + 2 then
+        snoop_pin.snoop := CASTOUT_OWN;
+        snoop_pin.line := castout_line;
+      else
+        snoop_pin.snoop := CASTOUT_FOREIGN;
+        snoop_pin.line := NEW_LINE;
+      end;
     end;
+    if l2 > 0 then
+      request.valid := true;
+      request.in_flight := false;
+      request.waiting := false;
+      request.yielding := false;
+      if CLEAR_WAY then
+        request.lost := 0;
+        request.step := 0;
+      end;
+      if l2 <= LINES then
+        request.kind := L2_READ;
+        request.line := l2 - 1;
+      else
+        request.kind := L2_CASTOUT;
+        request.line := l2 - LINES - 1;
+        castout := CASTOUT_SENT;
+        castout_line := request.line;
+      end;
+    end;
+    if cresp > 0 then
+      cresp_valid := true;
+      cresp_class := ClassOf(cresp);
+    end;
+    Clock(l2 > 0, data);
   end;
 end;
 
-
--- Environment: the write-back of a dirty victim completes. Its WB_DONE
--- comes at least 12 cycles after the write-back snoop, which follows the
--- victim data, so no lookup that started before the eviction is still in
--- the pipe.
-
+-- The write-back of a dirty victim completes. Its WB_DONE comes at least 12
+-- cycles after the write-back snoop, which follows the victim data, so every
+-- lookup of the line still in the pipe started after the eviction and has
+-- a tracker hit on the victim entry.
 ruleset e: EntryIndex do
   rule "victim written back"
-    input = CHOOSE_SNOOP & entry[e].kind = VICTIM & entry[e].phase = WAIT_WRITEBACK
-    & !(t1.valid & t1.line = entry[e].line) & !(t2.valid & t2.line = entry[e].line)
+    entry[e].kind = VICTIM & entry[e].phase = WAIT_WRITEBACK
+    & !(t1.valid & t1.line = entry[e].line & !t1.tracker_hit)
+    & !(t2.valid & t2.line = entry[e].line & !t2.tracker_hit)
   ==>
   begin
     Release(e);
@@ -991,7 +1170,7 @@ invariant "no two live entries hold one way"
 
 invariant "no two live entries hold one line"
   forall e: EntryIndex do forall f: EntryIndex do
-    e != f & entry[e].kind != FREE & entry[f].kind != FREE -> entry[e].line != entry[f].line
+    e != f & entry[e].kind != FREE & entry[f].kind != FREE -> !SameLine(entry[e].line, entry[f].line)
   end end;
 
 invariant "the SRAM equals the abstract set once the write queue drains"
@@ -1000,6 +1179,8 @@ invariant "the SRAM equals the abstract set once the write queue drains"
     sram[w].state = true_set[w].state & (Valid(sram[w]) -> sram[w].line = true_set[w].line)
   end;
 
-invariant "no beat is lost between din and the data SRAM"
-  credits + buffer_count = BUFFER_DEPTH;
+liveness "every L2 request is taken"
+  !request.valid;
 
+liveness "every tracker entry is freed"
+  forall e: EntryIndex do entry[e].kind = FREE end;

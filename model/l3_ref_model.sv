@@ -71,6 +71,7 @@ package l3_ref_pkg;
   localparam int TRACKER_MIN = 12;
   localparam int TRACKER_MAX = 24;
   localparam int SNOOP_RESERVE = 4;
+  localparam int SNOOP_SHARE_GAP = 2;
   localparam int L2_SLACK = 10;
   localparam int L2_LOOKUP_MAX = 24;
   localparam int CRESP_SLACK = 6;
@@ -215,6 +216,8 @@ package l3_ref_pkg;
     bit l2_work;
     bit holds_way;
     bit castout_lookup;
+    // combined response RETRY of the last own snoop that the entry waited for
+    longint retry_tc = -1000;
 
     function new(int slice, bit [33:0] line, int kind, longint start_poss);
       this.slice = slice;
@@ -690,6 +693,74 @@ package l3_ref_pkg;
       return n;
     endfunction
 
+    // snoop and accept entries, which hold at most TRACKER_ENTRIES minus 2 between them; an accept
+    // counts twice here, because its dormant victim entry stays out of the model until the notice
+    function int count_snoop_may(int k, longint t);
+      int n = 0;
+      foreach (entries[i]) begin
+        l3_entry e = entries[i];
+        if (e.slice != k || !e.live_may(t))
+          continue;
+        if (e.kind == EK_SNOOP || (e.kind == EK_VICTIM && !e.l2_work))
+          n++;
+        else if (e.kind == EK_ACCEPT)
+          n += 2;
+      end
+      return n;
+    endfunction
+
+    function int count_snoop_must(int k, longint t);
+      int n = 0;
+      foreach (entries[i]) begin
+        l3_entry e = entries[i];
+        if (e.slice == k && (e.kind == EK_SNOOP || e.kind == EK_ACCEPT) && e.live_must(t))
+          n++;
+      end
+      return n;
+    endfunction
+
+    // An own castout waits in the skid buffer from the cycle after its transfer at the slice pin
+    // until cycle 3 of the lookup that takes its entry, and a slice accepts no castout whose cycle 1
+    // falls in that time. The transfer is 2 cycles after the top pin at the earliest, and the snoop
+    // of top-pin time t has its cycle 1 at slice k in t + 2 + k, so the window opens at snoop time
+    // t_accept + 1 - k. It may last until the lookup is certain.
+    function bit own_castout_may_wait(int k, longint t);
+      foreach (l2reqs[k][i]) begin
+        l3_l2req r = l2reqs[k][i];
+        if (r.kind == 1 && t >= r.t_accept - k && (r.t_lookup_cert == NEVER || t <= r.t_lookup_cert + 2))
+          return 1;
+      end
+      return 0;
+    endfunction
+
+    // It certainly waits when it went straight through the link stage, with at most one earlier
+    // request of the link possibly still in the slice, and an earlier own castout of its set still
+    // holds its entry now: that castout was either not yet looked up, or its entry failed every
+    // lookup of the later one.
+    function bit own_castout_must_wait(int k, longint t);
+      foreach (l2reqs[k][i]) begin
+        l3_l2req r = l2reqs[k][i];
+        int earlier = 0;
+        bit blocked = 0;
+        if (r.kind != 1 || r.co == null || t < r.t_accept + 2 - k)
+          continue;
+        if (r.t_accept <= reset_edge + SWEEP_MAY_LAST)
+          continue;
+        for (int j = 0; j < i; j++) begin
+          l3_l2req e = l2reqs[k][j];
+          if (e.t_lookup_cert == NEVER || e.t_lookup_cert >= r.t_accept - 3)
+            earlier++;
+          if (e.co != null && e.line[5:0] == r.line[5:0] && e.t_accept < r.t_accept
+              && (e.co.phase == CO_WAIT_SNOOP || e.co.phase == CO_WAIT_CRESP)
+              && (e.co.entry.end_poss == NEVER))
+            blocked = 1;
+        end
+        if (earlier <= 1 && blocked)
+          return 1;
+      end
+      return 0;
+    endfunction
+
     function bit set_castout_may(int k, bit [5:0] set, longint t0, longint t1, l3_entry skip = null);
       foreach (entries[i]) begin
         l3_entry e = entries[i];
@@ -880,15 +951,27 @@ package l3_ref_pkg;
             add_option(opts, A_NONE, m, EK_OWN_CO);
           if (!castout_looked_up_must(co, t))
             may_nack = 1;
+          // a snoop no later than the RETRY finds the entry still waiting for that response
+          if (t <= co.entry.retry_tc + 1)
+            may_nack = 1;
         end
       end else if (s.kind == K_WRITEBACK && own_src) begin
-        if (find_victim(k, s.line, t) == null)
+        l3_entry v = find_victim(k, s.line, t);
+        if (v == null)
           must_nack = 1;
-        else
+        else begin
           add_option(opts, A_ACK, m, EK_OWN_WB);
+          if (t <= v.retry_tc + 1)
+            may_nack = 1;
+        end
       end else begin
-        bit full_may = count_may(k, t + 3) >= TRACKER_MIN;
-        bit full_must = count_must(k, t + 3) >= TRACKER_MAX;
+        bit full_may = count_may(k, t + 3) >= TRACKER_MIN
+                       || count_snoop_may(k, t + 3) >= TRACKER_MIN - SNOOP_SHARE_GAP;
+        bit full_must = count_must(k, t + 3) >= TRACKER_MAX
+                        || count_snoop_must(k, t + 3) >= TRACKER_MAX - SNOOP_SHARE_GAP;
+        // an accept may need a second entry for a dirty victim
+        bit accept_full_may = count_may(k, t + 3) >= TRACKER_MIN - 1
+                              || count_snoop_may(k, t + 3) >= TRACKER_MIN - SNOOP_SHARE_GAP - 1;
         bit hit_must = line_hit_must(k, s.line, t);
         bit hit_may = line_hit_may(k, s.line, t);
         // A foreign castout or write-back changes nothing in a hit, so it is answered from the tag
@@ -925,11 +1008,11 @@ package l3_ref_pkg;
                 answer = A_ACK;
               else begin
                 bit [5:0] set = s.line[5:0];
-                bit cond_must = accept[k] && !full_may && !set_castout_may(k, set, t - 2, t + L2_SLACK)
+                bit cond_must = accept[k] && !accept_full_may && !set_castout_may(k, set, t - 2, t + L2_SLACK)
                                 && !set_castout_lookup_may(k, set, t) && set_held_may(k, set, t) < 8
-                                && t - config_time > 200 && !hit_may;
+                                && t - config_time > 200 && !hit_may && !own_castout_may_wait(k, t);
                 bit cond_may = (accept[k] || t - config_time <= 200) && !full_must
-                               && !set_castout_must(k, set, t) && !hit_must;
+                               && !set_castout_must(k, set, t) && !hit_must && !own_castout_must_wait(k, t);
                 if (cond_may)
                   add_option(opts, A_SUP, smask(ST_I), EK_ACCEPT);
                 if (!cond_must)
@@ -1178,8 +1261,10 @@ package l3_ref_pkg;
                 continue;
               if (co.phase != CO_WAIT_CRESP)
                 continue;
-              if (cls == C_RETRY)
+              if (cls == C_RETRY) begin
                 co.phase = CO_WAIT_SNOOP;
+                co.entry.retry_tc = tc;
+              end
               else if (cls == C_PLACE && named) begin
                 l3_place p = place(co, tc);
                 new_places.push_back(p);
@@ -1208,9 +1293,12 @@ package l3_ref_pkg;
           K_WRITEBACK: begin
             if (own_src && !s.src[7]) begin
               l3_entry v = find_victim(k, s.line, s.ts);
-              if (v != null)
+              if (v != null) begin
                 if (cls == C_WB_DONE)
                   v.finish(tc, tc + CRESP_SLACK);
+                else
+                  v.retry_tc = tc;
+              end
             end
           end
           default: ;

@@ -2,8 +2,9 @@
 // Packets leave one at a time in the order they were decided. A fill or victim line is read a
 // beat a cycle through the bank address register, the SRAM and the bank read register, while
 // miss notices and victim notices pass the same pipeline without a read. CO_DATA beats from the
-// link are written into the way that their castout entry reserved. A line read starts only in a
-// cycle without a castout beat to write, and once started it keeps its bank ahead of the writes.
+// link are written into the way that their castout entry reserved. A line read gives way to
+// castout beats for its bank, at most four of them, and once started it keeps its bank ahead of
+// the writes.
 module l3_data_array
   import l3_pkg::*;
 #(
@@ -219,10 +220,30 @@ module l3_data_array
 
   assign credit_ok = (3'(stage_a_valid) + 3'(stage_b_valid) + 3'(out_count_q) - 3'(pop)) < 3'(OUT);
   // Castout data must drain from din at a beat a cycle, or ring_rx beats for other slices wait
-  // behind it in the spine. A line read therefore starts only when no write is ready in either
-  // bank, and it then holds writes off for at most its 3 later beats.
+  // behind it in the spine. A line read therefore starts only when no write for its bank is
+  // ready, unless 4 such writes have gone ahead of it, so that gapless castout data cannot hold
+  // it off for ever. Once started it holds that bank's writes off for its 4 beats.
+  logic [2:0] read_held_q;
+  logic read_due;
+  logic write_same_bank;
+  logic read_blocked;
+
   assign line_start = (send_q == SEND_IDLE) ? !header_only : ((send_q == SEND_VDATA) && (beat_q == 2'd0));
-  assign bank_ok = !(line_start && write_wants);
+  assign read_due = read_held_q[2];
+  assign write_same_bank = write_wants && (write_way[2] == issue_way[2]);
+  assign bank_ok = !(line_start && write_same_bank) || read_due;
+  assign read_blocked = want && credit_ok && line_start && write_same_bank && !read_due;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_held_q <= '0;
+    end else if (issue && line_start) begin
+      read_held_q <= '0;
+    end else if (read_blocked) begin
+      read_held_q <= read_held_q + 3'd1;
+    end
+  end
+
   assign issue = want && credit_ok && bank_ok;
   assign start = issue && (send_q == SEND_IDLE);
   assign read_bank[0] = issue && !header_only && !issue_way[2];

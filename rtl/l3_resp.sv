@@ -13,7 +13,6 @@ module l3_resp
   input  logic clk,
   input  logic rst_n,
   input  logic [3:0] own_node,
-  input  logic ctrl_accept,
   input  logic keep_advised,
 
   // T2
@@ -33,6 +32,8 @@ module l3_resp
   input  logic t2_set_ahead,
   input  logic t2_set_next,
   input  logic t2_reserved_hit,
+  input  logic t2_entry_way_hit,
+  input  logic t2_holds_victim,
   input  logic t2_castout_hit,
   input  logic [IW-1:0] t2_castout_index,
   input  logic t2_victim_hit,
@@ -65,6 +66,9 @@ module l3_resp
   output logic l2_retire,
   output logic l2_replay,
   output logic l2_crowded,
+  output logic l2_wait_entry,
+  output logic l2_wait_write,
+  output logic l2_wait_notice,
 
   // Tracker allocation
   output logic alloc_valid,
@@ -151,6 +155,7 @@ module l3_resp
   localparam logic [2:0] PHASE_SEND = 3'd5;
 
   localparam int L2_LIMIT = ENTRIES - 4;
+  localparam int SNOOP_LIMIT = ENTRIES - 2;
 
   function automatic logic [31:0] tag_entry(input logic [27:0] tag, input logic [2:0] state);
     tag_entry = {^{state, tag}, state, tag};
@@ -168,6 +173,9 @@ module l3_resp
   logic room_need;
   logic room_l2_one;
   logic room_l2_need;
+  logic [CW-1:0] used_snoop;
+  logic room_snoop_one;
+  logic room_snoop_need;
   logic supplies;
 
   assign own_source = !t2_src[7] && (t2_src[3:0] == own_node);
@@ -178,6 +186,12 @@ module l3_resp
   assign room_need = ({1'b0, used} + need) <= (CW + 1)'(ENTRIES);
   assign room_l2_one = room_one && (({1'b0, used_l2} + (CW + 1)'(1)) <= (CW + 1)'(L2_LIMIT));
   assign room_l2_need = room_need && (({1'b0, used_l2} + need) <= (CW + 1)'(L2_LIMIT));
+
+  // Snoop and accept entries leave two entries to the L2 link, so a request that waits for an
+  // entry finds one once its own link's work has drained, whatever the snoops take meanwhile
+  assign used_snoop = used - used_l2;
+  assign room_snoop_one = room_one && (({1'b0, used_snoop} + (CW + 1)'(1)) <= (CW + 1)'(SNOOP_LIMIT));
+  assign room_snoop_need = room_need && (({1'b0, used_snoop} + need) <= (CW + 1)'(SNOOP_LIMIT));
   assign supplies = (t2_hit_state == STATE_M) || (t2_hit_state == STATE_O)
                     || (t2_hit_state == STATE_E) || (t2_hit_state == STATE_SS);
 
@@ -259,7 +273,7 @@ module l3_resp
             if (line_busy) begin
               nack_d = 1'b1;
             end else if (t2_hit) begin
-              if (!room_one) begin
+              if (!room_snoop_one) begin
                 nack_d = 1'b1;
               end else begin
                 ack_d = 1'b1;
@@ -272,7 +286,7 @@ module l3_resp
           end
           SNP_CASTOUT_CLEAN, SNP_CASTOUT_DIRTY: begin
             if (own_source) begin
-              if (t2_castout_hit && !t2_pipe_hit) begin
+              if (t2_castout_hit) begin
                 supplier_d = keep_advised;
                 own_snoop_valid = 1'b1;
               end else begin
@@ -280,7 +294,7 @@ module l3_resp
               end
             end else if (t2_hit) begin
               ack_d = 1'b1;
-            end else if (!line_busy && ctrl_accept && !castout_in_set && victim_found && room_need) begin
+            end else if (!line_busy && t2_holds_victim && !castout_in_set && victim_found && room_snoop_need) begin
               supplier_d = 1'b1;
               alloc_valid = 1'b1;
               alloc_victim = dirty_victim;
@@ -360,19 +374,26 @@ module l3_resp
   end
 
   // Failure that an entry or a short resource explains lasts until an entry is freed, a tag is
-  // written or a miss notice leaves, so the request waits for one of them. Any other failure came
-  // from lookups ahead of it, which may have left nothing behind, and it asks again at once.
+  // written or a miss notice leaves, so the request waits for the one that applies. Any other
+  // failure came from lookups ahead of it, which may have left nothing behind, and it asks again
+  // at once.
   logic l2_held;
+  logic read_hit_free;
+
+  assign read_hit_free = !line_busy && t2_hit;
 
   always_comb begin
     if (t2_kind[0] == L2_READ[0]) begin
-      l2_held = t2_tracker_hit || (!line_busy && (t2_hit ? !(room_l2_one && write_room) : !miss_room));
+      l2_held = t2_tracker_hit || t2_entry_way_hit || (!line_busy && (t2_hit ? !(room_l2_one && write_room) : !miss_room));
     end else begin
       l2_held = t2_tracker_hit || castout_in_set || !room_l2_one;
     end
   end
 
   assign l2_crowded = l2_replay && (t2_set_ahead || t2_set_next) && !l2_held;
+  assign l2_wait_write = (t2_kind[0] == L2_READ[0]) && read_hit_free && !write_room;
+  assign l2_wait_notice = (t2_kind[0] == L2_READ[0]) && !line_busy && !t2_hit && !miss_room;
+  assign l2_wait_entry = !(l2_wait_write || l2_wait_notice) || (read_hit_free && !room_l2_one);
 
   assign alloc_line = t2_line;
   assign alloc_seq = t2_seq;

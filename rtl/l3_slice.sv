@@ -137,6 +137,9 @@ module l3_slice
   logic l2_retire;
   logic l2_replay;
   logic l2_crowded;
+  logic l2_wait_entry;
+  logic l2_wait_write;
+  logic l2_wait_notice;
   logic t1_lookup_valid;
   logic [33:0] t1_lookup_line;
   logic t1_lookup_holds_victim;
@@ -176,7 +179,12 @@ module l3_slice
     .t1_lookup_valid(t1_lookup_valid),
     .t1_lookup_line(t1_lookup_line),
     .t1_lookup_holds_victim(t1_lookup_holds_victim),
-    .wake(entry_freed || tag_written || miss_sent),
+    .l2_wait_entry(l2_wait_entry),
+    .l2_wait_write(l2_wait_write),
+    .l2_wait_notice(l2_wait_notice),
+    .entry_freed(entry_freed),
+    .tag_written(tag_written),
+    .miss_sent(miss_sent),
     .lookup_valid(lookup_valid),
     .lookup_snoop(lookup_snoop),
     .lookup_kind(lookup_kind),
@@ -350,6 +358,8 @@ module l3_slice
   logic t2_set_ahead;
   logic t2_set_next;
   logic t2_reserved_hit;
+  logic t2_entry_way_hit;
+  logic t2_holds_victim;
   logic t2_castout_hit;
   logic [IW-1:0] t2_castout_index;
   logic t2_victim_hit;
@@ -426,6 +436,8 @@ module l3_slice
     .t2_set_ahead(t2_set_ahead),
     .t2_set_next(t2_set_next),
     .t2_reserved_hit(t2_reserved_hit),
+    .t2_entry_way_hit(t2_entry_way_hit),
+    .t2_holds_victim(t2_holds_victim),
     .t2_castout_hit(t2_castout_hit),
     .t2_castout_index(t2_castout_index),
     .t2_victim_hit(t2_victim_hit),
@@ -510,7 +522,6 @@ module l3_slice
     .clk(clk),
     .rst_n(reset_n),
     .own_node(own_node),
-    .ctrl_accept(ctrl_accept),
     .keep_advised(keep_advised),
     .t2_valid(t2_valid),
     .t2_snoop(t2_snoop),
@@ -528,6 +539,8 @@ module l3_slice
     .t2_set_ahead(t2_set_ahead),
     .t2_set_next(t2_set_next),
     .t2_reserved_hit(t2_reserved_hit),
+    .t2_entry_way_hit(t2_entry_way_hit),
+    .t2_holds_victim(t2_holds_victim),
     .t2_castout_hit(t2_castout_hit),
     .t2_castout_index(t2_castout_index),
     .t2_victim_hit(t2_victim_hit),
@@ -554,6 +567,9 @@ module l3_slice
     .l2_retire(l2_retire),
     .l2_replay(l2_replay),
     .l2_crowded(l2_crowded),
+    .l2_wait_entry(l2_wait_entry),
+    .l2_wait_write(l2_wait_write),
+    .l2_wait_notice(l2_wait_notice),
     .alloc_valid(alloc_valid),
     .alloc_victim(alloc_victim),
     .alloc_kind(alloc_kind),

@@ -3,8 +3,9 @@
 // snoop is answered nack without a lookup. L2 requests stay in the four-entry skid buffer from
 // the pin until their lookup succeeds in cycle 3; a failed one rewinds the issue pointer, so
 // it and every younger L2 request are looked up again in order. A replayed request asks for the
-// slot again once the slice has freed an entry, written a tag or sent a miss notice, or at once
-// but behind the snoops when only a lookup ahead of it in its set made it fail.
+// slot again once the slice has done what it waits for, or at once but behind the snoops when
+// only a lookup ahead of it in its set made it fail. The oldest request that has lost three
+// lookups clears its way: two cycles of nacks to the snoops of its set, then the slot.
 module l3_slice_ingress
   import l3_pkg::*;
 (
@@ -35,8 +36,15 @@ module l3_slice_ingress
   input  logic [33:0] t1_lookup_line,
   input  logic t1_lookup_holds_victim,
 
-  // Entry freed, tag written or miss notice sent
-  input  logic wake,
+  // What the failed request waits for
+  input  logic l2_wait_entry,
+  input  logic l2_wait_write,
+  input  logic l2_wait_notice,
+
+  // Release events
+  input  logic entry_freed,
+  input  logic tag_written,
+  input  logic miss_sent,
 
   // Lookup in cycle 1
   output logic lookup_valid,
@@ -68,6 +76,8 @@ module l3_slice_ingress
   logic [2:0] issue_d;
   logic [2:0] tail_d;
   logic [2:0] count_d;
+  logic [DEPTH-1:0] castout_waiting_q;
+  logic own_castout_waiting;
 
   // Reserved kinds are taken and dropped here
   logic l2_write;
@@ -97,28 +107,41 @@ module l3_slice_ingress
     end
   end
 
-  // Replayed request waits for a change. A wake in any of the cycles 1 to 3 of the failed lookup
-  // counts, because the tracker search in cycle 1 may already have missed it. A request that
-  // failed only on lookups ahead of it that took no entry has nothing to wait for, so it asks
-  // again at once but gives way to snoops. It takes the lost-once priority only after losing to a
-  // snoop that, like the lookup in T1, is neither of its line nor a castout holding a victim way
-  // in its set, because every such win costs a snoop a nack. Younger requests stay back meanwhile.
-  logic [1:0] wake_history_q;
+  // Replayed request waits for a change. An event in any of the cycles 1 to 3 of the failed
+  // lookup counts, because the tracker search in cycle 1 may already have missed it. Only the
+  // kind of event that can lift the failure wakes the request, because every wake of a request
+  // that has lost three lookups costs up to three snoop nacks. A request that failed only on
+  // lookups ahead of it that took no entry has nothing to wait for, so it asks again at once but
+  // gives way to snoops. It takes the lost-once priority only after losing to a snoop that, like
+  // the lookup in T1, is neither of its line nor a castout holding a victim way in its set,
+  // because every such win costs a snoop a nack. Younger requests stay back meanwhile.
+  logic [2:0] event_now;
+  logic [2:0] event_history_q [2];
+  logic [2:0] wait_cause;
+  logic [2:0] wait_cause_q;
   logic wake_seen;
+  logic wake;
   logic l2_waiting_q;
   logic l2_yield_q;
   logic l2_eligible;
 
-  assign wake_seen = wake || (|wake_history_q);
+  assign event_now = {miss_sent, tag_written, entry_freed};
+  assign wait_cause = {l2_wait_notice, l2_wait_write, l2_wait_entry};
+  assign wake_seen = |(wait_cause & (event_now | event_history_q[0] | event_history_q[1]));
+  assign wake = |(wait_cause_q & event_now);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wake_history_q <= '0;
+      event_history_q[0] <= '0;
+      event_history_q[1] <= '0;
+      wait_cause_q <= '0;
       l2_waiting_q <= 1'b0;
       l2_yield_q <= 1'b0;
     end else begin
-      wake_history_q <= {wake_history_q[0], wake};
+      event_history_q[0] <= event_now;
+      event_history_q[1] <= event_history_q[0];
       if (l2_replay) begin
+        wait_cause_q <= wait_cause;
         l2_waiting_q <= !wake_seen && !l2_crowded;
         l2_yield_q <= !wake_seen && l2_crowded;
       end else if (wake || l2_retire) begin
@@ -132,32 +155,58 @@ module l3_slice_ingress
 
   // Arbitration
   logic snoop_request;
+  logic snoop_castout;
+  logic snoop_foreign;
   logic snoop_holds_victim;
+  logic snoop_releases;
   logic snoop_crowds;
+  logic snoop_in_set;
+  logic snoop_cleared;
   logic t1_crowds;
   logic clean_loss;
   logic l2_lost_q;
+  logic head_asks;
+  logic clearing;
+  logic insisting;
+  logic slot_claimed;
   logic l2_wins;
   logic snoop_wins;
+  logic [1:0] lost_count_q;
+  logic [1:0] clear_step_q;
   logic [5:0] seq_q;
 
   assign snoop_request = snoop_valid && !sweeping && (snoop_kind <= SNP_WRITEBACK);
-  assign l2_wins = l2_eligible && !sweeping && (!snoop_request || l2_lost_q);
-  assign snoop_wins = snoop_request && !l2_wins;
+  assign snoop_castout = (snoop_kind == SNP_CASTOUT_CLEAN) || (snoop_kind == SNP_CASTOUT_DIRTY);
+  assign snoop_foreign = snoop_src[7] || (snoop_src[3:0] != own_node);
 
   // Only an L2 castout, or a castout from another node that this slice may accept, holds a
-  // victim way while it is looked up, because no other lookup can take a castout-type entry
-  assign snoop_holds_victim = ((snoop_kind == SNP_CASTOUT_CLEAN) || (snoop_kind == SNP_CASTOUT_DIRTY)) && ctrl_accept
-                              && (snoop_src[7] || (snoop_src[3:0] != own_node));
+  // victim way while it is looked up, because no other lookup can take a castout-type entry.
+  // No accept is taken while a castout of our own cluster waits in the skid buffer, because an
+  // accept entry could hold that castout back while the accepted castout's home does the same.
+  assign own_castout_waiting = |castout_waiting_q;
+  assign snoop_holds_victim = snoop_castout && ctrl_accept && !own_castout_waiting && snoop_foreign;
   assign snoop_crowds = (snoop_line == l2_line) || (snoop_holds_victim && (snoop_line[5:0] == l2_set));
   assign t1_crowds = t1_lookup_valid && ((t1_lookup_line == l2_line) || (t1_lookup_holds_victim && (t1_lookup_line[5:0] == l2_set)));
   assign clean_loss = !snoop_crowds && !t1_crowds;
 
+  // Clearing by the oldest request after three lost lookups. Our own castout and write-back
+  // snoops are never kept out, because the entry that the request waits for may be waiting
+  // for exactly that snoop.
+  assign snoop_releases = !snoop_foreign && (snoop_castout || (snoop_kind == SNP_WRITEBACK));
+  assign snoop_in_set = (snoop_line[5:0] == l2_set);
+  assign head_asks = l2_eligible && (issue_q == head_q) && !sweeping;
+  assign clearing = head_asks && (lost_count_q == 2'd3) && (clear_step_q != 2'd2);
+  assign insisting = (lost_count_q == 2'd3) && (issue_q == head_q);
+  assign slot_claimed = insisting ? ((clear_step_q == 2'd2) && !(snoop_request && snoop_releases)) : (!snoop_request || l2_lost_q);
+  assign l2_wins = l2_eligible && !sweeping && slot_claimed;
+  assign snoop_wins = snoop_request && !l2_wins;
+  assign snoop_cleared = clearing && snoop_request && snoop_in_set && !snoop_releases;
+
   assign token_valid = snoop_valid;
-  assign token_nack = sweeping || (snoop_request && l2_wins);
+  assign token_nack = sweeping || (snoop_request && l2_wins) || snoop_cleared;
   assign token_zero = !sweeping && (snoop_kind > SNP_WRITEBACK);
 
-  assign lookup_valid = snoop_wins || l2_wins;
+  assign lookup_valid = (snoop_wins && !snoop_cleared) || l2_wins;
   assign lookup_snoop = snoop_wins;
   assign lookup_kind = snoop_wins ? snoop_kind : {2'b00, l2_castout};
   assign lookup_holds_victim = snoop_wins ? snoop_holds_victim : l2_castout;
@@ -178,6 +227,25 @@ module l3_slice_ingress
     end
   end
 
+  // Lost lookups of the oldest request: cycles it asked and a snoop took, and failed lookups
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost_count_q <= '0;
+      clear_step_q <= '0;
+    end else begin
+      if (l2_retire) begin
+        lost_count_q <= '0;
+      end else if ((lost_count_q != 2'd3) && ((head_asks && !l2_wins) || l2_replay)) begin
+        lost_count_q <= lost_count_q + 2'd1;
+      end
+      if (head_asks && (lost_count_q == 2'd3)) begin
+        clear_step_q <= (clear_step_q == 2'd2) ? 2'd2 : clear_step_q + 2'd1;
+      end else begin
+        clear_step_q <= '0;
+      end
+    end
+  end
+
   // Pointers
   always_comb begin
     tail_d = tail_q + 3'(l2_write);
@@ -195,11 +263,19 @@ module l3_slice_ingress
       head_q <= '0;
       issue_q <= '0;
       tail_q <= '0;
+      castout_waiting_q <= '0;
       l2_ready <= 1'b0;
     end else begin
       head_q <= head_d;
       issue_q <= issue_d;
       tail_q <= tail_d;
+      for (int k = 0; k < DEPTH; k++) begin
+        if (l2_write && (tail_q[1:0] == 2'(k))) begin
+          castout_waiting_q[k] <= (l2_data[L2_KIND_LSB +: 2] == L2_CASTOUT);
+        end else if (l2_retire && (head_q[1:0] == 2'(k))) begin
+          castout_waiting_q[k] <= 1'b0;
+        end
+      end
       // A transfer may still be in the pin register, so count one for the current ready
       l2_ready <= !sweeping && ((count_d + 3'(l2_ready)) < 3'(DEPTH));
     end

@@ -77,6 +77,8 @@ module l3_tag_pipe
   output logic t2_set_ahead,
   output logic t2_set_next,
   output logic t2_reserved_hit,
+  output logic t2_entry_way_hit,
+  output logic t2_holds_victim,
   output logic t2_castout_hit,
   output logic [IW-1:0] t2_castout_index,
   output logic t2_victim_hit,
@@ -264,9 +266,9 @@ module l3_tag_pipe
   logic [2:0] t1_kind;
   logic [33:0] t1_line;
   logic t1_holds_victim;
-  logic t2_holds_victim;
   logic [7:0] t2_hit_onehot;
   logic [7:0] t2_victim_onehot;
+  logic [7:0] t2_entry_ways;
   logic [7:0] t2_ways;
   logic same_set_t1;
   logic same_set_t2;
@@ -425,6 +427,9 @@ module l3_tag_pipe
     end
   end
 
+  // Hit in a way that an entry holds, taken from the T2 register to stay off the compare path
+  assign t2_entry_way_hit = |(t2_hit_onehot & t2_entry_ways);
+
   // Ways held by entries and by the lookup one slot ahead
   assign way_reserved = t1_reserved | ((t1_follows_same_set && t2_valid) ? t2_ways : 8'h00);
 
@@ -461,6 +466,7 @@ module l3_tag_pipe
     t2_set_ahead <= t1_set_ahead;
     t2_set_next <= t1_follows_same_set;
     t2_reserved_hit <= |(hit_onehot & way_reserved);
+    t2_entry_ways <= t1_entry_ways;
     t2_castout_hit <= t1_castout_hit;
     t2_castout_index <= t1_castout_index;
     t2_victim_hit <= t1_victim_hit;

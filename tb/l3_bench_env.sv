@@ -59,6 +59,7 @@ package l3_bench_pkg;
     bit overtake;
     longint t_place;
     bit presented;
+    longint t_data;
   endclass
 
   class l3_rxpkt;
@@ -164,6 +165,8 @@ package l3_bench_pkg;
     int snoop_delay_max;
     int max_cluster_flows;
     int retry_limit;
+    int retry_min;
+    int retry_max;
     int own_read_pct;
     int miss_ring_pct;
     bit miss_allowed;
@@ -257,6 +260,8 @@ package l3_bench_pkg;
       snoop_delay_max = 40;
       max_cluster_flows = 4;
       retry_limit = 40;
+      retry_min = 2;
+      retry_max = 12;
       own_read_pct = 20;
       miss_ring_pct = 100;
       miss_allowed = 1;
@@ -464,7 +469,7 @@ package l3_bench_pkg;
         finish(f);
         return;
       end
-      void'(new_snoop(f, s.kind, s.line, s.src, rng.range(2, 12)));
+      void'(new_snoop(f, s.kind, s.line, s.src, rng.range(retry_min, retry_max)));
     endfunction
 
     // setup of the outside world
@@ -1358,6 +1363,7 @@ package l3_bench_pkg;
             error($sformatf("unexpected %s to node %0d tag %h", kind == B_FILL ? "FILL" : "MISS", dest, tag));
             return;
           end
+          f.t_data = t_first;
           if (kind == B_MISS)
             on_miss(f, tag);
           else

@@ -260,6 +260,7 @@ module l3_quadrant_tb;
   string test_name;
   int seed;
   bit finished;
+  bit locked_up;
 
   task automatic finish_test();
     env.gen_on = 0;
@@ -267,9 +268,12 @@ module l3_quadrant_tb;
     env.wl_on = 0;
     env.tx_hold = 0;
     env.rx_hold = 0;
-    wait_idle(10000, "end of test");
-    if (!env.in_reset)
-      check_counters("end");
+    // A locked-up run still retries its castouts, so it is neither drained nor checked further.
+    if (!locked_up) begin
+      wait_idle(10000, "end of test");
+      if (!env.in_reset)
+        check_counters("end");
+    end
     env.report_stats(test_name);
     finished = 1;
     if (env.errors() == 0)
@@ -431,6 +435,99 @@ module l3_quadrant_tb;
     wait_idle(4000, "castout_set castout behind castout");
   endtask
 
+  // R31: a castout that waits for the castout entry of its set is woken by a freed entry only.
+  // Cluster k's castout b waits behind a. A freed snoop entry wakes it, and by then it has lost 3
+  // lookups, so each later wake is a clearing. The PLACE of a writes its tag while its data waits
+  // at the ring_rx sender, so no entry is freed, and the READ snoops of the set around that write
+  // must all be looked up.
+  task automatic castout_wakes_on_freed_entry(int k);
+    bit [33:0] h = line_at(2700 + 32 * k, 46);
+    bit [33:0] a = line_at(2701 + 32 * k, 45);
+    bit [33:0] b = line_at(2702 + 32 * k, 45);
+    l3_flow first;
+    l3_flow second;
+    l3_snoop placing = null;
+    l3_snoop probes[$];
+    int waited = 0;
+    int nacked = 0;
+    keep(k, h, ST_M);
+    wait_idle(3000, "castout_set wake setup");
+    env.filler_on = 1;
+    env.rx_hold = 1;
+    env.give_l2(k, a, ST_M);
+    env.give_l2(k, b, ST_M);
+    first = env.cl_castout(k, a, 150);
+    second = env.cl_castout(k, b, 600);
+    cycles(60);
+    void'(env.rem_read(h, 0, 1));
+    while (placing == null && waited < 600) begin
+      cycles(1);
+      waited++;
+      if (first.snoop != null)
+        if (first.snoop.observed && !first.snoop.answer[1])
+          placing = first.snoop;
+    end
+    if (placing == null)
+      env.error($sformatf("castout_set: ring castout of line %h not answered without nack", a));
+    else
+      for (int i = 0; i < 16; i++) begin
+        int delay = int'(placing.tc - env.now) - 2 + i;
+        probes.push_back(env.raw_snoop(K_READ, line_at(2708 + 32 * k + i, 45), remote_src(i), delay < 1 ? 1 : delay));
+      end
+    cycles(60);
+    env.rx_hold = 0;
+    env.filler_on = 0;
+    wait_idle(4000, "castout_set wake on a freed entry");
+    foreach (probes[i])
+      if (probes[i].observed && probes[i].answer[1])
+        nacked++;
+    if (nacked > 0)
+      env.error($sformatf("castout_set: %0d of %0d READ snoops of set %0d nacked around the tag write of a kept castout in slice %0d, while the castout behind it waited for a freed entry",
+                          nacked, probes.size(), a[5:0], k));
+    else if (probes.size() > 0)
+      $display("STAT castout_set: READ snoops of set %0d from t=%0d to %0d around PLACE in slice %0d at t=%0d, none nacked",
+               a[5:0], probes[0].ts, probes[$].ts, k, placing.tc);
+    if (!first.done || !second.done)
+      env.error($sformatf("castout_set: castouts of lines %h and %h to one set not complete", a, b));
+  endtask
+
+  // R24: a slice takes no accept entry while a castout of its own cluster waits in its skid
+  // buffer, whatever the set. Castout b waits behind the castout entry of a in slice 1, the only
+  // slice that accepts, so a foreign castout of another set is declined until b has gone, and the
+  // next one is accepted.
+  task automatic accept_declined_while_own_waits();
+    bit [33:0] a = line_at(2430, 44);
+    bit [33:0] b = line_at(2431, 44);
+    bit [33:0] c = line_at(2432, 47);
+    bit [33:0] d = line_at(2433, 47);
+    l3_flow first;
+    l3_flow second;
+    l3_flow declined;
+    l3_flow accepted;
+    set_ctrl(1, 1, 32);
+    cycles(220);
+    env.give_l2(1, a, ST_M);
+    env.give_l2(1, b, ST_M);
+    first = env.cl_castout(1, a, 200);
+    second = env.cl_castout(1, b, 30);
+    cycles(40);
+    env.give_remote(c, ST_M, 0);
+    declined = env.rem_castout(c, 1);
+    wait_idle(4000, "castout_set accept while an own castout waits");
+    if (!first.done || !second.done)
+      env.error($sformatf("castout_set: castouts of lines %h and %h to one set not complete", a, b));
+    env.give_remote(d, ST_M, 0);
+    accepted = env.rem_castout(d, 1);
+    wait_idle(3000, "castout_set accept after the own castouts");
+    if (declined.snoop == null || !declined.snoop.observed || declined.snoop.answer != A_NONE)
+      env.error($sformatf("castout_set: foreign castout of line %h, while an own castout waited in slice 1, answered %s, expected none",
+                          c, declined.snoop == null ? "nothing" : answer_name(declined.snoop.answer)));
+    if (accepted.snoop == null || !accepted.snoop.observed || accepted.snoop.answer != A_SUP)
+      env.error($sformatf("castout_set: foreign castout of line %h after the own castouts answered %s, expected supplier",
+                          d, accepted.snoop == null ? "nothing" : answer_name(accepted.snoop.answer)));
+    set_ctrl(1, 0, 32);
+  endtask
+
   // An accept entry blocks a second foreign castout and the own castout of its set. Every slice
   // accepts, and own castouts of other sets first hold the lowest tracker entries.
   task automatic accept_blocks_set(int round, int fillers);
@@ -568,12 +665,38 @@ module l3_quadrant_tb;
       wait_idle(4000, "castout_set one set from four clusters");
   endtask
 
+  // The R24 configuration with ring castouts retried 1 or 2 cycles after RETRY, at the start of
+  // the run. Before the fix, the retry delays drawn from generator seed R24_LOCK_SEED locked it
+  // with 45 of 64 castouts complete: every slice held one accept entry of the set, passed from
+  // castout to castout by each RETRY, and a skid buffer full of its own castouts. Most seeds do
+  // not lock, so the generator restarts at that seed, and the case repeats the lock only while
+  // the run up to it and the slices' timing before the fix stay as they are.
+  localparam longint R24_LOCK_SEED = 70007;
+  task automatic castouts_one_set_fast_retries();
+    for (int k = 0; k < 4; k++)
+      set_ctrl(k, 1, 32);
+    cycles(220);
+    env.retry_min = 1;
+    env.retry_max = 2;
+    castouts_one_set_accepting(55, 2300);
+    env.retry_min = 2;
+    env.retry_max = 12;
+    for (int k = 0; k < 4; k++)
+      set_ctrl(k, 0, 32);
+  endtask
+
   // R3, S1, S4, S5: castouts meeting on one set, victims, a full tracker
   task automatic test_castout_set();
     bit [33:0] lines[$];
     int victims_before[4];
+    env.rng = new(R24_LOCK_SEED);
     setup(0);
+    castouts_one_set_fast_retries();
+    if (locked_up)
+      return;
     castout_behind_castout();
+    for (int k = 0; k < 4; k++)
+      castout_wakes_on_freed_entry(k);
     for (int k = 0; k < 4; k++)
       set_ctrl(k, 1, 32);
     cycles(220);
@@ -581,6 +704,7 @@ module l3_quadrant_tb;
     accept_blocks_set(1, 5);
     for (int k = 0; k < 4; k++)
       set_ctrl(k, 0, 32);
+    accept_declined_while_own_waits();
     victim_not_recent();
     victim_tree_order();
     for (int k = 0; k < 4; k++)
@@ -681,23 +805,36 @@ module l3_quadrant_tb;
       env.error($sformatf("castout_set: %0d victim notices from slice 1, expected 5",
                           env.model.victims[1] - victims_before[1]));
 
-    // full tracker: 28 READ hits held by slow combined responses
+    // Full tracker: 28 READ hits held by slow combined responses. Snoop entries leave two entries
+    // free of theirs (R29), so an L2 hit among them gets an entry and meets the hit bound.
     for (int i = 0; i < 28; i++)
       keep(2, line_at(400 + i, 20 + i), ST_S);
+    keep(2, line_at(2440, 48), ST_S);
     wait_idle(8000, "castout_set tracker lines");
     begin
       int nacks_before = env.stat_nack_answers;
+      l3_flow read;
       env.cresp_min = CRESP_MAX;
       env.cresp_max = CRESP_MAX;
       env.retry_limit = 1000;
       for (int i = 0; i < 28; i++)
         void'(env.rem_read(line_at(400 + i, 20 + i), 0, 1 + i));
-      cycles(120);
+      cycles(16);
+      read = env.cl_read(2, line_at(2440, 48), 0);
+      cycles(104);
       env.cresp_min = CRESP_MIN;
       env.cresp_max = 20;
       wait_idle(8000, "castout_set full tracker");
       if (env.stat_nack_answers == nacks_before)
         env.error("castout_set: 28 snoop entries wanted at once and no nack");
+      if (!read.done || !read.expect_fill)
+        env.error($sformatf("castout_set: L2 read of line %h among snoop entries got no FILL", read.line));
+      else if (read.t_data - read.t_accept > HIT_BOUND)
+        env.error($sformatf("castout_set: L2 hit of line %h while snoop entries filled their share of the tracker: first beat %0d cycles after the request at the top pins, bound %0d",
+                            read.line, read.t_data - read.t_accept, HIT_BOUND));
+      else
+        $display("STAT castout_set: L2 hit among snoop entries, first beat %0d cycles after the request at the top pins",
+                 read.t_data - read.t_accept);
     end
 
     // castouts hold the L2 share of the tracker, snoops still make progress
@@ -747,6 +884,7 @@ module l3_quadrant_tb;
       end
     wait_idle(4000, "castout_set castouts beyond the L2 share in two slices");
     castouts_one_set_all_clusters();
+    castouts_one_set_accepting(54, 2600);
   endtask
 
   // R4: a castout followed at once by an L2 read of the same line, under read load
@@ -802,12 +940,15 @@ module l3_quadrant_tb;
     cycles(200);
     env.wl_on = 0;
     wait_idle(8000, "castout_read");
+    line_read_behind_castout_data();
   endtask
 
-  // An L2 read of X fails on castout snoops of X in T1 and T2 and then gives way to snoops. While
-  // snoops of X keep coming it may nack none of them, and once other lines' snoops follow it takes
-  // the slot from the first one that passes the test, although a snoop comes every cycle.
+  // An L2 read of X fails on castout snoops of X in T1 and T2 and then gives way to snoops. Of the
+  // snoops of X it may nack the one of its lost-once win and, once it has lost 3 lookups, the 3 of
+  // one clearing. After the clearing, or once other lines' snoops follow, it takes the slot,
+  // although a snoop comes every cycle.
   localparam int GIVE_WAY_BOUND = 40;
+  localparam int GIVE_WAY_NACKS = 4;
   task automatic read_gives_way();
     bit [33:0] x = line_at(1100, 62);
     l3_snoop stream[$];
@@ -836,9 +977,11 @@ module l3_quadrant_tb;
     foreach (stream[i])
       if (stream[i].observed && stream[i].answer[1])
         nacks++;
-    if (nacks > 1)
-      env.error($sformatf("snoop_storm: %0d castout snoops of line %h nacked while an L2 read of the line gave way to them, at most 1 allowed",
-                          nacks, x));
+    if (nacks > GIVE_WAY_NACKS)
+      env.error($sformatf("snoop_storm: %0d castout snoops of line %h nacked while an L2 read of the line gave way to them, at most %0d allowed",
+                          nacks, x, GIVE_WAY_NACKS));
+    $display("STAT snoop_storm: %0d of %0d castout snoops of line %h nacked while an L2 read of it waited", nacks,
+             stream.size(), x);
     if (t_done < 0 || t_done > t_last + GIVE_WAY_BOUND)
       env.error($sformatf("snoop_storm: L2 read of line %h not answered within %0d cycles after the last snoop of its line at t=%0d, with other snoops every cycle (answered at t=%0d)",
                           x, GIVE_WAY_BOUND, t_last, t_done));
@@ -878,6 +1021,7 @@ module l3_quadrant_tb;
     if (env.hit_free_count == 0)
       env.error("snoop_storm: no L2 hit found its bank and dout free, the hit bound was not checked");
     read_gives_way();
+    read_behind_snoop_stream();
   endtask
 
   // R5, R7: core reset alone in mid-traffic, then traffic in the first cycle after it
@@ -1793,6 +1937,53 @@ module l3_quadrant_tb;
                           x, co.done, env.model.victims[0] - victims_before, env.stat_wb - wb_before));
   endtask
 
+  // R28: READ snoops of line X come in every cycle while cluster 0 casts X out. Slice 0 nacks them
+  // for its castout entry and cluster 0 for its castout, so each requester sends its READ again
+  // after RETRY, and every ring castout of X follows a READ of X by one cycle. The castout snoop
+  // that finds its entry gets the keep advice all the same, and the castout completes while the
+  // READs go on. A peer outside the quadrant takes the line, so the READs then find it there.
+  localparam int READERS = 48;
+  localparam int READER_CYCLES = 400;
+  task automatic case_castout_among_readers();
+    bit [33:0] x = line_at(2500, 33);
+    l3_snoop last[READERS];
+    l3_flow co;
+    longint start;
+    longint t_done = -1;
+    int next = 0;
+    env.give_l2(0, x, ST_M);
+    env.remote_accept_pct = 100;
+    co = env.cl_castout(0, x, 30);
+    wait_taken(co, "model_cases castout among readers");
+    cycles(4);
+    start = env.now;
+    while (env.now < start + READER_CYCLES && t_done < 0) begin
+      int pick = -1;
+      cycles(1);
+      if (co.done)
+        t_done = env.now;
+      for (int n = 0; n < READERS && pick < 0; n++) begin
+        int r = (next + n) % READERS;
+        if (last[r] == null)
+          pick = r;
+        else if (last[r].observed && env.now > last[r].tc && last[r].cresp_class == C_RETRY)
+          pick = r;
+      end
+      if (pick >= 0) begin
+        last[pick] = env.raw_snoop(K_READ, x, {1'b0, 3'(pick / 12), 4'(4 + pick % 12)}, 1);
+        next = pick + 1;
+      end
+    end
+    wait_idle(3000, "model_cases castout among readers");
+    env.remote_accept_pct = 0;
+    if (t_done < 0)
+      env.error($sformatf("model_cases: castout of line %h from cluster 0 not complete after %0d cycles of READ snoops of its line, its ring castout tried %0d times",
+                          x, READER_CYCLES, co.attempts + 1));
+    else
+      $display("STAT model_cases: castout of line %h among READ snoops of it complete after %0d ring castouts, %0d cycles after it was taken",
+               x, co.attempts + 1, t_done - co.t_accept);
+  endtask
+
   // counterexamples and review cases as directed cases
   task automatic test_model_cases();
     bit [33:0] v;
@@ -2027,6 +2218,7 @@ module l3_quadrant_tb;
     case_full_write_queue();
     case_data_before_victim_read();
     case_victim_behind_snoops();
+    case_castout_among_readers();
 
     // lines with tag 0 match the swept ways, which are invalid
     for (int k = 0; k < 4; k++) begin
@@ -2173,6 +2365,219 @@ module l3_quadrant_tb;
     $display("FIGURE ring_tx_mbps %0d", longint'($floor(tx_mbps)));
     $display("FIGURE ring_rx_mbps %0d", longint'($floor(rx_mbps)));
     $display("FIGURE slice_lookups_mps %0d", longint'($floor(min_mps)));
+  endtask
+
+  // R24: each cluster casts out 16 lines of one empty set at once with CTRL.accept set in every
+  // slice. The run ends as soon as no castout has completed for PROGRESS_CYCLES.
+  localparam int LOCKUP_CASTOUTS = 16;
+  localparam int PROGRESS_CYCLES = 2000;
+  task automatic castouts_one_set_accepting(int set, int tag_base);
+    l3_flow sent[$];
+    int done = 0;
+    int done_before = 0;
+    int queued = 0;
+    longint progress_at;
+    string waiting = "";
+    for (int k = 0; k < 4; k++)
+      set_ctrl(k, 1, 32);
+    cycles(220);
+    for (int k = 0; k < 4; k++)
+      for (int i = 0; i < LOCKUP_CASTOUTS; i++) begin
+        bit [33:0] line = line_at(tag_base + LOCKUP_CASTOUTS * k + i, set);
+        env.give_l2(k, line, ST_M);
+        sent.push_back(env.cl_castout(k, line, 20));
+      end
+    progress_at = env.now;
+    while (done < sent.size() && env.now < progress_at + PROGRESS_CYCLES) begin
+      cycles(10);
+      done = 0;
+      foreach (sent[i])
+        if (sent[i].done)
+          done++;
+      if (done > done_before) begin
+        done_before = done;
+        progress_at = env.now;
+      end
+    end
+    $display("STAT castout_set: %0d of %0d castouts to one set with CTRL.accept set complete at t=%0d, the last at t=%0d",
+             done, sent.size(), env.now, progress_at);
+    if (done == sent.size()) begin
+      wait_idle(8000, "castout_set castouts to one set with CTRL.accept set");
+      return;
+    end
+    foreach (sent[i])
+      if (!sent[i].done && sent[i].req != null)
+        waiting = {waiting, $sformatf(" %0d:%h", sent[i].agent, sent[i].line)};
+      else if (!sent[i].done)
+        queued++;
+    env.error($sformatf("castout_set: no castout to set %0d completed for %0d cycles, %0d of %0d done, %0d not yet taken on the L2 link, retrying (cluster:line):%s",
+                        set, PROGRESS_CYCLES, done, sent.size(), queued, waiting));
+    foreach (sent[i])
+      if (!sent[i].done && sent[i].req != null)
+        $display("STAT castout_set: cluster %0d castout of line %h taken on the L2 link at t=%0d, ring castout retried %0d times",
+                 sent[i].agent, sent[i].line, sent[i].t_accept, sent[i].attempts);
+    locked_up = 1;
+  endtask
+
+  // R25: an L2 READ of line X, which slice 0 does not hold, meets a READ snoop of X in every
+  // cycle. Each outside requester sends its READ again once its combined response RETRY has come,
+  // and after the first every snoop of X is nacked. The stream stops after STREAM_CYCLES, and the
+  // wait from the L2 link to the READ's MISS beat is held to the bound.
+  localparam int READ_SNOOP_WAIT_BOUND = 18 + HIT_SPINE_CYCLES;
+  localparam int STREAM_REQUESTERS = 48;
+  localparam int STREAM_CYCLES = 600;
+  task automatic read_behind_snoop_stream();
+    bit [33:0] x = line_at(1300, 17);
+    l3_snoop last[STREAM_REQUESTERS];
+    l3_snoop stream[$];
+    l3_flow read = null;
+    longint start;
+    int next = 0;
+    int gaps = 0;
+    int nacked = 0;
+    int waited = 0;
+    int wait_cycles;
+    env.filler_on = 1;
+    cycles(20);
+    start = env.now;
+    while (env.now < start + STREAM_CYCLES && (read == null || !read.done)) begin
+      int pick = -1;
+      cycles(1);
+      if (read == null && env.now >= start + 20)
+        read = env.cl_read(0, x, 0);
+      for (int n = 0; n < STREAM_REQUESTERS && pick < 0; n++) begin
+        int r = (next + n) % STREAM_REQUESTERS;
+        if (last[r] == null)
+          pick = r;
+        else if (last[r].observed && env.now > last[r].tc && last[r].cresp_class == C_RETRY)
+          pick = r;
+      end
+      if (pick < 0) begin
+        gaps++;
+        continue;
+      end
+      last[pick] = env.raw_snoop(K_READ, x, {1'b0, 3'(pick / 12), 4'(4 + pick % 12)}, 1);
+      stream.push_back(last[pick]);
+      next = pick + 1;
+    end
+    while (read != null && !read.done && waited < 400) begin
+      cycles(1);
+      waited++;
+    end
+    env.filler_on = 0;
+    wait_idle(2000, "snoop_storm read behind a snoop stream");
+    foreach (stream[i])
+      if (stream[i].observed && stream[i].answer[1])
+        nacked++;
+    $display("STAT snoop_storm: %0d READ snoops of line %h from t=%0d to %0d, %0d nacked, %0d cycles without one",
+             stream.size(), x, stream[0].ts, stream[$].ts, nacked, gaps);
+    if (read == null) begin
+      env.error("snoop_storm: no request tag for the L2 READ");
+      return;
+    end
+    if (!read.done) begin
+      env.error($sformatf("snoop_storm: L2 READ of line %h taken at t=%0d not answered %0d cycles after the last snoop of its line",
+                          x, read.t_accept, waited));
+      return;
+    end
+    wait_cycles = int'(read.t_data - read.t_accept);
+    $display("STAT snoop_storm: L2 READ of line %h taken at t=%0d, first beat at t=%0d, %0d cycles at the top pins (bound %0d)",
+             x, read.t_accept, read.t_data, wait_cycles, READ_SNOOP_WAIT_BOUND);
+    if (wait_cycles > READ_SNOOP_WAIT_BOUND)
+      env.error($sformatf("snoop_storm: L2 READ of line %h behind retried snoops of its line waited %0d cycles from the L2 link to its first beat, bound %0d",
+                          x, wait_cycles, READ_SNOOP_WAIT_BOUND));
+  endtask
+
+  // R26: an L2 READ hit in slice 2 while castout data for slice 2 arrives without a gap. Own
+  // castouts of cluster 2 and castouts that slice 2 accepts from the other clusters are placed
+  // with ring_rx held, and their beats then leave back to back. Every line lands in way 0 of an
+  // empty set, in the read's bank. Six own castouts leave the read an entry within the L2 link's
+  // share of the tracker. The read is sent as the beats are released, and its wait from the L2
+  // link to its first FILL beat is held to the bound.
+  localparam int LINE_READ_WAIT_BOUND = 12 + HIT_SPINE_CYCLES;
+  localparam int BURST_SLICE = 2;
+  localparam int BURST_OWN = 6;
+  localparam int BURST_ACCEPTED = 5;
+  task automatic line_read_behind_castout_data();
+    int k = BURST_SLICE;
+    bit [33:0] x = line_at(1400, 40);
+    l3_flow castouts[$];
+    l3_flow read = null;
+    int done = 0;
+    int waited = 0;
+    int run = 0;
+    int longest = 0;
+    int beats = 0;
+    longint release_at;
+    int wait_cycles;
+    set_ctrl(k, 1, 32);
+    keep(k, x, ST_O, 1);
+    wait_idle(2000, "castout_read castout data setup");
+    cycles(220);
+    env.rx_hold = 1;
+    for (int i = 0; i < BURST_OWN; i++) begin
+      bit [33:0] line = line_at(1500 + i, i);
+      env.give_l2(k, line, ST_M);
+      castouts.push_back(env.cl_castout(k, line, 1));
+    end
+    cycles(100);
+    for (int i = 0; i < BURST_ACCEPTED; i++) begin
+      int c = (k + 1 + i) % 4;
+      bit [33:0] line = line_at(1600 + i, 16 + i);
+      if (c == k)
+        c = (c + 1) % 4;
+      env.give_l2(c, line, ST_M);
+      castouts.push_back(env.cl_castout(c, line, 1));
+    end
+    while (done < castouts.size() && waited < 2000) begin
+      cycles(1);
+      waited++;
+      done = 0;
+      foreach (castouts[i])
+        if (castouts[i].done)
+          done++;
+    end
+    if (done < castouts.size())
+      env.error($sformatf("castout_read: %0d of %0d castouts placed in %0d cycles with ring_rx held",
+                          done, castouts.size(), waited));
+    foreach (env.rx_q[i])
+      if (env.rx_q[i].slice == k)
+        beats += env.rx_q[i].beats.size();
+    $display("STAT castout_read: %0d CO_DATA beats for slice %0d wait at the ring_rx sender", beats, k);
+    if (beats != 4 * castouts.size())
+      env.error($sformatf("castout_read: %0d CO_DATA beats for slice %0d held, expected %0d", beats, k,
+                          4 * castouts.size()));
+    release_at = env.now;
+    env.rx_hold = 0;
+    waited = 0;
+    while (waited < 400 && (read == null || !read.done || run > 0)) begin
+      cycles(1);
+      waited++;
+      if (waited == 2)
+        read = env.cl_read(k, x, 0);
+      if (env.last_rx_to[k] == env.now + 1)
+        run++;
+      else begin
+        if (run > longest)
+          longest = run;
+        run = 0;
+      end
+    end
+    if (run > longest)
+      longest = run;
+    wait_idle(4000, "castout_read castout data");
+    $display("STAT castout_read: CO_DATA for slice %0d without a gap for %0d cycles from t=%0d", k, longest,
+             release_at + 1);
+    if (read == null || !read.done) begin
+      env.error($sformatf("castout_read: L2 READ of line %h not answered", x));
+      return;
+    end
+    wait_cycles = int'(read.t_data - read.t_accept);
+    $display("STAT castout_read: L2 READ of line %h taken at t=%0d, first beat at t=%0d, %0d cycles at the top pins (bound %0d)",
+             x, read.t_accept, read.t_data, wait_cycles, LINE_READ_WAIT_BOUND);
+    if (wait_cycles > LINE_READ_WAIT_BOUND)
+      env.error($sformatf("castout_read: L2 READ hit of line %h behind castout data for its slice waited %0d cycles from the L2 link to its first beat, bound %0d",
+                          x, wait_cycles, LINE_READ_WAIT_BOUND));
   endtask
 
   initial begin

@@ -50,7 +50,7 @@ Each figure names the run that made it. The runs are recorded in `runs/`.
 | coverage | 90% of lines and branches | slice 98.7% and 98.0%, quadrant 98.8% and 98.2% | bench_mutants_1 |
 | mutants | 85% of 30, 70% of 20 in control | slice 93.3% and 85%, quadrant 90% and 90%; both whole runs pass the mutant check | bench_mutants_1, slice_route_4, quadrant_route_4 |
 | scan shift | every chain | 8 of 8 slice chains and 36 of 36 quadrant chains on the routed databases | `scripts/scan_shift.sh` on slice_route_4, quadrant_route_4 |
-| protocol models | no error | message model 3.6 M states, tag pipeline model 15.0 M states (safety only) | `make model` |
+| protocol models | no error | message model 3.6 M states, tag pipeline model 0.26 M states (safety and liveness) | `make model` |
 
 The open findings of the review are R24 to R26 in `doc/design_review.rst`.
 
