@@ -40,9 +40,9 @@ SLICE_RTL := $(addprefix $(SLICE_RTL_DIR)/, l3_pkg.sv l3_slice.sv l3_slice_ingre
   l3_tag_pipe.sv l3_tracker.sv l3_resp.sv l3_alloc.sv l3_data_array.sv l3_slice_link.sv \
   l3_slice_regs.sv l3_beat_fifo.sv l3_sram_tag.sv l3_sram_data.sv l3_clock_gate.sv l3_sync.sv)
 SLICE_COMMON := $(CURDIR)/flow/common/asap7.tcl $(SLICE_FLOW)/settings.tcl \
-  $(SLICE_FLOW)/l3_slice.func.sdc
+  $(SLICE_FLOW)/l3_slice.func.sdc $(SLICE_FLOW)/port_budgets.tcl
 
-SLICE_SYNTH_SHA := $(call slice_hash,$(SLICE_RTL) $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/synth_canonicalize.tcl $(SLICE_FLOW)/l3_slice.func.sdc)
+SLICE_SYNTH_SHA := $(call slice_hash,$(SLICE_RTL) $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/synth_canonicalize.tcl $(SLICE_FLOW)/l3_slice.func.sdc $(SLICE_FLOW)/port_budgets.tcl)
 SLICE_FLOORPLAN_SHA := $(call slice_hash,$(SLICE_COMMON) $(CURDIR)/flow/common/scan.tcl $(SLICE_FLOW)/floorplan.tcl) $(SLICE_SYNTH_SHA)
 SLICE_PDN_SHA := $(call slice_hash,$(SLICE_COMMON) $(SLICE_FLOW)/pdn.tcl) $(SLICE_FLOORPLAN_SHA)
 SLICE_PLACE_SHA := $(call slice_hash,$(SLICE_COMMON) $(CURDIR)/flow/common/scan.tcl $(CURDIR)/flow/common/scan_order.tcl $(SLICE_FLOW)/place.tcl $(SLICE_FLOW)/picture.py) $(SLICE_PDN_SHA)

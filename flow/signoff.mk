@@ -58,6 +58,32 @@ BUMP_ODB ?= $(FINAL_QUADRANT_ODB)
 quadrant-bumps:
 	BUMP_ODB=$(BUMP_ODB) BUMP_TOML=signoff/l3_quadrant.bumps.toml $(CHECK_OPENROAD) scripts/bump_sources.tcl
 
+# Slice port budgets from both whole runs' netlists and extractions, written to
+# flow/l3_slice/port_budgets.tcl. Each mode and corner of the slice alone and of the flat quadrant
+# takes a session of its own, and the derivation comes last.
+BUDGET_DIR := $(abspath $(BUILD))/port_budgets
+BUDGET_RUN ?= $(FLAT_QUADRANT_OUT) flat with $(FLAT_SLICE_OUT)
+
+.PHONY: port-budgets
+port-budgets:
+	@mkdir -p $(BUDGET_DIR); \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    for step in slice flat; do \
+	      log=$(BUDGET_DIR)/$${step}_$${mode}_$${corner}.log; \
+	      BUDGET_STEP=$$step BUDGET_MODE=$$mode BUDGET_CORNER=$$corner BUDGET_DIR=$(BUDGET_DIR) \
+	        SLICE_NETLIST=$(FLAT_SLICE_OUT)/layout/final.v SLICE_SPEF=$(FLAT_SLICE_OUT)/parasitics/$$corner.spef \
+	        QUADRANT_NETLIST=$(FLAT_QUADRANT_OUT)/layout/final.v \
+	        QUADRANT_SPEF=$(FLAT_QUADRANT_OUT)/parasitics/$$corner.spef \
+	        $(CHECK_STA) scripts/port_budgets.tcl > $$log 2>&1; status=$$?; \
+	      grep -E '^port_budgets' $$log | tail -n 1; \
+	      if [ $$status -ne 0 ]; then tail -n 3 $$log; exit 1; fi; \
+	    done; \
+	  done; \
+	done; \
+	BUDGET_STEP=derive BUDGET_DIR=$(BUDGET_DIR) BUDGET_RUN="$(BUDGET_RUN)" \
+	  BUDGET_INCLUDE=flow/l3_slice/port_budgets.tcl $(CHECK_STA) scripts/port_budgets.tcl
+
 # Hand-off views
 # Netlists and SPEFs are the ones that the whole signoff runs wrote and judged. Each entry is
 # source:name, and a missing source fails the target.
@@ -68,7 +94,8 @@ HANDOFF_l3_slice := $(BUILD)/l3_slice/6_final.gds:l3_slice.gds \
   $(foreach corner,SS TT FF,$(SIGNOFF_SLICE_VIEWS)/l3_slice_$(corner).latency:l3_slice_$(corner).latency) \
   $(FLAT_SLICE_OUT)/layout/final.v:l3_slice.v \
   $(foreach corner,SS TT FF,$(FLAT_SLICE_OUT)/parasitics/$(corner).spef:l3_slice_$(corner).spef) \
-  $(foreach mode,func shift,flow/l3_slice/l3_slice.$(mode).sdc:l3_slice.$(mode).sdc)
+  $(foreach mode,func shift,flow/l3_slice/l3_slice.$(mode).sdc:l3_slice.$(mode).sdc) \
+  flow/l3_slice/port_budgets.tcl:port_budgets.tcl
 HANDOFF_l3_quadrant := $(BUILD)/l3_quadrant/6_final.gds:l3_quadrant.gds \
   $(FLAT_QUADRANT_OUT)/layout/final.v:l3_quadrant.v \
   $(foreach corner,SS TT FF,$(FLAT_QUADRANT_OUT)/parasitics/$(corner).spef:l3_quadrant_$(corner).spef) \

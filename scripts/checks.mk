@@ -93,9 +93,9 @@ check-bumps:
 
 # Bad inputs
 .PHONY: check-four-state-bad check-scan-shift-bad check-slvt-bad check-hold-buffers-bad \
-  check-clock-skew-bad check-flat-timing-bad check-floorplan-bad check-bumps-bad
+  check-clock-skew-bad check-flat-timing-bad check-floorplan-bad check-bumps-bad check-port-budgets-bad
 checks-bad: check-four-state-bad check-scan-shift-bad check-slvt-bad check-hold-buffers-bad \
-  check-clock-skew-bad check-flat-timing-bad check-floorplan-bad check-bumps-bad
+  check-clock-skew-bad check-flat-timing-bad check-floorplan-bad check-bumps-bad check-port-budgets-bad
 
 check-floorplan-bad:
 	@$(call expect_failure,check_floorplan,^FAIL +data SRAM 1 .*orientation,CHECK_CASE=tests/cases/floorplan_sram_flipped.tcl \
@@ -144,3 +144,10 @@ check-bumps-bad:
 	  signoff/l3_quadrant.bumps.toml > $(CHECKS_DIR)/bumps_swapped.toml
 	@$(call expect_failure,bump_sources,^bump_sources: [0-9]+ VDD and [0-9]+ VSS points .* [1-9][0-9]* off their straps,BUMP_CHECK=1 \
 	  BUMP_ODB=$(FINAL_QUADRANT_ODB) BUMP_TOML=$(CHECKS_DIR)/bumps_swapped.toml $(CHECK_OPENROAD) scripts/bump_sources.tcl)
+
+# The port budget measurement on the same clock-only slice parasitics must stop before it writes a figure.
+check-port-budgets-bad:
+	@$(call expect_failure,port_budgets,drivers without parasitics \([1-9][0-9]* with loads\),BUDGET_STEP=slice \
+	  BUDGET_MODE=func BUDGET_CORNER=SS BUDGET_DIR=$(abspath $(CHECKS_DIR))/port_budgets \
+	  SLICE_NETLIST=$(FLAT_SLICE_OUT)/layout/final.v SLICE_SPEF=tests/cases/flat_slice_clock_only.spef \
+	  $(CHECK_STA) scripts/port_budgets.tcl)

@@ -14,20 +14,63 @@ sdc = ["flow/l3_slice/l3_slice.func.sdc"]
 name = "shift"
 sdc = ["flow/l3_slice/l3_slice.shift.sdc"]
 
-# Boundary paths run in one cycle from a spine flop next to the slice to a slice flop next to its pin,
-# so each side takes half of what the setup uncertainty leaves (485 ps). scan_en alone comes straight
-# from the quadrant's pin and fans out to every scan flop, so the slice keeps 700 ps for it.
+# Port budgets, one entry for each port group, as make port-budgets gives them together with
+# flow/l3_slice/port_budgets.tcl. The outside delays were measured on the routed quadrant timed flat with
+# this slice. Where the two modes' budgets differ, an entry holds the larger -min and the smaller -max,
+# which both modes meet.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.3]
-output_ns = [0.0, 0.3]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = ["snp_*", "cresp_*", "din_*", "l2_*", "rst_n", "slice_index*", "reg_*", "scan_in*", "scan_out*", "presp_*", "dout_*"]
-input_ns = [0.0, 0.485]
-output_ns = [0.0, 0.485]
+name = ["snp_*"]
+input_ns = [0.000, 0.450]
+
+[[timing.port]]
+name = ["cresp_*"]
+input_ns = [0.010, 0.480]
+
+[[timing.port]]
+name = ["din_*"]
+input_ns = [0.005, 0.350]
+output_ns = [-0.035, 0.350]
+
+[[timing.port]]
+name = ["l2_*"]
+input_ns = [0.010, 0.665]
+output_ns = [-0.010, 0.485]
+
+[[timing.port]]
+name = ["rst_n"]
+input_ns = [0.040, 0.380]
+
+[[timing.port]]
+name = ["slice_index*"]
+input_ns = [0.000, 0.485]
+
+[[timing.port]]
+name = ["reg_*"]
+input_ns = [0.005, 0.480]
+output_ns = [-0.038, 0.370]
+
+[[timing.port]]
+name = ["scan_en"]
+input_ns = [0.175, 0.300]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.050, 0.721]
+output_ns = [0.065, 0.695]
+
+[[timing.port]]
+name = ["presp_*"]
+output_ns = [-0.045, 0.380]
+
+[[timing.port]]
+name = ["dout_*"]
+input_ns = [0.020, 0.280]
+output_ns = [-0.032, 0.255]
 
 # The kit's fakeregfile model has other ports than its LEF and Liberty.
 [[macro]]

@@ -84,10 +84,12 @@ proc port_registers {} {
 
 # Latency in ps of the rising clock at one corner, midway between its early and late arrival, at
 # every flop and SRAM clock pin (clock gates left out): {flop {pin latency ...} sram {pin latency ...}}
+# The timer lists no write clock of a register file among the register clock pins, so those are
+# added, as sign-off counts them.
 proc clock_latencies {corner} {
   sta::worst_slack_cmd max
   set latencies [dict create flop {} sram {}]
-  foreach pin [sta::all_registers -clock_pins] {
+  foreach pin [concat [sta::all_registers -clock_pins] [get_pins -quiet */wclk]] {
     if {[string match ICG* [[[$pin instance] cell] name]]} continue
     set kind [expr {[[[$pin instance] cell] name] in [list $::tag_master $::data_master] ? "sram" : "flop"}]
     set vertex [lindex [$pin vertices] 0]

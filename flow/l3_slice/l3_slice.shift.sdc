@@ -32,54 +32,74 @@ if {![info exists ::slice_view] || !$::slice_view} {
 }
 
 # Boundary budgets
-# Every slice port is registered next to its pin, and the spine registers every slice-facing signal
-# next to the slice, so each boundary path runs from a spine flop to a slice flop in one shift cycle. After
-# the 30 ps setup uncertainty 9970 ps remain, and each side gets half: 4985 ps outside the slice.
+# Each port group's outside delay was measured in shift mode on the routed quadrant timed flat with
+# this slice, so the scan ports carry the quarter of the shift cycle that the quadrant leaves the
+# tester. The slice keeps the rest of the 10 ns cycle after the 30 ps setup uncertainty. The figures
+# come from port_budgets.tcl beside this file, which scripts/port_budgets.tcl writes.
+
+# ORFS reads a copy of this file from its results folder, so the include is then taken from the
+# project root.
+set budget_file [file join [file dirname [info script]] port_budgets.tcl]
+if {![file exists $budget_file] && [info exists ::env(PROJECT_ROOT)]} {
+  set budget_file $::env(PROJECT_ROOT)/flow/l3_slice/port_budgets.tcl
+}
+source $budget_file
 set outside [at_mean_arrival clk_core]
-set boundary 4985
 
 # ring in
-set_input_delay {*}$outside -max $boundary [get_ports {snp_valid snp_addr[*] snp_kind[*] snp_src[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {snp_valid snp_addr[*] snp_kind[*] snp_src[*]}]
-set_input_delay {*}$outside -max $boundary [get_ports {cresp_valid cresp_class[*] cresp_slice[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {cresp_valid cresp_class[*] cresp_slice[*]}]
+set ports [get_ports {snp_valid snp_addr[*] snp_kind[*] snp_src[*]}]
+set_input_delay {*}$outside -max $shift_budget(snp,input,max) $ports
+set_input_delay {*}$outside -min $shift_budget(snp,input,min) $ports
+set ports [get_ports {cresp_valid cresp_class[*] cresp_slice[*]}]
+set_input_delay {*}$outside -max $shift_budget(cresp,input,max) $ports
+set_input_delay {*}$outside -min $shift_budget(cresp,input,min) $ports
 
 # data in from the switch
-set_input_delay {*}$outside -max $boundary [get_ports {din_valid din_data[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {din_valid din_data[*]}]
-set_output_delay {*}$outside -max $boundary [get_ports din_credit]
-set_output_delay {*}$outside -min 0 [get_ports din_credit]
+set ports [get_ports {din_valid din_data[*]}]
+set_input_delay {*}$outside -max $shift_budget(din,input,max) $ports
+set_input_delay {*}$outside -min $shift_budget(din,input,min) $ports
+set_output_delay {*}$outside -max $shift_budget(din,output,max) [get_ports din_credit]
+set_output_delay {*}$outside -min $shift_budget(din,output,min) [get_ports din_credit]
 
 # L2 link
-set_input_delay {*}$outside -max $boundary [get_ports {l2_valid l2_data[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {l2_valid l2_data[*]}]
-set_output_delay {*}$outside -max $boundary [get_ports l2_ready]
-set_output_delay {*}$outside -min 0 [get_ports l2_ready]
+set ports [get_ports {l2_valid l2_data[*]}]
+set_input_delay {*}$outside -max $shift_budget(l2,input,max) $ports
+set_input_delay {*}$outside -min $shift_budget(l2,input,min) $ports
+set_output_delay {*}$outside -max $shift_budget(l2,output,max) [get_ports l2_ready]
+set_output_delay {*}$outside -min $shift_budget(l2,output,min) [get_ports l2_ready]
 
-# reset, slice index and register bus
-set_input_delay {*}$outside -max $boundary [get_ports {rst_n slice_index[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n slice_index[*]}]
-set_input_delay {*}$outside -max $boundary [get_ports {reg_valid reg_write reg_addr[*] reg_wdata[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {reg_valid reg_write reg_addr[*] reg_wdata[*]}]
-set_output_delay {*}$outside -max $boundary [get_ports {reg_ack reg_rdata[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {reg_ack reg_rdata[*]}]
+# reset and slice index
+set_input_delay {*}$outside -max $shift_budget(rst_n,input,max) [get_ports rst_n]
+set_input_delay {*}$outside -min $shift_budget(rst_n,input,min) [get_ports rst_n]
+set_input_delay {*}$outside -max $shift_budget(slice_index,input,max) [get_ports {slice_index[*]}]
+set_input_delay {*}$outside -min $shift_budget(slice_index,input,min) [get_ports {slice_index[*]}]
+
+# register bus
+set ports [get_ports {reg_valid reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$outside -max $shift_budget(reg,input,max) $ports
+set_input_delay {*}$outside -min $shift_budget(reg,input,min) $ports
+set ports [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$outside -max $shift_budget(reg,output,max) $ports
+set_output_delay {*}$outside -min $shift_budget(reg,output,min) $ports
 
 # scan
 # scan_en comes straight from the quadrant's pin through the spine, with no register on the way, and
-# fans out to every scan flop: the slice keeps 7000 ps for its buffer tree.
-set_input_delay {*}$outside -max 3000 [get_ports scan_en]
-set_input_delay {*}$outside -min 0 [get_ports scan_en]
-set_input_delay {*}$outside -max $boundary [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max $boundary [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# fans out to every scan flop.
+set_input_delay {*}$outside -max $shift_budget(scan_en,input,max) [get_ports scan_en]
+set_input_delay {*}$outside -min $shift_budget(scan_en,input,min) [get_ports scan_en]
+set_input_delay {*}$outside -max $shift_budget(scan,input,max) [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min $shift_budget(scan,input,min) [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max $shift_budget(scan,output,max) [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min $shift_budget(scan,output,min) [get_ports {scan_out[*]}]
 
 # ring out
-set_output_delay {*}$outside -max $boundary [get_ports {presp_valid presp_ack presp_nack presp_supplier}]
-set_output_delay {*}$outside -min 0 [get_ports {presp_valid presp_ack presp_nack presp_supplier}]
+set ports [get_ports {presp_valid presp_ack presp_nack presp_supplier}]
+set_output_delay {*}$outside -max $shift_budget(presp,output,max) $ports
+set_output_delay {*}$outside -min $shift_budget(presp,output,min) $ports
 
 # data out to the switch
-set_output_delay {*}$outside -max $boundary [get_ports {dout_valid dout_data[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {dout_valid dout_data[*]}]
-set_input_delay {*}$outside -max $boundary [get_ports dout_credit]
-set_input_delay {*}$outside -min 0 [get_ports dout_credit]
+set ports [get_ports {dout_valid dout_data[*]}]
+set_output_delay {*}$outside -max $shift_budget(dout,output,max) $ports
+set_output_delay {*}$outside -min $shift_budget(dout,output,min) $ports
+set_input_delay {*}$outside -max $shift_budget(dout,input,max) [get_ports dout_credit]
+set_input_delay {*}$outside -min $shift_budget(dout,input,min) [get_ports dout_credit]
