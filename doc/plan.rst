@@ -794,7 +794,8 @@ The protocol and the tag pipeline are model-checked in Murphi with rumur, and
 missing, when a model reports an error and when a model runs past 300 s. Each
 model has one switch for every rule fix whose failure it can show, and
 clearing a switch replays the counterexample that led to the fix. The figures
-below are from the last run of ``make model``.
+below are from the last run of ``make model`` (commit b6f0105), which shared
+the machine with a slice build.
 
 .. list-table::
    :header-rows: 1
@@ -810,7 +811,7 @@ below are from the last run of ``make model``.
        castouts, peer victims and the dirty-victim flow
      - single owner and supplier, data value, response order, unexpected
        messages, and that every tracker entry can be freed
-     - no error, 3,553,267 states, 142 s
+     - no error, 3,553,267 states, 239 s
    * - l3_tag_pipe
      - one slice and one set cycle by cycle, with one way, two lines, three
        tracker entries and one skid-buffer entry, the arbitration with giving
@@ -819,8 +820,7 @@ below are from the last run of ``make model``.
        storms
      - duplicate tags, way reservation, stale answers, the arbitration bound,
        and that every L2 request can be taken and every tracker entry freed
-     - no error, 256,868 states, 37 s (6 s to explore, the rest for
-       liveness)
+     - no error, 256,868 states, 67 s, most of it for liveness
 
 The message model leaves out tracker capacity, credits, reset and parity. It
 moves a data packet as one message and hands a snoop, and later its combined

@@ -209,3 +209,13 @@ the run did not reach the stage that gives the figure.
      - none
      - 0
      - 5.17% hold buffers; 35,506 cells
+   * - `quadrant_route_5 <quadrant_route_5.rst>`__
+     - b2245d6
+     - l3_quadrant
+     - final database and GDS; whole sign-off cut off after gatesim
+     - +63.0
+     - 0.0
+     - +0.5
+     - none
+     - 0
+     - 4.4% hold buffers; 36,020 cells
