@@ -597,7 +597,7 @@ their delay from SS to FF than wire does, the pins then spread by 15 ps. The
 spine's own sinks fall into five groups (the I/O channel, the south and north
 halves, and the gated branches of each half), each grown from a root on the
 trunk's top and padded to the slice pin arrival plus the slice's mean latency,
-within a 30 ps window. After the tree each scan chain is regrouped so that the
+within a 40 ps window. After the tree each scan chain is regrouped so that the
 flops of one clock leaf follow each other, which keeps most shift hops free of
 hold buffers.
 
@@ -611,9 +611,19 @@ hold buffers.
    * - inside a slice
      - 40 ps
    * - spine sinks
-     - 30 ps
+     - 40 ps
    * - flat skew over every clk_core flop and SRAM clock pin
-     - 80 ps against 100 ps
+     - 90 ps against 100 ps
+
+The spine's window was first set at 30 ps. The five groups' padding chains
+are cells, whose delay falls about 1.6 times as much from SS to FF as a
+wire's, and the leaves of one group differ by their loads. A chain set
+between its SS and FF errors therefore leaves each group a few ps off at both
+corners, and the window came to 47.5 ps at SS in quadrant_route_4 and 36.8 ps
+in quadrant_route_5. The
+flat target of 100 ps has room for a 40 ps window beside the 10 ps between
+the slice pins and the slice's own 40 ps, with 10 ps to spare, so the budget
+was re-derived to 40 ps and the flat target stays as it is.
 
 Insertion is 230 ps to the slice pins plus at most 260 ps inside, about 490 ps
 against the limit of 595 ps.
