@@ -1,6 +1,15 @@
 # Clock figures of the quadrant's stages after placement
 source flow/common/report.tcl
 
+# Trial view at one corner
+proc trial_view {corner} {
+    global slice_view
+    set stream [open $slice_view/l3_slice_$corner.lib]
+    set first [gets $stream]
+    close $stream
+    return [string match "*Trial view*" $first]
+}
+
 # Mean clock latency of the slice's flops at one corner (SS or FF), in ps, and where it was read.
 # The routed view's latency file gives the mean as the view sees it, and the view's clock tree arcs
 # must bound it. The view's clock_to_output arcs were tried first, but what they add to the flops'
@@ -9,13 +18,13 @@ source flow/common/report.tcl
 # consistent with the view.
 proc slice_latency {corner} {
     global slice_view
+    if {[trial_view $corner]} {
+        return [list 0.0 "trial view, whose clock is ideal"]
+    }
     set lib $slice_view/l3_slice_$corner.lib
     set stream [open $lib]
     set text [read $stream]
     close $stream
-    if {[string match "*Trial view*" [lindex [split $text \n] 0]]} {
-        return [list 0.0 "trial view, whose clock is ideal"]
-    }
     set file $slice_view/l3_slice_$corner.latency
     set stream [open $file]
     set line [gets $stream]
@@ -32,6 +41,42 @@ proc slice_latency {corner} {
         error "the slice's mean latency $latency ps lies outside its view's clock tree, $min to $max ps"
     }
     return [list $latency [format "slice view, within its clock tree of %.1f to %.1f ps" $min $max]]
+}
+
+# Mean latency of the slice's port registers at one corner, by port group and direction as the
+# slice sees them: {"snp input" 243.0 ...}. The trial view gives none, and its groups then sit at
+# the slice's mean.
+proc slice_port_latencies {corner} {
+    global slice_view
+    if {[trial_view $corner]} {
+        return [dict create]
+    }
+    set file $slice_view/l3_slice_$corner.latency
+    set stream [open $file]
+    set lines [lrange [split [string trimright [read $stream] \n] \n] 1 end]
+    close $stream
+    set found [dict create]
+    foreach line $lines {
+        if {![regexp {^port group (\S+) (input|output) [0-9]+ registers least [-0-9.]+ mean ([-0-9.]+) most [-0-9.]+ ps$} \
+                $line -> group direction latency]} {
+            error "$file: unparsed line: $line"
+        }
+        dict set found "$group $direction" $latency
+    }
+    if {![dict size $found]} {
+        error "$file gives no port group latencies, only its first line"
+    }
+    return $found
+}
+
+proc port_latency {latencies group direction corner} {
+    if {![dict size $latencies]} {
+        return [lindex [slice_latency $corner] 0]
+    }
+    if {![dict exists $latencies "$group $direction"]} {
+        error "the slice view at $corner gives no latency for port group $group $direction"
+    }
+    return [dict get $latencies "$group $direction"]
 }
 
 # Latency in ps of the rising clock at a pin and one corner, midway between early and late
@@ -110,19 +155,10 @@ proc report_clock_tree {corner file title} {
 }
 
 
-# Spine flops that take a slice output, through buffers and inverters alone
-proc boundary_capture_flops {} {
-    set block [ord::get_db_block]
+# Flops that take any of the nets, through at most depth buffers and inverters
+proc flops_capturing {nets depth} {
     set found [dict create]
-    set nets {}
-    foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
-        foreach iterm [[$block findInst $slice] getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend nets [$iterm getNet]
-            }
-        }
-    }
-    for {set level 0} {$level < 4 && [llength $nets]} {incr level} {
+    for {set level 0} {$level < $depth && [llength $nets]} {incr level} {
         set next {}
         foreach net $nets {
             foreach iterm [$net getITerms] {
@@ -131,7 +167,7 @@ proc boundary_capture_flops {} {
                 set master [$inst getMaster]
                 if {[$master isBlock]} continue
                 if {[$master isSequential]} {
-                    dict set found [string map {\\ {}} [$inst getName]] 1
+                    dict set found $inst 1
                 } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
                     foreach other [$inst getITerms] {
                         if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
@@ -144,6 +180,217 @@ proc boundary_capture_flops {} {
         set nets $next
     }
     return [dict keys $found]
+}
+
+# The flop that launches a net, back through at most depth buffers and inverters, or nothing
+proc flop_launching {net depth} {
+    for {set level 0} {$level < $depth} {incr level} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [[$driver getMaster] isBlock]} {
+            return {}
+        }
+        set master [$driver getMaster]
+        if {[$master isSequential]} {
+            return [list $driver]
+        }
+        if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
+            return {}
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return {}
+        }
+    }
+    return {}
+}
+
+# Spine flops that take a slice output, through buffers and inverters alone
+proc boundary_capture_flops {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+        foreach iterm [[$block findInst $slice] getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+    }
+    return [lmap inst [flops_capturing $nets 4] {string map {\\ {}} [$inst getName]}]
+}
+
+# Slice port groups by pin name, as the slice's views write them
+set port_groups {
+    snp {snp_*} cresp {cresp_*} din {din_*} l2 {l2_*} rst_n {rst_n} slice_index {slice_index*}
+    reg {reg_*} scan {scan_in* scan_out*} presp {presp_*} dout {dout_*}
+}
+
+# Spine flops that face a slice port group: those that capture its outputs and those that launch its
+# inputs, through buffers and inverters alone. {flop {{slice group direction} ...} ...}, with the odb
+# instance as key and the direction of the slice's port. The clock and scan enable face no group.
+# Placement buffers the long nets to the north slices more than 4 deep, so the walk goes 16 deep.
+proc slice_facing_flops {} {
+    global port_groups
+    set block [ord::get_db_block]
+    set found [dict create]
+    set alone 0
+    foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+        foreach iterm [[$block findInst $slice] getITerms] {
+            set net [$iterm getNet]
+            set name [[$iterm getMTerm] getName]
+            if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            if {$name in {clk_core scan_en}} continue
+            set group ""
+            foreach {candidate patterns} $port_groups {
+                foreach pattern $patterns {
+                    if {$group eq "" && [string match $pattern $name]} {
+                        set group $candidate
+                    }
+                }
+            }
+            if {$group eq ""} {
+                error "slice pin $slice/$name belongs to no port group"
+            }
+            if {[$iterm isOutputSignal]} {
+                set direction output
+                set flops [flops_capturing [list $net] 16]
+            } else {
+                set direction input
+                set flops [flop_launching $net 16]
+            }
+            if {![llength $flops]} {
+                incr alone
+            }
+            foreach flop $flops {
+                if {[$flop findITerm CLK] eq "NULL"} continue
+                if {[string match ICG* [[$flop getMaster] getName]]} continue
+                set face [list $slice $group $direction]
+                set faces [expr {[dict exists $found $flop] ? [dict get $found $flop] : {}}]
+                if {$face ni $faces} {
+                    dict set found $flop [concat $faces [list $face]]
+                }
+            }
+        }
+    }
+    puts "spine flops facing slice port groups: [dict size $found], slice pins without one: $alone"
+    return $found
+}
+
+# Where each facing flop should lie at one corner against the spine's balance point (the slice pins'
+# mean arrival plus the slice's mean latency): its slice pin's lead on that mean plus its group's
+# latency over the slice's own, averaged over the groups that it faces. Against the trial view every
+# offset is 0. {flop offset ...}
+proc facing_offsets {facing corner} {
+    set latencies [slice_port_latencies $corner]
+    if {![dict size $latencies]} {
+        return [dict map {flop faces} $facing {expr 0.0}]
+    }
+    set pins [slice_pin_latencies $corner]
+    set pin_mean [mean [dict values $pins]]
+    lassign [slice_latency $corner] inside
+    return [dict map {flop faces} $facing {
+        mean [lmap face $faces {
+            lassign $face slice group direction
+            expr {[dict get $pins $slice] - $pin_mean + [port_latency $latencies $group $direction $corner] - $inside}
+        }]
+    }]
+}
+
+proc clock_driver {flop} {
+    foreach iterm [[[$flop findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# Offset of each clock leaf that drives facing flops, the mean of theirs: {leaf offset ...}, by the
+# leaf driver's name
+proc leaf_offsets {facing corner} {
+    set found [dict create]
+    dict for {flop offset} [facing_offsets $facing $corner] {
+        set driver [clock_driver $flop]
+        if {$driver ne "NULL"} {
+            dict lappend found [$driver getName] $offset
+        }
+    }
+    return [dict map {leaf offsets} $found {mean $offsets}]
+}
+
+# Offset of every flop on a facing leaf, which the whole leaf carries: {flop offset ...}, by name
+proc sink_offsets {facing corner} {
+    set block [ord::get_db_block]
+    set leaves [leaf_offsets $facing $corner]
+    set found [dict create]
+    dict for {leaf offset} $leaves {
+        set driver [$block findInst $leaf]
+        set output [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "GCLK" : "Y"}]]
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+                dict set found [string map {\\ {}} [[$iterm getInst] getName]] $offset
+            }
+        }
+    }
+    return $found
+}
+
+# Facing flops against their targets at one corner, appended to a report. A flop's target is its
+# slice pin's arrival plus its port group's latency, and each spread is the most minus the least of
+# the flops' distance from their targets.
+proc report_port_groups {facing corner file title} {
+    global port_groups
+    set times [flop_latencies $corner]
+    set pins [slice_pin_latencies $corner]
+    set latencies [slice_port_latencies $corner]
+    set lines [list [format "%s, slice port groups at %s (%s)" $title $corner \
+        [expr {[dict size $latencies] ? "targets from the slice view" : "trial view, targets at the slice pins"}]]]
+    set rows [dict create]
+    dict for {flop faces} $facing {
+        set name [string map {\\ {}} [$flop getName]]
+        if {![dict exists $times $name]} {
+            error "facing flop $name has no clk_core latency at $corner"
+        }
+        foreach face $faces {
+            dict lappend rows $face [dict get $times $name]
+        }
+    }
+    set by_slice [dict create]
+    set by_group [dict create]
+    foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+        foreach {group patterns} $port_groups {
+            foreach direction {input output} {
+                set face [list $slice $group $direction]
+                if {![dict exists $rows $face]} continue
+                set flops [dict get $rows $face]
+                set target [expr {[dict get $pins $slice] + [port_latency $latencies $group $direction $corner]}]
+                set least [tcl::mathfunc::min {*}$flops]
+                set most [tcl::mathfunc::max {*}$flops]
+                lappend lines [format "  %s %s %s: %d flops, %.1f to %.1f ps, mean %.1f ps, target %.1f ps, spread %.1f ps" \
+                    $slice $group $direction [llength $flops] $least $most [mean $flops] $target [expr {$most - $least}]]
+                foreach time $flops {
+                    dict lappend by_slice $slice [expr {$time - $target}]
+                    dict lappend by_group "$group $direction" [expr {$time - $target}]
+                }
+            }
+        }
+    }
+    foreach {kind errors} [list "slice instance" $by_slice "port group" $by_group] {
+        dict for {name offsets} $errors {
+            set least [tcl::mathfunc::min {*}$offsets]
+            set most [tcl::mathfunc::max {*}$offsets]
+            lappend lines [format "  %s %s: %d flops, %+.1f to %+.1f ps from their targets, mean %+.1f ps, spread %.1f ps" \
+                $kind $name [llength $offsets] $least $most [mean $offsets] [expr {$most - $least}]]
+        }
+    }
+    set stream [open $file a]
+    puts $stream [join $lines \n]
+    close $stream
+    puts [join $lines \n]
 }
 
 # Extra hold uncertainty on the slices' clock pins, which hold checks into a slice count from, and on
@@ -277,13 +524,19 @@ proc flops_below {name count} {
     return $pins
 }
 
-# Latency of a chain's end: a slice's clock pin, or the mean over a spine group's sampled flops
+# Latency of a chain's end: a slice's clock pin, or the mean over a spine group's sampled flops. A
+# flop on a leaf that faces a slice port group counts without its leaf's offset, so that padding
+# keeps the group's balance point and every facing leaf keeps its own distance from it.
 proc end_latency {name corner} {
-    global samples
+    global samples offsets_at
     if {[string match u_slice* $name]} {
         return [pin_latency [get_pins $name/clk_core] $corner]
     }
-    return [mean [lmap pin [dict get $samples $name] {pin_latency $pin $corner}]]
+    set offsets [expr {[info exists offsets_at] ? [dict get $offsets_at $corner] : {}}]
+    return [mean [lmap pin [dict get $samples $name] {
+        set flop [get_full_name [$pin instance]]
+        expr {[pin_latency $pin $corner] - ([dict exists $offsets $flop] ? [dict get $offsets $flop] : 0.0)}
+    }]]
 }
 
 # Resizes the padding stages, never adding or removing one, so that the slice pins meet together and
@@ -300,6 +553,10 @@ proc rebalance_chains {title file} {
     set samples [dict create]
     foreach group $groups {
         dict set samples $group [flops_below clock_${group}_root 60]
+    }
+    if {![info exists ::offsets_at]} {
+        set facing [slice_facing_flops]
+        set ::offsets_at [dict create SS [sink_offsets $facing SS] FF [sink_offsets $facing FF]]
     }
     set stages [dict create]
     foreach name [concat $slices $groups] {

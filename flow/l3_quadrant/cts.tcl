@@ -322,10 +322,41 @@ proc add_leaf_stage {leaf master} {
     dict lappend leaf_stages $leaf [list $stage $master]
 }
 
+# Slice port groups
+# A leaf whose flops face a slice port group is aimed at that group's registers in the slice, so its
+# goal lies off its group's goal by the mean offset of its facing flops (their slice pin's lead on the
+# four pins' mean, plus their port group's latency over the slice's mean). A leaf stage loses about
+# 1.6 times its delay from SS to FF, so each offset is set between its SS and FF values, the FF one
+# counted at its SS worth, as the padding does. A group's goal is then set late enough that no leaf
+# must come early.
+set facing [dict filter [slice_facing_flops] script {flop faces} {
+    dict exists $members [string map {\\ {}} [$flop getName]]
+}]
+set line "leaf offsets for slice port groups, [dict size $facing] facing flops:"
+foreach corner {SS FF} {
+    set facing_leaves [leaf_offsets $facing $corner]
+    dict set corner_offsets $corner $facing_leaves
+    set spread [expr {[dict size $facing_leaves] ? [dict values $facing_leaves] : {0.0}}]
+    append line [format " %d leaves at %s, %+.1f to %+.1f ps;" [dict size $facing_leaves] $corner \
+        [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
+}
+set leaf_offset [dict map {leaf flops} $leaves {
+    if {[dict exists $corner_offsets SS $leaf]} {
+        expr {0.5 * [dict get $corner_offsets SS $leaf] + 0.8 * [dict get $corner_offsets FF $leaf]}
+    } else {
+        expr 0.0
+    }
+}]
+set stream [open $summary a]
+puts $stream [string trimright $line {;}]
+close $stream
+puts $line
+
 set means [leaf_means]
 set goals [dict create]
 dict for {leaf time} $means {
     set group [dict get $leaf_group $leaf]
+    set time [expr {$time - [dict get $leaf_offset $leaf]}]
     if {![dict exists $goals $group] || $time > [dict get $goals $group]} {
         dict set goals $group $time
     }
@@ -337,7 +368,8 @@ for {set round 0} {$round < 6} {incr round} {
     set worst 0.0
     dict for {leaf time} $means {
         set group [dict get $leaf_group $leaf]
-        set error [expr {[pin_latency [get_pins clock_${group}_root/A] SS] + [dict get $offsets $group] - $time}]
+        set error [expr {[pin_latency [get_pins clock_${group}_root/A] SS] + [dict get $offsets $group] \
+            + [dict get $leaf_offset $leaf] - $time}]
         set worst [expr {max($worst, abs($error))}]
         if {abs($error) <= 4.0} continue
         if {![dict exists $leaf_stages $leaf]} {
@@ -383,6 +415,7 @@ set samples [dict create]
 foreach group $groups {
     dict set samples $group [flops_below clock_${group}_root 60]
 }
+set offsets_at [dict create SS [sink_offsets $facing SS] FF [sink_offsets $facing FF]]
 
 lassign [slice_latency SS] inside source
 puts "slice latency at SS: $inside ps, from the $source"
@@ -456,6 +489,8 @@ report_clock_tree SS $summary "tree after balancing"
 report_groups SS $summary
 report_clock_tree FF $summary "tree after balancing"
 report_groups FF $summary
+report_port_groups $facing SS $summary "tree after balancing"
+report_port_groups $facing FF $summary "tree after balancing"
 
 # Constraints on the built tree
 # The port budgets now count from the register nearest the mean latency.
@@ -482,6 +517,8 @@ write_db $build/4_cts.odb
 remove_boundary_hold_margin
 report_clock_tree SS $summary "after repair"
 report_clock_tree FF $summary "after repair"
+report_port_groups $facing SS $summary "after repair"
+report_port_groups $facing FF $summary "after repair"
 report_slack $summary "after repair (placement parasitics)" SS FF
 report_checks -path_delay max -group_path_count 10 -format summary -scenes SS > $build/reports/4_cts_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format summary -scenes FF > $build/reports/4_cts_hold.rpt
