@@ -12,7 +12,10 @@ found by the bench's runs on the RTL, and R18 to R23 by the protocol models
 while the specification was written. R27 was found by the top's first whole
 sign-off run. R28 to R35 came from a review of the fixes for R24 to R26, which
 got only the requirements and the changed sections of the specification. New
-findings are added at the end of the table with the next free number.
+findings are added at the end of the table with the next free number. A fault
+named in the last column undoes that one fix in a copy of the slice RTL, and
+the faults check of the slice's sign-off requires the named bench run to fail
+on it.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +43,8 @@ findings are added at the end of the table with the next free number.
      - high
      - The cycle-1 search also compares the line with the lookups in T1 and
        T2, and a match is a tracker hit.
-     - snoop_race, tag pipeline model
+     - snoop_race, tag pipeline model. Fault r2_no_pipeline_line_compare
+       fails snoop_race.
    * - R3
      - Two castouts to one set with one invalid way both read the set before
        either rewrite and both take that way, so the first line (possibly
@@ -53,7 +57,8 @@ findings are added at the end of the table with the next free number.
        castout's lookup on, and a dirty victim has an entry of its own from
        that lookup to WB_DONE. A castout without a free way waits in the
        skid buffer.
-     - castout_set, model_cases, both models
+     - castout_set, model_cases, both models. Fault
+       r3_victim_ignores_held_ways fails credits.
    * - R4
      - A kept castout frees its entry on the combined response while its
        beats still wait behind bank reads, so an L2 read of the line hits
@@ -65,7 +70,9 @@ findings are added at the end of the table with the next free number.
        with no castout beat for its bank ready, or after 4 such beats have
        gone ahead of it (R26), so a write waits at most for the 4 beats of
        one read line.
-     - castout_read, workload
+     - castout_read (also an L2 read of the kept line while its data waits at
+       the ring_rx sender), workload. Fault r4_castout_unguarded_before_data
+       fails castout_read.
    * - R5
      - Nothing writes the tag SRAMs after reset, so the first snoop reads X,
        or all-ones data that passes parity as a valid line.
@@ -74,7 +81,8 @@ findings are added at the end of the table with the next free number.
        parity and clears its pseudo-LRU state. Snoops are answered nack and
        l2_ready is low for those 64 cycles.
      - four-state Icarus script, gate-level bench run of sign-off (memories
-       start as all ones), core_reset
+       start as all ones), core_reset. Fault r5_no_tag_sweep fails
+       core_reset.
    * - R6
      - With a snoop every cycle and snoops always first, an L2 request never
        gets the lookup slot, and a hit that waits two cycles misses the
@@ -82,7 +90,7 @@ findings are added at the end of the table with the next free number.
      - high
      - An L2 request that lost once wins the next cycle, and that cycle's
        snoop is answered nack without a lookup.
-     - snoop_storm
+     - snoop_storm. Fault r6_no_lost_once_win fails snoop_storm.
    * - R7
      - A reset of clk_core alone in mid-traffic drops the receive buffer
        without returning credits, restarts the send counter while the
@@ -101,7 +109,9 @@ findings are added at the end of the table with the next free number.
      - The cluster starts its ring castout only after l2_k_req_ready has
        taken the castout, and the home slice answers nack to an own castout
        snoop that finds no waiting entry (S3).
-     - snoop_race (ring castout ahead of its L2 request), message model
+     - snoop_race (ring castout ahead of its L2 request), message model.
+       Fault s3_own_castout_without_entry (see S3) undoes the slice's part of
+       this fix.
    * - R9
      - Two L2 hits back to back. The second's first beat leaves 10 cycles
        after its request, because dout carries one line every 4 cycles, so
@@ -155,7 +165,8 @@ findings are added at the end of the table with the next free number.
      - Fixed. The slice sends a header-only VNOTICE with V's address and
        state, then VDATA. The cluster issues a WRITEBACK, and V's victim
        entry lives until WB_DONE.
-     - castout_set, model_cases, message model
+     - castout_set, model_cases, message model. Fault
+       s1_victim_unguarded_after_data fails castout_set.
    * - S2
      - An L2 hit returned the line without a combined response, so the
        slice kept M while the L2 wrote the line, and a later snoop got stale
@@ -165,7 +176,9 @@ findings are added at the end of the table with the next free number.
      - Fixed. An L2 hit is a transfer. The FILL carries the granted state,
        the way is invalidated at once under a transfer entry, and the
        cluster must UPGRADE before writing a line granted as S, Ss or O.
-     - castout_read, message model
+     - castout_read, message model. Fault s2_l2_hit_keeps_way fails
+       snoop_storm, model_cases, core_reset, cfg_reset and both random runs,
+       but not castout_read.
    * - S3
      - Castout A waits for a way with the slice's l2_ready low, but the
        spine's link stage still takes castout B, and the cluster starts B's
@@ -176,7 +189,8 @@ findings are added at the end of the table with the next free number.
      - Fixed. The home slice answers nack to an own castout snoop that finds
        no castout entry waiting for it, so the cluster retries until the
        entry exists.
-     - castout_set, model_cases, message model
+     - castout_set, model_cases, message model. Fault
+       s3_own_castout_without_entry fails snoop_race.
    * - S4
      - The clusters of two slices send castouts until both trackers are
        full. Each ring castout meets a full tracker in the other slice, is
@@ -184,7 +198,7 @@ findings are added at the end of the table with the next free number.
      - high
      - Fixed. Four entries are kept for snoops, work from the L2 link holds
        at most TRACKER_ENTRIES minus 4, and a castout entry survives RETRY.
-     - castout_set
+     - castout_set. Fault s4_no_l2_share fails castout_set.
    * - S5
      - Castouts A and B to one set in cycles 1 and 2 after reset. B searches
        before A's entry is written, and the T1 compare looks only for the
@@ -192,7 +206,9 @@ findings are added at the end of the table with the next free number.
      - high
      - Fixed. The set is also compared with the lookups in T1 and T2, the
        ways that they hold are skipped, and a set holds one castout entry.
-     - castout_set, model_cases, tag pipeline model
+     - castout_set, model_cases, tag pipeline model. Fault
+       s5_set_compare_misses_lookups_ahead fails model_cases on the tracker's
+       assertion of one castout entry per set.
    * - S6
      - A ring neighbour leaves reset one cycle before the quadrant and snoops
        in its first cycle. The quadrant ignores the snoop, and every later
@@ -212,7 +228,7 @@ findings are added at the end of the table with the next free number.
      - A failed request asks for the slot again only after the slice frees
        a tracker entry, writes a pending tag write or sends a miss notice,
        or at once when its lookup met another lookup of its set in T1 or T2.
-     - castout_set
+     - castout_set. Fault r15_replay_at_once fails castout_set.
    * - R16
      - Cluster c casts out its S copy of line V while V's home slice h holds
        V as a dirty victim that waits for its write-back. Slice c's castout
@@ -225,7 +241,8 @@ findings are added at the end of the table with the next free number.
        hit and otherwise nothing, whatever the tracker holds, and a castout
        is accepted only without a tracker hit. READ, READ_OWN and UPGRADE
        are still answered nack on a tracker hit.
-     - random (seeds 1 and 2), model_cases
+     - random (seeds 1 and 2), model_cases. Fault
+       r16_foreign_snoop_nacked_on_entry fails model_cases.
    * - R17
      - Each of the four clusters casts out 8 lines of one set at once. In
        each home slice the castouts behind the first one fail on its entry,
@@ -244,7 +261,9 @@ findings are added at the end of the table with the next free number.
        nor a castout holding a victim way in its set. Only L2 castouts and
        castouts that the slice may accept hold a victim way, and a way held by
        a castout lookup that took no entry is free to the castout behind it.
-     - castout_set
+     - castout_set, snoop_storm (an L2 read that failed only on a lookup
+       ahead of it gives way to snoops of its line and of other sets). Fault
+       r17_crowded_request_wins fails snoop_storm.
    * - R18
      - A castout reserves way w, which holds line V, and no entry holds V.
        A READ or READ_OWN of V hits in the tags and takes a snoop entry on
@@ -256,7 +275,8 @@ findings are added at the end of the table with the next free number.
        holds has a tracker hit, so the victim line is guarded from the
        castout's lookup until PLACE. Its READ, READ_OWN and UPGRADE snoops
        are answered nack, and an L2 request of it waits in the skid buffer.
-     - message model, tag pipeline model, model_cases
+     - message model, tag pipeline model, model_cases. Fault
+       r18_held_way_hit_unguarded fails model_cases.
    * - R19
      - Cluster 0 casts out line B and slice 0 reserves the way of line A as
        its victim, while cluster 1 casts out A and slice 1 reserves the way
@@ -267,7 +287,8 @@ findings are added at the end of the table with the next free number.
        castout or WRITEBACK from another node is answered from the tag
        state, as in R16, and a tracker hit only keeps the slice from
        accepting the castout.
-     - message model, model_cases
+     - message model, model_cases. Fault r19_foreign_castout_guarded fails
+       model_cases.
    * - R20
      - Clusters 2 and 3 cast out one line at once, cluster 2 holding it in
        O and cluster 3 in S. Each home slice's castout entry for the line
@@ -278,7 +299,8 @@ findings are added at the end of the table with the next free number.
        the tracker holds (R16), so neither is nacked for the other's entry.
        The cluster that still holds the line answers ack, so the clean
        castout is dropped and the dirty one is placed.
-     - message model, model_cases
+     - message model, model_cases. Fault r16_foreign_snoop_nacked_on_entry
+       undoes this fix too.
    * - R21
      - Slice 0 holds a castout entry for line L from cluster 0 while slice 1
        displaces a dirty L and cluster 1 writes it back. Slice 0 answers
@@ -289,7 +311,8 @@ findings are added at the end of the table with the next free number.
      - As R16. A WRITEBACK from another node changes nothing in a slice and
        is never nacked for a tracker hit, and a cluster never nacks castout
        or write-back snoops.
-     - message model, model_cases
+     - message model, model_cases. Fault r16_foreign_snoop_nacked_on_entry
+       undoes this fix too.
    * - R22
      - An L2 and its own slice can hold a line at once, when slice n accepts
        a peer's castout while cluster n holds the line, or when cluster n's
@@ -300,7 +323,8 @@ findings are added at the end of the table with the next free number.
      - A castout whose line is valid in the set takes that way as its
        victim way and keeps the stronger of the two states, and nothing is
        displaced.
-     - message model, model_cases
+     - message model, model_cases. Fault r22_castout_takes_second_way fails
+       model_cases.
    * - R23
      - A kept castout displaces dirty line V, whose victim entry must be
        taken at PLACE. When every entry is in use by then, V has no entry,
@@ -310,7 +334,8 @@ findings are added at the end of the table with the next free number.
        second, dormant entry at its lookup and takes neither when two are
        not free. The dormant entry becomes V's victim entry on PLACE and is
        freed when the castout is not kept.
-     - tag pipeline model (as an entry held in reserve), model_cases
+     - tag pipeline model (as an entry held in reserve), model_cases. Fault
+       r23_dormant_entry_not_counted fails model_cases.
    * - R24
      - Each of the four clusters casts out 16 lines of one set at once,
        with CTRL.accept set in every slice. A slice's accept entry for
@@ -332,7 +357,8 @@ findings are added at the end of the table with the next free number.
        the fix at 45 of 64, and the case as stated on a second set. A directed
        case checks that a foreign castout is declined while an own castout
        waits in the skid buffer and accepted after it. random (seeds 1 and 2)
-       checks every accept against the rule.
+       checks every accept against the rule. Fault
+       r24_accept_beside_own_castout fails castout_set.
    * - R25
      - An L2 READ waits after its lookup met a snoop of its line in T1 or
        T2. Such a failure is followed by no release event, so the READ asks
@@ -389,7 +415,8 @@ findings are added at the end of the table with the next free number.
        rule 5 already does for WRITEBACK. No lookup in T1 or T2 can change a
        waiting castout entry.
      - model_cases (READ snoops of the line in every cycle while the castout
-       waits, so every ring castout follows one by a cycle)
+       waits, so every ring castout follows one by a cycle). Fault
+       r28_own_castout_nacked_behind_lookup fails model_cases.
    * - R29
      - After the R25 fix a request can still starve on a resource. Snoops
        that hit keep every tracker entry busy, so an L2 READ that waits for
@@ -437,8 +464,10 @@ findings are added at the end of the table with the next free number.
        own cluster, and in the third cycle lets it take the slot, because
        the entry that the request waits for may wait for that snoop.
      - castout_set, in each slice (a castout that waits for a freed entry
-       nacks no snoop when the castout ahead of it writes its tag at PLACE).
-       No run aligns an own castout's retries with the wakes.
+       nacks no snoop when the castout ahead of it writes its tag at PLACE),
+       and credits (a READ that waits for a miss notice behind a stalled
+       ring_tx nacks no snoop while UPGRADEs free entries). No run aligns an
+       own castout's retries with the wakes.
    * - R32
      - The R26 rule blocked a line read for a ready castout beat of either
        bank. With slice 0 taking accepted castouts at the link rate while

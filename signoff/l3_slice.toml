@@ -96,3 +96,80 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis, so scan_out is tied low in the RTL"
+
+# Review fixes, each undone on its own, and the bench run that fails on it
+[[fault]]
+patch = "tests/faults/r2_no_pipeline_line_compare.patch"
+fails = "bench:run/test=snoop_race"
+
+[[fault]]
+patch = "tests/faults/r3_victim_ignores_held_ways.patch"
+fails = "bench:run/test=credits"
+
+[[fault]]
+patch = "tests/faults/r4_castout_unguarded_before_data.patch"
+fails = "bench:run/test=castout_read"
+
+[[fault]]
+patch = "tests/faults/r5_no_tag_sweep.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/r6_no_lost_once_win.patch"
+fails = "bench:run/test=snoop_storm"
+
+[[fault]]
+patch = "tests/faults/s1_victim_unguarded_after_data.patch"
+fails = "bench:run/test=castout_set"
+
+[[fault]]
+patch = "tests/faults/s2_l2_hit_keeps_way.patch"
+fails = "bench:run/test=snoop_storm"
+
+[[fault]]
+patch = "tests/faults/s3_own_castout_without_entry.patch"
+fails = "bench:run/test=snoop_race"
+
+[[fault]]
+patch = "tests/faults/s4_no_l2_share.patch"
+fails = "bench:run/test=castout_set"
+
+[[fault]]
+patch = "tests/faults/s5_set_compare_misses_lookups_ahead.patch"
+fails = "bench:run/test=model_cases"
+
+[[fault]]
+patch = "tests/faults/r15_replay_at_once.patch"
+fails = "bench:run/test=castout_set"
+
+[[fault]]
+patch = "tests/faults/r16_foreign_snoop_nacked_on_entry.patch"
+fails = "bench:run/test=model_cases"
+
+[[fault]]
+patch = "tests/faults/r17_crowded_request_wins.patch"
+fails = "bench:run/test=snoop_storm"
+
+[[fault]]
+patch = "tests/faults/r18_held_way_hit_unguarded.patch"
+fails = "bench:run/test=model_cases"
+
+[[fault]]
+patch = "tests/faults/r19_foreign_castout_guarded.patch"
+fails = "bench:run/test=model_cases"
+
+[[fault]]
+patch = "tests/faults/r22_castout_takes_second_way.patch"
+fails = "bench:run/test=model_cases"
+
+[[fault]]
+patch = "tests/faults/r23_dormant_entry_not_counted.patch"
+fails = "bench:run/test=model_cases"
+
+[[fault]]
+patch = "tests/faults/r24_accept_beside_own_castout.patch"
+fails = "bench:run/test=castout_set"
+
+[[fault]]
+patch = "tests/faults/r28_own_castout_nacked_behind_lookup.patch"
+fails = "bench:run/test=model_cases"

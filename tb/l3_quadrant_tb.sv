@@ -887,6 +887,26 @@ module l3_quadrant_tb;
     castouts_one_set_accepting(54, 2600);
   endtask
 
+  // R4: the castout data waits at the ring_rx sender while an L2 read of the kept line comes 10
+  // cycles after its PLACE, so the read must wait for the fourth beat in the data SRAM and return
+  // the kept line. A read at PLACE itself still meets the entry before PLACE has changed it.
+  task automatic read_before_castout_data();
+    l3_flow co[4];
+    env.rx_hold = 1;
+    for (int k = 0; k < 4; k++) begin
+      env.give_l2(k, line_at(1700 + k, 50 + k), ST_M);
+      co[k] = env.cl_castout(k, line_at(1700 + k, 50 + k), 10);
+    end
+    for (int waited = 0; waited < 400 && !(co[0].done && co[1].done && co[2].done && co[3].done); waited++)
+      cycles(1);
+    cycles(10);
+    for (int k = 0; k < 4; k++)
+      void'(env.cl_read(k, line_at(1700 + k, 50 + k), 0));
+    cycles(60);
+    env.rx_hold = 0;
+    wait_idle(4000, "castout_read read before the castout data");
+  endtask
+
   // R4: a castout followed at once by an L2 read of the same line, under read load
   task automatic test_castout_read();
     setup(0);
@@ -940,6 +960,7 @@ module l3_quadrant_tb;
     cycles(200);
     env.wl_on = 0;
     wait_idle(8000, "castout_read");
+    read_before_castout_data();
     line_read_behind_castout_data();
   endtask
 
@@ -987,6 +1008,58 @@ module l3_quadrant_tb;
                           x, GIVE_WAY_BOUND, t_last, t_done));
   endtask
 
+  // An L2 READ of X takes a free slot at slice k one cycle behind a castout snoop of X, so its only
+  // failure is that lookup ahead and it gives way. A snoop follows in every cycle from the next one.
+  // It took its first slot without a snoop, so it nacks none as a new request. Behind snoops of X
+  // it takes the slot only by a clearing, which nacks 3. Behind snoops of other sets the first one
+  // it loses to passes the test, so it takes the slot 4 cycles after its first and nacks exactly
+  // that cycle's snoop, and its MISS beat comes 4 cycles later than an undisturbed one.
+  localparam int GIVE_WAY_STREAM = 16;
+  localparam int GIVE_WAY_CLEAR_NACKS = 3;
+  localparam int GIVE_WAY_SLOT = 4;
+  localparam int MISS_CYCLES = 7 + HIT_SPINE_CYCLES;
+  task automatic read_gives_way_once(int k, bit own_line);
+    bit [33:0] x = line_at(1120 + 2 * k + own_line, 61);
+    l3_snoop ahead;
+    l3_snoop stream[GIVE_WAY_STREAM];
+    l3_flow read;
+    int nacked = 0;
+    int first_nack = -1;
+    read = env.cl_read(k, x, 0);
+    read.l2_not_before = env.now + 6;
+    ahead = env.raw_snoop(K_CO_CLEAN, x, remote_src(0), 5 - k);
+    for (int i = 0; i < GIVE_WAY_STREAM; i++)
+      if (own_line)
+        stream[i] = env.raw_snoop(K_CO_CLEAN, x, remote_src(i + 1), 7 - k + i);
+      else
+        stream[i] = env.raw_snoop(K_READ, line_at(1150 + 16 * k + i, 40 + i), remote_src(i + 1), 7 - k + i);
+    wait_idle(2000, "snoop_storm read giving way once");
+    if (read.req == null || read.t_accept != ahead.ts + 1 + k || stream[0].ts != ahead.ts + 2) begin
+      env.error($sformatf("bench: L2 read of line %h at t=%0d not one cycle behind the castout snoop at t=%0d at slice %0d",
+                          x, read.t_accept, ahead.ts, k));
+      return;
+    end
+    foreach (stream[i])
+      if (stream[i].observed && stream[i].answer[1]) begin
+        nacked++;
+        if (first_nack < 0)
+          first_nack = i;
+      end
+    if (own_line) begin
+      if (nacked > GIVE_WAY_CLEAR_NACKS)
+        env.error($sformatf("snoop_storm: %0d castout snoops of line %h nacked in slice %0d behind an L2 read that failed only on the lookup ahead of it, at most the %0d of a clearing allowed",
+                            nacked, x, k, GIVE_WAY_CLEAR_NACKS));
+    end else begin
+      // stream[i] reaches the slice i + 1 cycles after the read
+      if (nacked != 1 || first_nack + 1 != GIVE_WAY_SLOT)
+        env.error($sformatf("snoop_storm: L2 read of line %h in slice %0d gave way to snoops of other sets and nacked %0d of them, the first %0d cycles after its first slot, expected one %0d cycles after",
+                            x, k, nacked, first_nack + 1, GIVE_WAY_SLOT));
+      if (!read.done || read.t_data - read.t_accept > MISS_CYCLES + GIVE_WAY_SLOT)
+        env.error($sformatf("snoop_storm: L2 read of line %h in slice %0d gave way once and got its MISS beat %0d cycles after the request at the top pins, bound %0d",
+                            x, k, read.t_data - read.t_accept, MISS_CYCLES + GIVE_WAY_SLOT));
+    end
+  endtask
+
   // R6, R9: a snoop every cycle with L2 traffic, progress and the hit bound
   task automatic test_snoop_storm();
     setup(0);
@@ -1021,6 +1094,10 @@ module l3_quadrant_tb;
     if (env.hit_free_count == 0)
       env.error("snoop_storm: no L2 hit found its bank and dout free, the hit bound was not checked");
     read_gives_way();
+    for (int k = 0; k < 4; k++) begin
+      read_gives_way_once(k, 1);
+      read_gives_way_once(k, 0);
+    end
     read_behind_snoop_stream();
   endtask
 
@@ -1312,14 +1389,91 @@ module l3_quadrant_tb;
     wait_idle(6000, "credits held way");
   endtask
 
+  // The same with the read's way in way 1, in eight rounds that move its transfer entry up the
+  // tracker. Six supplies a slice stall behind ring_tx, and those that leave free the lowest entries.
+  // Round n then sends n READs of lines held as S, which take the lowest free entries ahead of the read.
+  localparam int HELD_SETS[8] = '{5, 11, 17, 23, 29, 35, 41, 53};
+  task automatic held_way_behind_entries(int reads);
+    int set = HELD_SETS[reads];
+    for (int k = 0; k < 4; k++)
+      for (int i = 0; i < 2; i++)
+        keep(k, line_at(4000 + 64 * k + 4 * reads + i, set), ST_M);
+    wait_idle(4000, "credits held way setup");
+    env.tx_hold = 1;
+    for (int i = 0; i < 6; i++)
+      for (int k = 0; k < 4; k++)
+        void'(env.rem_read(line_at(1400 + 16 * k + i, 6 * i + k), 0, 1 + 4 * i + k));
+    cycles(100);
+    env.cresp_min = 40;
+    env.cresp_max = 40;
+    for (int i = 0; i < reads; i++)
+      for (int k = 0; k < 4; k++)
+        void'(env.rem_read(line_at(4050 + 64 * k + i, 59), 0, 1 + 4 * i + k));
+    cycles(4 * reads);
+    for (int k = 0; k < 4; k++) begin
+      l3_flow co;
+      void'(env.cl_read(k, line_at(4000 + 64 * k + 4 * reads + 1, set), 0));
+      env.give_l2(k, line_at(4000 + 64 * k + 4 * reads + 2, set), ST_M);
+      co = env.cl_castout(k, line_at(4000 + 64 * k + 4 * reads + 2, set), 4);
+      co.l2_not_before = env.now + 8;
+    end
+    cycles(20);
+    env.cresp_min = CRESP_MIN;
+    env.cresp_max = 20;
+    cycles(180);
+    env.tx_hold = 0;
+    wait_idle(6000, "credits held way behind entries");
+  endtask
+
+  // Four L2 READ misses a cluster fill the miss notices of every slice behind a stalled ring_tx.
+  // A fifth READ miss waits for a notice and asks for the slot only once one is sent. Castout
+  // snoops of its set come in every cycle meanwhile, and UPGRADEs free entries, so each fifth READ
+  // may nack one of them, as a new request, and nothing else is nacked.
+  localparam int NOTICE_STREAM = 140;
+  task automatic reads_wait_for_notices();
+    l3_snoop stream[$];
+    int nacked = 0;
+    for (int k = 0; k < 4; k++)
+      for (int i = 0; i < 4; i++)
+        void'(env.cl_read(k, line_at(3300 + 8 * k + i, 35 + i), 0));
+    cycles(60);
+    for (int i = 0; i < NOTICE_STREAM; i++)
+      stream.push_back(env.raw_snoop(K_CO_CLEAN, line_at(3400 + i, 28), remote_src(i), 1 + i));
+    cycles(10);
+    for (int k = 0; k < 4; k++)
+      void'(env.cl_read(k, line_at(3390 + k, 28), 0));
+    cycles(30);
+    for (int j = 0; j < 3; j++) begin
+      for (int k = 0; k < 4; k++)
+        void'(env.rem_upgrade(line_at(1560 + 4 * k + j, 34)));
+      cycles(20);
+    end
+    for (int waited = 0; waited < 400 && !stream[$].observed; waited++)
+      cycles(1);
+    foreach (stream[i])
+      if (stream[i].answer[1])
+        nacked++;
+    if (nacked > 4)
+      env.error($sformatf("credits: %0d castout snoops of set 28 nacked while a READ miss of the set waited in each slice for a miss notice behind a stalled ring_tx, at most 4 allowed",
+                          nacked));
+  endtask
+
   // credit stalls on ring_tx and back-pressure on ring_rx
   task automatic test_credits();
     setup(0);
     for (int k = 0; k < 4; k++)
       for (int i = 0; i < 10; i++)
         keep(k, line_at(1400 + 16 * k + i, 6 * i + k), ST_O, 1);
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < 3; j++)
+        keep(k, line_at(1560 + 4 * k + j, 34), ST_O, 1);
+      for (int i = 0; i < 7; i++)
+        keep(k, line_at(4050 + 64 * k + i, 59), ST_S);
+    end
     wait_idle(6000, "credits setup");
     held_way_not_victim();
+    for (int reads = 0; reads < 8; reads++)
+      held_way_behind_entries(reads);
     // ring_tx stall
     env.tx_hold = 1;
     env.retry_limit = 1000;
@@ -1330,6 +1484,7 @@ module l3_quadrant_tb;
     if (env.tx_outstanding != TX_CREDITS)
       env.error($sformatf("credits: %0d beats outstanding on ring_tx with credits withheld, expected %0d",
                           env.tx_outstanding, TX_CREDITS));
+    reads_wait_for_notices();
     env.tx_hold = 0;
     wait_idle(6000, "credits ring_tx");
     // ring_rx back-pressure: castout data into slice 0 while its banks serve reads
@@ -1619,6 +1774,14 @@ module l3_quadrant_tb;
     wait_idle(3000, "model_cases L2 read of the merged line");
     if (env.stat_fills - fills_before != 1)
       env.error($sformatf("model_cases: L2 read of line %h held once gave %0d FILLs", x, env.stat_fills - fills_before));
+    // the L2 hit took the only copy, so a READ finds the line in no slice
+    begin
+      l3_snoop after = env.raw_snoop(K_READ, x, 8'h1E, 1);
+      wait_idle(2000, "model_cases merged line gone");
+      if (!after.observed || after.answer != A_NONE)
+        env.error($sformatf("model_cases: READ of line %h after an L2 hit took it from slice 1 answered %s, expected none",
+                            x, answer_name(after.answer)));
+    end
   endtask
 
   // a castout whose dirty victim needs a second entry waits while the L2 share of the tracker
@@ -1984,6 +2147,91 @@ module l3_quadrant_tb;
                x, co.attempts + 1, t_done - co.t_accept);
   endtask
 
+  // A castout's dormant victim entry is the highest free entry. READ snoops hold entries 3 to 9 and
+  // castouts that wait for their data hold 10 and 11, while the READs in entries 0 to 2 have been
+  // freed. The castout then takes entry 0 and its dirty victim entry 2, and the own WRITEBACK of
+  // the victim must find it there.
+  task automatic case_victim_in_low_entry();
+    bit [33:0] lines[8];
+    int states[8];
+    bit [33:0] shared[10];
+    int shared_sets[10] = '{14, 15, 16, 17, 25, 26, 28, 30, 31, 34};
+    bit [33:0] c = line_at(2568, 50);
+    l3_flow early[3];
+    l3_flow later[7];
+    l3_flow held[2];
+    l3_flow co;
+    l3_snoop wb = null;
+    int wb_before;
+    int victims_before;
+    int waited = 0;
+    for (int i = 0; i < 8; i++) begin
+      lines[i] = line_at(2560 + i, 50);
+      states[i] = ST_M;
+    end
+    fill_set(0, lines, states);
+    for (int i = 0; i < 10; i++) begin
+      shared[i] = line_at(2570 + i, shared_sets[i]);
+      keep(0, shared[i], ST_S);
+    end
+    wait_idle(4000, "model_cases low victim entry setup");
+    wb_before = env.stat_wb;
+    victims_before = env.model.victims[0];
+    env.rx_hold = 1;
+    env.cresp_min = 30;
+    env.cresp_max = 30;
+    for (int i = 0; i < 3; i++)
+      early[i] = env.rem_read(shared[i], 0, 1 + i);
+    for (int i = 0; i < 7; i++)
+      later[i] = env.rem_read(shared[i + 3], 0, 4 + i);
+    for (int i = 0; i < 2; i++) begin
+      env.give_l2(0, line_at(2580 + i, 35 + 2 * i), ST_M);
+      held[i] = env.cl_castout(0, line_at(2580 + i, 35 + 2 * i), 4);
+      held[i].l2_not_before = env.now + 14;
+    end
+    env.give_l2(0, c, ST_M);
+    co = env.cl_castout(0, c, 4);
+    co.l2_not_before = env.now + 40;
+    wait_observed(early[2], "model_cases low victim entry");
+    env.cresp_min = 48;
+    env.cresp_max = 48;
+    wait_observed(later[6], "model_cases low victim entry");
+    env.cresp_min = CRESP_MIN;
+    env.cresp_max = 20;
+    while (wb == null && waited < 600) begin
+      cycles(1);
+      waited++;
+      foreach (env.snoop_q[i])
+        if (env.snoop_q[i].kind == K_WRITEBACK && env.snoop_q[i].line[5:0] == 6'd50)
+          wb = env.snoop_q[i];
+    end
+    while (wb != null && !wb.observed && waited < 700) begin
+      cycles(1);
+      waited++;
+    end
+    env.rx_hold = 0;
+    wait_idle(6000, "model_cases low victim entry");
+    foreach (early[i])
+      if (early[i].snoop == null || early[i].snoop.answer != A_ACK || early[i].snoop.tc + 4 > co.t_accept)
+        env.error($sformatf("bench: READ of line %h not answered ack and freed before the castout of line %h",
+                            shared[i], c));
+    foreach (later[i])
+      if (later[i].snoop == null || later[i].snoop.answer != A_ACK || later[i].snoop.tc < co.t_accept + 6)
+        env.error($sformatf("bench: READ of line %h not answered ack or freed before the castout of line %h was looked up",
+                            shared[i + 3], c));
+    foreach (held[i])
+      if (held[i].req == null || held[i].t_accept < later[6].snoop.ts)
+        env.error($sformatf("bench: castout of line %h taken before the READs were looked up", held[i].line));
+    if (wb == null || !wb.observed)
+      env.error($sformatf("model_cases: no WRITEBACK of the dirty victim of the castout of line %h", c));
+    else if (wb.answer != A_ACK)
+      env.error($sformatf("model_cases: own WRITEBACK of line %h, the victim of a castout behind live READ and castout entries, answered %s, expected ack",
+                          wb.line, answer_name(wb.answer)));
+    if (!co.done || env.model.victims[0] - victims_before != 1 || env.stat_wb - wb_before != 1)
+      env.error($sformatf("model_cases: castout of line %h with a dirty victim behind live entries: done %0d, %0d victim notices, %0d write-backs",
+                          c, co.done, env.model.victims[0] - victims_before, env.stat_wb - wb_before));
+  endtask
+
   // counterexamples and review cases as directed cases
   task automatic test_model_cases();
     bit [33:0] v;
@@ -2226,6 +2474,7 @@ module l3_quadrant_tb;
       void'(env.cl_read(k, line_at(0, 54 + k), 0));
     end
     wait_idle(2000, "model_cases tag zero");
+    case_victim_in_low_entry();
   endtask
 
   // random mixes of all traffic
