@@ -9,6 +9,7 @@ SLICE_BUILD := $(abspath $(BUILD))/l3_slice
 SLICE_FLOW := $(CURDIR)/flow/l3_slice
 SLICE_RTL_DIR ?= $(CURDIR)/rtl
 SLICE_THREADS := 4
+SLICE_ECO ?= report
 
 SLICE_ORFS := $(MAKE) -C $(FLOW_HOME) --no-print-directory \
   DESIGN_CONFIG=$(SLICE_FLOW)/config.mk \
@@ -49,7 +50,7 @@ SLICE_PLACE_SHA := $(call slice_hash,$(SLICE_COMMON) $(CURDIR)/flow/common/scan.
 SLICE_CTS_SHA := $(call slice_hash,$(SLICE_COMMON) $(SLICE_FLOW)/common.tcl $(CURDIR)/flow/common/report.tcl $(CURDIR)/flow/common/scan_order.tcl $(SLICE_FLOW)/cts.tcl) $(SLICE_PLACE_SHA)
 SLICE_GRT_SHA := $(call slice_hash,$(SLICE_COMMON) $(SLICE_FLOW)/common.tcl $(CURDIR)/flow/common/report.tcl $(SLICE_FLOW)/grt.tcl) $(SLICE_CTS_SHA)
 SLICE_ROUTE_SHA := $(call slice_hash,$(SLICE_COMMON) $(SLICE_FLOW)/common.tcl $(CURDIR)/flow/common/report.tcl $(CURDIR)/flow/common/finish.tcl $(SLICE_FLOW)/route.tcl) $(SLICE_GRT_SHA)
-SLICE_ECO_SHA := $(call slice_hash,$(SLICE_COMMON) $(SLICE_FLOW)/common.tcl $(CURDIR)/flow/common/report.tcl $(CURDIR)/flow/common/eco.tcl $(SLICE_FLOW)/eco.tcl) $(SLICE_ROUTE_SHA)
+SLICE_ECO_SHA := $(call slice_hash,$(SLICE_COMMON) $(SLICE_FLOW)/common.tcl $(CURDIR)/flow/common/report.tcl $(CURDIR)/flow/common/eco.tcl $(SLICE_FLOW)/eco.tcl) $(SLICE_ROUTE_SHA) $(SLICE_ECO)
 SLICE_FINAL_SHA := $(call slice_hash,$(SLICE_COMMON) $(CURDIR)/flow/common/finish.tcl $(SLICE_FLOW)/final.tcl $(SLICE_FLOW)/picture.py) $(SLICE_ECO_SHA)
 SLICE_VIEWS_SHA := $(call slice_hash,$(SLICE_COMMON) $(SLICE_FLOW)/common.tcl $(CURDIR)/flow/common/report.tcl $(SLICE_FLOW)/views.tcl) $(SLICE_FINAL_SHA)
 
@@ -103,10 +104,11 @@ $(SLICE_BUILD)/5_1_grt.odb: $(SLICE_BUILD)/stamps/grt.sha | $(SLICE_BUILD)/4_cts
 $(SLICE_BUILD)/5_route.odb: $(SLICE_BUILD)/stamps/route.sha | $(SLICE_BUILD)/5_1_grt.odb
 	$(SLICE_ROUTER) -log $(SLICE_BUILD)/logs/5_route.log $(SLICE_FLOW)/route.tcl
 
-# The last timing misses are repaired on the routed database, and only the nets that changed are
-# routed again.
+# The clock leaves and the last timing misses are repaired on the routed database (SLICE_ECO =
+# repair). Report mode passes the routed slice on unchanged, and is the default until the repair's
+# reroute gets past DRT-1231. The choice is part of the stage's key.
 $(SLICE_BUILD)/5_2_eco.odb: $(SLICE_BUILD)/stamps/eco.sha | $(SLICE_BUILD)/5_route.odb
-	$(SLICE_ROUTER) -log $(SLICE_BUILD)/logs/5_2_eco.log $(SLICE_FLOW)/eco.tcl
+	ECO_MODE=$(SLICE_ECO) $(SLICE_ROUTER) -log $(SLICE_BUILD)/logs/5_2_eco.log $(SLICE_FLOW)/eco.tcl
 
 # The GDS is streamed by the kit's KLayout technology with the platform's layer map and every LEF
 # named by its full path. The SRAMs have no layout, so their cells stay empty.

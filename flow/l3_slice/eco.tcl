@@ -27,6 +27,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(SLICE_BUILD)/5_route.spef
 }
 report_slack $summary "routed, before the ECO (extracted parasitics)" slow fast
+
 set setup_floor [expr {min(0.0, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
 set hold_floor [expr {min(10.0, [sta::time_sta_ui [sta::worst_slack_cmd min]])}]
 
@@ -62,6 +63,17 @@ proc report_late_clock {file title} {
 set port_pins [lmap name [port_registers] {get_pins [string map {\\ {}} $name]/CLK}]
 unset_timing_derate
 report_late_clock $summary "routed, before the ECO"
+
+# In report mode the routed slice passes on unchanged. The repair below routes the whole slice
+# again, and on the build with the R24 to R26 fixes its detailed route stopped after 70 minutes on a
+# pin without an access point (DRT-1231), on a net that the ECO had not touched.
+if {$::env(ECO_MODE) eq "report"} {
+  file copy -force $::env(SLICE_BUILD)/5_route.odb $::env(SLICE_BUILD)/5_2_eco.odb
+  set stream [open $summary a]
+  puts $stream "ECO: report mode, the routed database passes on unchanged"
+  close $stream
+  exit
+}
 
 # Clock leaves
 # The tree is balanced on placement estimates, which put some leaves of the data array's gated
