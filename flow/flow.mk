@@ -179,7 +179,7 @@ QUAD_LATENCY_INPUTS := $(if $(filter $(QUAD_SLICE_VIEW),$(QUAD_VIEWS)),,$(addpre
 QUAD_CLOCK := $(QUAD_FLOW)/common.tcl $(QUAD_FLOW)/clock.tcl flow/common/report.tcl $(QUAD_SDC)
 
 .PHONY: quadrant-synth quadrant-view quadrant-floorplan quadrant-pdn quadrant-place quadrant-picture quadrant-early
-.PHONY: quadrant-cts quadrant-route quadrant-eco quadrant-final
+.PHONY: quadrant-cts quadrant-route quadrant-eco quadrant-final quadrant-views
 
 quadrant-synth:
 	$(QUAD_STAGE) synth $(QUAD_BUILD)/1_synth.v $(QUAD_RTL) $(QUAD_FLOW)/config.mk $(QUAD_FLOW)/l3_quadrant.func.sdc \
@@ -260,6 +260,18 @@ quadrant-final: quadrant-eco
 	$(QUAD_STAGE) picture $(QUAD_BUILD)/6_final.png $(QUAD_BUILD)/6_final.odb $(QUAD_FLOW)/layout_picture.tcl -- \
 	  env $(QUAD_PICTURE_ENV) LAYOUT_DB=$(QUAD_BUILD)/6_final.odb LAYOUT_PNG=$(QUAD_BUILD)/6_final.png \
 	  openroad -threads 4 -no_init -no_splash $(QUAD_FLOW)/layout_picture.tcl
+
+# Hand-off views of the routed top, one corner to a session like the slice's, against the slice views
+# that its stages read. The abstract becomes l3_quadrant.lef only once every signal pin is found on
+# the south edge.
+QUAD_VIEW_DIR := $(QUAD_BUILD)/views
+quadrant-views: quadrant-final
+	$(QUAD_STAGE) views $(QUAD_VIEW_DIR)/l3_quadrant.lef $(QUAD_BUILD)/6_final.odb $(QUAD_VIEW_INPUTS) \
+	  $(QUAD_FLOW)/common.tcl $(QUAD_FLOW)/views.tcl $(QUAD_FLOW)/l3_quadrant.func.sdc scripts/lef_pins.tcl -- \
+	  bash -c 'rm -rf $(QUAD_VIEW_DIR) && \
+	    for corner in SS TT FF; do VIEW_CORNER=$$corner $(QUAD_WITH_VIEWS) $(QUAD_OPENROAD) $(QUAD_FLOW)/views.tcl || exit 1; done && \
+	    tclsh scripts/lef_pins.tcl $(QUAD_VIEW_DIR)/l3_quadrant.unchecked.lef l3_quadrant south && \
+	    mv $(QUAD_VIEW_DIR)/l3_quadrant.unchecked.lef $(QUAD_VIEW_DIR)/l3_quadrant.lef'
 
 # Constraints and exceptions of the top, read on its synthesized netlist against the slice view
 quadrant-early: quadrant-synth quadrant-view

@@ -5,7 +5,8 @@ SIGNOFF_STEPS_DIR := $(BUILD)/signoff/steps
 SIGNOFF_SLICE_VIEWS := $(BUILD)/l3_slice/views
 
 # Steps in order. Each one runs even when an earlier one failed, and the last line counts them.
-SIGNOFF_STEPS := signoff-slice-flow signoff-quadrant-flow signoff-slice-run signoff-quadrant-run $(CHECKS)
+SIGNOFF_STEPS := signoff-slice-flow signoff-quadrant-flow signoff-slice-run signoff-quadrant-run $(CHECKS) \
+  port-budget-table
 
 .PHONY: signoff $(filter signoff-%,$(SIGNOFF_STEPS))
 signoff:
@@ -29,12 +30,12 @@ signoff:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Flow of each level, to GDS and the slice's views
+# Flow of each level, to GDS and its views
 signoff-slice-flow:
 	$(MAKE) --no-print-directory slice-views
 
 signoff-quadrant-flow:
-	$(MAKE) --no-print-directory quadrant-final
+	$(MAKE) --no-print-directory quadrant-views
 
 # Whole runs, slice first. A level counts as signed off only with SIGNOFF PASS, so an open item fails
 # the step here although signoff itself exits with 0.
@@ -84,6 +85,33 @@ port-budgets:
 	BUDGET_STEP=derive BUDGET_DIR=$(BUDGET_DIR) BUDGET_RUN="$(BUDGET_RUN)" \
 	  BUDGET_INCLUDE=flow/l3_slice/port_budgets.tcl $(CHECK_STA) scripts/port_budgets.tcl
 
+# Table of the slice port budgets for the hand-off: the budgets in force, the port register latency
+# from the slice's views, and each copy's outside delay and flat slack, measured on both whole runs'
+# netlists and extractions in the functional mode at SS and FF. The budgets themselves stay as they
+# are.
+BUDGET_TABLE_DIR := $(abspath $(BUILD))/port_budget_table
+BUDGET_TABLE := $(BUDGET_TABLE_DIR)/l3_slice_port_budgets.rst
+
+.PHONY: port-budget-table
+port-budget-table:
+	@mkdir -p $(BUDGET_TABLE_DIR); \
+	for corner in SS FF; do \
+	  for step in slice flat; do \
+	    log=$(BUDGET_TABLE_DIR)/$${step}_func_$${corner}.log; \
+	    BUDGET_STEP=$$step BUDGET_MODE=func BUDGET_CORNER=$$corner BUDGET_DIR=$(BUDGET_TABLE_DIR) \
+	      SLICE_NETLIST=$(FLAT_SLICE_OUT)/layout/final.v SLICE_SPEF=$(FLAT_SLICE_OUT)/parasitics/$$corner.spef \
+	      QUADRANT_NETLIST=$(FLAT_QUADRANT_OUT)/layout/final.v \
+	      QUADRANT_SPEF=$(FLAT_QUADRANT_OUT)/parasitics/$$corner.spef \
+	      $(CHECK_STA) scripts/port_budgets.tcl > $$log 2>&1; status=$$?; \
+	      grep -E '^port_budgets' $$log | tail -n 1; \
+	      if [ $$status -ne 0 ]; then tail -n 3 $$log; exit 1; fi; \
+	  done; \
+	done; \
+	BUDGET_STEP=table BUDGET_DIR=$(BUDGET_TABLE_DIR) BUDGET_RUN="$(BUDGET_RUN)" \
+	  BUDGET_INCLUDE=flow/l3_slice/port_budgets.tcl BUDGET_TABLE=$(BUDGET_TABLE) \
+	  BUDGET_LATENCY_SS=$(SIGNOFF_SLICE_VIEWS)/l3_slice_SS.latency BUDGET_LATENCY_FF=$(SIGNOFF_SLICE_VIEWS)/l3_slice_FF.latency \
+	  $(CHECK_STA) scripts/port_budgets.tcl
+
 # Hand-off views
 # Netlists and SPEFs are the ones that the whole signoff runs wrote and judged. Each entry is
 # source:name, and a missing source fails the target.
@@ -95,8 +123,11 @@ HANDOFF_l3_slice := $(BUILD)/l3_slice/6_final.gds:l3_slice.gds \
   $(FLAT_SLICE_OUT)/layout/final.v:l3_slice.v \
   $(foreach corner,SS TT FF,$(FLAT_SLICE_OUT)/parasitics/$(corner).spef:l3_slice_$(corner).spef) \
   $(foreach mode,func shift,flow/l3_slice/l3_slice.$(mode).sdc:l3_slice.$(mode).sdc) \
-  flow/l3_slice/port_budgets.tcl:port_budgets.tcl
+  flow/l3_slice/port_budgets.tcl:port_budgets.tcl \
+  $(BUDGET_TABLE):l3_slice_port_budgets.rst
 HANDOFF_l3_quadrant := $(BUILD)/l3_quadrant/6_final.gds:l3_quadrant.gds \
+  $(QUAD_VIEW_DIR)/l3_quadrant.lef:l3_quadrant.lef \
+  $(foreach corner,SS TT FF,$(QUAD_VIEW_DIR)/l3_quadrant_$(corner).lib:l3_quadrant_$(corner).lib) \
   $(FLAT_QUADRANT_OUT)/layout/final.v:l3_quadrant.v \
   $(foreach corner,SS TT FF,$(FLAT_QUADRANT_OUT)/parasitics/$(corner).spef:l3_quadrant_$(corner).spef) \
   $(foreach mode,func shift,flow/l3_quadrant/l3_quadrant.$(mode).sdc:l3_quadrant.$(mode).sdc)

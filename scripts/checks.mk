@@ -93,9 +93,11 @@ check-bumps:
 
 # Bad inputs
 .PHONY: check-four-state-bad check-scan-shift-bad check-slvt-bad check-hold-buffers-bad \
-  check-clock-skew-bad check-flat-timing-bad check-floorplan-bad check-bumps-bad check-port-budgets-bad
+  check-clock-skew-bad check-flat-timing-bad check-floorplan-bad check-bumps-bad check-port-budgets-bad \
+  check-port-budget-table-bad check-lef-pins-bad
 checks-bad: check-four-state-bad check-scan-shift-bad check-slvt-bad check-hold-buffers-bad \
-  check-clock-skew-bad check-flat-timing-bad check-floorplan-bad check-bumps-bad check-port-budgets-bad
+  check-clock-skew-bad check-flat-timing-bad check-floorplan-bad check-bumps-bad check-port-budgets-bad \
+  check-port-budget-table-bad check-lef-pins-bad
 
 check-floorplan-bad:
 	@$(call expect_failure,check_floorplan,^FAIL +data SRAM 1 .*orientation,CHECK_CASE=tests/cases/floorplan_sram_flipped.tcl \
@@ -151,3 +153,17 @@ check-port-budgets-bad:
 	  BUDGET_MODE=func BUDGET_CORNER=SS BUDGET_DIR=$(abspath $(CHECKS_DIR))/port_budgets \
 	  SLICE_NETLIST=$(FLAT_SLICE_OUT)/layout/final.v SLICE_SPEF=tests/cases/flat_slice_clock_only.spef \
 	  $(CHECK_STA) scripts/port_budgets.tcl)
+
+# A slice view's latency file from before the port group lines must stop the table before it reads
+# any measurement.
+check-port-budget-table-bad:
+	@$(call expect_failure,port_budget_table,^port_budgets: .*has no line for port group,BUDGET_STEP=table \
+	  BUDGET_DIR=$(abspath $(CHECKS_DIR))/port_budget_table BUDGET_RUN=tests/cases \
+	  BUDGET_INCLUDE=flow/l3_slice/port_budgets.tcl BUDGET_TABLE=$(abspath $(CHECKS_DIR))/port_budget_table/table.rst \
+	  BUDGET_LATENCY_SS=tests/cases/slice_latency_without_groups.latency \
+	  BUDGET_LATENCY_FF=tests/cases/slice_latency_without_groups.latency $(CHECK_STA) scripts/port_budgets.tcl)
+
+# The abstract's pin check on a LEF with one signal pin moved to the east edge
+check-lef-pins-bad:
+	@$(call expect_failure,lef_pins,^lef_pins: off the south edge: ring_tx_credit,tclsh scripts/lef_pins.tcl \
+	  tests/cases/lef_pin_off_edge.lef l3_quadrant south)

@@ -2,6 +2,8 @@
 # usage: BUDGET_STEP=slice|flat BUDGET_MODE=func|shift BUDGET_CORNER=SS|FF BUDGET_DIR=... with SLICE_NETLIST,
 #          SLICE_SPEF, QUADRANT_NETLIST, QUADRANT_SPEF as for scripts/flat_timing.tcl, slice before flat
 #        BUDGET_STEP=derive BUDGET_DIR=... BUDGET_RUN=... BUDGET_INCLUDE=flow/l3_slice/port_budgets.tcl
+#        BUDGET_STEP=table BUDGET_DIR=... BUDGET_RUN=... BUDGET_INCLUDE=... BUDGET_LATENCY_SS=... BUDGET_LATENCY_FF=...
+#          BUDGET_TABLE=..., after the slice and flat steps of func SS and FF
 # The outside delay of a pin is the input or output delay that gives the slice, timed alone with its own
 # SDC, the same slack on that pin as the flat run. It thus counts the spine's register, wires and buffers,
 # the real drive and load at the pin, and the derate on the clock branches that the slice alone never sees.
@@ -48,8 +50,8 @@ if {![info exists ::env(BUDGET_DIR)]} {
 set dir $::env(BUDGET_DIR)
 file mkdir $dir
 set step [expr {[info exists ::env(BUDGET_STEP)] ? $::env(BUDGET_STEP) : ""}]
-if {$step ni {slice flat derive}} {
-  give_up "BUDGET_STEP must be slice, flat or derive, not '$step'"
+if {$step ni {slice flat derive table}} {
+  give_up "BUDGET_STEP must be slice, flat, derive or table, not '$step'"
 }
 
 proc port_group {name} {
@@ -106,6 +108,25 @@ proc write_records {file name records} {
     puts $channel [list set ${name}($key) $record]
   }
   close $channel
+}
+
+proc figure {value {format %.1f}} {
+  return [expr {[string is double -strict $value] ? [format $format $value] : "-"}]
+}
+
+# reStructuredText tables for the integration notes
+proc rst_table {channel header lines} {
+  puts $channel ".. list-table::"
+  puts $channel "   :header-rows: 1"
+  puts $channel ""
+  foreach line [concat [list $header] $lines] {
+    set first 1
+    foreach cell $line {
+      puts $channel [expr {$first ? "   * - $cell" : "     - $cell"}]
+      set first 0
+    }
+  }
+  puts $channel ""
 }
 
 # ==== one mode and corner of the slice alone, or of the flat quadrant ====
@@ -387,6 +408,205 @@ if {$step eq "flat"} {
   exit 0
 }
 
+# ==== table for the hand-off: budgets in force, port register latency, each copy's figures ====
+if {$step eq "table"} {
+  foreach key {BUDGET_RUN BUDGET_INCLUDE BUDGET_LATENCY_SS BUDGET_LATENCY_FF BUDGET_TABLE} {
+    if {![info exists ::env($key)] || $::env($key) eq ""} {
+      give_up "$key is not set"
+    }
+  }
+
+  # Functional budgets as the slice's SDC reads them
+  set include $::env(BUDGET_INCLUDE)
+  if {[catch {source $include} message]} {
+    give_up "$include: $message"
+  }
+  set rows {}
+  foreach {group patterns} $groups {
+    foreach direction {input output} {
+      if {[info exists func_budget($group,$direction,max)] && [info exists func_budget($group,$direction,min)]} {
+        lappend rows [list $group $direction]
+      }
+    }
+  }
+  if {![llength $rows]} {
+    give_up "$include sets no functional budget"
+  }
+
+  # Port register latency from the slice views. scan_en has no port register, because it goes
+  # straight to the scan enable of every scan flop, so it alone has no line.
+  foreach corner $corners {
+    set file $::env(BUDGET_LATENCY_$corner)
+    if {![file readable $file]} {
+      give_up "cannot read $file"
+    }
+    set channel [open $file]
+    set number 0
+    while {[gets $channel line] >= 0} {
+      incr number
+      if {[string match "mean clock latency *" $line]} continue
+      if {![regexp {^port group (\S+) (input|output) (\d+) registers least (\S+) mean (\S+) most (\S+) ps$} $line \
+              -> group direction count least mean most]
+          || ![string is double -strict $least] || ![string is double -strict $mean] || ![string is double -strict $most]} {
+        give_up "$file line $number is not understood: $line"
+      }
+      if {[lsearch -exact $rows [list $group $direction]] < 0} {
+        give_up "$file line $number names $group $direction, which has no budget in $include"
+      }
+      set latency($corner,$group,$direction) [list $count $least $mean $most]
+    }
+    close $channel
+    foreach row $rows {
+      lassign $row group direction
+      if {$group ne "scan_en" && ![info exists latency($corner,$group,$direction)]} {
+        give_up "$file has no line for port group $group $direction"
+      }
+    }
+  }
+
+  # Measurements of the functional mode
+  foreach corner $corners {
+    foreach kind {slice flat} {
+      set file $dir/${kind}_func_$corner.tcl
+      if {![file readable $file]} {
+        give_up "no $file: run the $kind step of func $corner first"
+      }
+      unset -nocomplain $kind
+      source $file
+      set measured($kind,$corner) [array get $kind]
+    }
+  }
+  unset -nocomplain slice flat
+  set period [dict get $measured(slice,SS) period]
+
+  set budget_lines {}
+  set copy_lines {}
+  foreach row $rows {
+    lassign $row group direction
+    set maximum $func_budget($group,$direction,max)
+    set minimum $func_budget($group,$direction,min)
+    set pins {}
+    dict for {port record} $measured(slice,SS) {
+      if {$port ne "period" && [dict get $record group] eq $group && [dict get $record direction] eq $direction} {
+        lappend pins $port
+      }
+    }
+    if {![llength $pins]} {
+      give_up "$include budgets $group $direction, but the slice has no such port"
+    }
+    foreach instance $instances {
+      set copy($instance) [dict create setup_outside "" setup_slack "" hold_outside "" hold_slack "" states {}]
+    }
+
+    foreach port $pins {
+      set alone_ss [dict get $measured(slice,SS) $port]
+      set alone_ff [dict get $measured(slice,FF) $port]
+      # The slice must have been timed with the budgets that the table gives.
+      if {abs([dict get $alone_ss max] - $maximum) > 0.05 || abs([dict get $alone_ff min] - $minimum) > 0.05} {
+        give_up "$port was measured at -max [dict get $alone_ss max] -min [dict get $alone_ff min], but $include gives $maximum and $minimum"
+      }
+      foreach instance $instances {
+        foreach corner $corners {
+          if {![dict exists $measured(flat,$corner) $instance,$port]} {
+            give_up "the flat run at $corner has no record of $instance/$port"
+          }
+        }
+        set flat_ss [dict get $measured(flat,SS) $instance,$port]
+        set flat_ff [dict get $measured(flat,FF) $instance,$port]
+        set states [list [dict get $flat_ss state] [dict get $flat_ff state]]
+        if {"untimed" in $states} {
+          give_up "the flat run times no path through $instance/$port (states $states)"
+        }
+        if {[lindex $states 0] in {tied unread}} {
+          dict set copy($instance) states [lsort -unique [concat [dict get $copy($instance) states] [lindex $states 0]]]
+          continue
+        }
+
+        # Setup at SS
+        set alone [dict get $alone_ss slack_max]
+        set flat [dict get $flat_ss slack_max]
+        if {[finite $alone] != [finite $flat]} {
+          give_up "$instance/$port (SS): setup slack $alone alone but $flat flat"
+        }
+        if {[finite $flat]} {
+          set delay [expr {$alone + [dict get $alone_ss max] - $flat}]
+          dict with copy($instance) {
+            if {$setup_outside eq "" || $delay > $setup_outside} { set setup_outside $delay }
+            if {$setup_slack eq "" || $flat < $setup_slack} { set setup_slack $flat }
+          }
+        }
+
+        # Hold at FF
+        set alone [dict get $alone_ff slack_min]
+        set flat [dict get $flat_ff slack_min]
+        if {[finite $alone] != [finite $flat]} {
+          give_up "$instance/$port (FF): hold slack $alone alone but $flat flat"
+        }
+        if {[finite $flat]} {
+          set delay [expr {$flat - $alone + [dict get $alone_ff min]}]
+          dict with copy($instance) {
+            if {$hold_outside eq "" || $delay < $hold_outside} { set hold_outside $delay }
+            if {$hold_slack eq "" || $flat < $hold_slack} { set hold_slack $flat }
+          }
+        }
+      }
+    }
+
+    if {[info exists latency(SS,$group,$direction)]} {
+      set cells [list $group $direction [llength $pins] [lindex $latency(SS,$group,$direction) 0]]
+      foreach corner $corners {
+        lassign $latency($corner,$group,$direction) count least mean most
+        lappend cells "[figure $least] / [figure $mean] / [figure $most]"
+      }
+    } else {
+      set cells [list $group $direction [llength $pins] none - -]
+    }
+    lappend cells "$maximum / $minimum" [figure [expr {$period - $setup_uncertainty - $maximum}] %.0f]
+    lappend budget_lines $cells
+
+    foreach {check corner} {setup SS hold FF} {
+      set cells [list $group $direction "$check at $corner"]
+      foreach instance $instances {
+        set outside [dict get $copy($instance) ${check}_outside]
+        set slack [dict get $copy($instance) ${check}_slack]
+        if {$outside ne ""} {
+          lappend cells "[figure $outside] / [figure $slack]"
+        } elseif {[llength [dict get $copy($instance) states]]} {
+          lappend cells [join [dict get $copy($instance) states] ", "]
+        } else {
+          lappend cells "not timed"
+        }
+      }
+      lappend copy_lines $cells
+    }
+  }
+
+  set table $::env(BUDGET_TABLE)
+  file mkdir [file dirname $table]
+  set channel [open $table w]
+  puts $channel ".. Generated by scripts/port_budgets.tcl (make port-budget-table); do not edit."
+  puts $channel ""
+  puts $channel "Generated by ``scripts/port_budgets.tcl`` (``make port-budget-table``) from $::env(BUDGET_RUN),"
+  puts $channel "with the budgets of ``$include`` and the port register latency of the slice views"
+  puts $channel "``[file tail $::env(BUDGET_LATENCY_SS)]`` and ``[file tail $::env(BUDGET_LATENCY_FF)]``."
+  puts $channel ""
+  puts $channel "Times are in ps, in the functional mode. The outside budget counts from the mean clock arrival at"
+  puts $channel "the slice's registers, and the inside budget is what the [figure $period %.0f] ps period leaves after"
+  puts $channel "the [figure $setup_uncertainty %.0f] ps setup uncertainty and the outside budget. The latency runs from the clock at"
+  puts $channel "the slice pin to the group's port registers, as the slice view sees it."
+  puts $channel ""
+  rst_table $channel {group direction pins {port registers} {latency at SS, least / mean / most} {latency at FF} \
+    {outside budget, -max / -min} {inside budget}} $budget_lines
+  puts $channel "Each cell below gives a copy's measured outside delay and then its flat slack. A setup row takes the"
+  puts $channel "largest outside delay at SS over the group's pins and the least setup slack, and a hold row the least"
+  puts $channel "outside delay at FF and the least hold slack. A tied or unread pin has no path to measure."
+  puts $channel ""
+  rst_table $channel [concat {group direction check} $instances] $copy_lines
+  close $channel
+  puts "port_budgets: table of [llength $rows] port groups and directions from $::env(BUDGET_RUN) in $table"
+  exit 0
+}
+
 # ==== derivation: figures by group, the budgets, their table and the SDC include ====
 foreach key {BUDGET_RUN BUDGET_INCLUDE} {
   if {![info exists ::env($key)] || $::env($key) eq ""} {
@@ -430,10 +650,6 @@ proc statistics {values} {
     set total [expr {$total + $value}]
   }
   return [list [tcl::mathfunc::min {*}$values] [expr {$total / [llength $values]}] [tcl::mathfunc::max {*}$values]]
-}
-
-proc figure {value {format %.1f}} {
-  return [expr {[string is double -strict $value] ? [format $format $value] : "-"}]
 }
 
 # Records of one pin: the slice alone and the flat run, at both corners
@@ -667,21 +883,6 @@ foreach corner $corners {
   }
 }
 close $channel
-
-# reStructuredText tables for the integration notes
-proc rst_table {channel header lines} {
-  puts $channel ".. list-table::"
-  puts $channel "   :header-rows: 1"
-  puts $channel ""
-  foreach line [concat [list $header] $lines] {
-    set first 1
-    foreach cell $line {
-      puts $channel [expr {$first ? "   * - $cell" : "     - $cell"}]
-      set first 0
-    }
-  }
-  puts $channel ""
-}
 
 proc slack_list {row kind} {
   global instances

@@ -1,0 +1,669 @@
+==================================
+Ersekujvar-L3 quadrant integration
+==================================
+
+The quadrant is one of the four L3 quadrants on the snoop ring of a 32-core
+server processor. It is a hard block of 343.764 x 463.320 um in ASAP7 that
+runs at 1.0 GHz on clk_core, with a 200 MHz cfg_clk for its register port.
+Four copies of the hardened slice l3_slice (143.856 x 216.000 um, 12 SRAMs
+each) stand in two columns either side of a 56 um spine, above a 20 um I/O
+channel that holds every port register of the top. The top routes signals on
+M1 to M7 and carries its supply mesh on M8 and M9. The design is specified in
+"Ersekujvar-L3 quadrant", and its ports and protocol in "Ersekujvar-L3
+quadrant interface".
+
+These notes describe the hand-off of the closing run, quadrant
+|TBD closing run| built against slice |TBD closing run|. Its sign-off verdict
+is |TBD closing run|. Where a figure of that run is not yet known it is marked
+|TBD closing run|. A few figures from earlier runs are kept to show the
+expected size, and each of them names its run (quadrant_route_4 and
+slice_route_4). Every figure that depends on the SRAM views is an estimate,
+because the kit's SRAM views are abstracts with a typical corner only.
+
+Hand-off views
+==============
+
+``make handoff`` copies the views of both levels into
+``build/handoff/l3_quadrant`` and ``build/handoff/l3_slice``. The netlists
+and SPEFs are those that the whole sign-off runs wrote and judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - l3_quadrant
+     - l3_slice
+   * - layout
+     - l3_quadrant.gds
+     - l3_slice.gds
+   * - abstract
+     - l3_quadrant.lef
+     - l3_slice.lef
+   * - timing model, SS, TT and FF
+     - l3_quadrant_SS.lib, l3_quadrant_TT.lib, l3_quadrant_FF.lib
+     - l3_slice_SS.lib, l3_slice_TT.lib, l3_slice_FF.lib, with the port
+       register latency in l3_slice_SS.latency and the others
+   * - netlist
+     - l3_quadrant.v
+     - l3_slice.v
+   * - parasitics, SS, TT and FF
+     - l3_quadrant_SS.spef and the others
+     - l3_slice_SS.spef and the others
+   * - constraints, functional and shift mode
+     - l3_quadrant.func.sdc, l3_quadrant.shift.sdc
+     - l3_slice.func.sdc, l3_slice.shift.sdc, with port_budgets.tcl, which
+       both source
+   * - port budgets
+     -
+     - l3_slice_port_budgets.rst (see "Slice port budgets")
+
+The timing models of both levels are written from the routed database with
+extracted parasitics, one corner to a session, because with several corners
+loaded the fast model takes the slow corner's clock-to-output. They are
+written from the functional constraints without the inputs' driving cell,
+because a model that counts the driver reads hold about 23 ps better than flat
+timing. The quadrant's abstract is only taken once every signal pin in it is
+found on the south edge.
+
+Both SDCs source the sign-off command's ``/opt/signoff/sdc.tcl``, whose
+``at_mean_arrival`` counts every port budget from the mean clock arrival at
+the block's registers. A user of the SDCs needs that file or an equivalent.
+
+Pins
+====
+
+Every signal pin of the quadrant is on the south edge, 0.4 um long, on M5 and
+M7 in turn, west to east in the order of the table. A bus runs from bit 0 in
+the west. clk_core sits on the spine's centre line at x = 171.856 um, and the
+pins on either side of it are spread evenly over their half of the edge. The x
+range is that of quadrant_route_4's DEF at the pins' centres. The pin
+placement is scripted from the fixed outline, and the closing run's abstract
+gives its own positions (|TBD closing run|).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Interface
+     - Ports
+     - Pins
+     - Layer
+     - x in quadrant_route_4 (um)
+   * - 1
+     - ring snoop in
+     - ring_snp_valid, ring_snp_addr[39:6], ring_snp_kind[2:0],
+       ring_snp_src[7:0]
+     - 46
+     - M5, M7
+     - 1.164 to 16.784
+   * - 2
+     - ring combined response in
+     - ring_cresp_valid, ring_cresp_class[2:0], ring_cresp_slice[3:0]
+     - 8
+     - M5, M7
+     - 17.100 to 19.536
+   * - 3
+     - ring data in
+     - ring_rx_valid, ring_rx_data[143:0], ring_rx_credit (out)
+     - 146
+     - M5, M7
+     - 19.884 to 70.160
+   * - 4
+     - L2 link 0
+     - l2_0_req_valid, l2_0_req_ready (out), l2_0_req_data[63:0]
+     - 66
+     - M5, M7
+     - 70.524 to 93.008
+   * - 5
+     - L2 link 1
+     - l2_1_req_valid, l2_1_req_ready (out), l2_1_req_data[63:0]
+     - 66
+     - M5, M7
+     - 93.372 to 115.920
+   * - 6
+     - scan
+     - scan_en, scan_in[35:0], scan_out[35:0]
+     - 73
+     - M5, M7
+     - 116.268 to 141.228
+   * - 7
+     - register port
+     - reg_req, reg_write, reg_addr[15:0], reg_wdata[31:0], reg_ack,
+       reg_rdata[31:0]
+     - 83
+     - M5, M7
+     - 141.584 to 170.000
+   * - 8
+     - resets and clocks
+     - cfg_rst_n, cfg_clk, clk_core, core_rst_n
+     - 4
+     - M5, then M7
+     - 170.316 to 173.136
+   * - 9
+     - L2 link 2
+     - l2_2_req_valid, l2_2_req_ready (out), l2_2_req_data[63:0]
+     - 66
+     - M5, M7
+     - 173.772 to 212.496
+   * - 10
+     - L2 link 3
+     - l2_3_req_valid, l2_3_req_ready (out), l2_3_req_data[63:0]
+     - 66
+     - M5, M7
+     - 213.084 to 251.856
+   * - 11
+     - ring partial response out
+     - ring_presp_valid, ring_presp_ack, ring_presp_nack,
+       ring_presp_supplier, ring_presp_slice[1:0]
+     - 6
+     - M5, M7
+     - 252.444 to 255.440
+   * - 12
+     - ring data out
+     - ring_tx_valid, ring_tx_data[143:0], ring_tx_credit (in)
+     - 146
+     - M5, M7
+     - 256.044 to 342.480
+
+The ring's neighbours and the clusters sit to the south, so the ring enters at
+the west end and leaves at the east end. L2 links 0 and 1 serve the west
+slices (u_slice0 and u_slice1), and links 2 and 3 the east ones. The
+scan_in and scan_out bits 8k to 8k+7 belong to slice k, and bits 32 to 35 to
+the spine, with chain 35 on cfg_clk.
+
+Each slice has its 514 signal pins on its spine edge, 0.288 um long, south to
+north in the order below. They alternate between M4 and M6, except that a pin
+on the track of an M6 supply strap goes on M4. In the slice's own frame the
+pin edge is the west one. The west slices are mirrored (MY), so their pin edge
+faces east with the same south to north order. The y range is that of
+slice_route_4's LEF in the slice's own frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Group
+     - Pins
+     - y in slice_route_4 (um)
+   * - 1
+     - snp
+     - 46
+     - 2.076 to 19.984
+   * - 2
+     - cresp
+     - 8
+     - 20.364 to 23.148
+   * - 3
+     - din
+     - 146
+     - 23.580 to 81.296
+   * - 4
+     - l2
+     - 66
+     - 81.708 to 107.600
+   * - 5
+     - clk_core (M6)
+     - 1
+     - 107.984
+   * - 6
+     - rst_n, slice_index
+     - 3
+     - 108.368 to 109.264
+   * - 7
+     - reg
+     - 77
+     - 109.692 to 142.284
+   * - 8
+     - scan_en, scan_in, scan_out
+     - 17
+     - 142.716 to 149.584
+   * - 9
+     - presp
+     - 4
+     - 150.012 to 151.248
+   * - 10
+     - dout
+     - 146
+     - 151.740 to 213.904
+
+Supply
+======
+
+The supply enters from bumps over the whole die onto the top's M9 straps. Each
+rail has its own array on a 50 um square pitch, and the VSS array stands half
+a pitch east and north of the VDD array. A bump's pad is 16 um wide, and
+sign-off feeds every M9 strap of the pad's rail under the pad every 2 um. The
+feed points are listed in ``signoff/l3_quadrant.bumps.toml``, which
+``scripts/bump_sources.tcl`` generates from the top's grid, and the own check
+``check-bumps`` confirms that each point lies on a strap of its own rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bumps
+     - First bump centre (um)
+     - Feed points
+   * - VDD
+     - 63 (7 columns, 9 rows)
+     - (9.382, 19.160)
+     - 1,539
+   * - VSS
+     - 63 (7 columns, 9 rows)
+     - (34.382, 44.160)
+     - 1,458
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+   * - M9, M8
+     - 1.8 um with 1.2 um between, a VDD and a VSS strap every 6 um each way
+   * - M7
+     - 0.544 um, a VSS and a VDD strap side by side every 5.4 um, with one
+       pair on each slice column's centre line
+   * - M6, M5 (slice and spine)
+     - the slices' M6 pin straps, 0.288 um every 5.4 um for each rail, which
+       M7 crosses
+
+The current of each rail is the power on sign-off's workload (see "Power")
+over the 0.7 V typical supply at which the drop is judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Closing run
+     - quadrant_route_4
+   * - current on VDD, and the same on VSS
+     - |TBD closing run|
+     - 420 mA (293.8 mW)
+   * - mean current a bump
+     - |TBD closing run|
+     - 6.7 mA
+
+Because the drops of the two levels add, the 2% static drop allowed on each
+rail is shared between them. A slice may drop 0.5% and the top 1.5%, which at
+0.7 V is 3.5 mV and 10.5 mV. The chip's own grid and package add to these
+figures and are outside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Closing run, VDD and VSS
+     - slice_route_4 and quadrant_route_4, VDD and VSS
+   * - slice
+     - 0.5% (3.5 mV)
+     - |TBD closing run|
+     - 0.40% and 0.46% (slice_route_4)
+   * - top
+     - 1.5% (10.5 mV)
+     - |TBD closing run|
+     - 0.85% and 0.80% (quadrant_route_4)
+   * - both, added
+     - 2% (14 mV)
+     - |TBD closing run|
+     - 1.25% and 1.26%
+
+Clocks
+======
+
+clk_core (1.0 GHz, 10 ns in shift mode) enters on M7 at the south end of the
+spine, at x = 171.856 um. A trunk with a double-width, double-spacing rule runs
+up the spine to four slice taps halfway between the south and north slice
+clock pins, and each tap drives a wire of the same length to its slice. The
+spine's own sinks are balanced to the slice pin arrival plus the slice's mean
+flop latency, which the slice views' latency files give. cfg_clk (200 MHz,
+asynchronous to clk_core) enters beside it and clocks only the register port's
+front end. The first three rows time the tree flat over both levels, without
+derates, over every clk_core flop and SRAM clock pin of the spine and the
+slices. The last row is the flow's own figure over the top's flops, with
+extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Closing run, SS
+     - Closing run, FF
+     - quadrant_route_4, SS
+     - quadrant_route_4, FF
+   * - insertion from the clk_core pin
+     - 595 ps
+     - |TBD closing run|
+     - |TBD closing run|
+     - 431.4 ps
+     - 331.4 ps
+   * - skew over every clk_core sink
+     - 100 ps
+     - |TBD closing run|
+     - |TBD closing run|
+     - 53.5 ps
+     - 59.0 ps
+   * - clock at the slice pins, u_slice0 to u_slice3
+     - within 10 ps
+     - |TBD closing run|
+     - |TBD closing run|
+     - 205.0 to 213.0 ps
+     - 156.0 to 160.5 ps
+   * - mean clock arrival at the top's own flops
+     -
+     - |TBD closing run|
+     - |TBD closing run|
+     - 399.5 ps
+     - 287.2 ps
+
+Every port budget of the quadrant counts from the mean arrival at its
+registers, so an outside register clocked in step with them sees the budgets
+as written.
+
+Resets
+======
+
+Each clock domain has its own reset pin. Both are active low and asynchronous
+at the pin, and each meets a two-flop synchronizer in the I/O channel. The
+synchronizers sample the pin level, so a reset is seen only while its clock
+runs. The SDC bounds the wire from each pin to its synchronizer by 1 ns and
+checks no hold on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Resets
+     - Pulse
+     - After release
+   * - core_rst_n
+     - the clk_core domain of the whole chip, so the ring neighbours, the
+       combined-response collection point and the clusters reset with the
+       quadrant
+     - low across at least two rising edges of clk_core
+     - every ring and cluster agent stays quiet for 16 clk_core cycles, and
+       each slice sweeps its 64 tag sets in 64 cycles
+   * - cfg_rst_n
+     - the register port's front end on cfg_clk
+     - low across at least two rising edges of cfg_clk
+     - the next access starts once clk_core has finished any access that
+       the reset cut off
+
+In the 16 quiet cycles after core_rst_n rises an agent sends no snoop,
+combined response, beat, credit or L2 request. The agents leave reset on
+different edges, and a snoop sent early would be lost and would shift every
+later combined response. The quadrant itself is active in that time. During
+the sweep every snoop is answered nack, up to 4 L2 requests a link are taken
+and held until it ends, and STATUS[0] rises when it is done. While cfg_rst_n
+is low reg_ack stays low, and an access already handed to clk_core completes
+there with its answer dropped. A reset of one domain leaves the other running.
+The behaviour of every port in reset is in "Ersekujvar-L3 quadrant interface",
+section "Resets".
+
+Interface timing
+================
+
+Every top input and output is registered within 20 um of its pin. The budgets
+below are the delay outside the quadrant, counted from the mean clock arrival
+at the port registers, with a minimum of 0. The SDCs assume a
+BUFx4_ASAP7_75t_R driving every input and a load of 5 fF on every output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Functional mode
+     - Shift mode
+   * - ring
+     - clk_core
+     - 400 ps
+     - 400 ps
+   * - L2 links
+     - clk_core
+     - 500 ps
+     - 500 ps
+   * - register port
+     - cfg_clk
+     - 2.25 ns
+     - 2.25 ns
+   * - scan_in, scan_out
+     - clk_core, bit 35 on cfg_clk
+     - 200 ps
+     - 2.5 ns
+   * - scan_en
+     - clk_core
+     - 0 ps
+     - 2.5 ns
+   * - core_rst_n, cfg_rst_n
+     - none
+     - 1 ns to the synchronizer
+     - 1 ns to the synchronizer
+
+The scan budgets in the functional mode only keep the test pins constrained,
+since shifting runs at 100 MHz. scan_en has no register in the quadrant. It
+fans out to every scan flop of the spine and the slices, and every sign-off
+mode holds it constant. Whether the closing run's whole sign-off held these
+budgets in every mode is |TBD closing run|.
+
+Slice port budgets
+==================
+
+Each slice port group has its own outside budget, which the slice's SDCs
+read from ``flow/l3_slice/port_budgets.tcl``. The budgets were derived by
+``make port-budgets`` from quadrant_route_4 timed flat with slice_route_4,
+both with extracted parasitics. A pin's outside delay is the input or output
+delay at which the slice, timed alone with its own SDC, shows the same slack
+on that pin as the flat run. It therefore counts the spine's register, wires
+and buffers, the real drive and load at the pin, and the derate on the clock
+branches that the slice alone never sees. For example, snp_addr[26] had
+299.7 ps of setup slack at SS in slice_route_4 alone at a 450 ps budget and
+351.1 ps flat in u_slice0 of quadrant_route_4, so its outside delay was
+299.7 + 450 - 351.1 = 398.6 ps.
+
+The outside budget (-max) is the worst outside delay at SS rounded up to
+5 ps, plus 50 ps for the next build of the top's tree. The least outside delay
+(-min) is the smallest at FF rounded down to 5 ps, less the 20 ps kept for
+boundary hold. The slice keeps the rest of the 1,000 ps period after the 30 ps
+setup uncertainty. The budgets of the functional mode are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Direction
+     - Outside -max (ps)
+     - Outside -min (ps)
+     - Inside (ps)
+   * - snp
+     - input
+     - 450
+     - 0
+     - 520
+   * - cresp
+     - input
+     - 480
+     - 10
+     - 490
+   * - din
+     - input
+     - 350
+     - 0
+     - 620
+   * - din
+     - output
+     - 355
+     - -35
+     - 615
+   * - l2
+     - input
+     - 665
+     - 10
+     - 305
+   * - l2
+     - output
+     - 485
+     - -10
+     - 485
+   * - rst_n
+     - input
+     - 380
+     - 40
+     - 590
+   * - slice_index
+     - input
+     - 485
+     - 0
+     - 485
+   * - reg
+     - input
+     - 480
+     - 5
+     - 490
+   * - reg
+     - output
+     - 375
+     - -38
+     - 595
+   * - scan_en
+     - input
+     - 300
+     - 175
+     - 670
+   * - scan
+     - input
+     - 721
+     - 50
+     - 249
+   * - scan
+     - output
+     - 695
+     - 65
+     - 275
+   * - presp
+     - output
+     - 385
+     - -45
+     - 585
+   * - dout
+     - input
+     - 280
+     - 20
+     - 690
+   * - dout
+     - output
+     - 320
+     - -32
+     - 650
+
+A few budgets depart from the rule. l2_ready keeps 485 ps, because its flat
+setup in quadrant_route_4 missed by 92.2 ps. scan_en keeps 300 ps although it
+measured 552.3 ps, since every mode holds it constant. The functional scan
+inputs had only 0.9 ps of room between slice and top, which is split.
+slice_index is tied off in the quadrant, so no path reaches it and it keeps
+its budget. The outputs' -min is negative, so a slice output must stay stable
+up to 45 ps after the mean clock. The shift mode's budgets stand beside these
+in the same file.
+
+``make port-budget-table`` measures the closing run under these budgets, on
+both whole runs' netlists and extractions, and writes
+``l3_slice_port_budgets.rst``, which the hand-off carries beside the slice
+views. For every group it gives the port register latency inside the slice at
+SS and FF (least, mean and most, from the slice views' latency files), the
+outside and inside budgets, and for each of u_slice0 to u_slice3 the
+measured outside delay and the flat slack at setup (SS) and hold (FF). The
+least flat hold slack over the boundary is |TBD closing run|, and the least
+flat setup slack is |TBD closing run|.
+
+Power
+=====
+
+Sign-off measures power on the final netlist with extracted parasitics at the
+typical corner. Its workload is the bench's sustained run, with 16 GB/s each
+way on the ring data links and one lookup a cycle in every slice. Sign-off
+adds the specification's 1.5 mW for each fakeram_256x128 and 0.4 mW for each
+fakeregfile_64x64 to the SRAM views' own figures (``power.macro_mw`` in the
+slice's limits).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Closing run
+     - Earlier run
+   * - whole quadrant
+     - |TBD closing run|
+     - 293.8 mW (quadrant_route_4)
+   * - four slices
+     - |TBD closing run|
+     - 274.0 mW (quadrant_route_4)
+   * - one slice, of which SRAMs
+     - |TBD closing run|
+     - 68.5 mW, 58.2 mW (slice_route_4)
+   * - spine's own cells
+     - |TBD closing run|
+     - 19.8 mW (quadrant_route_4)
+
+The kit's SRAMs (fakeram_256x128 and fakeregfile_64x64) are abstracts with no
+layout and with a typical view only. Their power is the model's, and both
+levels time them at SS and FF from the typical view with the 10% derate that
+the SDCs set. The SRAM power, the currents and drops of "Supply", and every
+path into or out of an SRAM are therefore estimates. In quadrant_route_4 the
+SRAMs drew 4 x 58.2 mW of the 293.8 mW, well above the plan's estimate of
+about 104 mW for the whole quadrant, which took the specification's figures
+alone.
+
+Open items
+==========
+
+Every miss of a whole sign-off run stands in ``signoff/pending`` with its
+figure. The closing run's own open items are |TBD closing run|.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Closing run
+     - Earlier run
+   * - sign-off verdict of both levels
+     - |TBD closing run|
+     - slice_route_4 signed off, quadrant_route_4 open on timing and slew
+   * - top setup at SS
+     - |TBD closing run|
+     - -85.3 ps on 132 endpoints from a slice's l2_ready into its L2 link
+       stage (quadrant_route_4)
+   * - top hold at FF
+     - |TBD closing run|
+     - -6.5 ps on two scan hops of the spine (quadrant_route_4)
+   * - top slew at SS
+     - |TBD closing run|
+     - 165 pins over 320 ps, worst 434 ps (quadrant_route_4)
+   * - flat timing over both levels
+     - |TBD closing run|
+     - setup -92.2 ps at SS and hold -6.5 ps at FF on the paths above
+       (quadrant_route_4 with slice_route_4)
+   * - slice tree skew, plan's budget 40 ps
+     - |TBD closing run|
+     - 41.9 ps at SS (slice_route_4)
+   * - per-group slice budgets through a whole sign-off run of the slice
+     - |TBD closing run|
+     - not run
+   * - SRAM views
+     - typical corner only and no layout, so power, drop and SRAM timing
+       are estimates
+     - the same
+   * - review R29
+     - the case of a castout that loses a way to a snoop is not run by the
+       bench
+     - the same
+   * - review R31
+     - no bench run aligns an own castout's retries with the wakes of a
+       waiting request
+     - the same
+   * - review R33
+     - no bench run checks which snoop is answered nack in the cycle where a
+       clearing takes the place of the lost-once rule
+     - the same
+
+.. |TBD closing run| replace:: TBD (closing run)

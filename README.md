@@ -79,9 +79,11 @@ minutes on 15 cores for commit c32ce06.
 | `make model` | the two Murphi models (outside CI) |
 | `make slice-synth`, `slice-floorplan`, `slice-pdn`, `slice-place`, `slice-check` | slice stages, each redone when its inputs' content changes |
 | `make slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-final`, `slice-views` | slice clock tree, global and detailed route, timing ECO, GDS and hand-off views |
-| `make quadrant-synth`, `quadrant-floorplan`, `quadrant-pdn`, `quadrant-place`, `quadrant-cts`, `quadrant-route`, `quadrant-eco`, `quadrant-final` | top stages; `QUAD_ECO=report` passes the routed top on without its ECO |
+| `make quadrant-synth`, `quadrant-floorplan`, `quadrant-pdn`, `quadrant-place`, `quadrant-cts`, `quadrant-route`, `quadrant-eco`, `quadrant-final`, `quadrant-views` | top stages and the top's hand-off views; `QUAD_ECO=report` passes the routed top on without its ECO |
 | `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each and the own checks (hours) |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make port-budgets` | the slice's port budgets, derived from both whole runs into `flow/l3_slice/port_budgets.tcl` |
+| `make port-budget-table` | the table of the slice's port budgets, port register latency and each copy's measured delays for the hand-off |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels and the port budget table in `build/handoff/` |
 | `make checks`, `make checks-bad` | the own checks, and their runs on bad inputs |
 
 Build outputs go to `build/`.
