@@ -219,3 +219,13 @@ the run did not reach the stage that gives the figure.
      - none
      - 0
      - 4.4% hold buffers; 36,020 cells
+   * - `slice_route_5 <slice_route_5.rst>`__
+     - 87ce189
+     - l3_slice
+     - detailed route, views and whole sign-off (FAIL on one port buffer)
+     - +5.4
+     - 0.0
+     - +5.4
+     - none
+     - 0
+     - 3.14% hold buffers; 27,213 cells at synthesis
