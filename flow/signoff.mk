@@ -65,14 +65,13 @@ quadrant-bumps:
 BUDGET_DIR := $(abspath $(BUILD))/port_budgets
 BUDGET_RUN ?= $(FLAT_QUADRANT_OUT) flat with $(FLAT_SLICE_OUT)
 
-.PHONY: port-budgets
-port-budgets:
-	@mkdir -p $(BUDGET_DIR); \
-	for mode in func shift; do \
+# One slice and one flat session for each mode and corner. Arguments: folder, modes.
+measure_budgets = mkdir -p $(1); \
+	for mode in $(2); do \
 	  for corner in SS FF; do \
 	    for step in slice flat; do \
-	      log=$(BUDGET_DIR)/$${step}_$${mode}_$${corner}.log; \
-	      BUDGET_STEP=$$step BUDGET_MODE=$$mode BUDGET_CORNER=$$corner BUDGET_DIR=$(BUDGET_DIR) \
+	      log=$(1)/$${step}_$${mode}_$${corner}.log; \
+	      BUDGET_STEP=$$step BUDGET_MODE=$$mode BUDGET_CORNER=$$corner BUDGET_DIR=$(1) \
 	        SLICE_NETLIST=$(FLAT_SLICE_OUT)/layout/final.v SLICE_SPEF=$(FLAT_SLICE_OUT)/parasitics/$$corner.spef \
 	        QUADRANT_NETLIST=$(FLAT_QUADRANT_OUT)/layout/final.v \
 	        QUADRANT_SPEF=$(FLAT_QUADRANT_OUT)/parasitics/$$corner.spef \
@@ -81,7 +80,11 @@ port-budgets:
 	      if [ $$status -ne 0 ]; then tail -n 3 $$log; exit 1; fi; \
 	    done; \
 	  done; \
-	done; \
+	done
+
+.PHONY: port-budgets
+port-budgets:
+	@$(call measure_budgets,$(BUDGET_DIR),func shift); \
 	BUDGET_STEP=derive BUDGET_DIR=$(BUDGET_DIR) BUDGET_RUN="$(BUDGET_RUN)" \
 	  BUDGET_INCLUDE=flow/l3_slice/port_budgets.tcl $(CHECK_STA) scripts/port_budgets.tcl
 
@@ -94,19 +97,7 @@ BUDGET_TABLE := $(BUDGET_TABLE_DIR)/l3_slice_port_budgets.rst
 
 .PHONY: port-budget-table
 port-budget-table:
-	@mkdir -p $(BUDGET_TABLE_DIR); \
-	for corner in SS FF; do \
-	  for step in slice flat; do \
-	    log=$(BUDGET_TABLE_DIR)/$${step}_func_$${corner}.log; \
-	    BUDGET_STEP=$$step BUDGET_MODE=func BUDGET_CORNER=$$corner BUDGET_DIR=$(BUDGET_TABLE_DIR) \
-	      SLICE_NETLIST=$(FLAT_SLICE_OUT)/layout/final.v SLICE_SPEF=$(FLAT_SLICE_OUT)/parasitics/$$corner.spef \
-	      QUADRANT_NETLIST=$(FLAT_QUADRANT_OUT)/layout/final.v \
-	      QUADRANT_SPEF=$(FLAT_QUADRANT_OUT)/parasitics/$$corner.spef \
-	      $(CHECK_STA) scripts/port_budgets.tcl > $$log 2>&1; status=$$?; \
-	      grep -E '^port_budgets' $$log | tail -n 1; \
-	      if [ $$status -ne 0 ]; then tail -n 3 $$log; exit 1; fi; \
-	  done; \
-	done; \
+	@$(call measure_budgets,$(BUDGET_TABLE_DIR),func); \
 	BUDGET_STEP=table BUDGET_DIR=$(BUDGET_TABLE_DIR) BUDGET_RUN="$(BUDGET_RUN)" \
 	  BUDGET_INCLUDE=flow/l3_slice/port_budgets.tcl BUDGET_TABLE=$(BUDGET_TABLE) \
 	  BUDGET_LATENCY_SS=$(SIGNOFF_SLICE_VIEWS)/l3_slice_SS.latency BUDGET_LATENCY_FF=$(SIGNOFF_SLICE_VIEWS)/l3_slice_FF.latency \
