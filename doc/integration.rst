@@ -12,12 +12,14 @@ M1 to M7 and carries its supply mesh on M8 and M9. The design is specified in
 "Ersekujvar-L3 quadrant", and its ports and protocol in "Ersekujvar-L3
 quadrant interface".
 
-These notes describe the hand-off of the closing run, quadrant
-|TBD closing run| built against slice |TBD closing run|. Its sign-off verdict
-is |TBD closing run|. Where a figure of that run is not yet known it is marked
-|TBD closing run|. A few figures from earlier runs are kept to show the
-expected size, and each of them names its run (quadrant_route_4 and
-slice_route_4). Every figure that depends on the SRAM views is an estimate,
+The block has no closing run yet. The newest slice, slice_route_5, carries
+the RTL changes after freeze and has been through a whole sign-off run. The
+newest top, quadrant_route_6, is built against its views and had reached
+detailed routing when these notes were written, so the top's figures below
+come from earlier runs of the frozen RTL, and each names its run
+(quadrant_route_4, the last top with a whole sign-off run, and
+quadrant_route_5). A cell that says "not measured yet" waits for the closing
+run. Every figure that depends on the SRAM views is an estimate,
 because the kit's SRAM views are abstracts with a typical corner only.
 
 Hand-off views
@@ -77,8 +79,8 @@ M7 in turn, west to east in the order of the table. A bus runs from bit 0 in
 the west. clk_core sits on the spine's centre line at x = 171.856 um, and the
 pins on either side of it are spread evenly over their half of the edge. The x
 range is that of quadrant_route_4's DEF at the pins' centres. The pin
-placement is scripted from the fixed outline, and the closing run's abstract
-gives its own positions (|TBD closing run|).
+placement is scripted from the fixed outline, so the closing run's abstract
+will give the same positions.
 
 .. list-table::
    :header-rows: 1
@@ -277,10 +279,10 @@ over the 0.7 V typical supply at which the drop is judged.
      - Closing run
      - quadrant_route_4
    * - current on VDD, and the same on VSS
-     - |TBD closing run|
+     - not measured yet
      - 420 mA (293.8 mW)
    * - mean current a bump
-     - |TBD closing run|
+     - not measured yet
      - 6.7 mA
 
 Because the drops of the two levels add, the 2% static drop allowed on each
@@ -297,15 +299,15 @@ figures and are outside them.
      - slice_route_4 and quadrant_route_4, VDD and VSS
    * - slice
      - 0.5% (3.5 mV)
-     - |TBD closing run|
+     - 0.42% and 0.45% (slice_route_5)
      - 0.40% and 0.46% (slice_route_4)
    * - top
      - 1.5% (10.5 mV)
-     - |TBD closing run|
+     - not measured yet
      - 0.85% and 0.80% (quadrant_route_4)
    * - both, added
      - 2% (14 mV)
-     - |TBD closing run|
+     - not measured yet
      - 1.25% and 1.26%
 
 Clocks
@@ -334,26 +336,26 @@ extracted parasitics.
      - quadrant_route_4, FF
    * - insertion from the clk_core pin
      - 595 ps
-     - |TBD closing run|
-     - |TBD closing run|
+     - not measured yet
+     - not measured yet
      - 431.4 ps
      - 331.4 ps
    * - skew over every clk_core sink
      - 100 ps
-     - |TBD closing run|
-     - |TBD closing run|
+     - not measured yet
+     - not measured yet
      - 53.5 ps
      - 59.0 ps
    * - clock at the slice pins, u_slice0 to u_slice3
      - within 10 ps
-     - |TBD closing run|
-     - |TBD closing run|
+     - not measured yet
+     - not measured yet
      - 205.0 to 213.0 ps
      - 156.0 to 160.5 ps
    * - mean clock arrival at the top's own flops
      -
-     - |TBD closing run|
-     - |TBD closing run|
+     - not measured yet
+     - not measured yet
      - 399.5 ps
      - 287.2 ps
 
@@ -445,7 +447,8 @@ The scan budgets in the functional mode only keep the test pins constrained,
 since shifting runs at 100 MHz. scan_en has no register in the quadrant. It
 fans out to every scan flop of the spine and the slices, and every sign-off
 mode holds it constant. Whether the closing run's whole sign-off held these
-budgets in every mode is |TBD closing run|.
+budgets in every mode is not known yet. quadrant_route_4's whole run held
+them.
 
 Slice port budgets
 ==================
@@ -573,8 +576,8 @@ views. For every group it gives the port register latency inside the slice at
 SS and FF (least, mean and most, from the slice views' latency files), the
 outside and inside budgets, and for each of u_slice0 to u_slice3 the
 measured outside delay and the flat slack at setup (SS) and hold (FF). The
-least flat hold slack over the boundary is |TBD closing run|, and the least
-flat setup slack is |TBD closing run|.
+table has not been made yet, because the top built against slice_route_5 has
+no whole sign-off run.
 
 Power
 =====
@@ -593,16 +596,16 @@ slice's limits).
      - Closing run
      - Earlier run
    * - whole quadrant
-     - |TBD closing run|
+     - not measured yet
      - 293.8 mW (quadrant_route_4)
    * - four slices
-     - |TBD closing run|
+     - not measured yet
      - 274.0 mW (quadrant_route_4)
    * - one slice, of which SRAMs
-     - |TBD closing run|
+     - 68.5 mW on the slice's own workload (slice_route_5)
      - 68.5 mW, 58.2 mW (slice_route_4)
    * - spine's own cells
-     - |TBD closing run|
+     - not measured yet
      - 19.8 mW (quadrant_route_4)
 
 The kit's SRAMs (fakeram_256x128 and fakeregfile_64x64) are abstracts with no
@@ -618,7 +621,7 @@ Open items
 ==========
 
 Every miss of a whole sign-off run stands in ``signoff/pending`` with its
-figure. The closing run's own open items are |TBD closing run|.
+figure. The table gives the state of each item in the newest runs.
 
 .. list-table::
    :header-rows: 1
@@ -627,27 +630,28 @@ figure. The closing run's own open items are |TBD closing run|.
      - Closing run
      - Earlier run
    * - sign-off verdict of both levels
-     - |TBD closing run|
+     - slice_route_5 fails one item (cresp_valid has no port buffer); the
+       top built against it has no whole run yet
      - slice_route_4 signed off, quadrant_route_4 open on timing and slew
    * - top setup at SS
-     - |TBD closing run|
+     - +63.0 ps in the flow's extraction (quadrant_route_5)
      - -85.3 ps on 132 endpoints from a slice's l2_ready into its L2 link
        stage (quadrant_route_4)
    * - top hold at FF
-     - |TBD closing run|
+     - +0.5 ps in the flow's extraction (quadrant_route_5)
      - -6.5 ps on two scan hops of the spine (quadrant_route_4)
    * - top slew at SS
-     - |TBD closing run|
+     - none over the limit in the flow's extraction (quadrant_route_5)
      - 165 pins over 320 ps, worst 434 ps (quadrant_route_4)
    * - flat timing over both levels
-     - |TBD closing run|
+     - not measured yet
      - setup -92.2 ps at SS and hold -6.5 ps at FF on the paths above
        (quadrant_route_4 with slice_route_4)
    * - slice tree skew, plan's budget 40 ps
-     - |TBD closing run|
+     - 61.0 ps at SS (slice_route_5)
      - 41.9 ps at SS (slice_route_4)
    * - per-group slice budgets through a whole sign-off run of the slice
-     - |TBD closing run|
+     - met in every mode and corner (slice_route_5)
      - not run
    * - SRAM views
      - typical corner only and no layout, so power, drop and SRAM timing
@@ -666,4 +670,3 @@ figure. The closing run's own open items are |TBD closing run|.
        clearing takes the place of the lost-once rule
      - the same
 
-.. |TBD closing run| replace:: TBD (closing run)

@@ -1,5 +1,5 @@
 Coverage, mutants and faults after the R24 to R26 fixes
-======================================================
+=======================================================
 
 The slice's RTL changed after the freeze (R24 to R26, R28 to R35), so the
 mutant draw moved at both levels. Sign-off's coverage and mutant checks were

@@ -229,3 +229,13 @@ the run did not reach the stage that gives the figure.
      - none
      - 0
      - 3.14% hold buffers; 27,213 cells at synthesis
+   * - `quadrant_route_6 <quadrant_route_6.rst>`__
+     - 969d0b8
+     - l3_quadrant
+     - detailed route (cut off)
+     - +43.8 (global route)
+     - 0.0
+     - +9.3 (global route)
+     - none
+     - \-
+     - 4.8% hold buffers at global route

@@ -1,0 +1,90 @@
+Quadrant with its tree aimed at the slice's port groups
+=======================================================
+
+The top of commit 969d0b8 (flow) was built from synthesis against the views of
+`slice_route_5 <slice_route_5.rst>`__. It is the first top whose tree aims
+the spine registers facing each slice port group at that slice's clock pin
+arrival plus the group's own latency, which the slice views now give for
+every group at SS and FF. It had reached detailed routing when this record
+was written, so it has no sign-off figures yet.
+
+Slice latency per port group
+----------------------------
+
+The slice views give these latencies (slice_route_5, SS and FF, ps). The
+dout outputs' registers come 13 ps before the flops' mean at SS, and every
+other group lies within 6 ps of it::
+
+    mean clock latency 185.8 ps over 5134 flops, 160.9 to 217.9 ps
+    port group snp input 46 registers least 185.8 mean 191.8 most 197.0 ps
+    port group l2 input 43 registers least 183.6 mean 187.0 most 188.9 ps
+    port group dout output 145 registers least 165.9 mean 172.4 most 191.2 ps
+    mean clock latency 134.0 ps over 5134 flops, 112.6 to 171.8 ps
+    port group dout output 145 registers least 116.9 mean 124.0 most 137.7 ps
+
+The tree stage found 1,812 spine flops facing a slice port group, and gave
+145 leaves an offset of -14.3 to +11.9 ps at SS (-10.9 to +10.3 ps at FF).
+
+Tree stage against the same placement
+-------------------------------------
+
+The tree stage of the previous commit ran on a copy of the same placed
+database, so the two columns differ only by the per-group aim. Figures are
+after timing repair, on placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - aimed at the slice mean
+     - aimed at each port group
+   * - setup at SS
+     - +24.8 ps
+     - +5.0 ps
+   * - hold at FF
+     - +9.5 ps
+     - +8.5 ps
+   * - spine window at SS and FF
+     - 34.7 and 13.8 ps
+     - 49.1 and 28.9 ps
+   * - slice clock pins' spread at SS
+     - 8.2 ps
+     - 8.2 ps
+   * - hold buffers
+     - 3,695 (4.1% of cell area)
+     - 4,209 (4.6%)
+
+The per-group aim costs about 20 ps of setup, 500 hold buffers and 14 ps of
+window, because each offset widens the spread that the window counts and a
+leaf carries the mean offset of every flop it drives. The spread of the
+facing flops against their own targets after repair is reported per slice
+instance and per group in the tree summary. At SS it is 20 to 45 ps per
+instance (u_slice2 the widest, -9.9 to +35.0 ps) and at FF 17 to 26 ps, so
+the leaves did not settle to their goals. The leaf rounds ended 7.2 ps from
+goal in an earlier trial too, above their 4 ps tolerance.
+
+Global route
+------------
+
+::
+
+    global route, rebalanced, clk_core at SS
+      slice clock pins u_slice0 190.3, u_slice1 192.1, u_slice2 187.4, u_slice3 186.2, spread 6.0 ps
+      spine flops 9683, 347.7 to 403.7 ps, mean 380.3 ps, window 56.0 ps, target 374.8 ps
+    global route, rebalanced, clk_core at FF
+      spine flops 9683, 244.6 to 278.0 ps, mean 265.6 ps, window 33.4 ps, target 272.0 ps
+    global route, after repair (global route parasitics)
+      setup at SS: worst slack 43.8 ps, TNS 0.0 ps, 0 endpoints failing at any corner
+      hold at FF: worst slack 9.3 ps, TNS 0.0 ps, 0 endpoints failing at any corner
+    hold buffers: 4400, 320.8 um2 of 6687.0 um2 of cells (4.8%)
+
+The window of 56.0 ps at SS is over the plan's 40 ps. Detailed routing then
+ran on 8 threads beside the slice's sign-off run and a test placement of the
+slice, and its first pass left 12,563 violations.
+
+What was not run
+----------------
+
+Detailed routing had not finished, so the top has no extracted timing, no
+whole sign-off run and no flat timing. The flat timing row of signoff/pending
+still gives quadrant_route_4's figures.

@@ -10,20 +10,19 @@ is in `doc/design_review.rst`.
 
 <img src="runs/quadrant_route_4.png" width="300" alt="routed quadrant">
 
-The design is **not signed off**. The RTL is frozen (`runs/rtl_freeze.rst`).
-The slice is signed off: its whole sign-off run gives SIGNOFF PASS
-(`runs/slice_route_4.rst`). The top (`runs/quadrant_route_4.rst`) is routed
-against the slice's views with no router violation, and its whole run passes
-routing, LVS, static drop (0.85% against 1.5%), the gate-level bench and the
-other checks listed there. It remains open on timing and slew. Setup misses
-by 85 ps on paths from a slice's `l2_ready` into its L2 link stage, whose
-gates placement had left far from the stage's flops, two scan hops miss hold
-at FF by 6.5 ps, and 165 pins exceed the slew limit at SS. Placement now keeps
-each stage together, and the ECO stage that repairs slew and hold on
-extracted parasitics now legalizes what it resizes. Neither change has been
-through a routed build yet. Flat timing across both levels shows the same
-misses, and the flat skew is 53.5 ps against 100 ps. Every miss is listed in
-`signoff/pending` with its figure.
+The design is **not signed off**. The slice's RTL changed after the freeze to
+fix review findings R24 to R26 and R28 to R35 (`runs/rtl_freeze.rst`), so
+both levels are being rebuilt. The rebuilt slice (`runs/slice_route_5.rst`)
+meets timing in every mode and corner of its whole sign-off run, with setup
++5.4 ps and hold +5.4 ps, and fails one item: the port cresp_valid reaches
+logic with no buffer, which placement now fixes for the next build. Its tree
+has 61.0 ps of skew against the plan's 40 ps. The rebuilt top
+(`runs/quadrant_route_6.rst`) had reached detailed routing, with setup
++43.8 ps and hold +9.3 ps at global route, and has no sign-off figures yet.
+The top of the frozen RTL (`runs/quadrant_route_5.rst`) met setup (+63.0 ps),
+hold (+0.5 ps) and slew on its own extraction, but its whole run was cut off,
+so the top's last whole sign-off run is still quadrant_route_4's. Every miss
+is listed in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -31,28 +30,31 @@ Each figure names the run that made it. The runs are recorded in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock clk_core, slice | 1.000 ns, SS and FF, extracted | setup +0.15 ps at SS, hold +6.4 ps at FF | slice_route_4 |
-| clock clk_core, quadrant | 1.000 ns, SS and FF, extracted | setup -85.3 ps at SS on 132 endpoints, hold -6.5 ps at FF on 2 scan hops | quadrant_route_4 |
-| flat timing over both levels | met in func and shift, SS and FF | func SS setup -92.2 ps; hold -6.5 ps at FF in both modes on the same two scan hops; shift SS met | `scripts/flat_timing.tcl` on quadrant_route_4 |
-| I/O budgets | ring 400 ps, L2 500 ps, register port 2.25 ns | met in both whole runs, port budgets held by sign-off's port checks | slice_route_4, quadrant_route_4 |
-| SLVT share | at most 35% of cells | slice 8.4%, top 11.4% | `scripts/slvt_share.tcl` on slice_route_4, quadrant_route_4 |
+| clock clk_core, slice | 1.000 ns, SS and FF, extracted | setup +5.4 ps at SS, hold +5.4 ps at FF, every mode | slice_route_5 |
+| clock clk_core, quadrant | 1.000 ns, SS and FF, extracted | setup +63.0 ps at SS, hold +0.5 ps at FF in the flow's extraction; sign-off not run | quadrant_route_5 |
+| flat timing over both levels | met in func and shift, SS and FF | func SS setup -92.2 ps; hold -6.5 ps at FF in both modes on two scan hops; shift SS met | `scripts/flat_timing.tcl` on quadrant_route_4 |
+| I/O budgets | ring 400 ps, L2 500 ps, register port 2.25 ns | slice budgets per port group held by sign-off's port checks; top budgets held in its last whole run | slice_route_5, quadrant_route_4 |
+| SLVT share | at most 35% of cells | slice 10.5%; top 13.6% | `scripts/slvt_share.tcl` on slice_route_5; quadrant_route_5's record |
 | flat skew over both levels | 100 ps | 53.5 ps at SS | `scripts/clock_skew.tcl` on quadrant_route_4 |
 | insertion from the clock pin | 595 ps | 431.4 ps at SS | `scripts/clock_skew.tcl` on quadrant_route_4 |
-| hold buffers | under 10% of cell area | slice 3.05%, top 5.17% | `scripts/hold_buffers.tcl` on slice_route_4, quadrant_route_4 |
-| slew at SS | 320 ps (Liberty) | slice met; top 165 pins over, worst 434 ps | slice_route_4, quadrant_route_4 |
-| static IR drop | 2% per rail (0.5% slice, 1.5% top) | slice 0.40% VDD, 0.46% VSS; top 0.85% VDD, 0.80% VSS | slice_route_4, quadrant_route_4 |
-| ring_tx throughput | 16,000 MB/s | 16,000 | bench workload run, bench_workload_1 |
-| ring_rx throughput | 16,000 MB/s | 16,000 | bench workload run, bench_workload_1 |
-| lookups per slice | 1,000 M/s | 1,000 | bench workload run |
-| slice size | about 24,000 cells | 26,408 at synthesis, 12 tracker entries | slice_route_4 |
-| spine size | about 13,000 cells | 20,555 at synthesis, 35,506 after routing with tree, repair and hold buffers | quadrant_route_4 |
-| bench and gate-level bench | every run passes | every item passes at both levels (bench 16 at the top and 15 at the slice, gatesim 24 at each) | quadrant_route_4, slice_route_4 |
-| coverage | 90% of lines and branches | slice 98.7% and 98.0%, quadrant 98.8% and 98.2% | bench_mutants_1 |
-| mutants | 85% of 30, 70% of 20 in control | slice 93.3% and 85%, quadrant 90% and 90%; both whole runs pass the mutant check | bench_mutants_1, slice_route_4, quadrant_route_4 |
-| scan shift | every chain | 8 of 8 slice chains and 36 of 36 quadrant chains on the routed databases | `scripts/scan_shift.sh` on slice_route_4, quadrant_route_4 |
-| protocol models | no error | message model 3.6 M states, tag pipeline model 0.26 M states (safety and liveness) | `make model` |
+| slice tree (plan's budget) | skew 40 ps, insertion 260 ps | 61.0 ps and 259.2 ps at SS | `scripts/clock_skew.tcl` on slice_route_5 |
+| hold buffers | under 10% of cell area | slice 3.14%; top 4.4% | `scripts/hold_buffers.tcl` on slice_route_5; quadrant_route_5's flow report |
+| slew at SS | 320 ps (Liberty) | slice met; top none over in the flow's extraction | slice_route_5, quadrant_route_5 |
+| static IR drop | 2% per rail (0.5% slice, 1.5% top) | slice 0.42% VDD, 0.45% VSS; top 0.85% VDD, 0.80% VSS | slice_route_5, quadrant_route_4 |
+| ring_tx throughput | 16,000 MB/s | 16,000 | bench workload run in slice_route_5's sign-off |
+| ring_rx throughput | 16,000 MB/s | 16,000 | bench workload run in slice_route_5's sign-off |
+| lookups per slice | 1,000 M/s | 1,000 | bench workload run in slice_route_5's sign-off |
+| slice size | about 24,000 cells | 27,213 at synthesis, 12 tracker entries | slice_route_5 |
+| spine size | about 13,000 cells | 20,550 at synthesis, 36,020 after routing with tree, repair and hold buffers | quadrant_route_5 |
+| bench and gate-level bench | every run passes | every item passes (bench 15, gatesim 24) | slice_route_5 |
+| coverage | 90% of lines and branches | slice 99.1% and 98.6%, quadrant 99.1% and 98.7% | bench_mutants_2 |
+| mutants | 85% of 30, 70% of 20 in control | slice 28 and 17, quadrant 28 and 19 | bench_mutants_2, slice_route_5 |
+| faults | each fails its run | 19 of 19 | bench_mutants_2, slice_route_5 |
+| scan shift | every chain | 8 of 8 slice chains | `scripts/scan_shift.sh` on slice_route_5 |
+| protocol models | no error, within five minutes | message model 3.6 M states in 239 s, tag pipeline model 0.26 M states in 67 s (safety and liveness) | `make model` at b6f0105 |
 
-The open findings of the review are R24 to R26 in `doc/design_review.rst`.
+The review's findings without a bench case are R29's lost way, R31's aligned
+retries and R33 (`doc/design_review.rst`).
 
 ## Tools
 
@@ -68,8 +70,8 @@ rumur (for `make model`).
 It runs, in two lanes side by side, the lock, design, bench, coverage and
 mutant checks of both levels and the four-state run, and the slice flow
 through placement with the early constraint checks of both levels and the
-floorplan check. `.ci/run` installs what it needs and calls it. It took 10
-minutes on 15 cores for commit c32ce06.
+floorplan check. `.ci/run` installs what it needs and calls it. It took 17
+minutes on 15 cores shared with a top build, for commit 87ce189.
 
 ## Other targets
 
