@@ -317,9 +317,9 @@ Slice ports
 ===========
 
 All slice ports lie on the spine edge, south to north in the order of the
-table. All run on clk_core, and each has a budget of 485 ps outside the slice,
-except scan_en, which comes from the top pin without a register and has 300
-ps outside the slice. The spine register that drives or samples each other
+table. All run on clk_core. Each port group has its own budget outside the
+slice, which "Ersekujvar-L3 quadrant", section "Port budgets", derives, and
+scan_en, which comes from the top pin without a register, has 300 ps. The spine register that drives or samples each other
 port sits next to the slice.
 
 .. list-table::

@@ -628,6 +628,19 @@ was re-derived to 40 ps and the flat target stays as it is.
 Insertion is 230 ps to the slice pins plus at most 260 ps inside, about 490 ps
 against the limit of 595 ps.
 
+The spine registers that face a slice port group are aimed at that slice's
+clock pin arrival plus the group's own latency, which the slice views give
+for every group at SS and FF. The tree stage finds them by tracing each slice
+pin through buffers and inverters, and gives each clock leaf that drives them
+an offset from its group's goal, the mean of its flops' offsets, set between
+the SS and FF values as the padding is. In quadrant_route_6 the dout outputs'
+registers lay 13 ps before the slice's mean at SS, and the offsets ran from
+-14.3 to +11.9 ps. After the tree stage's repair, on placement parasitics,
+the facing registers lay within 20 to 45 ps of their targets for each slice
+instance at SS (u_slice2 the widest) and 17 to 26 ps at FF. The stage reports
+these spreads for every instance and group. That run has no extracted figures
+yet.
+
 Each slice's timing view gives the clock latency of each port, and the top
 tree is built to those latencies. The views are written from the routed slice,
 one corner to a session, from an SDC without set_driving_cell, because a view
@@ -650,14 +663,25 @@ ps inside the quadrant, and an L2 input 470 ps.
 
 Every slice port is registered inside the slice next to its pin, and the spine
 registers every slice-facing signal next to the slice, so each boundary path
-runs from one flop to another within a cycle. After the 30 ps setup
-uncertainty 970 ps remain, and each side gets half. Every clk_core port of the
-slice therefore has (1,000 - 30) / 2 = 485 ps of outside delay, and the slice
-keeps 485 ps for its part. scan_en is the exception, because it reaches the
-slice unregistered from the top pin and fans out to every scan flop. It has
-300 ps outside the slice for the spine's wire from the pin, and 0 ps outside
-the quadrant, so the slice keeps 700 ps of the cycle (670 ps after the
-uncertainty) for its buffer tree.
+runs from one flop to another within a cycle, with 970 ps after the 30 ps
+setup uncertainty. The first slice builds split that evenly, 485 ps on each
+side of every port. The outside delay of each port group was then measured on
+the routed top timed flat with the routed slice (quadrant_route_4 with
+slice_route_4), as the input or output delay at which the slice alone shows
+the same slack on the pin as the flat run, on the worst of the four
+instances. Each group's budget is that worst delay at SS, rounded up to 5 ps,
+plus 50 ps for the spine's clock window, which moves with each build of the
+top's tree. The slice keeps the rest. The -min budget is the least delay at
+FF, rounded down to 5 ps, less the 20 ps kept for boundary hold. A group that
+the routed slice could not meet with the whole margin splits the room evenly,
+and one whose measured delay came from a top that missed timing (l2_ready)
+keeps 485 ps. ``make port-budgets`` derives the budgets and writes them to
+the file that both slice SDCs read. For example the snp inputs measured
+398.6 ps at SS, so their budget is 450 ps and the slice keeps 520 ps.
+
+scan_en reaches the slice unregistered from the top pin and fans out to every
+scan flop. It keeps 300 ps outside the slice, and every sign-off mode holds it
+constant.
 
 Power grid
 ==========
@@ -933,7 +957,7 @@ signoff/l3_quadrant.limits.toml. All timing targets hold in every mode at SS
      - ring 400 ps, L2 links 500 ps, register port 2.25 ns
      - sign-off
    * - slice boundary budget
-     - 485 ps outside the slice, 300 ps on scan_en
+     - per port group, from the flat measurement of the routed top
      - sign-off of l3_slice
    * - SLVT cells
      - at most 35% of cells
