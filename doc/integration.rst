@@ -14,8 +14,8 @@ quadrant interface".
 
 The block has no closing run yet. The newest slice, slice_route_5, carries
 the RTL changes after freeze and has been through a whole sign-off run. The
-newest top, quadrant_route_6, is built against its views and had reached
-detailed routing when these notes were written, so the top's figures below
+newest top, quadrant_route_6, is built against its views and routed, but had
+not been through its ECO or a whole sign-off run when these notes were written, so the top's figures below
 come from earlier runs of the frozen RTL, and each names its run
 (quadrant_route_4, the last top with a whole sign-off run, and
 quadrant_route_5). A cell that says "not measured yet" waits for the closing

@@ -5,7 +5,7 @@ The top of commit 969d0b8 (flow) was built from synthesis against the views of
 `slice_route_5 <slice_route_5.rst>`__. It is the first top whose tree aims
 the spine registers facing each slice port group at that slice's clock pin
 arrival plus the group's own latency, which the slice views now give for
-every group at SS and FF. It had reached detailed routing when this record
+every group at SS and FF. It was in its ECO stage when this record
 was written, so it has no sign-off figures yet.
 
 Slice latency per port group
@@ -78,13 +78,32 @@ Global route
       hold at FF: worst slack 9.3 ps, TNS 0.0 ps, 0 endpoints failing at any corner
     hold buffers: 4400, 320.8 um2 of 6687.0 um2 of cells (4.8%)
 
-The window of 56.0 ps at SS is over the plan's 40 ps. Detailed routing then
-ran on 8 threads beside the slice's sign-off run and a test placement of the
-slice, and its first pass left 12,563 violations.
+The window of 56.0 ps at SS is over the plan's 40 ps.
+
+Detailed routing
+----------------
+
+Detailed routing ran on 8 threads beside the slice's sign-off run and a test
+placement of the slice, and took two hours. Its passes left 12,563, 2,410 and
+1,732 violations, and the last one none::
+
+    routed, extracted, clk_core at SS
+      slice clock pins u_slice0 199.4, u_slice1 201.1, u_slice2 196.8, u_slice3 193.4, spread 7.7 ps
+      spine flops 9683, 354.7 to 411.3 ps, mean 389.9 ps, window 56.6 ps, target 383.5 ps
+    routed, extracted, clk_core at FF
+      slice clock pins u_slice0 151.1, u_slice1 152.5, u_slice2 148.2, u_slice3 145.4, spread 7.1 ps
+      spine flops 9683, 257.6 to 295.8 ps, mean 278.3 ps, window 38.2 ps, target 283.3 ps
+    routed (extracted parasitics)
+      setup at SS: worst slack 81.2 ps, TNS 0.0 ps, 0 endpoints failing at any corner
+      hold at FF: worst slack -1.4 ps, TNS -5.0 ps, 8 endpoints failing at any corner
+
+The hold misses are top input pins into their pin registers in the I/O
+channel (ring_rx_data[137] to u_pin_rx at -1.35 ps), and two scan_en paths.
+The ECO stage was repairing them when this record was written.
 
 What was not run
 ----------------
 
-Detailed routing had not finished, so the top has no extracted timing, no
-whole sign-off run and no flat timing. The flat timing row of signoff/pending
-still gives quadrant_route_4's figures.
+The ECO and final stages had not finished, so the top has no whole sign-off
+run and no flat timing. The flat timing row of signoff/pending still gives
+quadrant_route_4's figures.

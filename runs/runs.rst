@@ -232,10 +232,10 @@ the run did not reach the stage that gives the figure.
    * - `quadrant_route_6 <quadrant_route_6.rst>`__
      - 969d0b8
      - l3_quadrant
-     - detailed route (cut off)
-     - +43.8 (global route)
+     - detailed route, ECO cut off
+     - +81.2
      - 0.0
-     - +9.3 (global route)
+     - -1.4
      - none
-     - \-
+     - 0
      - 4.8% hold buffers at global route

@@ -17,8 +17,9 @@ meets timing in every mode and corner of its whole sign-off run, with setup
 +5.4 ps and hold +5.4 ps, and fails one item: the port cresp_valid reaches
 logic with no buffer, which placement now fixes for the next build. Its tree
 has 61.0 ps of skew against the plan's 40 ps. The rebuilt top
-(`runs/quadrant_route_6.rst`) had reached detailed routing, with setup
-+43.8 ps and hold +9.3 ps at global route, and has no sign-off figures yet.
+(`runs/quadrant_route_6.rst`) is routed with no router violation, setup
++81.2 ps and hold -1.4 ps on 8 pin-register paths in the flow's extraction,
+and its ECO and whole sign-off run have not been run to the end.
 The top of the frozen RTL (`runs/quadrant_route_5.rst`) met setup (+63.0 ps),
 hold (+0.5 ps) and slew on its own extraction, but its whole run was cut off,
 so the top's last whole sign-off run is still quadrant_route_4's. Every miss
