@@ -259,3 +259,13 @@ the run did not reach the stage that gives the figure.
      - none
      - 0
      - 2.83% hold buffers; 29,377 cells placed
+   * - `slice_cts_2 <slice_cts_2.rst>`__
+     - 34b8370 with a trial block
+     - l3_slice
+     - tree stage on slice_route_6's placement, three versions, not adopted
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - skew 38.0 to 43.8 ps at the tree stage
