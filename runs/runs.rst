@@ -269,3 +269,13 @@ the run did not reach the stage that gives the figure.
      - \-
      - \-
      - skew 38.0 to 43.8 ps at the tree stage
+   * - `slice_route_7 <slice_route_7.rst>`__
+     - 34b8370
+     - l3_slice
+     - detailed route, views and whole sign-off (SIGNOFF PASS)
+     - +15.4
+     - 0.0
+     - +4.4
+     - none
+     - 0
+     - 2.84% hold buffers; 29,328 cells placed

@@ -18,15 +18,15 @@ l3_quadrant,wire_length_um,779816
 l3_slice,bench_ring_rx_mbps,16000
 l3_slice,bench_ring_tx_mbps,16000
 l3_slice,bench_slice_lookups_mps,1000
-l3_slice,cell_area_um2,4542.69
+l3_slice,cell_area_um2,4538.9
 l3_slice,core_area_um2,30300.3
 l3_slice,die_area_um2,31072.9
 l3_slice,excepted_endpoints,0
 l3_slice,exceptions,2
-l3_slice,hold_slack_ns,0.004636
+l3_slice,hold_slack_ns,0.004426
 l3_slice,period_ns,1
-l3_slice,power_mw,68.5555
-l3_slice,setup_slack_ns,0.011446
+l3_slice,power_mw,68.5556
+l3_slice,setup_slack_ns,0.015425
 l3_slice,synth_cells,27213
 l3_slice,timed_endpoints,24318
-l3_slice,wire_length_um,299191
+l3_slice,wire_length_um,299008
