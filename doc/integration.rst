@@ -315,7 +315,7 @@ Clocks
 ======
 
 clk_core (1.0 GHz, 10 ns in shift mode) enters on M7 at the south end of the
-spine, at x = 171.856 um. A trunk with a double-width, double-spacing rule runs
+spine, at x = 171.856 um. A trunk on M7 with a wide, double-spacing rule runs
 up the spine to four slice taps halfway between the south and north slice
 clock pins, and each tap drives a wire of the same length to its slice. The
 spine's own sinks are balanced to the slice pin arrival plus the slice's mean
@@ -337,35 +337,36 @@ extracted parasitics.
      - quadrant_route_4, FF
    * - insertion from the clk_core pin
      - 595 ps
-     - 423.8 ps
+     - 426.1 ps
      - not run
      - 431.4 ps
      - 331.4 ps
    * - skew over every clk_core sink
      - 100 ps
-     - 63.9 ps
+     - 53.6 ps
      - not run
      - 53.5 ps
      - 59.0 ps
    * - clock at the slice pins, u_slice0 to u_slice3
      - within 10 ps
-     - 193.4 to 201.1 ps
-     - 145.4 to 152.5 ps
+     - 193.0 to 200.6 ps
+     - 145.1 to 151.9 ps
      - 205.0 to 213.0 ps
      - 156.0 to 160.5 ps
    * - mean clock arrival at the top's own flops
      -
-     - 389.9 ps
-     - 278.3 ps
+     - 393.3 ps
+     - 281.0 ps
      - 399.5 ps
      - 287.2 ps
 
 The first two rows come from ``scripts/clock_skew.tcl`` on the whole runs'
-extractions of quadrant_route_6 and slice_route_6, the slice pins from the
-top's routed extraction, and the last row from the top's sign-off run. The
-flat check was run at SS only. With slice_route_5 the same top read 74.2 ps
-of skew and 434.1 ps of insertion, because that slice's din receive buffer
-had gated trees 45 ps wide.
+extractions of quadrant_route_7 and slice_route_7, and the slice pins and the
+last row from the top's own extraction at the end of its route stage. The
+flat check was run at SS only. The same check read 63.9 ps of skew for
+quadrant_route_6 with slice_route_6, a top built to an earlier slice's
+latencies, and 74.2 ps with slice_route_5, whose din receive buffer had gated
+trees 45 ps wide.
 
 Every port budget of the quadrant counts from the mean arrival at its
 registers, so an outside register clocked in step with them sees the budgets
@@ -583,13 +584,40 @@ views. For every group it gives the port register latency inside the slice at
 SS and FF (least, mean and most, from the slice views' latency files), the
 outside and inside budgets, and for each of u_slice0 to u_slice3 the
 measured outside delay and the flat slack at setup (SS) and hold (FF). The
-newest table times quadrant_route_6 flat with slice_route_6. There, the least
-flat setup slack of a boundary group is 93.5 ps (l2 inputs of u_slice2) and
-the least flat hold slack 17.3 ps (dout outputs of u_slice0). The dout
-outputs see an outside delay of -17.6 to -25.6 ps at FF, inside their -32 ps
-budget. scan_en shows negative setup slack in the table, because the table
-lifts its case analysis and times it at 1 GHz, while every mode holds it
-constant or shifts at 100 MHz.
+newest table times quadrant_route_7 flat with slice_route_7. The least flat
+slack of each copy's boundary groups, with the group's measured outside delay
+(setup at SS, hold at FF, functional mode, scan_en left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Least setup slack
+     - Least hold slack
+   * - u_slice0
+     - 332.9 ps, scan outputs (outside 393.9 ps)
+     - 13.5 ps, dout outputs (outside -34.9 ps)
+   * - u_slice1
+     - 110.3 ps, l2 inputs (outside 644.8 ps)
+     - 29.3 ps, dout outputs (outside -19.6 ps)
+   * - u_slice2
+     - 86.8 ps, l2 inputs (outside 668.3 ps)
+     - 27.1 ps, cresp inputs (outside 22.1 ps)
+   * - u_slice3
+     - 320.4 ps, scan outputs (outside 441.3 ps)
+     - 19.9 ps, dout outputs (outside -29.2 ps)
+
+Two measured delays lie just beyond their budgets: the l2 inputs of u_slice2
+(668.3 ps against 665 ps) and the dout outputs of u_slice0 at FF (-34.9 ps
+against -32 ps). Both paths still meet timing flat, by 86.8 and 13.5 ps,
+because the slice keeps more than the rest of its budget. scan_en shows
+negative setup slack in the table, because the table lifts its case analysis
+and times it at 1 GHz, while every mode holds it constant or shifts at
+100 MHz. The flat timing of every path of both levels
+(``make check-flat-timing``, ``scripts/flat_timing.tcl`` one session a mode
+and corner) passed on the same pair: setup +15.4 ps at SS in the functional
+mode (inside a slice), hold +0.6 ps at FF in the functional mode (a spine
+path) and +7.6 ps in the shift mode.
 
 Power
 =====

@@ -279,3 +279,13 @@ the run did not reach the stage that gives the figure.
      - none
      - 0
      - 2.84% hold buffers; 29,328 cells placed
+   * - `quadrant_route_7 <quadrant_route_7.rst>`__
+     - 34b8370
+     - l3_quadrant
+     - final database, views and whole sign-off (FAIL on two M7.W.3 markers of the clock trunk)
+     - +70.9
+     - 0.0
+     - +0.6
+     - none
+     - 2
+     - 4.74% hold buffers; 36,338 cells

@@ -2,19 +2,19 @@ name,figure,value
 l3_quadrant,bench_ring_rx_mbps,16000
 l3_quadrant,bench_ring_tx_mbps,16000
 l3_quadrant,bench_slice_lookups_mps,1000
-l3_quadrant,cell_area_um2,6864.67
+l3_quadrant,cell_area_um2,6685.85
 l3_quadrant,core_area_um2,158901
 l3_quadrant,die_area_um2,159273
 l3_quadrant,excepted_endpoints,332
 l3_quadrant,exceptions,18
-l3_quadrant,hold_slack_ns,-0.006481
+l3_quadrant,hold_slack_ns,0.000551
 l3_quadrant,max_delays_ns,1
 l3_quadrant,period_ns,1
-l3_quadrant,power_mw,293.821
-l3_quadrant,setup_slack_ns,-0.085259
+l3_quadrant,power_mw,291.807
+l3_quadrant,setup_slack_ns,0.070925
 l3_quadrant,synth_cells,20555
 l3_quadrant,timed_endpoints,42008
-l3_quadrant,wire_length_um,779816
+l3_quadrant,wire_length_um,566418
 l3_slice,bench_ring_rx_mbps,16000
 l3_slice,bench_ring_tx_mbps,16000
 l3_slice,bench_slice_lookups_mps,1000

@@ -110,7 +110,7 @@ foreach iterm [concat $flops $gates $slices] {
 set tap_y [expr {($south_tap_y + $north_tap_y) / 2}]
 set trunk_south [add_buffer clock_trunk_0 $trunk_master $clock_net $trunk_x [expr {[$core yMin] + $row}]]
 set trunk_middle [add_buffer clock_trunk_1 $trunk_master $trunk_south $trunk_x $tap_y]
-# The pin's own net, a micron long, keeps the plain rule: at twice the width its wire met the pin in
+# The pin's own net, a micron long, keeps the plain rule: at the trunk's width its wire met the pin in
 # a shape that the router flags (Rect Only on M7).
 set trunk_nets [list $trunk_south $trunk_middle]
 
@@ -139,9 +139,11 @@ foreach iterm $slices {
     dict set chains $slice [list [$block findInst clock_tap_$slice] $trunk_middle $x [expr {$y + $step}] $step]
 }
 
-# The trunk and the tap wires get twice the width and spacing on M7.
+# The trunk and the tap wires get three times the width and twice the spacing on M7. The deck
+# forbids an M7 width that is an even multiple of the minimum (M7.W.3), and flags both ends of
+# every wire that is twice as wide.
 set m7 [[ord::get_db_tech] findLayer M7]
-set m7_width [ord::dbu_to_microns [expr {2 * [$m7 getWidth]}]]
+set m7_width [ord::dbu_to_microns [expr {3 * [$m7 getWidth]}]]
 set m7_spacing [ord::dbu_to_microns [expr {2 * [$m7 getSpacing]}]]
 create_ndr -name clock_trunk -width "M7 $m7_width" -spacing "M7 $m7_spacing"
 foreach net $trunk_nets {

@@ -133,7 +133,7 @@ report_clock_tree SS $summary "global route"
 
 # Balance on global route parasitics
 # The tree was balanced on placement estimates, which take every clock wire as M5, while the trunk
-# runs on M7 at twice the width. The slice pins then come some 75 ps earlier and the spine's groups,
+# runs on wide M7. The slice pins then come some 75 ps earlier and the spine's groups,
 # with their long branches, earlier still. Each round resizes the padding stages, adds stages where
 # resizing cannot make up the difference, and routes the changed nets again. The resized stages
 # leave their nets marked stale, which only a placement estimate clears, so repair_design would
