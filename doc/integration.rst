@@ -14,11 +14,14 @@ quadrant interface".
 
 The block has no closing run yet, that is, no single build of both levels
 from a clean checkout that signs off. The figures below come from the newest
-top, quadrant_route_6, which was built against the views of slice_route_5,
-from the newest slice, slice_route_6, whose pins and abstract are the same,
-and from the whole sign-off runs and own checks of these. The columns headed
-"Newest runs" name the run of each figure. A cell that says "not measured yet" waits for
-the closing run. Every figure that depends on the SRAM views is an estimate,
+slice, slice_route_7, which signs off, and the newest top, quadrant_route_7,
+which was built against the views of slice_route_6 (the same abstract, and
+port latencies within 0.9 ps of slice_route_7's) and judged against
+slice_route_7's, and from the whole sign-off runs and own checks of these.
+The top fails one DRC rule at the ends of its clock trunk wires (see "Open
+items"). The columns headed "Newest runs" name the run of each figure. A
+cell that says "not measured yet" waits for the closing run. Every figure
+that depends on the SRAM views is an estimate,
 because the kit's SRAM views are abstracts with a typical corner only.
 
 Hand-off views
@@ -27,8 +30,9 @@ Hand-off views
 ``make handoff`` copies the views of both levels into
 ``build/handoff/l3_quadrant`` and ``build/handoff/l3_slice``. The netlists
 and SPEFs are those that the whole sign-off runs wrote and judged. Its first
-run, on quadrant_route_6 and slice_route_6, is listed with what does not yet
-match between the two levels in runs/handoff_1.rst.
+run, on quadrant_route_6 and slice_route_6, is listed in runs/handoff_1.rst,
+and its run from a clean checkout on quadrant_route_7 and slice_route_7 in
+runs/handoff_2.rst.
 
 .. list-table::
    :header-rows: 1
@@ -280,7 +284,7 @@ over the 0.7 V typical supply at which the drop is judged.
      - Newest runs
      - quadrant_route_4
    * - current on VDD, and the same on VSS
-     - 416 mA (291.5 mW, quadrant_route_6)
+     - 417 mA (291.8 mW, quadrant_route_7)
      - 420 mA (293.8 mW)
    * - mean current a bump
      - 6.6 mA
@@ -300,15 +304,15 @@ figures and are outside them.
      - slice_route_4 and quadrant_route_4, VDD and VSS
    * - slice
      - 0.5% (3.5 mV)
-     - 0.42% and 0.45% (slice_route_6)
+     - 0.42% and 0.45% (slice_route_7)
      - 0.40% and 0.46% (slice_route_4)
    * - top
      - 1.5% (10.5 mV)
-     - 0.85% and 0.83% (quadrant_route_6)
+     - 0.85% and 0.84% (quadrant_route_7)
      - 0.85% and 0.80% (quadrant_route_4)
    * - both, added
      - 2% (14 mV)
-     - 1.27% and 1.28%
+     - 1.27% and 1.29%
      - 1.25% and 1.26%
 
 Clocks
@@ -455,7 +459,7 @@ BUFx4_ASAP7_75t_R driving every input and a load of 5 fF on every output.
 The scan budgets in the functional mode only keep the test pins constrained,
 since shifting runs at 100 MHz. scan_en has no register in the quadrant. It
 fans out to every scan flop of the spine and the slices, and every sign-off
-mode holds it constant. The whole sign-off run of quadrant_route_6 held these
+mode holds it constant. The whole sign-off run of quadrant_route_7 held these
 budgets in both modes at SS, TT and FF, as quadrant_route_4's did.
 
 Slice port budgets
@@ -636,16 +640,16 @@ slice's limits).
      - Newest runs
      - Earlier run
    * - whole quadrant
-     - 291.5 mW (quadrant_route_6)
+     - 291.8 mW (quadrant_route_7)
      - 293.8 mW (quadrant_route_4)
    * - four slices
-     - 273.9 mW (quadrant_route_6, each slice at its own run's figure)
+     - 274.2 mW (quadrant_route_7, each slice at its own run's figure)
      - 274.0 mW (quadrant_route_4)
    * - one slice, of which SRAMs
-     - 68.6 mW on the slice's own workload (slice_route_6)
+     - 68.6 mW on the slice's own workload (slice_route_7)
      - 68.5 mW, 58.2 mW (slice_route_4)
    * - spine's own cells
-     - 17.6 mW (quadrant_route_6)
+     - 17.6 mW (quadrant_route_7)
      - 19.8 mW (quadrant_route_4)
 
 The kit's SRAMs (fakeram_256x128 and fakeregfile_64x64) are abstracts with no
@@ -670,33 +674,38 @@ figure. The table gives the state of each item in the newest runs.
      - Closing run
      - Earlier run
    * - sign-off verdict of both levels
-     - slice_route_6 fails on slew at TT and FF (36 pins at FF, up to 22.4 ps
-       over); quadrant_route_6, built against slice_route_5, passes every
-       layout check and fails on the coverage build of one bench run (fixed
-       since), the slice's verdict and its record
-     - slice_route_4 signed off, quadrant_route_4 open on timing and slew
+     - slice_route_7 signs off (SIGNOFF PASS); quadrant_route_7 passes every
+       check but DRC, where rule M7.W.3 flags the two ends of one clock trunk
+       stub drawn at twice M7's minimum width; the tree stage now draws the
+       trunk at three times, not yet routed
+     - slice_route_6 failed on slew at TT and FF; quadrant_route_6 failed on
+       the coverage build of one bench run, the slice's verdict and its record
    * - top setup at SS
+     - +70.9 ps (quadrant_route_7)
      - +81.2 ps (quadrant_route_6)
-     - -85.3 ps on 132 endpoints from a slice's l2_ready into its L2 link
-       stage (quadrant_route_4)
    * - top hold at FF
+     - +0.6 ps (quadrant_route_7)
      - +2.6 ps (quadrant_route_6)
-     - -6.5 ps on two scan hops of the spine (quadrant_route_4)
    * - top slew at SS
+     - none over the limit, worst 248 ps (quadrant_route_7)
      - none over the limit, worst 278 ps (quadrant_route_6)
-     - 165 pins over 320 ps, worst 434 ps (quadrant_route_4)
    * - flat timing over both levels
-     - met in both modes at SS and FF; setup +11.4 ps, hold +2.6 ps
-       (quadrant_route_6 with slice_route_6)
-     - setup -92.2 ps at SS and hold -6.5 ps at FF on the paths above
-       (quadrant_route_4 with slice_route_4)
+     - met in both modes at SS and FF; setup +15.4 ps, hold +0.6 ps
+       (quadrant_route_7 with slice_route_7)
+     - met; setup +11.4 ps, hold +2.6 ps (quadrant_route_6 with
+       slice_route_6)
    * - slice tree skew, plan's budget 40 ps
-     - 42.4 ps at SS, port registers within 11.3 ps of the mean
-       (slice_route_6)
-     - 41.9 ps at SS (slice_route_4)
+     - 41.0 ps at SS, port registers within 11.5 ps of the mean
+       (slice_route_7, own check); four attempts, the last a trial of
+       clock gates aimed at the register tree (slice_cts_2)
+     - 42.4 ps at SS (slice_route_6)
    * - top built and signed off against the newest slice's views
-     - not run; the top's stages key on the slice views, so the next build
-       of the top starts from its floorplan
+     - built against slice_route_6's views and signed off against
+       slice_route_7's, whose port latencies differ by at most 0.9 ps
+     - quadrant_route_6 was built against slice_route_5's
+   * - closing run (make signoff from a clean checkout) and release 1.0
+     - not run: the two levels' flows and sign-off runs take about 7 hours
+       back to back
      - not run
    * - SRAM views
      - typical corner only and no layout, so power, drop and SRAM timing

@@ -289,3 +289,13 @@ the run did not reach the stage that gives the figure.
      - none
      - 2
      - 4.74% hold buffers; 36,338 cells
+   * - `handoff_2 <handoff_2.rst>`__
+     - e1ffac1
+     - both
+     - ``make handoff`` from a clean checkout on quadrant_route_7 and slice_route_7
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 27 files

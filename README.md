@@ -8,25 +8,24 @@ specification is in `doc/plan.rst` (design, floorplan, clocking) and
 `doc/interface.rst` (ports, registers, protocol), and the review of the plan
 is in `doc/design_review.rst`.
 
-<img src="runs/quadrant_route_6.png" width="300" alt="routed quadrant">
+<img src="runs/quadrant_route_7.png" width="300" alt="routed quadrant">
 
-The design is **not signed off**. Both levels were rebuilt after the slice's
-RTL changed to fix review findings R24 to R26 and R28 to R35
-(`runs/rtl_freeze.rst`), and no single build from a clean checkout has yet
-signed off both. The newest slice (`runs/slice_route_6.rst`) meets timing in
-every mode and corner of its whole sign-off run (setup +11.4 ps, hold
-+4.6 ps) and fails one check: 36 pins at FF and 15 at TT are over the 320 ps
-slew limit by up to 22.4 ps on high-fanout nets. Its tree has 42.4 ps of
-skew against the plan's 40 ps. The newest top (`runs/quadrant_route_6.rst`)
-was built against the views of the slice before it (slice_route_5), and its
-whole sign-off run passes every check of the layout, with setup +81.2 ps and
-hold +2.6 ps, and fails on the coverage build of one bench run (fixed since),
-on the slice's verdict and on its record of figures. Timed flat with the
-newest slice, the top meets setup and hold in both modes at SS and FF, with
-63.9 ps of flat skew. Every miss is listed in `signoff/pending` with its
-figure. The slice was built at commit fda56a8, and the global route stage
-keeps more slew margin since, for the slew misses, so the next slice build
-starts from global route.
+The design is **not signed off** as a whole: the slice is, the top misses
+one DRC rule, and no single build from a clean checkout has yet signed off
+both levels. The slice of `runs/slice_route_7.rst` (commit 34b8370) gives
+**SIGNOFF PASS** in its whole sign-off run, in the func and shift modes at
+SS, TT and FF (setup +15.4 ps, hold +4.4 ps, worst slew 307 ps). The top of
+`runs/quadrant_route_7.rst` (same commit, built against the views of the
+slice before it, whose latencies lie within 0.9 ps of slice_route_7's, and
+judged against slice_route_7's) passes 28 of its checks, the slice's verdict
+included (setup +70.9 ps, hold +0.6 ps, slew, drop, LVS), and fails DRC on two
+markers of rule M7.W.3 at the ends of one stub of the clock trunk, whose
+wires were drawn at twice M7's minimum width. The tree stage now draws them
+at three times (commit e1ffac1); that top is not yet routed. Timed flat, the
+pair meets setup and hold in both modes at SS and FF, with 53.6 ps of flat
+skew. The slice's own tree keeps 41.0 ps of skew against the plan's 40 ps
+after four attempts. Every miss is listed in `signoff/pending` with its
+figure.
 
 ## Targets and results
 
@@ -34,27 +33,27 @@ Each figure names the run that made it. The runs are recorded in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock clk_core, slice | 1.000 ns, SS and FF, extracted | setup +11.4 ps at SS, hold +4.6 ps at FF, every mode | slice_route_6 |
-| clock clk_core, quadrant | 1.000 ns, SS and FF, extracted | setup +81.2 ps at SS, hold +2.6 ps at FF, every mode | quadrant_route_6 |
-| flat timing over both levels | met in func and shift, SS and FF | setup +11.4 ps (func SS), hold +2.6 ps (func FF) and +5.4 ps (shift FF) | `scripts/flat_timing.tcl` on quadrant_route_6 with slice_route_6 |
-| I/O budgets | ring 400 ps, L2 500 ps, register port 2.25 ns | slice budgets per port group and top budgets held by sign-off's port checks | slice_route_6, quadrant_route_6 |
-| SLVT share | at most 35% of cells | slice 11.2%; top 13.4% | `scripts/slvt_share.tcl` on slice_route_6 and quadrant_route_6 |
-| flat skew over both levels | 100 ps | 63.9 ps at SS | `scripts/clock_skew.tcl` on quadrant_route_6 with slice_route_6 |
-| insertion from the clock pin | 595 ps | 423.8 ps at SS | `scripts/clock_skew.tcl` on quadrant_route_6 with slice_route_6 |
-| slice tree (plan's budget) | skew 40 ps, insertion 260 ps, port registers within 10 ps | 42.4 ps and 248.5 ps at SS, port registers within 11.3 ps; missed by three attempts, best 41.9 ps (slice_route_4), limited by whole gated trees that land early or late | `scripts/clock_skew.tcl` and sign-off on slice_route_6 |
-| hold buffers | under 10% of cell area | slice 2.83%; top 4.80% | `scripts/hold_buffers.tcl` on slice_route_6 and quadrant_route_6 |
-| slew | 320 ps (Liberty), every corner | slice 36 pins over at FF, 15 at TT, none at SS; top met, worst 278 ps | slice_route_6, quadrant_route_6 |
-| static IR drop | 2% per rail (0.5% slice, 1.5% top) | slice 0.42% VDD, 0.45% VSS; top 0.85% VDD, 0.83% VSS | slice_route_6, quadrant_route_6 |
-| ring_tx throughput | 16,000 MB/s | 16,000 | bench workload run in slice_route_6's sign-off |
-| ring_rx throughput | 16,000 MB/s | 16,000 | bench workload run in slice_route_6's sign-off |
-| lookups per slice | 1,000 M/s | 1,000 | bench workload run in slice_route_6's sign-off |
-| slice size | about 24,000 cells | 27,213 at synthesis, 12 tracker entries | slice_route_6 |
-| spine size | about 13,000 cells | 20,555 at synthesis, 36,380 after routing with tree, repair and hold buffers | quadrant_route_6 |
-| bench and gate-level bench | every run passes | every item passes (bench 15, gatesim 24) | slice_route_6 |
-| coverage | 90% of lines and branches | slice 99.1% and 98.6%, quadrant 99.1% and 98.7% | bench_mutants_2 |
-| mutants | 85% of 30, 70% of 20 in control | slice 28 and 17, quadrant 28 and 19 | slice_route_6, quadrant_route_6 |
-| faults | each fails its run | 19 of 19 | slice_route_6 |
-| scan shift | every chain | 8 of 8 slice chains; 36 of 36 quadrant chains | `scripts/scan_shift.sh` on slice_route_6 and quadrant_route_6 |
+| clock clk_core, slice | 1.000 ns, SS and FF, extracted | setup +15.4 ps at SS, hold +4.4 ps at FF, every mode; SIGNOFF PASS | slice_route_7 |
+| clock clk_core, quadrant | 1.000 ns, SS and FF, extracted | setup +70.9 ps at SS, hold +0.6 ps at FF, every mode | quadrant_route_7 |
+| flat timing over both levels | met in func and shift, SS and FF | setup +15.4 ps (func SS), hold +0.6 ps (func FF) and +7.6 ps (shift FF) | `scripts/flat_timing.tcl` on quadrant_route_7 with slice_route_7 |
+| I/O budgets | ring 400 ps, L2 500 ps, register port 2.25 ns | slice budgets per port group and top budgets held by sign-off's port checks | slice_route_7, quadrant_route_7 |
+| SLVT share | at most 35% of cells | slice 11.3%; top 13.5% | `scripts/slvt_share.tcl` on slice_route_7 and quadrant_route_7 |
+| flat skew over both levels | 100 ps | 53.6 ps at SS | `scripts/clock_skew.tcl` on quadrant_route_7 with slice_route_7 |
+| insertion from the clock pin | 595 ps | 426.1 ps at SS | `scripts/clock_skew.tcl` on quadrant_route_7 with slice_route_7 |
+| slice tree (plan's budget) | skew 40 ps, insertion 260 ps, port registers within 10 ps | 41.0 ps and 247.8 ps at SS, port registers within 11.5 ps; missed by four attempts, best 41.0 ps (slice_route_7, the tree of slice_route_6), limited by whole gated trees that land early or late and by the data array's output trees | `scripts/clock_skew.tcl` and sign-off on slice_route_7 |
+| hold buffers | under 10% of cell area | slice 2.84%; top 4.74% | `scripts/hold_buffers.tcl` on slice_route_7 and quadrant_route_7 |
+| slew | 320 ps (Liberty), every corner | slice met, worst 307 ps at FF; top met, worst 248 ps | slice_route_7, quadrant_route_7 |
+| static IR drop | 2% per rail (0.5% slice, 1.5% top) | slice 0.42% VDD, 0.45% VSS; top 0.85% VDD, 0.84% VSS | slice_route_7, quadrant_route_7 |
+| ring_tx throughput | 16,000 MB/s | 16,000 | bench workload run in slice_route_7's sign-off |
+| ring_rx throughput | 16,000 MB/s | 16,000 | bench workload run in slice_route_7's sign-off |
+| lookups per slice | 1,000 M/s | 1,000 | bench workload run in slice_route_7's sign-off |
+| slice size | about 24,000 cells | 27,213 at synthesis, 12 tracker entries | slice_route_7 |
+| spine size | about 13,000 cells | 20,555 at synthesis, 36,338 after routing with tree, repair and hold buffers | quadrant_route_7 |
+| bench and gate-level bench | every run passes | every item passes (bench 15 and 16, gatesim 24 and 24) | slice_route_7, quadrant_route_7 |
+| coverage | 90% of lines and branches | slice 99.1% and 98.6%, quadrant 99.1% and 98.7% | slice_route_7, quadrant_route_7 |
+| mutants | 85% of 30, 70% of 20 in control | slice 28 and 17, quadrant 28 and 19; survivors listed in the runs | slice_route_7, quadrant_route_7 |
+| faults | each fails its run | 19 of 19 | slice_route_7 |
+| scan shift | every chain | 8 of 8 slice chains; 36 of 36 quadrant chains | `scripts/scan_shift.sh` on slice_route_7 and quadrant_route_7 |
 | protocol models | no error, within five minutes | message model 3.6 M states in 239 s, tag pipeline model 0.26 M states in 67 s (safety and liveness) | `make model` at b6f0105 |
 
 The review's findings without a bench case are R29's lost way, R31's aligned
