@@ -74,7 +74,7 @@ It runs, in two lanes side by side, the lock, design, bench, coverage and
 mutant checks of both levels and the four-state run, and the slice flow
 through placement with the early constraint checks of both levels and the
 floorplan check. `.ci/run` installs what it needs and calls it. It took 14
-minutes on 15 cores shared with a slice build, for commit fda56a8.
+minutes on 15 cores shared with a placement of the top, for commit e1ffac1.
 
 ## Other targets
 
