@@ -1,23 +1,37 @@
 # Sign-off of both levels from a clean checkout, and the hand-off views
 
-SIGNOFF_JOBS := 4
+# signoff's parallel jobs: the slice's whole run goes beside the top's flow (at most 8 router threads),
+# and the top's whole run goes alone.
+SIGNOFF_SLICE_JOBS := 6
+SIGNOFF_QUADRANT_JOBS := 12
 SIGNOFF_STEPS_DIR := $(BUILD)/signoff/steps
 SIGNOFF_SLICE_VIEWS := $(BUILD)/l3_slice/views
 
-# Steps in order. Each one runs even when an earlier one failed, and the last line counts them.
+# Steps in order. Each one runs even when an earlier one failed, and the last line counts them. The
+# slice's whole run needs only the slice's flow, so it starts with the top's flow and runs beside it.
 SIGNOFF_STEPS := signoff-slice-flow signoff-quadrant-flow signoff-slice-run signoff-quadrant-run $(CHECKS) \
   port-budget-table
+SIGNOFF_BESIDE_signoff-quadrant-flow := signoff-slice-run
 
 .PHONY: signoff $(filter signoff-%,$(SIGNOFF_STEPS))
 signoff:
 	@rm -rf $(SIGNOFF_STEPS_DIR); mkdir -p $(SIGNOFF_STEPS_DIR); start=$$SECONDS; \
-	for step in $(SIGNOFF_STEPS); do \
-	  begin=$$SECONDS; \
-	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_STEPS_DIR)/$$step.log 2>&1; then \
-	    echo "passed $$((SECONDS - begin))" > $(SIGNOFF_STEPS_DIR)/$$step.result; \
+	run_step() { \
+	  local begin=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$1 > $(SIGNOFF_STEPS_DIR)/$$1.log 2>&1; then \
+	    echo "passed $$((SECONDS - begin))" > $(SIGNOFF_STEPS_DIR)/$$1.result; \
 	  else \
-	    echo "FAILED $$((SECONDS - begin))" > $(SIGNOFF_STEPS_DIR)/$$step.result; \
+	    echo "FAILED $$((SECONDS - begin))" > $(SIGNOFF_STEPS_DIR)/$$1.result; \
 	  fi; \
+	}; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if [ -e $(SIGNOFF_STEPS_DIR)/$$step.started ]; then continue; fi; \
+	  touch $(SIGNOFF_STEPS_DIR)/$$step.started; \
+	  beside=; \
+	  case $$step in signoff-quadrant-flow) beside="$(SIGNOFF_BESIDE_signoff-quadrant-flow)";; esac; \
+	  if [ -n "$$beside" ]; then touch $(SIGNOFF_STEPS_DIR)/$$beside.started; run_step $$beside & fi; \
+	  run_step $$step; \
+	  wait; \
 	done; \
 	passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -41,14 +55,14 @@ signoff-quadrant-flow:
 # the step here although signoff itself exits with 0.
 signoff-slice-run:
 	mkdir -p $(SIGNOFF_STEPS_DIR)
-	set -o pipefail; signoff run -j $(SIGNOFF_JOBS) --out $(FLAT_SLICE_OUT) signoff/l3_slice.toml \
+	set -o pipefail; signoff run -j $(SIGNOFF_SLICE_JOBS) --out $(FLAT_SLICE_OUT) signoff/l3_slice.toml \
 	  | tee $(SIGNOFF_STEPS_DIR)/l3_slice.run.log
 	tail -n 1 $(SIGNOFF_STEPS_DIR)/l3_slice.run.log | grep -q -x 'SIGNOFF PASS'
 
 # The top is judged against the routed slice's views, which the top's flow must also have used.
 signoff-quadrant-run:
 	mkdir -p $(SIGNOFF_STEPS_DIR)
-	set -o pipefail; signoff run -j $(SIGNOFF_JOBS) --out $(FLAT_QUADRANT_OUT) -D slice_views=$(SIGNOFF_SLICE_VIEWS) \
+	set -o pipefail; signoff run -j $(SIGNOFF_QUADRANT_JOBS) --out $(FLAT_QUADRANT_OUT) -D slice_views=$(SIGNOFF_SLICE_VIEWS) \
 	  signoff/l3_quadrant.toml | tee $(SIGNOFF_STEPS_DIR)/l3_quadrant.run.log
 	tail -n 1 $(SIGNOFF_STEPS_DIR)/l3_quadrant.run.log | grep -q -x 'SIGNOFF PASS'
 
