@@ -57,14 +57,14 @@ signoff-slice-run:
 	mkdir -p $(SIGNOFF_STEPS_DIR)
 	set -o pipefail; signoff run -j $(SIGNOFF_SLICE_JOBS) --out $(FLAT_SLICE_OUT) signoff/l3_slice.toml \
 	  | tee $(SIGNOFF_STEPS_DIR)/l3_slice.run.log
-	tail -n 1 $(SIGNOFF_STEPS_DIR)/l3_slice.run.log | grep -q -x 'SIGNOFF PASS'
+	tail -n 1 $(SIGNOFF_STEPS_DIR)/l3_slice.run.log | grep -q '^SIGNOFF PASS l3_slice:'
 
 # The top is judged against the routed slice's views, which the top's flow must also have used.
 signoff-quadrant-run:
 	mkdir -p $(SIGNOFF_STEPS_DIR)
 	set -o pipefail; signoff run -j $(SIGNOFF_QUADRANT_JOBS) --out $(FLAT_QUADRANT_OUT) -D slice_views=$(SIGNOFF_SLICE_VIEWS) \
 	  signoff/l3_quadrant.toml | tee $(SIGNOFF_STEPS_DIR)/l3_quadrant.run.log
-	tail -n 1 $(SIGNOFF_STEPS_DIR)/l3_quadrant.run.log | grep -q -x 'SIGNOFF PASS'
+	tail -n 1 $(SIGNOFF_STEPS_DIR)/l3_quadrant.run.log | grep -q '^SIGNOFF PASS l3_quadrant:'
 
 # Bump feed points for the top's drop analysis, from its power grid
 BUMP_ODB ?= $(FINAL_QUADRANT_ODB)
