@@ -289,6 +289,16 @@ the run did not reach the stage that gives the figure.
      - none
      - 2
      - 4.74% hold buffers; 36,338 cells
+   * - `quadrant_route_8 <quadrant_route_8.rst>`__
+     - e1ffac1
+     - l3_quadrant
+     - final database and views; whole sign-off cut off in DRC by a machine shutdown
+     - +59.8
+     - 0.0
+     - +1.4
+     - none
+     - not known
+     - 4.7% hold buffers; 36,326 cells
    * - `handoff_2 <handoff_2.rst>`__
      - e1ffac1
      - both
@@ -299,3 +309,13 @@ the run did not reach the stage that gives the figure.
      - \-
      - \-
      - 27 files
+   * - `closing_1 <closing_1.rst>`__
+     - d8bda6b, 9d01930
+     - both
+     - ``make signoff`` from a clean checkout, release runs (SIGNOFF PASS at both levels) and ``make handoff``
+     - +67.5
+     - 0.0
+     - +2.6
+     - none
+     - 0
+     - top 4.87% hold buffers, 36,462 cells; slice as slice_route_7

@@ -8,24 +8,19 @@ specification is in `doc/plan.rst` (design, floorplan, clocking) and
 `doc/interface.rst` (ports, registers, protocol), and the review of the plan
 is in `doc/design_review.rst`.
 
-<img src="runs/quadrant_route_7.png" width="300" alt="routed quadrant">
+<img src="runs/closing_1.png" width="300" alt="routed quadrant">
 
-The design is **not signed off** as a whole: the slice is, the top misses
-one DRC rule, and no single build from a clean checkout has yet signed off
-both levels. The slice of `runs/slice_route_7.rst` (commit 34b8370) gives
-**SIGNOFF PASS** in its whole sign-off run, in the func and shift modes at
-SS, TT and FF (setup +15.4 ps, hold +4.4 ps, worst slew 307 ps). The top of
-`runs/quadrant_route_7.rst` (same commit, built against the views of the
-slice before it, whose latencies lie within 0.9 ps of slice_route_7's, and
-judged against slice_route_7's) passes 28 of its checks, the slice's verdict
-included (setup +70.9 ps, hold +0.6 ps, slew, drop, LVS), and fails DRC on two
-markers of rule M7.W.3 at the ends of one stub of the clock trunk, whose
-wires were drawn at twice M7's minimum width. The tree stage now draws them
-at three times (commit e1ffac1); that top is not yet routed. Timed flat, the
-pair meets setup and hold in both modes at SS and FF, with 53.6 ps of flat
-skew. The slice's own tree keeps 41.0 ps of skew against the plan's 40 ps
-after four attempts. Every miss is listed in `signoff/pending` with its
-figure.
+Both levels are **signed off**. The closing build (`runs/closing_1.rst`),
+`make signoff` from a clean checkout of commit d8bda6b, rebuilt both levels
+to GDS and passed every own check; `signoff run --release` on its databases
+gives **SIGNOFF PASS** for `l3_slice` (commit 69ce421) and `l3_quadrant`
+(commit 9d01930) in the func and shift modes at SS, TT and FF. The make
+steps of the two whole runs themselves read as failed, one for a wrong match
+of the verdict line (fixed in 69ce421) and one for a pending row that no
+longer covered a miss (removed in 9d01930); a `make signoff` that shows both
+passes in its own steps has not yet run. The slice's own tree keeps 41.0 ps
+of skew against the plan's 40 ps after four attempts, which stays in
+`signoff/pending`. Flat skew over both levels is 52.0 ps against 100 ps.
 
 ## Targets and results
 
@@ -33,15 +28,15 @@ Each figure names the run that made it. The runs are recorded in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock clk_core, slice | 1.000 ns, SS and FF, extracted | setup +15.4 ps at SS, hold +4.4 ps at FF, every mode; SIGNOFF PASS | slice_route_7 |
-| clock clk_core, quadrant | 1.000 ns, SS and FF, extracted | setup +70.9 ps at SS, hold +0.6 ps at FF, every mode | quadrant_route_7 |
-| flat timing over both levels | met in func and shift, SS and FF | setup +15.4 ps (func SS), hold +0.6 ps (func FF) and +7.6 ps (shift FF) | `scripts/flat_timing.tcl` on quadrant_route_7 with slice_route_7 |
-| I/O budgets | ring 400 ps, L2 500 ps, register port 2.25 ns | slice budgets per port group and top budgets held by sign-off's port checks | slice_route_7, quadrant_route_7 |
-| SLVT share | at most 35% of cells | slice 11.3%; top 13.5% | `scripts/slvt_share.tcl` on slice_route_7 and quadrant_route_7 |
-| flat skew over both levels | 100 ps | 53.6 ps at SS | `scripts/clock_skew.tcl` on quadrant_route_7 with slice_route_7 |
-| insertion from the clock pin | 595 ps | 426.1 ps at SS | `scripts/clock_skew.tcl` on quadrant_route_7 with slice_route_7 |
+| clock clk_core, slice | 1.000 ns, SS and FF, extracted | setup +15.4 ps at SS, hold +4.4 ps at FF, every mode; SIGNOFF PASS | closing_1 |
+| clock clk_core, quadrant | 1.000 ns, SS and FF, extracted | setup +67.5 ps at SS, hold +2.6 ps at FF, every mode; SIGNOFF PASS | closing_1 |
+| flat timing over both levels | met in func and shift, SS and FF | setup +15.4 ps (func SS), hold +2.6 ps (func FF) and +7.7 ps (shift FF) | `scripts/flat_timing.tcl` in closing_1 |
+| I/O budgets | ring 400 ps, L2 500 ps, register port 2.25 ns | slice budgets per port group and top budgets held by sign-off's port checks | closing_1 |
+| SLVT share | at most 35% of cells | slice 11.3%; top 13.4% | `scripts/slvt_share.tcl` in closing_1 |
+| flat skew over both levels | 100 ps | 52.0 ps at SS | `scripts/clock_skew.tcl` in closing_1 |
+| insertion from the clock pin | 595 ps | 425.0 ps at SS | `scripts/clock_skew.tcl` in closing_1 |
 | slice tree (plan's budget) | skew 40 ps, insertion 260 ps, port registers within 10 ps | 41.0 ps and 247.8 ps at SS, port registers within 11.5 ps; missed by four attempts, best 41.0 ps (slice_route_7, the tree of slice_route_6), limited by whole gated trees that land early or late and by the data array's output trees | `scripts/clock_skew.tcl` and sign-off on slice_route_7 |
-| hold buffers | under 10% of cell area | slice 2.84%; top 4.74% | `scripts/hold_buffers.tcl` on slice_route_7 and quadrant_route_7 |
+| hold buffers | under 10% of cell area | slice 2.84%; top 4.87% | `scripts/hold_buffers.tcl` in closing_1 |
 | slew | 320 ps (Liberty), every corner | slice met, worst 307 ps at FF; top met, worst 248 ps | slice_route_7, quadrant_route_7 |
 | static IR drop | 2% per rail (0.5% slice, 1.5% top) | slice 0.42% VDD, 0.45% VSS; top 0.85% VDD, 0.84% VSS | slice_route_7, quadrant_route_7 |
 | ring_tx throughput | 16,000 MB/s | 16,000 | bench workload run in slice_route_7's sign-off |
@@ -53,7 +48,7 @@ Each figure names the run that made it. The runs are recorded in `runs/`.
 | coverage | 90% of lines and branches | slice 99.1% and 98.6%, quadrant 99.1% and 98.7% | slice_route_7, quadrant_route_7 |
 | mutants | 85% of 30, 70% of 20 in control | slice 28 and 17, quadrant 28 and 19; survivors listed in the runs | slice_route_7, quadrant_route_7 |
 | faults | each fails its run | 19 of 19 | slice_route_7 |
-| scan shift | every chain | 8 of 8 slice chains; 36 of 36 quadrant chains | `scripts/scan_shift.sh` on slice_route_7 and quadrant_route_7 |
+| scan shift | every chain | 8 of 8 slice chains; 36 of 36 quadrant chains | `scripts/scan_shift.sh` in closing_1 |
 | protocol models | no error, within five minutes | message model 3.6 M states in 239 s, tag pipeline model 0.26 M states in 67 s (safety and liveness) | `make model` at b6f0105 |
 
 The review's findings without a bench case are R29's lost way, R31's aligned
