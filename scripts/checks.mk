@@ -59,14 +59,18 @@ check-hold-buffers:
 	done; \
 	exit $$failed
 
+# One session a corner. The limits are the SS targets, and FF is reported for integration.
 check-clock-skew check-clock-skew-slice: check-clock-%:
-	@mkdir -p $(CHECKS_DIR); \
-	CLOCK_SCOPE=$(if $(filter skew-slice,$*),slice,quadrant) \
-	  SLICE_NETLIST=$(FLAT_SLICE_OUT)/layout/final.v SLICE_SPEF=$(FLAT_SLICE_OUT)/parasitics/SS.spef \
-	  QUADRANT_NETLIST=$(FLAT_QUADRANT_OUT)/layout/final.v QUADRANT_SPEF=$(FLAT_QUADRANT_OUT)/parasitics/SS.spef \
-	  $(CHECK_STA) scripts/clock_skew.tcl > $(CHECKS_DIR)/clock_$*.log 2>&1; status=$$?; \
-	grep -E '^(flat|clock_skew|CLOCK)' $(CHECKS_DIR)/clock_$*.log || tail -5 $(CHECKS_DIR)/clock_$*.log; \
-	exit $$status
+	@mkdir -p $(CHECKS_DIR); failed=0; \
+	for corner in SS FF; do \
+	  log=$(CHECKS_DIR)/clock_$*.$$corner.log; \
+	  CLOCK_SCOPE=$(if $(filter skew-slice,$*),slice,quadrant) CLOCK_CORNER=$$corner \
+	    SLICE_NETLIST=$(FLAT_SLICE_OUT)/layout/final.v SLICE_SPEF=$(FLAT_SLICE_OUT)/parasitics/$$corner.spef \
+	    QUADRANT_NETLIST=$(FLAT_QUADRANT_OUT)/layout/final.v QUADRANT_SPEF=$(FLAT_QUADRANT_OUT)/parasitics/$$corner.spef \
+	    $(CHECK_STA) scripts/clock_skew.tcl > $$log 2>&1 || failed=1; \
+	  grep -E '^(flat|clock_skew|CLOCK)' $$log || tail -5 $$log; \
+	done; \
+	exit $$failed
 
 # One session for each mode and corner
 check-flat-timing:

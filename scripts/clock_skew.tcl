@@ -1,9 +1,10 @@
-# Flat clk_core skew and insertion over every flop and SRAM clock pin, at SS (run by sta from the root)
-# usage: [CLOCK_SCOPE=slice] SLICE_ODB=... QUADRANT_ODB=... sta -no_init -exit scripts/clock_skew.tcl
+# Flat clk_core skew and insertion over every flop and SRAM clock pin, at SS or FF (run by sta from the root)
+# usage: [CLOCK_SCOPE=slice] [CLOCK_CORNER=FF] SLICE_ODB=... QUADRANT_ODB=... sta -no_init -exit scripts/clock_skew.tcl
 #   or SLICE_NETLIST, SLICE_SPEF, QUADRANT_NETLIST, QUADRANT_SPEF for routed and extracted views.
 # The quadrant is held to 100 ps of skew and 595 ps of insertion from its clock pin, and the slice
 # alone to its own tree's 40 ps and 260 ps from the slice's clock pin.
 set scope [expr {[info exists ::env(CLOCK_SCOPE)] ? $::env(CLOCK_SCOPE) : "quadrant"}]
+set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "SS"}]
 
 proc give_up {message} {
   puts "clock_skew: $message"
@@ -22,10 +23,13 @@ if {$scope eq "quadrant"} {
 } else {
   give_up "CLOCK_SCOPE is quadrant or slice, not $scope"
 }
+if {$corner ni {SS FF}} {
+  give_up "CLOCK_CORNER is SS or FF, not $corner"
+}
 
 if {[catch {
   source $::env(PROJECT_ROOT)/scripts/flat_design.tcl
-  set sources [read_flat $scope SS]
+  set sources [read_flat $scope $corner]
   set ::env(SIGNOFF_MODE) func
   set ::clock_tree_built 1
   read_sdc $sdc
@@ -93,7 +97,7 @@ foreach pin $sinks {
 }
 
 # Report
-puts "clock_skew: $scope, SS, clk_core, [llength $sinks] sinks ($srams SRAM clock pins), parasitics [join $sources {; }]"
+puts "clock_skew: $scope, $corner, clk_core, [llength $sinks] sinks ($srams SRAM clock pins), parasitics [join $sources {; }]"
 dict for {group range} $groups {
   lassign $range low high count
   puts [format "clock_skew: %-8s %6d sinks, latency %7.1f to %7.1f ps" $group $count $low $high]

@@ -54,6 +54,27 @@ report_checks -path_delay max -group_path_count 20 -fields {slew cap} -digits 1 
 report_checks -path_delay min -group_path_count 20 -fields {slew cap} -digits 1 >> $report
 puts "flat_timing: worst paths in $report"
 
+# Worst boundary path of each slice instance, into or out of any of its pins
+foreach index {0 1 2 3} {
+  set pins [get_pins -quiet u_slice$index/*]
+  if {![llength $pins]} {
+    give_up "no pins on u_slice$index"
+  }
+  foreach {delay check} {max setup min hold} {
+    set worst ""
+    foreach end [find_timing_paths -path_delay $delay -through $pins -group_path_count 1] {
+      set slack [get_property $end slack]
+      if {$worst eq "" || $slack < [lindex $worst 0]} {
+        set worst [list $slack [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+      }
+    }
+    if {$worst eq ""} {
+      give_up "no $check path through the pins of u_slice$index"
+    }
+    puts [format "flat_timing: u_slice%d %-5s boundary %8.1f ps  from %s to %s" $index $check {*}$worst]
+  }
+}
+
 set extracted [expr {[lsearch -glob $sources placement*] < 0}]
 puts "flat_timing: parasitics [join $sources {; }]"
 puts [format "flat_timing: %-5s %s  setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" \
