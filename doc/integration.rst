@@ -12,27 +12,24 @@ M1 to M7 and carries its supply mesh on M8 and M9. The design is specified in
 "Ersekujvar-L3 quadrant", and its ports and protocol in "Ersekujvar-L3
 quadrant interface".
 
-The block has no closing run yet, that is, no single build of both levels
-from a clean checkout that signs off. The figures below come from the newest
-slice, slice_route_7, which signs off, and the newest top, quadrant_route_7,
-which was built against the views of slice_route_6 (the same abstract, and
-port latencies within 0.9 ps of slice_route_7's) and judged against
-slice_route_7's, and from the whole sign-off runs and own checks of these.
-The top fails one DRC rule at the ends of its clock trunk wires (see "Open
-items"). The columns headed "Newest runs" name the run of each figure. A
-cell that says "not measured yet" waits for the closing run. Every figure
-that depends on the SRAM views is an estimate,
-because the kit's SRAM views are abstracts with a typical corner only.
+The figures below come from the closing run, closing_2: ``make signoff``
+from a clean checkout of commit 23bfbb8 with an empty build folder, which
+built both levels from synthesis to GDS and their views, ran the whole
+sign-off of each and the project's own checks, and gave SIGNOFF PASS at both
+levels in the func and shift modes. Release 1.0 is that build, with
+``signoff run --release`` on its databases. The run records are in runs/,
+and open items are listed at the end. Every figure that depends on the SRAM
+views is an estimate, because the kit's SRAM views are abstracts with a
+typical corner only.
 
 Hand-off views
 ==============
 
 ``make handoff`` copies the views of both levels into
 ``build/handoff/l3_quadrant`` and ``build/handoff/l3_slice``. The netlists
-and SPEFs are those that the whole sign-off runs wrote and judged. Its first
-run, on quadrant_route_6 and slice_route_6, is listed in runs/handoff_1.rst,
-and its run from a clean checkout on quadrant_route_7 and slice_route_7 in
-runs/handoff_2.rst.
+and SPEFs are those that the whole sign-off runs wrote and judged. The views
+of release 1.0 were written by it in the closing run's checkout, as listed in
+runs/closing_2.rst.
 
 .. list-table::
    :header-rows: 1
@@ -83,9 +80,9 @@ Every signal pin of the quadrant is on the south edge, 0.4 um long, on M5 and
 M7 in turn, west to east in the order of the table. A bus runs from bit 0 in
 the west. clk_core sits on the spine's centre line at x = 171.856 um, and the
 pins on either side of it are spread evenly over their half of the edge. The x
-range is that of quadrant_route_4's DEF at the pins' centres. The pin
-placement is scripted from the fixed outline, so the closing run's abstract
-will give the same positions.
+range is that of the closing run's abstract at the pins' centres. The pin
+placement is scripted from the fixed outline, and the positions have not
+changed since the first routed top.
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +92,7 @@ will give the same positions.
      - Ports
      - Pins
      - Layer
-     - x in quadrant_route_4 (um)
+     - x (um)
    * - 1
      - ring snoop in
      - ring_snp_valid, ring_snp_addr[39:6], ring_snp_kind[2:0],
@@ -183,7 +180,7 @@ north in the order below. They alternate between M4 and M6, except that a pin
 on the track of an M6 supply strap goes on M4. In the slice's own frame the
 pin edge is the west one. The west slices are mirrored (MY), so their pin edge
 faces east with the same south to north order. The y range is that of
-slice_route_4's LEF in the slice's own frame.
+the closing run's slice LEF in the slice's own frame.
 
 .. list-table::
    :header-rows: 1
@@ -191,7 +188,7 @@ slice_route_4's LEF in the slice's own frame.
    * - Order
      - Group
      - Pins
-     - y in slice_route_4 (um)
+     - y (um)
    * - 1
      - snp
      - 46
@@ -275,45 +272,34 @@ feed points are listed in ``signoff/l3_quadrant.bumps.toml``, which
        M7 crosses
 
 The current of each rail is the power on sign-off's workload (see "Power")
-over the 0.7 V typical supply at which the drop is judged.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Newest runs
-     - quadrant_route_4
-   * - current on VDD, and the same on VSS
-     - 417 mA (291.8 mW, quadrant_route_7)
-     - 420 mA (293.8 mW)
-   * - mean current a bump
-     - 6.6 mA
-     - 6.7 mA
+over the 0.7 V typical supply at which the drop is judged: 417 mA on VDD and
+the same on VSS for 291.8 mW, or 6.6 mA a bump.
 
 Because the drops of the two levels add, the 2% static drop allowed on each
 rail is shared between them. A slice may drop 0.5% and the top 1.5%, which at
 0.7 V is 3.5 mV and 10.5 mV. The chip's own grid and package add to these
-figures and are outside them.
+figures and are outside them. The drops below are sign-off's static analysis
+in the closing run, with the top fed from its bumps.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Share
-     - Newest runs, VDD and VSS
-     - slice_route_4 and quadrant_route_4, VDD and VSS
+     - VDD
+     - VSS
    * - slice
      - 0.5% (3.5 mV)
-     - 0.42% and 0.45% (slice_route_7)
-     - 0.40% and 0.46% (slice_route_4)
+     - 0.42% (2.93 mV)
+     - 0.45% (3.13 mV)
    * - top
      - 1.5% (10.5 mV)
-     - 0.85% and 0.84% (quadrant_route_7)
-     - 0.85% and 0.80% (quadrant_route_4)
+     - 0.85% (5.95 mV)
+     - 0.84% (5.87 mV)
    * - both, added
      - 2% (14 mV)
-     - 1.27% and 1.29%
-     - 1.25% and 1.26%
+     - 1.27% (8.88 mV)
+     - 1.29% (9.00 mV)
 
 Clocks
 ======
@@ -322,55 +308,73 @@ clk_core (1.0 GHz, 10 ns in shift mode) enters on M7 at the south end of the
 spine, at x = 171.856 um. A trunk on M7 with a wide, double-spacing rule runs
 up the spine to four slice taps halfway between the south and north slice
 clock pins, and each tap drives a wire of the same length to its slice. The
-spine's own sinks are balanced to the slice pin arrival plus the slice's mean
-flop latency, which the slice views' latency files give. cfg_clk (200 MHz,
-asynchronous to clk_core) enters beside it and clocks only the register port's
-front end. The first three rows time the tree flat over both levels, without
-derates, over every clk_core flop and SRAM clock pin of the spine and the
-slices. The last row is the flow's own figure over the top's flops, with
-extracted parasitics.
+spine's own sinks are balanced to the slice pin arrival plus the slice's
+latency for the port group that they face, which the slice views' latency
+files give. cfg_clk (200 MHz, asynchronous to clk_core) enters beside it and
+clocks only the register port's front end. The first two rows time the tree
+flat over both levels, without derates, over every clk_core flop and SRAM
+clock pin of the spine and the slices. The last row is the top flow's own
+figure after routing, with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Limit
-     - Newest runs, SS
-     - Newest runs, FF
-     - quadrant_route_4, SS
-     - quadrant_route_4, FF
+     - SS
+     - FF
    * - insertion from the clk_core pin
      - 595 ps
-     - 426.1 ps
-     - not run
-     - 431.4 ps
-     - 331.4 ps
+     - 427.1 ps
+     - 321.1 ps
    * - skew over every clk_core sink
      - 100 ps
-     - 53.6 ps
-     - not run
-     - 53.5 ps
-     - 59.0 ps
+     - 53.9 ps
+     - 59.8 ps
    * - clock at the slice pins, u_slice0 to u_slice3
-     - within 10 ps
-     - 193.0 to 200.6 ps
-     - 145.1 to 151.9 ps
-     - 205.0 to 213.0 ps
-     - 156.0 to 160.5 ps
-   * - mean clock arrival at the top's own flops
      -
-     - 393.3 ps
-     - 281.0 ps
-     - 399.5 ps
-     - 287.2 ps
+     - 193.0 to 198.3 ps
+     - 145.0 to 149.9 ps
 
-The first two rows come from ``scripts/clock_skew.tcl`` on the whole runs'
-extractions of quadrant_route_7 and slice_route_7, and the slice pins and the
-last row from the top's own extraction at the end of its route stage. The
-flat check was run at SS only. The same check read 63.9 ps of skew for
-quadrant_route_6 with slice_route_6, a top built to an earlier slice's
-latencies, and 74.2 ps with slice_route_5, whose din receive buffer had gated
-trees 45 ps wide.
+The first two rows come from ``make check-clock-skew`` on the closing run's
+whole-run netlists and extractions, one session a corner. By instance the
+sinks came as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Count
+     - Latency at SS
+     - Latency at FF
+   * - spine
+     - 9,683
+     - 373.2 to 427.1 ps
+     - 261.4 to 302.7 ps
+   * - u_slice0
+     - 5,150
+     - 378.4 to 419.4 ps
+     - 274.7 to 320.9 ps
+   * - u_slice1
+     - 5,150
+     - 378.9 to 419.9 ps
+     - 274.9 to 321.1 ps
+   * - u_slice2
+     - 5,150
+     - 375.6 to 416.5 ps
+     - 271.7 to 317.9 ps
+   * - u_slice3
+     - 5,150
+     - 373.4 to 414.4 ps
+     - 270.0 to 316.2 ps
+
+At SS the earliest sink is a ring station's dout register and the latest a
+ring station's cresp register, both aimed at their port group's latency in
+the slice. At FF the slices' SRAM clock pins come last, since a slice's tree
+loses a smaller share of its delay from SS to FF (about 23% from its pin)
+than the spine's tree (about 29% from the clock pin). The
+spine's sinks spread over 53.9 ps at SS, more than the plan's 40 ps window,
+which stays open (see "Open items").
 
 Every port budget of the quadrant counts from the mean arrival at its
 registers, so an outside register clocked in step with them sees the budgets
@@ -459,8 +463,8 @@ BUFx4_ASAP7_75t_R driving every input and a load of 5 fF on every output.
 The scan budgets in the functional mode only keep the test pins constrained,
 since shifting runs at 100 MHz. scan_en has no register in the quadrant. It
 fans out to every scan flop of the spine and the slices, and every sign-off
-mode holds it constant. The whole sign-off run of quadrant_route_7 held these
-budgets in both modes at SS, TT and FF, as quadrant_route_4's did.
+mode holds it constant. The closing run's whole sign-off of the top held these
+budgets in both modes at SS, TT and FF.
 
 Slice port budgets
 ==================
@@ -588,7 +592,7 @@ views. For every group it gives the port register latency inside the slice at
 SS and FF (least, mean and most, from the slice views' latency files), the
 outside and inside budgets, and for each of u_slice0 to u_slice3 the
 measured outside delay and the flat slack at setup (SS) and hold (FF). The
-newest table times quadrant_route_7 flat with slice_route_7. The least flat
+closing run's table, from the whole runs of both levels, gives the least flat
 slack of each copy's boundary groups, with the group's measured outside delay
 (setup at SS, hold at FF, functional mode, scan_en left out):
 
@@ -599,29 +603,96 @@ slack of each copy's boundary groups, with the group's measured outside delay
      - Least setup slack
      - Least hold slack
    * - u_slice0
-     - 332.9 ps, scan outputs (outside 393.9 ps)
-     - 13.5 ps, dout outputs (outside -34.9 ps)
+     - 339.4 ps, scan outputs (outside 387.4 ps)
+     - 6.8 ps, dout outputs (outside -41.2 ps)
    * - u_slice1
-     - 110.3 ps, l2 inputs (outside 644.8 ps)
-     - 29.3 ps, dout outputs (outside -19.6 ps)
+     - 78.2 ps, l2 inputs (outside 676.9 ps)
+     - 26.8 ps, dout outputs (outside -22.1 ps)
    * - u_slice2
-     - 86.8 ps, l2 inputs (outside 668.3 ps)
-     - 27.1 ps, cresp inputs (outside 22.1 ps)
+     - 98.1 ps, l2 inputs (outside 657.1 ps)
+     - 26.6 ps, reg outputs (outside -25.5 ps)
    * - u_slice3
-     - 320.4 ps, scan outputs (outside 441.3 ps)
-     - 19.9 ps, dout outputs (outside -29.2 ps)
+     - 290.7 ps, scan inputs (outside 500.6 ps)
+     - 15.3 ps, dout outputs (outside -35.8 ps)
 
-Two measured delays lie just beyond their budgets: the l2 inputs of u_slice2
-(668.3 ps against 665 ps) and the dout outputs of u_slice0 at FF (-34.9 ps
-against -32 ps). Both paths still meet timing flat, by 86.8 and 13.5 ps,
-because the slice keeps more than the rest of its budget. scan_en shows
-negative setup slack in the table, because the table lifts its case analysis
-and times it at 1 GHz, while every mode holds it constant or shifts at
-100 MHz. The flat timing of every path of both levels
-(``make check-flat-timing``, ``scripts/flat_timing.tcl`` one session a mode
-and corner) passed on the same pair: setup +15.4 ps at SS in the functional
-mode (inside a slice), hold +0.6 ps at FF in the functional mode (a spine
-path) and +7.6 ps in the shift mode.
+Six measured delays lie beyond their budgets, by 2 to 12 ps. At SS the l2
+inputs of u_slice1 arrive 676.9 ps after the clock against 665 ps, and the
+scan inputs of u_slice2 723.4 ps against 721 ps. At FF the least outside
+delay falls below the budget's -min on u_slice0's rst_n (38.2 ps against
+40 ps), reg outputs (-48.5 ps against -38 ps) and dout outputs (-41.2 ps
+against -32 ps), and on u_slice3's dout outputs (-35.8 ps against -32 ps).
+Every one of these paths meets timing flat, by 6.8 to 120.0 ps, because the
+slice keeps more than the rest of its budget. The budgets date from
+quadrant_route_4 and were not derived again for this release, so for these
+four copies the measured delays of the table are the figures to plan with.
+scan_en shows negative setup slack in the table, because the table lifts its
+case analysis and times it at 1 GHz, while every mode holds it constant or
+shifts at 100 MHz.
+
+Flat timing
+===========
+
+``make check-flat-timing`` times every path of both levels flat, with the
+slice's netlist and extraction read into each of the four instances of the
+top's (``scripts/flat_timing.tcl``, one session a mode and corner). In the
+closing run it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup WNS
+     - Hold WNS
+     - Failing endpoints
+   * - func, SS
+     - +15.4 ps
+     - +28.8 ps
+     - 0
+   * - func, FF
+     - +324.8 ps
+     - +1.4 ps
+     - 0
+   * - shift, SS
+     - +693.9 ps
+     - +31.7 ps
+     - 0
+   * - shift, FF
+     - +839.7 ps
+     - +7.3 ps
+     - 0
+
+The worst setup path lies inside a slice, and the worst hold path at FF is
+a spine path. The worst boundary path of each slice instance, into or out of
+any of its pins, in the functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Setup at SS
+     - Hold at FF
+   * - u_slice0
+     - +339.4 ps, din_data_q[30] to scan_out[0]
+     - +6.8 ps, u_link.dout_data[71] to g_station[0] dout_data[71]
+   * - u_slice1
+     - +78.2 ps, g_l2_link[1] l2_valid to l2_valid_q
+     - +26.8 ps, u_link.dout_data[5] to g_station[1] dout_data[5]
+   * - u_slice2
+     - +98.1 ps, g_l2_link[2] l2_valid to l2_valid_q
+     - +26.6 ps, u_regs.reg_rdata[17] to g_station[2] bus_rdata[17]
+   * - u_slice3
+     - +290.7 ps, scan_in[24] to snp_line_q[15] (scan input)
+     - +15.3 ps, u_link.dout_data[59] to g_station[3] dout_data[59]
+
+The north slices' setup paths are the L2 request valid from the link stage in
+the spine, which crosses the most wire. The hold paths at FF are the slices'
+dout and register read data outputs into the ring stations, whose registers
+are aimed early at the dout outputs' latency.
+
+To reproduce it on a build, run ``make check-flat-timing`` after both
+whole sign-off runs. It reads their netlists and SPEFs from
+``build/signoff/``, and writes the worst paths of each mode and corner to
+``build/checks/flat/``.
 
 Power
 =====
@@ -637,90 +708,62 @@ slice's limits).
    :header-rows: 1
 
    * - Part
-     - Newest runs
-     - Earlier run
+     - Power in the closing run
    * - whole quadrant
-     - 291.8 mW (quadrant_route_7)
-     - 293.8 mW (quadrant_route_4)
+     - 291.8 mW
    * - four slices
-     - 274.2 mW (quadrant_route_7, each slice at its own run's figure)
-     - 274.0 mW (quadrant_route_4)
+     - 274.2 mW, each slice at its own run's figure
    * - one slice, of which SRAMs
-     - 68.6 mW on the slice's own workload (slice_route_7)
-     - 68.5 mW, 58.2 mW (slice_route_4)
+     - 68.6 mW on the slice's own workload, 58.2 mW of it in the SRAMs
    * - spine's own cells
-     - 17.6 mW (quadrant_route_7)
-     - 19.8 mW (quadrant_route_4)
+     - 17.6 mW
 
 The kit's SRAMs (fakeram_256x128 and fakeregfile_64x64) are abstracts with no
 layout and with a typical view only. Their power is the model's, and both
 levels time them at SS and FF from the typical view with the 10% derate that
 the SDCs set. The SRAM power, the currents and drops of "Supply", and every
-path into or out of an SRAM are therefore estimates. In quadrant_route_4 the
-SRAMs drew 4 x 58.2 mW of the 293.8 mW, well above the plan's estimate of
-about 104 mW for the whole quadrant, which took the specification's figures
-alone.
+path into or out of an SRAM are therefore estimates. The SRAMs draw
+4 x 58.2 mW of the 291.8 mW, well above the plan's estimate of about 104 mW
+for the whole quadrant, which took the specification's figures alone.
 
 Open items
 ==========
 
-Every miss of a whole sign-off run stands in ``signoff/pending`` with its
-figure. The table gives the state of each item in the newest runs.
+Both levels sign off. ``signoff/pending`` holds two budgets of the plan that
+are not limits of the specification, the slice tree's own skew and the
+spine's clock window, both of which the flat skew over both levels serves.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Closing run
-     - Earlier run
-   * - sign-off verdict of both levels
-     - slice_route_7 signs off (SIGNOFF PASS); quadrant_route_7 passes every
-       check but DRC, where rule M7.W.3 flags the two ends of one clock trunk
-       stub drawn at twice M7's minimum width; the tree stage now draws the
-       trunk at three times, not yet routed
-     - slice_route_6 failed on slew at TT and FF; quadrant_route_6 failed on
-       the coverage build of one bench run, the slice's verdict and its record
-   * - top setup at SS
-     - +70.9 ps (quadrant_route_7)
-     - +81.2 ps (quadrant_route_6)
-   * - top hold at FF
-     - +0.6 ps (quadrant_route_7)
-     - +2.6 ps (quadrant_route_6)
-   * - top slew at SS
-     - none over the limit, worst 248 ps (quadrant_route_7)
-     - none over the limit, worst 278 ps (quadrant_route_6)
-   * - flat timing over both levels
-     - met in both modes at SS and FF; setup +15.4 ps, hold +0.6 ps
-       (quadrant_route_7 with slice_route_7)
-     - met; setup +11.4 ps, hold +2.6 ps (quadrant_route_6 with
-       slice_route_6)
+     - State in the closing run
    * - slice tree skew, plan's budget 40 ps
-     - 41.0 ps at SS, port registers within 11.5 ps of the mean
-       (slice_route_7, own check); four attempts, the last a trial of
-       clock gates aimed at the register tree (slice_cts_2)
-     - 42.4 ps at SS (slice_route_6)
-   * - top built and signed off against the newest slice's views
-     - built against slice_route_6's views and signed off against
-       slice_route_7's, whose port latencies differ by at most 0.9 ps
-     - quadrant_route_6 was built against slice_route_5's
-   * - closing run (make signoff from a clean checkout) and release 1.0
-     - not run: the two levels' flows and sign-off runs take about 7 hours
-       back to back
-     - not run
+     - 41.0 ps at SS, port registers within 11.5 ps of the mean (the slice
+       of slice_route_7, which the closing run rebuilt unchanged). Four
+       attempts missed it, and what limits it is the gated trees, whose
+       clock gates the tree builder balances as a whole, so whole gated
+       trees land early or late. The flat skew over both levels, which is
+       the specification's limit, is 53.9 ps against 100 ps.
+   * - spine clock window, plan's budget 40 ps
+     - 52.1 ps at SS on the routed top (53.9 ps timed flat), 40.3 ps at FF.
+       Three attempts missed it. Both ends of the window are registers
+       aimed at a slice port group's latency, whose targets lie up to
+       22 ps apart, and routing widened the tree stage's 39.7 ps by 12 ps.
+   * - slice port budgets
+     - six measured outside delays of the closing run lie 2 to 12 ps beyond
+       the budgets derived from quadrant_route_4 (see "Slice port
+       budgets"); every such path meets timing flat, and the budgets were
+       not derived again
    * - SRAM views
      - typical corner only and no layout, so power, drop and SRAM timing
        are estimates
-     - the same
    * - review R29
      - the case of a castout that loses a way to a snoop is not run by the
        bench
-     - the same
    * - review R31
      - no bench run aligns an own castout's retries with the wakes of a
        waiting request
-     - the same
    * - review R33
      - no bench run checks which snoop is answered nack in the cycle where a
        clearing takes the place of the lost-once rule
-     - the same
-

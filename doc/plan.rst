@@ -591,9 +591,10 @@ The top runs an M7 trunk with a triple-width, double-spacing rule up the spine's
 centre line to the point halfway between the south and north slice clock pins.
 The four slice taps stand together there, and each drives a wire of the same
 length and rule to a buffer beside its slice's clock pin, so all four pins are
-reached within 10 ps at every corner without padding. The rule's width is three times M7's minimum, since the deck
-forbids even multiples (M7.W.3), which flagged the ends of quadrant_route_7's
-double-width trunk wires. An earlier tree padded
+reached within 10 ps at every corner without padding. The rule's width is
+three times M7's minimum, since the deck forbids even multiples (M7.W.3),
+which flagged the ends of quadrant_route_7's double-width trunk wires. An
+earlier tree padded
 the south taps with cells to match the north, and because cells lose more of
 their delay from SS to FF than wire does, the pins then spread by 15 ps. The
 spine's own sinks fall into five groups (the I/O channel, the south and north
@@ -635,13 +636,10 @@ clock pin arrival plus the group's own latency, which the slice views give
 for every group at SS and FF. The tree stage finds them by tracing each slice
 pin through buffers and inverters, and gives each clock leaf that drives them
 an offset from its group's goal, the mean of its flops' offsets, set between
-the SS and FF values as the padding is. In quadrant_route_7 (built to
-slice_route_6's views, whose latencies lie within 0.9 ps of slice_route_7's)
-the dout outputs' registers lay 9 ps before the slice's mean at SS, and the
-offsets ran from -9.7 to +9.1 ps. After the tree stage's repair, on placement
-parasitics, the facing registers of each slice instance spread against their
-targets as follows; the stage reports these spreads for every instance and
-group.
+the SS and FF values as the padding is. After the tree stage's repair, on placement parasitics, the
+facing registers of each slice instance spread against their targets as
+follows in the closing run (closing_2). The stage reports these spreads for
+every instance and group.
 
 .. list-table::
    :header-rows: 1
@@ -650,26 +648,30 @@ group.
      - Spread at SS
      - Spread at FF
    * - u_slice0
-     - 33.6 ps (-27.2 to +6.4)
-     - 25.3 ps (-23.4 to +2.0)
+     - 33.5 ps (-26.7 to +6.7)
+     - 25.1 ps (-22.8 to +2.4)
    * - u_slice1
-     - 22.7 ps (-12.0 to +10.7)
-     - 18.1 ps (-20.5 to -2.4)
+     - 27.4 ps (-11.6 to +15.7)
+     - 18.5 ps (-20.5 to -2.0)
    * - u_slice2
-     - 29.5 ps (-11.0 to +18.5)
-     - 22.2 ps (-17.5 to +4.7)
+     - 30.2 ps (-10.8 to +19.4)
+     - 22.2 ps (-16.9 to +5.2)
    * - u_slice3
-     - 19.2 ps (-9.5 to +9.7)
-     - 18.5 ps (-13.0 to +5.5)
+     - 19.6 ps (-9.1 to +10.5)
+     - 18.3 ps (-12.5 to +5.8)
 
-Timed flat at SS on both levels' extractions (quadrant_route_7 with
-slice_route_7, ``make check-clock-skew``), the spine's sinks came 372.6 to
-426.1 ps and each slice's 373.4 to 422.3 ps, for 53.6 ps of flat skew over
-every clk_core flop and SRAM clock pin and 426.1 ps of insertion. The flat
-check was run at SS only. The facing registers' spread against their targets
-has not been measured on extracted parasitics, because the route stage
-reports only the slice pins and the spine window; the flat timing of the
-boundary paths (``make port-budget-table``) stands for it.
+Timed flat on both levels' extractions in the closing run
+(``make check-clock-skew``, one session a corner), the spine's sinks came
+373.2 to 427.1 ps at SS and each slice's 373.4 to 419.9 ps, for 53.9 ps of
+flat skew over every clk_core flop and SRAM clock pin and 427.1 ps of
+insertion. At FF the skew was 59.8 ps and the insertion 321.1 ps. Both ends
+of the spine's spread at SS are registers that face a slice port group, the
+dout outputs' aimed early and the cresp inputs' aimed late, so the spine's
+53.9 ps misses the 40 ps window above, which stays open, while the flat
+skew keeps 46 ps of its limit. The facing registers' spread against their targets has not been measured on
+extracted parasitics, because the route stage reports only the slice pins and
+the spine window; the flat timing of the boundary paths
+(``make port-budget-table``) stands for it.
 
 Each slice's timing view gives the clock latency of each port, and the top
 tree is built to those latencies. The views are written from the routed slice,

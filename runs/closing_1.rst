@@ -1,5 +1,5 @@
-Closing run and release 1.0
-===========================
+First closing build
+===================
 
 ``make signoff`` ran in a fresh clone of commit d8bda6b with an empty build
 folder, on a machine of 15 cores. It rebuilt both levels from synthesis to

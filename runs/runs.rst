@@ -319,3 +319,13 @@ the run did not reach the stage that gives the figure.
      - none
      - 0
      - top 4.87% hold buffers, 36,462 cells; slice as slice_route_7
+   * - `closing_2 <closing_2.rst>`__
+     - 23bfbb8
+     - both
+     - ``make signoff`` from a clean checkout, every step passed (SIGNOFF PASS at both levels), release runs and ``make handoff``; release 1.0
+     - +60.0
+     - 0.0
+     - +1.4
+     - none
+     - 0
+     - top 4.7% hold buffers, 36,326 cells; slice as slice_route_7

@@ -8,19 +8,20 @@ specification is in `doc/plan.rst` (design, floorplan, clocking) and
 `doc/interface.rst` (ports, registers, protocol), and the review of the plan
 is in `doc/design_review.rst`.
 
-<img src="runs/closing_1.png" width="300" alt="routed quadrant">
+<img src="runs/closing_2.png" width="300" alt="routed quadrant">
 
-Both levels are **signed off**. The closing build (`runs/closing_1.rst`),
-`make signoff` from a clean checkout of commit d8bda6b, rebuilt both levels
-to GDS and passed every own check; `signoff run --release` on its databases
-gives **SIGNOFF PASS** for `l3_slice` (commit 69ce421) and `l3_quadrant`
-(commit 9d01930) in the func and shift modes at SS, TT and FF. The make
-steps of the two whole runs themselves read as failed, one for a wrong match
-of the verdict line (fixed in 69ce421) and one for a pending row that no
-longer covered a miss (removed in 9d01930); a `make signoff` that shows both
-passes in its own steps has not yet run. The slice's own tree keeps 41.0 ps
-of skew against the plan's 40 ps after four attempts, which stays in
-`signoff/pending`. Flat skew over both levels is 52.0 ps against 100 ps.
+Both levels are **signed off**, and this is release 1.0. The closing run
+(`runs/closing_2.rst`), `make signoff` from a clean checkout of commit 23bfbb8
+with an empty build folder, rebuilt both levels to GDS and their views, gave
+**SIGNOFF PASS** for `l3_slice` and `l3_quadrant` in its own steps, in the
+func and shift modes at SS, TT and FF, and passed every own check.
+`signoff run --release` on the same databases passed at both levels, and
+`make handoff` wrote the views of both levels from them. Two clock budgets
+of the plan stay open in `signoff/pending`, each missed by three or more
+attempts: the slice's own tree keeps 41.0 ps of skew against 40 ps, and the
+spine's sinks spread over 52.1 ps at SS against a 40 ps window. The
+specification's limit, which both serve, is the flat skew over both levels,
+53.9 ps against 100 ps.
 
 ## Targets and results
 
@@ -28,27 +29,28 @@ Each figure names the run that made it. The runs are recorded in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock clk_core, slice | 1.000 ns, SS and FF, extracted | setup +15.4 ps at SS, hold +4.4 ps at FF, every mode; SIGNOFF PASS | closing_1 |
-| clock clk_core, quadrant | 1.000 ns, SS and FF, extracted | setup +67.5 ps at SS, hold +2.6 ps at FF, every mode; SIGNOFF PASS | closing_1 |
-| flat timing over both levels | met in func and shift, SS and FF | setup +15.4 ps (func SS), hold +2.6 ps (func FF) and +7.7 ps (shift FF) | `scripts/flat_timing.tcl` in closing_1 |
-| I/O budgets | ring 400 ps, L2 500 ps, register port 2.25 ns | slice budgets per port group and top budgets held by sign-off's port checks | closing_1 |
-| SLVT share | at most 35% of cells | slice 11.3%; top 13.4% | `scripts/slvt_share.tcl` in closing_1 |
-| flat skew over both levels | 100 ps | 52.0 ps at SS | `scripts/clock_skew.tcl` in closing_1 |
-| insertion from the clock pin | 595 ps | 425.0 ps at SS | `scripts/clock_skew.tcl` in closing_1 |
-| slice tree (plan's budget) | skew 40 ps, insertion 260 ps, port registers within 10 ps | 41.0 ps and 247.8 ps at SS, port registers within 11.5 ps; missed by four attempts, best 41.0 ps (slice_route_7, the tree of slice_route_6), limited by whole gated trees that land early or late and by the data array's output trees | `scripts/clock_skew.tcl` and sign-off on slice_route_7 |
-| hold buffers | under 10% of cell area | slice 2.84%; top 4.87% | `scripts/hold_buffers.tcl` in closing_1 |
-| slew | 320 ps (Liberty), every corner | slice met, worst 307 ps at FF; top met, worst 248 ps | slice_route_7, quadrant_route_7 |
-| static IR drop | 2% per rail (0.5% slice, 1.5% top) | slice 0.42% VDD, 0.45% VSS; top 0.85% VDD, 0.84% VSS | slice_route_7, quadrant_route_7 |
-| ring_tx throughput | 16,000 MB/s | 16,000 | bench workload run in slice_route_7's sign-off |
-| ring_rx throughput | 16,000 MB/s | 16,000 | bench workload run in slice_route_7's sign-off |
-| lookups per slice | 1,000 M/s | 1,000 | bench workload run in slice_route_7's sign-off |
-| slice size | about 24,000 cells | 27,213 at synthesis, 12 tracker entries | slice_route_7 |
-| spine size | about 13,000 cells | 20,555 at synthesis, 36,338 after routing with tree, repair and hold buffers | quadrant_route_7 |
-| bench and gate-level bench | every run passes | every item passes (bench 15 and 16, gatesim 24 and 24) | slice_route_7, quadrant_route_7 |
-| coverage | 90% of lines and branches | slice 99.1% and 98.6%, quadrant 99.1% and 98.7% | slice_route_7, quadrant_route_7 |
-| mutants | 85% of 30, 70% of 20 in control | slice 28 and 17, quadrant 28 and 19; survivors listed in the runs | slice_route_7, quadrant_route_7 |
-| faults | each fails its run | 19 of 19 | slice_route_7 |
-| scan shift | every chain | 8 of 8 slice chains; 36 of 36 quadrant chains | `scripts/scan_shift.sh` in closing_1 |
+| clock clk_core, slice | 1.000 ns, SS and FF, extracted | setup +15.4 ps at SS, hold +4.4 ps at FF, every mode; SIGNOFF PASS | closing_2 |
+| clock clk_core, quadrant | 1.000 ns, SS and FF, extracted | setup +60.0 ps at SS, hold +1.4 ps at FF, every mode; SIGNOFF PASS | closing_2 |
+| flat timing over both levels | met in func and shift, SS and FF | setup +15.4 ps (func SS), hold +1.4 ps (func FF) and +7.3 ps (shift FF) | `scripts/flat_timing.tcl` in closing_2 |
+| I/O budgets | ring 400 ps, L2 500 ps, register port 2.25 ns | top budgets and slice budgets per port group held by sign-off's port checks | closing_2 |
+| SLVT share | at most 35% of cells | slice 11.3%; top 13.5% | `scripts/slvt_share.tcl` in closing_2 |
+| flat skew over both levels | 100 ps | 53.9 ps at SS, 59.8 ps at FF | `scripts/clock_skew.tcl` on closing_2 |
+| insertion from the clock pin | 595 ps | 427.1 ps at SS | `scripts/clock_skew.tcl` on closing_2 |
+| slice tree (plan's budget) | skew 40 ps, insertion 260 ps, port registers within 10 ps | 41.0 ps and 247.8 ps at SS, port registers within 11.5 ps; missed by four attempts, best 41.0 ps, limited by whole gated trees that land early or late and by the data array's output trees | `scripts/clock_skew.tcl` and sign-off on slice_route_7, which closing_2 rebuilt unchanged |
+| spine clock window (plan's budget) | 40 ps at SS | 52.1 ps at SS, 40.3 ps at FF; missed by three attempts, limited by the registers aimed at each slice port group's latency and by routing | closing_2 |
+| hold buffers | under 10% of cell area | slice 2.84%; top 4.72% | `scripts/hold_buffers.tcl` in closing_2 |
+| slew | 320 ps (Liberty), every corner | slice met, worst 307 ps at FF; top met, worst 274 ps at SS | closing_2 |
+| static IR drop | 2% per rail (0.5% slice, 1.5% top) | slice 0.42% VDD, 0.45% VSS; top 0.85% VDD, 0.84% VSS | closing_2 |
+| ring_tx throughput | 16,000 MB/s | 16,000 | bench workload run in closing_2's sign-off |
+| ring_rx throughput | 16,000 MB/s | 16,000 | bench workload run in closing_2's sign-off |
+| lookups per slice | 1,000 M/s | 1,000 | bench workload run in closing_2's sign-off |
+| slice size | about 24,000 cells | 27,213 at synthesis, 12 tracker entries | closing_2 |
+| spine size | about 13,000 cells | 20,555 at synthesis, 36,326 after routing with tree, repair and hold buffers | closing_2 |
+| bench and gate-level bench | every run passes | every item passes (bench 15 and 16, gatesim 24 and 24) | closing_2 |
+| coverage | 90% of lines and branches | slice 99.1% and 98.6%, quadrant 99.1% and 98.7% | closing_2 |
+| mutants | 85% of 30, 70% of 20 in control | slice 28 and 17, quadrant 28 and 19; survivors listed in the runs | closing_2 |
+| faults | each fails its run | 19 of 19 | closing_2 |
+| scan shift | every chain | 8 of 8 slice chains; 36 of 36 quadrant chains | `scripts/scan_shift.sh` in closing_2 |
 | protocol models | no error, within five minutes | message model 3.6 M states in 239 s, tag pipeline model 0.26 M states in 67 s (safety and liveness) | `make model` at b6f0105 |
 
 The review's findings without a bench case are R29's lost way, R31's aligned
