@@ -8,6 +8,7 @@ include formal/formal.mk
 include tb/tb.mk
 include flow/flow.mk
 include scripts/checks.mk
+include eco/eco.mk
 include flow/signoff.mk
 
 .PHONY: help

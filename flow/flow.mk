@@ -263,18 +263,23 @@ quadrant-eco: quadrant-route
 	  $(QUAD_CLOCK) flow/common/finish.tcl flow/common/eco.tcl $(QUAD_FLOW)/eco.tcl -- \
 	  env ECO_MODE=$(QUAD_ECO) $(QUAD_WITH_VIEWS) $(QUAD_OPENROAD) $(QUAD_FLOW)/eco.tcl
 
+# GDS of a top's final DEF in a build folder. Arguments: build folder, stage name, stage command.
+define quadrant_gds
+$(3) $(2) $(1)/6_final.gds $(1)/6_final.def $(QUAD_GDS_INPUTS) $(QUAD_VIEWS)/l3_slice.lef -- \
+	  bash -c 'echo "slice GDS: $(if $(wildcard $(QUAD_SLICE_GDS)),$(QUAD_SLICE_GDS),none; the l3_slice cells stay empty)" && \
+	    python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	      --output $(abspath $(1))/klayout.lyt --lef-files $(QUAD_LEFS) --reference-dir $(abspath $(1)) && \
+	    GDS_ALLOW_EMPTY="$(QUAD_GDS_EMPTY)" klayout -zz -rd design_name=l3_quadrant -rd in_def=$(abspath $(1))/6_final.def \
+	      -rd in_files="$(QUAD_GDS_INPUTS)" -rd seal_file= -rd out_file=$(abspath $(1))/6_final.part.gds \
+	      -rd tech_file=$(abspath $(1))/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py && \
+	    mv $(1)/6_final.part.gds $(1)/6_final.gds'
+endef
+
 quadrant-final: quadrant-eco
 	$(QUAD_STAGE) final $(QUAD_BUILD)/6_final.odb $(QUAD_BUILD)/5_2_eco.odb $(QUAD_VIEW_INPUTS) $(QUAD_LATENCY_INPUTS) \
 	  $(QUAD_CLOCK) flow/common/finish.tcl $(QUAD_FLOW)/final.tcl -- \
 	  $(QUAD_WITH_VIEWS) $(QUAD_OPENROAD) $(QUAD_FLOW)/final.tcl
-	$(QUAD_STAGE) gds $(QUAD_BUILD)/6_final.gds $(QUAD_BUILD)/6_final.def $(QUAD_GDS_INPUTS) $(QUAD_VIEWS)/l3_slice.lef -- \
-	  bash -c 'echo "slice GDS: $(if $(wildcard $(QUAD_SLICE_GDS)),$(QUAD_SLICE_GDS),none; the l3_slice cells stay empty)" && \
-	    python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-	      --output $(abspath $(QUAD_BUILD))/klayout.lyt --lef-files $(QUAD_LEFS) --reference-dir $(abspath $(QUAD_BUILD)) && \
-	    GDS_ALLOW_EMPTY="$(QUAD_GDS_EMPTY)" klayout -zz -rd design_name=l3_quadrant -rd in_def=$(abspath $(QUAD_BUILD))/6_final.def \
-	      -rd in_files="$(QUAD_GDS_INPUTS)" -rd seal_file= -rd out_file=$(abspath $(QUAD_BUILD))/6_final.part.gds \
-	      -rd tech_file=$(abspath $(QUAD_BUILD))/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py && \
-	    mv $(QUAD_BUILD)/6_final.part.gds $(QUAD_BUILD)/6_final.gds'
+	$(call quadrant_gds,$(QUAD_BUILD),gds,$(QUAD_STAGE))
 	$(QUAD_STAGE) picture $(QUAD_BUILD)/6_final.png $(QUAD_BUILD)/6_final.odb $(QUAD_FLOW)/layout_picture.tcl -- \
 	  env $(QUAD_PICTURE_ENV) LAYOUT_DB=$(QUAD_BUILD)/6_final.odb LAYOUT_PNG=$(QUAD_BUILD)/6_final.png \
 	  openroad -threads 4 -no_init -no_splash $(QUAD_FLOW)/layout_picture.tcl

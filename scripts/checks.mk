@@ -6,15 +6,17 @@ CHECK_OPENROAD := PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asa
   openroad -exit -no_init -no_splash -threads 4
 CHECK_STA := PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) sta -no_init -exit -threads 4
 
-# Routed databases of both levels, judged by the cell, scan and bump checks
+# Routed databases of both levels, judged by the cell, scan and bump checks. The top is the one that
+# ECO 1 makes from the top's routed database.
 FINAL_SLICE_ODB ?= $(BUILD)/l3_slice/6_final.odb
-FINAL_QUADRANT_ODB ?= $(BUILD)/l3_quadrant/6_final.odb
+FINAL_QUADRANT_ODB ?= $(BUILD)/l3_quadrant_eco1/6_final.odb
 CHECK_DATABASES ?= $(FINAL_SLICE_ODB) $(FINAL_QUADRANT_ODB)
 
 # The clock and flat checks read the netlists and extracted SPEFs of each level's whole signoff run.
 # A database gives only placement estimates, so the clock check reads one only for its bad input.
 FLAT_SLICE_OUT ?= $(BUILD)/signoff/l3_slice
-FLAT_QUADRANT_OUT ?= $(BUILD)/signoff/l3_quadrant
+FLAT_QUADRANT_OUT ?= $(BUILD)/signoff/l3_quadrant_eco1
+RELEASED_QUADRANT_OUT ?= $(BUILD)/signoff/l3_quadrant
 CLOCK_SLICE_ODB ?= $(FINAL_SLICE_ODB)
 
 # A bad input passes when its check fails and says why: the command's output must match the pattern.
@@ -98,10 +100,10 @@ check-bumps:
 # Bad inputs
 .PHONY: check-four-state-bad check-scan-shift-bad check-slvt-bad check-hold-buffers-bad \
   check-clock-skew-bad check-flat-timing-bad check-floorplan-bad check-bumps-bad check-port-budgets-bad \
-  check-port-budget-table-bad check-lef-pins-bad
+  check-port-budget-table-bad check-port-budget-misses-bad check-lef-pins-bad
 checks-bad: check-four-state-bad check-scan-shift-bad check-slvt-bad check-hold-buffers-bad \
   check-clock-skew-bad check-flat-timing-bad check-floorplan-bad check-bumps-bad check-port-budgets-bad \
-  check-port-budget-table-bad check-lef-pins-bad
+  check-port-budget-table-bad check-port-budget-misses-bad check-lef-pins-bad
 
 check-floorplan-bad:
 	@$(call expect_failure,check_floorplan,^FAIL +data SRAM 1 .*orientation,CHECK_CASE=tests/cases/floorplan_sram_flipped.tcl \
@@ -166,6 +168,12 @@ check-port-budget-table-bad:
 	  BUDGET_INCLUDE=flow/l3_slice/port_budgets.tcl BUDGET_TABLE=$(abspath $(CHECKS_DIR))/port_budget_table/table.rst \
 	  BUDGET_LATENCY_SS=tests/cases/slice_latency_without_groups.latency \
 	  BUDGET_LATENCY_FF=tests/cases/slice_latency_without_groups.latency $(CHECK_STA) scripts/port_budgets.tcl)
+
+# The top as its own flow builds it, before ECO 1, missed some budgets on every build so far: its
+# table must fail on them.
+check-port-budget-misses-bad:
+	@$(call expect_failure,port_budget_misses,^PORT BUDGETS FAIL: [0-9]+ of [0-9]+ copy figures beyond,$(MAKE) --no-print-directory \
+	  port-budget-table BUDGET_TABLE_DIR=$(abspath $(CHECKS_DIR))/port_budget_misses FLAT_QUADRANT_OUT=$(RELEASED_QUADRANT_OUT))
 
 # The abstract's pin check on a LEF with one signal pin moved to the east edge
 check-lef-pins-bad:

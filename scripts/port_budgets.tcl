@@ -3,7 +3,7 @@
 #          SLICE_SPEF, QUADRANT_NETLIST, QUADRANT_SPEF as for scripts/flat_timing.tcl, slice before flat
 #        BUDGET_STEP=derive BUDGET_DIR=... BUDGET_RUN=... BUDGET_INCLUDE=flow/l3_slice/port_budgets.tcl
 #        BUDGET_STEP=table BUDGET_DIR=... BUDGET_RUN=... BUDGET_INCLUDE=... BUDGET_LATENCY_SS=... BUDGET_LATENCY_FF=...
-#          BUDGET_TABLE=..., after the slice and flat steps of func SS and FF
+#          BUDGET_TABLE=..., after the slice and flat steps of both modes at SS and FF; fails on a copy beyond a budget
 # The outside delay of a pin is the input or output delay that gives the slice, timed alone with its own
 # SDC, the same slack on that pin as the flat run. It thus counts the spine's register, wires and buffers,
 # the real drive and load at the pin, and the derate on the clock branches that the slice alone never sees.
@@ -112,6 +112,44 @@ proc write_records {file name records} {
 
 proc figure {value {format %.1f}} {
   return [expr {[string is double -strict $value] ? [format $format $value] : "-"}]
+}
+
+# Outside delay and flat slack of one pin, for setup at SS and then hold at FF, each pair empty where
+# the pin has no path
+proc outside_delays {where alone_ss flat_ss alone_ff flat_ff} {
+  set found {}
+  foreach {check corner alone_record flat_record side} [list setup SS $alone_ss $flat_ss max hold FF $alone_ff $flat_ff min] {
+    set alone [dict get $alone_record slack_$side]
+    set flat [dict get $flat_record slack_$side]
+    if {[finite $alone] != [finite $flat]} {
+      give_up "$where ($corner): $check slack $alone alone but $flat flat"
+    }
+    if {![finite $flat]} {
+      lappend found {} {}
+      continue
+    }
+    set budget [dict get $alone_record $side]
+    lappend found [expr {$side eq "max" ? $alone + $budget - $flat : $flat - $alone + $budget}] $flat
+  }
+  return $found
+}
+
+# Records of the slice and flat steps of every mode and corner, into measured(KIND,MODE,CORNER)
+proc read_measurements {} {
+  global dir modes corners measured
+  foreach mode $modes {
+    foreach corner $corners {
+      foreach kind {slice flat} {
+        set file $dir/${kind}_${mode}_$corner.tcl
+        if {![file readable $file]} {
+          give_up "no $file: run the $kind step of $mode $corner first"
+        }
+        unset -nocomplain $kind
+        source $file
+        set measured($kind,$mode,$corner) [array get $kind]
+      }
+    }
+  }
 }
 
 # reStructuredText tables for the integration notes
@@ -408,7 +446,10 @@ if {$step eq "flat"} {
   exit 0
 }
 
-# ==== table for the hand-off: budgets in force, port register latency, each copy's figures ====
+# ==== table and check for the hand-off: budgets in force, port register latency, each copy's figures ====
+# Every copy's measured outside delay must lie within its group's budget, in both modes, for setup at SS
+# and hold at FF. scan_en is measured with its case analysis lifted and shown, but not judged, since every
+# mode holds it constant and no path through it is timed.
 if {$step eq "table"} {
   foreach key {BUDGET_RUN BUDGET_INCLUDE BUDGET_LATENCY_SS BUDGET_LATENCY_FF BUDGET_TABLE} {
     if {![info exists ::env($key)] || $::env($key) eq ""} {
@@ -416,7 +457,7 @@ if {$step eq "table"} {
     }
   }
 
-  # Functional budgets as the slice's SDC reads them
+  # Budgets of both modes as the slice's SDCs read them
   set include $::env(BUDGET_INCLUDE)
   if {[catch {source $include} message]} {
     give_up "$include: $message"
@@ -424,13 +465,23 @@ if {$step eq "table"} {
   set rows {}
   foreach {group patterns} $groups {
     foreach direction {input output} {
-      if {[info exists func_budget($group,$direction,max)] && [info exists func_budget($group,$direction,min)]} {
+      set found {}
+      foreach mode $modes {
+        foreach side {max min} {
+          if {[info exists ${mode}_budget($group,$direction,$side)]} {
+            lappend found $mode,$side
+          }
+        }
+      }
+      if {[llength $found] == 4} {
         lappend rows [list $group $direction]
+      } elseif {[llength $found]} {
+        give_up "$include gives $group ${direction}s only $found"
       }
     }
   }
   if {![llength $rows]} {
-    give_up "$include sets no functional budget"
+    give_up "$include sets no budget"
   }
 
   # Port register latency from the slice views. scan_en has no port register, because it goes
@@ -464,120 +515,136 @@ if {$step eq "table"} {
     }
   }
 
-  # Measurements of the functional mode
-  foreach corner $corners {
-    foreach kind {slice flat} {
-      set file $dir/${kind}_func_$corner.tcl
-      if {![file readable $file]} {
-        give_up "no $file: run the $kind step of func $corner first"
-      }
-      unset -nocomplain $kind
-      source $file
-      set measured($kind,$corner) [array get $kind]
-    }
-  }
-  unset -nocomplain slice flat
-  set period [dict get $measured(slice,SS) period]
+  read_measurements
 
   set budget_lines {}
   set copy_lines {}
-  foreach row $rows {
-    lassign $row group direction
-    set maximum $func_budget($group,$direction,max)
-    set minimum $func_budget($group,$direction,min)
-    set pins {}
-    dict for {port record} $measured(slice,SS) {
-      if {$port ne "period" && [dict get $record group] eq $group && [dict get $record direction] eq $direction} {
-        lappend pins $port
+  set misses {}
+  set unjudged {}
+  set judged 0
+  foreach mode $modes {
+    set period [dict get $measured(slice,$mode,SS) period]
+    foreach row $rows {
+      lassign $row group direction
+      set maximum [set ${mode}_budget($group,$direction,max)]
+      set minimum [set ${mode}_budget($group,$direction,min)]
+      set pins {}
+      dict for {port record} $measured(slice,$mode,SS) {
+        if {$port ne "period" && [dict get $record group] eq $group && [dict get $record direction] eq $direction} {
+          lappend pins $port
+        }
       }
-    }
-    if {![llength $pins]} {
-      give_up "$include budgets $group $direction, but the slice has no such port"
-    }
-    foreach instance $instances {
-      set copy($instance) [dict create setup_outside "" setup_slack "" hold_outside "" hold_slack "" states {}]
-    }
-
-    foreach port $pins {
-      set alone_ss [dict get $measured(slice,SS) $port]
-      set alone_ff [dict get $measured(slice,FF) $port]
-      # The slice must have been timed with the budgets that the table gives.
-      if {abs([dict get $alone_ss max] - $maximum) > 0.05 || abs([dict get $alone_ff min] - $minimum) > 0.05} {
-        give_up "$port was measured at -max [dict get $alone_ss max] -min [dict get $alone_ff min], but $include gives $maximum and $minimum"
+      if {![llength $pins]} {
+        give_up "$include budgets $group $direction, but the slice has no such port"
       }
       foreach instance $instances {
+        set copy($instance) [dict create setup_outside "" setup_pin "" setup_slack "" \
+          hold_outside "" hold_pin "" hold_slack "" states {} untimed 0]
+      }
+
+      foreach port $pins {
+        set alone_ss [dict get $measured(slice,$mode,SS) $port]
+        set alone_ff [dict get $measured(slice,$mode,FF) $port]
+        # The slice must have been timed with the budgets that the table gives.
+        if {abs([dict get $alone_ss max] - $maximum) > 0.05 || abs([dict get $alone_ff min] - $minimum) > 0.05} {
+          give_up "$port ($mode) was measured at -max [dict get $alone_ss max] -min [dict get $alone_ff min], but $include gives $maximum and $minimum"
+        }
+        foreach instance $instances {
+          foreach corner $corners {
+            if {![dict exists $measured(flat,$mode,$corner) $instance,$port]} {
+              give_up "the flat run of $mode at $corner has no record of $instance/$port"
+            }
+          }
+          set flat_ss [dict get $measured(flat,$mode,SS) $instance,$port]
+          set flat_ff [dict get $measured(flat,$mode,FF) $instance,$port]
+          set states [list [dict get $flat_ss state] [dict get $flat_ff state]]
+          # OpenSTA passes no edge in shift mode through a clock gate whose test enable is held high, so a
+          # pin of a gated register is left untimed there, and the group's other pins give its figures.
+          if {"untimed" in $states && $mode eq "shift"} {
+            dict incr copy($instance) untimed
+            continue
+          }
+          if {"untimed" in $states} {
+            give_up "the flat run times no path through $instance/$port ($mode, states $states)"
+          }
+          if {[lindex $states 0] in {tied unread}} {
+            dict set copy($instance) states [lsort -unique [concat [dict get $copy($instance) states] [lindex $states 0]]]
+            continue
+          }
+
+          lassign [outside_delays "$instance/$port ($mode)" $alone_ss $flat_ss $alone_ff $flat_ff] \
+            setup_delay setup_flat hold_delay hold_flat
+          dict with copy($instance) {
+            if {$setup_delay ne "" && ($setup_outside eq "" || $setup_delay > $setup_outside)} {
+              set setup_outside $setup_delay
+              set setup_pin $port
+            }
+            if {$setup_flat ne "" && ($setup_slack eq "" || $setup_flat < $setup_slack)} { set setup_slack $setup_flat }
+            if {$hold_delay ne "" && ($hold_outside eq "" || $hold_delay < $hold_outside)} {
+              set hold_outside $hold_delay
+              set hold_pin $port
+            }
+            if {$hold_flat ne "" && ($hold_slack eq "" || $hold_flat < $hold_slack)} { set hold_slack $hold_flat }
+          }
+        }
+      }
+
+      if {[info exists latency(SS,$group,$direction)]} {
+        set cells [list $mode $group $direction [llength $pins] [lindex $latency(SS,$group,$direction) 0]]
         foreach corner $corners {
-          if {![dict exists $measured(flat,$corner) $instance,$port]} {
-            give_up "the flat run at $corner has no record of $instance/$port"
-          }
+          lassign $latency($corner,$group,$direction) count least mean most
+          lappend cells "[figure $least] / [figure $mean] / [figure $most]"
         }
-        set flat_ss [dict get $measured(flat,SS) $instance,$port]
-        set flat_ff [dict get $measured(flat,FF) $instance,$port]
-        set states [list [dict get $flat_ss state] [dict get $flat_ff state]]
-        if {"untimed" in $states} {
-          give_up "the flat run times no path through $instance/$port (states $states)"
-        }
-        if {[lindex $states 0] in {tied unread}} {
-          dict set copy($instance) states [lsort -unique [concat [dict get $copy($instance) states] [lindex $states 0]]]
-          continue
-        }
-
-        # Setup at SS
-        set alone [dict get $alone_ss slack_max]
-        set flat [dict get $flat_ss slack_max]
-        if {[finite $alone] != [finite $flat]} {
-          give_up "$instance/$port (SS): setup slack $alone alone but $flat flat"
-        }
-        if {[finite $flat]} {
-          set delay [expr {$alone + [dict get $alone_ss max] - $flat}]
-          dict with copy($instance) {
-            if {$setup_outside eq "" || $delay > $setup_outside} { set setup_outside $delay }
-            if {$setup_slack eq "" || $flat < $setup_slack} { set setup_slack $flat }
-          }
-        }
-
-        # Hold at FF
-        set alone [dict get $alone_ff slack_min]
-        set flat [dict get $flat_ff slack_min]
-        if {[finite $alone] != [finite $flat]} {
-          give_up "$instance/$port (FF): hold slack $alone alone but $flat flat"
-        }
-        if {[finite $flat]} {
-          set delay [expr {$flat - $alone + [dict get $alone_ff min]}]
-          dict with copy($instance) {
-            if {$hold_outside eq "" || $delay < $hold_outside} { set hold_outside $delay }
-            if {$hold_slack eq "" || $flat < $hold_slack} { set hold_slack $flat }
-          }
-        }
+      } else {
+        set cells [list $mode $group $direction [llength $pins] none - -]
       }
-    }
+      lappend cells "$maximum / $minimum" [figure [expr {$period - $setup_uncertainty - $maximum}] %.0f]
+      lappend budget_lines $cells
 
-    if {[info exists latency(SS,$group,$direction)]} {
-      set cells [list $group $direction [llength $pins] [lindex $latency(SS,$group,$direction) 0]]
-      foreach corner $corners {
-        lassign $latency($corner,$group,$direction) count least mean most
-        lappend cells "[figure $least] / [figure $mean] / [figure $most]"
-      }
-    } else {
-      set cells [list $group $direction [llength $pins] none - -]
-    }
-    lappend cells "$maximum / $minimum" [figure [expr {$period - $setup_uncertainty - $maximum}] %.0f]
-    lappend budget_lines $cells
-
-    foreach {check corner} {setup SS hold FF} {
-      set cells [list $group $direction "$check at $corner"]
-      foreach instance $instances {
-        set outside [dict get $copy($instance) ${check}_outside]
-        set slack [dict get $copy($instance) ${check}_slack]
-        if {$outside ne ""} {
-          lappend cells "[figure $outside] / [figure $slack]"
-        } elseif {[llength [dict get $copy($instance) states]]} {
-          lappend cells [join [dict get $copy($instance) states] ", "]
+      # Verdict of each copy, on figures rounded to 0.1 ps as the table prints them
+      foreach {check corner side} {setup SS max hold FF min} {
+        set cells [list $mode $group $direction "$check at $corner"]
+        set beyond {}
+        foreach instance $instances {
+          set outside [dict get $copy($instance) ${check}_outside]
+          set slack [dict get $copy($instance) ${check}_slack]
+          if {$outside ne ""} {
+            set shown [figure $outside]
+            set limit [expr {$side eq "max" ? $maximum : $minimum}]
+            set over [expr {$side eq "max" ? $shown > $limit : $shown < $limit}]
+            set cell "$shown / [figure $slack]"
+            if {$over} {
+              append cell ", beyond $limit"
+              lappend beyond $instance
+              set line [format "%s %s %s %s -%s at %s %s ps against %s ps, worst pin %s, flat slack %s ps" $mode \
+                $instance $group $direction $side $corner $shown $limit [dict get $copy($instance) ${check}_pin] [figure $slack]]
+              if {$group eq "scan_en"} {
+                lappend unjudged $line
+              } else {
+                lappend misses $line
+              }
+            }
+            if {$group ne "scan_en"} {
+              incr judged
+            }
+          } elseif {[llength [dict get $copy($instance) states]]} {
+            set cell [join [dict get $copy($instance) states] ", "]
+          } else {
+            set cell "not timed"
+          }
+          if {[dict get $copy($instance) untimed]} {
+            append cell " ([dict get $copy($instance) untimed] pins behind a clock gate not timed)"
+          }
+          lappend cells $cell
+        }
+        if {$group eq "scan_en"} {
+          lappend cells [expr {[llength $beyond] ? "not met; not judged, since every mode holds scan_en constant by case analysis and no path through it is timed" \
+                                                 : "within; not judged, since every mode holds scan_en constant"}]
         } else {
-          lappend cells "not timed"
+          lappend cells [expr {[llength $beyond] ? "beyond in [join $beyond {, }]" : "within"}]
         }
+        lappend copy_lines $cells
       }
-      lappend copy_lines $cells
     }
   }
 
@@ -590,20 +657,35 @@ if {$step eq "table"} {
   puts $channel "with the budgets of ``$include`` and the port register latency of the slice views"
   puts $channel "``[file tail $::env(BUDGET_LATENCY_SS)]`` and ``[file tail $::env(BUDGET_LATENCY_FF)]``."
   puts $channel ""
-  puts $channel "Times are in ps, in the functional mode. The outside budget counts from the mean clock arrival at"
-  puts $channel "the slice's registers, and the inside budget is what the [figure $period %.0f] ps period leaves after"
-  puts $channel "the [figure $setup_uncertainty %.0f] ps setup uncertainty and the outside budget. The latency runs from the clock at"
-  puts $channel "the slice pin to the group's port registers, as the slice view sees it."
+  puts $channel "Times are in ps. The outside budget counts from the mean clock arrival at the slice's registers,"
+  puts $channel "and the inside budget is what the period leaves after the [figure $setup_uncertainty %.0f] ps setup uncertainty and"
+  puts $channel "the outside budget. The latency runs from the clock at the slice pin to the group's port registers,"
+  puts $channel "as the slice view sees it."
   puts $channel ""
-  rst_table $channel {group direction pins {port registers} {latency at SS, least / mean / most} {latency at FF} \
+  rst_table $channel {mode group direction pins {port registers} {latency at SS, least / mean / most} {latency at FF} \
     {outside budget, -max / -min} {inside budget}} $budget_lines
   puts $channel "Each cell below gives a copy's measured outside delay and then its flat slack. A setup row takes the"
   puts $channel "largest outside delay at SS over the group's pins and the least setup slack, and a hold row the least"
-  puts $channel "outside delay at FF and the least hold slack. A tied or unread pin has no path to measure."
+  puts $channel "outside delay at FF and the least hold slack. A tied or unread pin has no path to measure. A delay"
+  puts $channel "beyond the budget is marked in its cell. scan_en is measured with its case analysis lifted, since the"
+  puts $channel "functional mode holds it at 0 and the shift mode at 1, so no path through it is timed in either mode,"
+  puts $channel "and its rows are shown but not judged."
   puts $channel ""
-  rst_table $channel [concat {group direction check} $instances] $copy_lines
+  rst_table $channel [concat {mode group direction check} $instances verdict] $copy_lines
   close $channel
-  puts "port_budgets: table of [llength $rows] port groups and directions from $::env(BUDGET_RUN) in $table"
+
+  foreach line $unjudged {
+    puts "port_budgets: not judged (held constant in every mode): $line"
+  }
+  foreach line $misses {
+    puts "port_budgets: beyond the budget: $line"
+  }
+  puts "port_budgets: table of [llength $rows] port groups and directions in [llength $modes] modes from $::env(BUDGET_RUN) in $table"
+  if {[llength $misses]} {
+    puts "PORT BUDGETS FAIL: [llength $misses] of $judged copy figures beyond their group's budget"
+    exit 1
+  }
+  puts "PORT BUDGETS PASS: $judged copy figures within their group's budget, scan_en shown but not judged"
   exit 0
 }
 
@@ -616,20 +698,7 @@ foreach key {BUDGET_RUN BUDGET_INCLUDE} {
 set run $::env(BUDGET_RUN)
 set include $::env(BUDGET_INCLUDE)
 
-foreach mode $modes {
-  foreach corner $corners {
-    foreach kind {slice flat} {
-      set file $dir/${kind}_${mode}_$corner.tcl
-      if {![file readable $file]} {
-        give_up "no $file: run the $kind step of $mode $corner first"
-      }
-      unset -nocomplain $kind
-      source $file
-      set measured($kind,$mode,$corner) [array get $kind]
-    }
-  }
-}
-unset -nocomplain slice flat
+read_measurements
 
 proc round_up {value} {
   global step_ps
@@ -715,19 +784,18 @@ foreach mode $modes {
             }
           }
 
+          lassign [outside_delays "$instance/$port ($mode)" $alone_ss $flat_ss $alone_ff $flat_ff] \
+            setup_delay setup_flat hold_delay hold_flat
+
           # Setup at SS
-          set alone [dict get $alone_ss slack_max]
-          set flat [dict get $flat_ss slack_max]
-          if {[finite $alone] != [finite $flat]} {
-            give_up "$instance/$port ($mode SS): setup slack $alone alone but $flat flat"
-          }
-          if {[finite $flat]} {
-            set delay [expr {$alone + [dict get $alone_ss max] - $flat}]
+          if {$setup_delay ne ""} {
+            set delay $setup_delay
+            set flat $setup_flat
             if {$outside eq "" || $delay > $outside} {
               set outside $delay
               set outside_at $instance
             }
-            set room [expr {$alone + [dict get $alone_ss max]}]
+            set room [expr {$delay + $flat}]
             set capacity [expr {$capacity eq "" ? $room : min($capacity, $room)}]
             set setup_slack($instance) [expr {$setup_slack($instance) eq "" ? $flat : min($setup_slack($instance), $flat)}]
             set time [dict get $flat_ss late]
@@ -737,18 +805,14 @@ foreach mode $modes {
           }
 
           # Hold at FF
-          set alone [dict get $alone_ff slack_min]
-          set flat [dict get $flat_ff slack_min]
-          if {[finite $alone] != [finite $flat]} {
-            give_up "$instance/$port ($mode FF): hold slack $alone alone but $flat flat"
-          }
-          if {[finite $flat]} {
-            set delay [expr {$flat - $alone + [dict get $alone_ff min]}]
+          if {$hold_delay ne ""} {
+            set delay $hold_delay
+            set flat $hold_flat
             if {$least eq "" || $delay < $least} {
               set least $delay
               set least_at $instance
             }
-            set room [expr {[dict get $alone_ff min] - $alone}]
+            set room [expr {$delay - $flat}]
             set need [expr {$need eq "" ? $room : max($need, $room)}]
             set hold_slack($instance) [expr {$hold_slack($instance) eq "" ? $flat : min($hold_slack($instance), $flat)}]
             set time [dict get $flat_ff early]

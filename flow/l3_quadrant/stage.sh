@@ -26,9 +26,10 @@ if [[ -f $output && -f $stamp && $(cat "$stamp") == "$key" ]]; then
     exit 0
 fi
 
-mkdir -p "$(dirname "$output")" build/l3_quadrant/logs
+logs=${STAGE_LOGS:-build/l3_quadrant/logs}
+mkdir -p "$(dirname "$output")" "$logs"
 rm -f "$stamp"
-log=build/l3_quadrant/logs/$name.log
+log=$logs/$name.log
 echo "$name: running, log in $log"
 start=$SECONDS
 if ! "$@" > "$log" 2>&1; then

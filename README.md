@@ -82,10 +82,12 @@ minutes on 15 cores shared with a placement of the top, for commit e1ffac1.
 | `make slice-synth`, `slice-floorplan`, `slice-pdn`, `slice-place`, `slice-check` | slice stages, each redone when its inputs' content changes |
 | `make slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-final`, `slice-views` | slice clock tree, global and detailed route, ECO, GDS and hand-off views; `SLICE_ECO=repair` buffers inputs and repairs timing on the routed slice, which the default `report` leaves as routed |
 | `make quadrant-synth`, `quadrant-floorplan`, `quadrant-pdn`, `quadrant-place`, `quadrant-cts`, `quadrant-route`, `quadrant-eco`, `quadrant-final`, `quadrant-views` | top stages and the top's hand-off views; `QUAD_ECO=report` passes the routed top on without its ECO |
-| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each and the own checks (hours) |
+| `make quadrant-eco1`, `quadrant-eco1-views` | ECO 1 on the top's final database (`eco/boundary_timing.tcl`), in `build/l3_quadrant_eco1/` with its own database, GDS, picture and views |
+| `make signoff` | both levels and ECO 1 from a clean checkout to GDS, the whole sign-off of the slice, the top and the ECO'd top, and the own checks on the ECO'd top (hours) |
 | `make port-budgets` | the slice's port budgets, derived from both whole runs into `flow/l3_slice/port_budgets.tcl` |
-| `make port-budget-table` | the table of the slice's port budgets, port register latency and each copy's measured delays for the hand-off |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels and the port budget table in `build/handoff/` |
+| `make port-budget-table` | the table of the slice's port budgets, port register latency and each copy's measured delays in both modes for the hand-off; fails when a copy's delay lies beyond its group's budget |
+| `make port-budget-table-released` | the same table for the top before ECO 1, which records its misses without failing on them |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of the slice and of the ECO'd top, and the port budget table, in `build/handoff/` |
 | `make checks`, `make checks-bad` | the own checks, and their runs on bad inputs |
 
 Build outputs go to `build/`.
