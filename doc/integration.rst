@@ -29,7 +29,8 @@ Hand-off views
 ``build/handoff/l3_quadrant`` and ``build/handoff/l3_slice``. The netlists
 and SPEFs are those that the whole sign-off runs wrote and judged. The views
 of release 1.0 were written by it in the closing run's checkout, as listed in
-runs/closing_2.rst.
+runs/closing_2.rst. The top's views now come from ECO 1's build folder and
+from the whole run of its configuration (see "ECO 1 on the top").
 
 .. list-table::
    :header-rows: 1
@@ -615,19 +616,69 @@ slack of each copy's boundary groups, with the group's measured outside delay
      - 290.7 ps, scan inputs (outside 500.6 ps)
      - 15.3 ps, dout outputs (outside -35.8 ps)
 
-Six measured delays lie beyond their budgets, by 2 to 12 ps. At SS the l2
-inputs of u_slice1 arrive 676.9 ps after the clock against 665 ps, and the
-scan inputs of u_slice2 723.4 ps against 721 ps. At FF the least outside
-delay falls below the budget's -min on u_slice0's rst_n (38.2 ps against
-40 ps), reg outputs (-48.5 ps against -38 ps) and dout outputs (-41.2 ps
-against -32 ps), and on u_slice3's dout outputs (-35.8 ps against -32 ps).
-Every one of these paths meets timing flat, by 6.8 to 120.0 ps, because the
-slice keeps more than the rest of its budget. The budgets date from
-quadrant_route_4 and were not derived again for this release, so for these
-four copies the measured delays of the table are the figures to plan with.
-scan_en shows negative setup slack in the table, because the table lifts its
-case analysis and times it at 1 GHz, while every mode holds it constant or
-shifts at 100 MHz.
+Six measured delays of the closing run lie beyond their budgets, by 2 to
+12 ps. At SS the l2 inputs of u_slice1 arrive 676.9 ps after the clock
+against 665 ps, and the scan inputs of u_slice2 723.4 ps against 721 ps. At
+FF the least outside delay falls below the budget's -min on u_slice0's rst_n
+(38.2 ps against 40 ps), reg outputs (-48.5 ps against -38 ps) and dout
+outputs (-41.2 ps against -32 ps), and on u_slice3's dout outputs (-35.8 ps
+against -32 ps). Every one of these paths meets timing flat, by 6.8 to
+120.0 ps, because the slice keeps more than the rest of its budget. Which
+rows miss, and by how much, depends on the build of the top, whose repair at
+global route differs from machine to machine.
+
+The table is now also a check. It measures both modes, marks every delay
+beyond its budget in its cell, and fails when any copy's delay lies beyond
+its group's budget, so the budgets that the slice was signed off against are
+the ones that integration may plan with. The top as its own flow builds it
+fails the check, and ECO 1 (see "ECO 1 on the top") is what brings each copy
+within its budgets. scan_en stays in the table with its figures, measured
+with its case analysis lifted. In the functional mode its outside delay at
+SS lies 49 to 271 ps beyond its 300 ps budget, and its least delay at FF
+8 to 9 ps below its 175 ps budget, but no path through scan_en is timed in
+either mode, because the
+functional mode holds it at 0 and the shift mode at 1, so its rows are shown
+and not judged.
+
+ECO 1 on the top
+================
+
+ECO 1 (``make quadrant-eco1``, ``eco/boundary_timing.tcl``) starts from the
+top's final database as its flow builds it and leaves the slice, the RTL,
+the constraints and the top's own flow as they are. Its build folder is
+``build/l3_quadrant_eco1``, with its own final database, GDS, picture and
+views, and ``signoff/l3_quadrant_eco1.toml`` signs it off with the top's
+limits and a frozen check against the released database.
+
+The ECO reads each slice pin's outside delay from the port budget
+measurement of the top as built, timed flat in both modes, and takes every
+pin that lies beyond its budget or within 3 ps of it. It finds them by
+query, so it serves any build of the top. For each such pin it sets a path
+exception that exists in its own session only, whose slack asks the path
+for the flat run's lack and no more. The resizer then repairs setup with the
+registers held at their size, so that no clock net changes, and adds hold
+buffers ahead of the capture registers. Only the changed nets are routed
+again, after an incremental global route.
+
+The causes differ by row. The l2 inputs of a north slice and a scan input
+of u_slice2 lose their time in the top's data path, in drive and in long
+wires between repeaters, while the launching register's clock lies within
+1 ps of its aim. The hold rows are paths with no cell at all, where a ring
+station register sits at the slice's output pin, and their capture clocks
+land 1.7 to 7.7 ps late against their aim, well inside their group's spread,
+so the fix is delay on the data path and the clock tree stays as built.
+
+Its first run, quadrant_eco1_1, took a top built from the same scripts as
+the closing run's and equal to it, with the same nine rows beyond their
+budgets (six in the functional mode and three in shift). One round set 187
+exceptions, swapped four cells to a faster threshold voltage for setup,
+added 187 hold buffers, and routed 378 nets again with no violation. On the
+ECO's own netlist and extraction every copy's delay lies within its budget
+in both modes, by 2.5 ps or more, while setup (+60.0 ps), hold (+1.4 ps)
+and the clock tree's figures stayed as they were and the hold buffers rose
+from 4.7% to 4.9% of cell area. The whole sign-off of the ECO configuration
+and a closing run with the ECO have not been run yet, so until they are,
+release 1.0's figures above stay the signed-off ones.
 
 Flat timing
 ===========
@@ -752,9 +803,9 @@ spine's clock window, both of which the flat skew over both levels serves.
        22 ps apart, and routing widened the tree stage's 39.7 ps by 12 ps.
    * - slice port budgets
      - six measured outside delays of the closing run lie 2 to 12 ps beyond
-       the budgets derived from quadrant_route_4 (see "Slice port
-       budgets"); every such path meets timing flat, and the budgets were
-       not derived again
+       the budgets (see "Slice port budgets"); ECO 1 brings every copy
+       within its budgets in its first run, whose sign-off and closing run
+       are not done yet
    * - SRAM views
      - typical corner only and no layout, so power, drop and SRAM timing
        are estimates

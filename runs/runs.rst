@@ -329,3 +329,13 @@ the run did not reach the stage that gives the figure.
      - none
      - 0
      - top 4.7% hold buffers, 36,326 cells; slice as slice_route_7
+   * - `quadrant_eco1_1 <quadrant_eco1_1.rst>`__
+     - bc0a86c, ECO of 69061ff
+     - l3_quadrant
+     - ECO 1 routed and extracted, port budget table on its own netlist passes (224 copy figures within budget); not signed off
+     - +60.0
+     - 0.0
+     - +1.4
+     - none
+     - 0
+     - 4.9% hold buffers (187 added), 36,511 cells

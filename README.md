@@ -23,6 +23,16 @@ spine's sinks spread over 52.1 ps at SS against a 40 ps window. The
 specification's limit, which both serve, is the flat skew over both levels,
 53.9 ps against 100 ps.
 
+Release 1.1 is under way and not signed off. In release 1.0 six slice copies'
+measured outside delays lie 2 to 12 ps beyond the port budgets that the slice
+was signed off against. ECO 1 (`eco/boundary_timing.tcl`, `make
+quadrant-eco1`) fixes them on the top's routed database, and `make
+port-budget-table` now fails on any such miss. Its first run
+(`runs/quadrant_eco1_1.rst`) is recorded below. The whole sign-off of
+`signoff/l3_quadrant_eco1.toml` and a closing run of `make signoff` with the
+ECO have not been run yet, so the hand-off that `make handoff` now writes,
+which carries the ECO'd top, is not yet signed off.
+
 ## Targets and results
 
 Each figure names the run that made it. The runs are recorded in `runs/`.
@@ -33,6 +43,7 @@ Each figure names the run that made it. The runs are recorded in `runs/`.
 | clock clk_core, quadrant | 1.000 ns, SS and FF, extracted | setup +60.0 ps at SS, hold +1.4 ps at FF, every mode; SIGNOFF PASS | closing_2 |
 | flat timing over both levels | met in func and shift, SS and FF | setup +15.4 ps (func SS), hold +1.4 ps (func FF) and +7.3 ps (shift FF) | `scripts/flat_timing.tcl` in closing_2 |
 | I/O budgets | ring 400 ps, L2 500 ps, register port 2.25 ns | top budgets and slice budgets per port group held by sign-off's port checks | closing_2 |
+| slice port budgets at each copy | every copy's outside delay within its group's budget, both modes, setup at SS and hold at FF | top as built: 9 of 224 beyond (6 functional, 3 shift), 1.8 to 11.9 ps in the functional mode; after ECO 1: 224 within, 2.5 ps the least room; not signed off | `make port-budget-table` in quadrant_eco1_1, on the ECO stage's netlist and extraction |
 | SLVT share | at most 35% of cells | slice 11.3%; top 13.5% | `scripts/slvt_share.tcl` in closing_2 |
 | flat skew over both levels | 100 ps | 53.9 ps at SS, 59.8 ps at FF | `scripts/clock_skew.tcl` on closing_2 |
 | insertion from the clock pin | 595 ps | 427.1 ps at SS | `scripts/clock_skew.tcl` on closing_2 |
