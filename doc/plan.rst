@@ -668,10 +668,13 @@ insertion. At FF the skew was 59.8 ps and the insertion 321.1 ps. Both ends
 of the spine's spread at SS are registers that face a slice port group, the
 dout outputs' aimed early and the cresp inputs' aimed late, so the spine's
 53.9 ps misses the 40 ps window above, which stays open, while the flat
-skew keeps 46 ps of its limit. The facing registers' spread against their targets has not been measured on
-extracted parasitics, because the route stage reports only the slice pins and
-the spine window; the flat timing of the boundary paths
-(``make port-budget-table``) stands for it.
+skew keeps 46 ps of its limit. The route stage reports only the slice pins
+and the spine window, so the facing registers' spread against their targets
+on extracted parasitics was first measured by ECO 1's stage, on a top equal to
+closing_2's (quadrant_eco1_1): at SS each slice instance's facing registers
+spread over 30.8 to 41.0 ps, from 12.2 ps early to 28.7 ps late, and at FF
+over 22.3 to 35.2 ps. The flat timing of the boundary paths
+(``make port-budget-table``) is what judges them.
 
 Each slice's timing view gives the clock latency of each port, and the top
 tree is built to those latencies. The views are written from the routed slice,

@@ -149,7 +149,8 @@ hold at FF)::
     hold buffers: 4519, 329.4 um2 of 6698.7 um2 of cells (4.9%)
 
 The clock tree's figures and the group spreads are those from before the
-ECO to the 0.1 ps, and no slew, capacitance or fanout limit is broken
+ECO to the 0.1 ps (each slice instance's facing registers spread over 30.8 to
+41.0 ps at SS and 22.2 to 35.2 ps at FF against their targets), and no slew, capacitance or fanout limit is broken
 (``eco_electrical.rpt`` lists no violator). Each hold fix gave 13.7 ps or
 more beyond what it was asked for, since one BUFx2 is the least delay that
 the resizer adds.

@@ -23,12 +23,13 @@ spine's sinks spread over 52.1 ps at SS against a 40 ps window. The
 specification's limit, which both serve, is the flat skew over both levels,
 53.9 ps against 100 ps.
 
-Release 1.1 is under way and not signed off. In release 1.0 six slice copies'
-measured outside delays lie 2 to 12 ps beyond the port budgets that the slice
-was signed off against. ECO 1 (`eco/boundary_timing.tcl`, `make
-quadrant-eco1`) fixes them on the top's routed database, and `make
-port-budget-table` now fails on any such miss. Its first run
-(`runs/quadrant_eco1_1.rst`) is recorded below. The whole sign-off of
+Release 1.1 is under way and not signed off. In release 1.0 six measured
+outside delays of the slice copies lie 2 to 12 ps beyond the port budgets
+that the slice was signed off against. ECO 1 (`eco/boundary_timing.tcl`,
+`make quadrant-eco1`) fixes them on the top's routed database, and `make
+port-budget-table` now fails on any such miss. ECO 1's first run
+(`runs/quadrant_eco1_1.rst`) brought every copy within its budgets, as
+measured on the ECO stage's own netlist and extraction. The whole sign-off of
 `signoff/l3_quadrant_eco1.toml` and a closing run of `make signoff` with the
 ECO have not been run yet, so the hand-off that `make handoff` now writes,
 which carries the ECO'd top, is not yet signed off.
