@@ -11,17 +11,14 @@ ECO1_WITH := env ECO_BUILD=$(ECO1_BUILD) ECO_BUDGET_DIR=$(ECO1_MEASURED) $(QUAD_
 .PHONY: quadrant-eco1-measure quadrant-eco1 quadrant-eco1-views
 
 # The port budget measurement of the top as its flow built it, timed flat with the slice's whole run
-# in both modes, as the port budget table measures it. The ECO takes each pin's lack from it.
+# in both modes, as the port budget table measures it (the four mode and corner pairs side by side).
+# The ECO takes each pin's lack from it.
 quadrant-eco1-measure: quadrant-final
 	$(ECO1_STAGE) eco1_measure $(ECO1_MEASURED)/flat_shift_FF.tcl $(FLAT_SLICE_OUT)/layout/final.v \
 	  $(FLAT_SLICE_OUT)/parasitics/SS.spef $(FLAT_SLICE_OUT)/parasitics/FF.spef $(QUAD_BUILD)/6_final.v \
 	  $(QUAD_BUILD)/6_final_SS.spef $(QUAD_BUILD)/6_final_FF.spef scripts/port_budgets.tcl scripts/flat_design.tcl \
 	  $(QUAD_SDC) flow/l3_slice/l3_slice.func.sdc flow/l3_slice/l3_slice.shift.sdc flow/l3_slice/port_budgets.tcl -- \
-	  bash -c 'for mode in func shift; do for corner in SS FF; do for step in slice flat; do \
-	    BUDGET_STEP=$$step BUDGET_MODE=$$mode BUDGET_CORNER=$$corner BUDGET_DIR=$(ECO1_MEASURED) \
-	    SLICE_NETLIST=$(FLAT_SLICE_OUT)/layout/final.v SLICE_SPEF=$(FLAT_SLICE_OUT)/parasitics/$$corner.spef \
-	    QUADRANT_NETLIST=$(QUAD_BUILD)/6_final.v QUADRANT_SPEF=$(QUAD_BUILD)/6_final_$$corner.spef \
-	    $(CHECK_STA) scripts/port_budgets.tcl || exit 1; done; done; done'
+	  bash -c '$(call measure_budgets,$(ECO1_MEASURED),func shift,$(QUAD_BUILD)/6_final.v,$(QUAD_BUILD)/6_final_,.spef)'
 
 # Detailed routing of the changed nets takes the top's router threads, and the count stays out of
 # the stage's key.

@@ -1,58 +1,33 @@
 # Sign-off of both levels and of the top's ECO from a clean checkout, and the hand-off views
 
-# signoff's parallel jobs: the slice's whole run goes beside the top's flow (at most 8 router threads),
-# the released top's whole run beside the ECO's flow, and the ECO'd top's whole run alone.
+# signoff's parallel jobs. The slice's whole run goes beside the top's flow (at most 8 router threads);
+# each whole run of the top takes most of the machine.
 SIGNOFF_SLICE_JOBS := 6
-SIGNOFF_RELEASED_JOBS := 8
+SIGNOFF_RELEASED_JOBS := 12
 SIGNOFF_QUADRANT_JOBS := 12
 SIGNOFF_STEPS_DIR := $(BUILD)/signoff/steps
 SIGNOFF_SLICE_VIEWS := $(BUILD)/l3_slice/views
 
-# Steps in order. Each one runs even when an earlier one failed, and the last line counts them. A step
-# after the colon in the pairs below starts with the one before it and runs beside it. The ECO needs the
-# slice's whole run, which ends within the top's flow. The checks that read only databases go beside
-# the ECO'd top's whole run, and those that read its netlist and extraction come after it, side by side.
-SIGNOFF_STEPS := signoff-slice-flow signoff-quadrant-flow signoff-slice-run signoff-eco1-flow signoff-quadrant-run \
-  signoff-eco1-run check-four-state check-scan-shift check-slvt check-hold-buffers check-bumps \
-  port-budget-table-released check-flat-timing check-clock-skew port-budget-table
-SIGNOFF_BESIDE := signoff-quadrant-flow:signoff-slice-run signoff-eco1-flow:signoff-quadrant-run \
-  signoff-eco1-run:check-four-state signoff-eco1-run:check-scan-shift signoff-eco1-run:check-slvt \
-  signoff-eco1-run:check-hold-buffers signoff-eco1-run:check-bumps signoff-eco1-run:port-budget-table-released \
-  check-flat-timing:check-clock-skew check-flat-timing:port-budget-table
+# Steps in order, and what each needs (STEP:NEED,NEED). flow/run_steps.sh starts a step as soon as the
+# steps that it needs have passed, beside the others, and refuses it when one of them failed; the last
+# line counts them. The ECO needs the slice's whole run, and the checks that read only databases need
+# the ECO's database. The rest of the order is set by memory on a machine of 47 GB: a whole run of the
+# top reaches 31 GB, the ECO's detailed route 25 GB and each flat timing session 2.6 GB, so the two
+# whole runs of the top and the ECO go one after another, and the flat checks (four sessions at once)
+# one at a time beside the released top's whole run.
+SIGNOFF_STEPS := check-four-state signoff-slice-flow signoff-quadrant-flow signoff-slice-run signoff-eco1-flow \
+  signoff-eco1-run signoff-eco1-views check-scan-shift check-slvt check-hold-buffers check-bumps \
+  signoff-quadrant-run check-flat-timing check-clock-skew port-budget-table port-budget-table-released
+SIGNOFF_NEEDS := signoff-quadrant-flow:signoff-slice-flow signoff-slice-run:signoff-slice-flow \
+  signoff-eco1-flow:signoff-quadrant-flow,signoff-slice-run signoff-eco1-run:signoff-eco1-flow \
+  signoff-eco1-views:signoff-eco1-flow check-scan-shift:signoff-eco1-views check-slvt:signoff-eco1-flow \
+  check-hold-buffers:check-slvt check-bumps:check-hold-buffers signoff-quadrant-run:signoff-eco1-run \
+  check-flat-timing:signoff-eco1-run check-clock-skew:check-flat-timing port-budget-table:check-clock-skew \
+  port-budget-table-released:signoff-quadrant-run,port-budget-table
 
 .PHONY: signoff $(filter signoff-%,$(SIGNOFF_STEPS))
 signoff:
-	@rm -rf $(SIGNOFF_STEPS_DIR); mkdir -p $(SIGNOFF_STEPS_DIR); start=$$SECONDS; \
-	run_step() { \
-	  local begin=$$SECONDS; \
-	  if $(MAKE) --no-print-directory $$1 > $(SIGNOFF_STEPS_DIR)/$$1.log 2>&1; then \
-	    echo "passed $$((SECONDS - begin))" > $(SIGNOFF_STEPS_DIR)/$$1.result; \
-	  else \
-	    echo "FAILED $$((SECONDS - begin))" > $(SIGNOFF_STEPS_DIR)/$$1.result; \
-	  fi; \
-	}; \
-	for step in $(SIGNOFF_STEPS); do \
-	  if [ -e $(SIGNOFF_STEPS_DIR)/$$step.started ]; then continue; fi; \
-	  touch $(SIGNOFF_STEPS_DIR)/$$step.started; \
-	  for pair in $(SIGNOFF_BESIDE); do \
-	    beside=$${pair#*:}; \
-	    if [ "$${pair%%:*}" = "$$step" ] && [ ! -e $(SIGNOFF_STEPS_DIR)/$$beside.started ]; then \
-	      touch $(SIGNOFF_STEPS_DIR)/$$beside.started; run_step $$beside & \
-	    fi; \
-	  done; \
-	  run_step $$step; \
-	  wait; \
-	done; \
-	passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  read verdict seconds < $(SIGNOFF_STEPS_DIR)/$$step.result || verdict=FAILED; \
-	  last=$$(grep -v -E '^make(\[[0-9]+\])?: \*\*\* \[.*\] Error [0-9]+$$' $(SIGNOFF_STEPS_DIR)/$$step.log | tail -n 1); \
-	  printf 'signoff: %-26s %-6s in %6s s  %s\n' $$step $$verdict "$$seconds" "$$last"; \
-	  if [ "$$verdict" = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	done; \
-	echo "signoff: $$((SECONDS - start)) s in all, logs in $(SIGNOFF_STEPS_DIR)"; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@MAKE="$(MAKE)" bash flow/run_steps.sh $(SIGNOFF_STEPS_DIR) "$(SIGNOFF_STEPS)" "$(SIGNOFF_NEEDS)"
 
 # Flow of each level, to GDS and its views
 signoff-slice-flow:
@@ -62,6 +37,9 @@ signoff-quadrant-flow:
 	$(MAKE) --no-print-directory quadrant-views
 
 signoff-eco1-flow:
+	$(MAKE) --no-print-directory quadrant-eco1
+
+signoff-eco1-views:
 	$(MAKE) --no-print-directory quadrant-eco1-views
 
 # Whole runs, slice first. A level counts as signed off only with SIGNOFF PASS, so an open item fails
@@ -99,26 +77,38 @@ quadrant-bumps:
 BUDGET_DIR := $(abspath $(BUILD))/port_budgets
 BUDGET_RUN ?= $(FLAT_QUADRANT_OUT) flat with $(FLAT_SLICE_OUT)
 
-# One slice and one flat session for each mode and corner. Arguments: folder, modes.
-measure_budgets = mkdir -p $(1); \
+# One slice and one flat session for each mode and corner. The mode and corner pairs go side by side,
+# the slice's session ahead of the flat one in each, and the logs are read in order once all have ended.
+# A session that failed, or never ran, fails the measurement. Arguments: folder, modes, the top's
+# netlist, and its SPEF's path ahead of and after the corner's name.
+measure_budgets = mkdir -p $(1); rm -f $(1)/*.failed $(1)/slice_*.log $(1)/flat_*.log; \
+	for mode in $(2); do \
+	  for corner in SS FF; do \
+	    ( for step in slice flat; do \
+	        BUDGET_STEP=$$step BUDGET_MODE=$$mode BUDGET_CORNER=$$corner BUDGET_DIR=$(1) \
+	          SLICE_NETLIST=$(FLAT_SLICE_OUT)/layout/final.v SLICE_SPEF=$(FLAT_SLICE_OUT)/parasitics/$$corner.spef \
+	          QUADRANT_NETLIST=$(3) QUADRANT_SPEF=$(4)$$corner$(5) \
+	          $(CHECK_STA) scripts/port_budgets.tcl > $(1)/$${step}_$${mode}_$${corner}.log 2>&1 \
+	          || { touch $(1)/$${step}_$${mode}_$${corner}.failed; exit 1; }; \
+	      done ) & \
+	  done; \
+	done; \
+	wait; failed=0; \
 	for mode in $(2); do \
 	  for corner in SS FF; do \
 	    for step in slice flat; do \
 	      log=$(1)/$${step}_$${mode}_$${corner}.log; \
-	      BUDGET_STEP=$$step BUDGET_MODE=$$mode BUDGET_CORNER=$$corner BUDGET_DIR=$(1) \
-	        SLICE_NETLIST=$(FLAT_SLICE_OUT)/layout/final.v SLICE_SPEF=$(FLAT_SLICE_OUT)/parasitics/$$corner.spef \
-	        QUADRANT_NETLIST=$(FLAT_QUADRANT_OUT)/layout/final.v \
-	        QUADRANT_SPEF=$(FLAT_QUADRANT_OUT)/parasitics/$$corner.spef \
-	        $(CHECK_STA) scripts/port_budgets.tcl > $$log 2>&1; status=$$?; \
-	      grep -E '^port_budgets' $$log | tail -n 1; \
-	      if [ $$status -ne 0 ]; then tail -n 3 $$log; exit 1; fi; \
+	      if [ ! -e $$log ]; then echo "port_budgets: $$step $$mode $$corner: not run"; failed=1; continue; fi; \
+	      grep -E "^port_budgets" $$log | tail -n 1; \
+	      if [ -e $(1)/$${step}_$${mode}_$${corner}.failed ]; then tail -n 3 $$log; failed=1; fi; \
 	    done; \
 	  done; \
-	done
+	done; \
+	if [ $$failed -ne 0 ]; then exit 1; fi
 
 .PHONY: port-budgets
 port-budgets:
-	@$(call measure_budgets,$(BUDGET_DIR),func shift); \
+	@$(call measure_budgets,$(BUDGET_DIR),func shift,$(FLAT_QUADRANT_OUT)/layout/final.v,$(FLAT_QUADRANT_OUT)/parasitics/,.spef); \
 	BUDGET_STEP=derive BUDGET_DIR=$(BUDGET_DIR) BUDGET_RUN="$(BUDGET_RUN)" \
 	  BUDGET_INCLUDE=flow/l3_slice/port_budgets.tcl $(CHECK_STA) scripts/port_budgets.tcl
 
@@ -131,7 +121,7 @@ BUDGET_TABLE := $(BUDGET_TABLE_DIR)/l3_slice_port_budgets.rst
 
 .PHONY: port-budget-table port-budget-table-released
 port-budget-table:
-	@$(call measure_budgets,$(BUDGET_TABLE_DIR),func shift); \
+	@$(call measure_budgets,$(BUDGET_TABLE_DIR),func shift,$(FLAT_QUADRANT_OUT)/layout/final.v,$(FLAT_QUADRANT_OUT)/parasitics/,.spef); \
 	BUDGET_STEP=table BUDGET_DIR=$(BUDGET_TABLE_DIR) BUDGET_RUN="$(BUDGET_RUN)" \
 	  BUDGET_INCLUDE=flow/l3_slice/port_budgets.tcl BUDGET_TABLE=$(BUDGET_TABLE) \
 	  BUDGET_LATENCY_SS=$(SIGNOFF_SLICE_VIEWS)/l3_slice_SS.latency BUDGET_LATENCY_FF=$(SIGNOFF_SLICE_VIEWS)/l3_slice_FF.latency \

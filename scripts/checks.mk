@@ -61,30 +61,44 @@ check-hold-buffers:
 	done; \
 	exit $$failed
 
-# One session a corner. The limits are the SS targets, and FF is reported for integration.
+# One session a corner, both side by side. The limits are the SS targets, and FF is reported for
+# integration.
 check-clock-skew check-clock-skew-slice: check-clock-%:
-	@mkdir -p $(CHECKS_DIR); failed=0; \
+	@mkdir -p $(CHECKS_DIR); rm -f $(CHECKS_DIR)/clock_$*.*.log $(CHECKS_DIR)/clock_$*.*.failed; \
 	for corner in SS FF; do \
-	  log=$(CHECKS_DIR)/clock_$*.$$corner.log; \
 	  CLOCK_SCOPE=$(if $(filter skew-slice,$*),slice,quadrant) CLOCK_CORNER=$$corner \
 	    SLICE_NETLIST=$(FLAT_SLICE_OUT)/layout/final.v SLICE_SPEF=$(FLAT_SLICE_OUT)/parasitics/$$corner.spef \
 	    QUADRANT_NETLIST=$(FLAT_QUADRANT_OUT)/layout/final.v QUADRANT_SPEF=$(FLAT_QUADRANT_OUT)/parasitics/$$corner.spef \
-	    $(CHECK_STA) scripts/clock_skew.tcl > $$log 2>&1 || failed=1; \
+	    $(CHECK_STA) scripts/clock_skew.tcl > $(CHECKS_DIR)/clock_$*.$$corner.log 2>&1 \
+	    || touch $(CHECKS_DIR)/clock_$*.$$corner.failed & \
+	done; \
+	wait; failed=0; \
+	for corner in SS FF; do \
+	  log=$(CHECKS_DIR)/clock_$*.$$corner.log; \
 	  grep -E '^(flat|clock_skew|CLOCK)' $$log || tail -5 $$log; \
+	  if [ -e $(CHECKS_DIR)/clock_$*.$$corner.failed ]; then failed=1; fi; \
 	done; \
 	exit $$failed
 
-# One session for each mode and corner
+# One session for each mode and corner, all four side by side
 check-flat-timing:
-	@mkdir -p $(CHECKS_DIR); failed=0; \
+	@mkdir -p $(CHECKS_DIR); rm -f $(CHECKS_DIR)/flat_timing_*.log $(CHECKS_DIR)/flat_timing_*.failed; \
 	for mode in func shift; do \
 	  for corner in SS FF; do \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner \
 	      SLICE_NETLIST=$(FLAT_SLICE_OUT)/layout/final.v SLICE_SPEF=$(FLAT_SLICE_OUT)/parasitics/$$corner.spef \
 	      QUADRANT_NETLIST=$(FLAT_QUADRANT_OUT)/layout/final.v \
 	      QUADRANT_SPEF=$(FLAT_QUADRANT_OUT)/parasitics/$$corner.spef \
-	      $(CHECK_STA) scripts/flat_timing.tcl > $(CHECKS_DIR)/flat_timing_$${mode}_$${corner}.log 2>&1 || failed=1; \
-	    grep -E '^(flat|FLAT)' $(CHECKS_DIR)/flat_timing_$${mode}_$${corner}.log || tail -5 $(CHECKS_DIR)/flat_timing_$${mode}_$${corner}.log; \
+	      $(CHECK_STA) scripts/flat_timing.tcl > $(CHECKS_DIR)/flat_timing_$${mode}_$${corner}.log 2>&1 \
+	      || touch $(CHECKS_DIR)/flat_timing_$${mode}_$${corner}.failed & \
+	  done; \
+	done; \
+	wait; failed=0; \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    log=$(CHECKS_DIR)/flat_timing_$${mode}_$${corner}.log; \
+	    grep -E '^(flat|FLAT)' $$log || tail -5 $$log; \
+	    if [ -e $(CHECKS_DIR)/flat_timing_$${mode}_$${corner}.failed ]; then failed=1; fi; \
 	  done; \
 	done; \
 	exit $$failed
