@@ -672,13 +672,24 @@ Its first run, quadrant_eco1_1, took a top built from the same scripts as
 the closing run's and equal to it, with the same nine rows beyond their
 budgets (six in the functional mode and three in shift). One round set 187
 exceptions, swapped four cells to a faster threshold voltage for setup,
-added 187 hold buffers, and routed 378 nets again with no violation. On the
-ECO's own netlist and extraction every copy's delay lies within its budget
-in both modes, by 2.5 ps or more, while setup (+60.0 ps), hold (+1.4 ps)
-and the clock tree's figures stayed as they were and the hold buffers rose
-from 4.7% to 4.9% of cell area. The whole sign-off of the ECO configuration
-and a closing run with the ECO have not been run yet, so until they are,
-release 1.0's figures above stay the signed-off ones.
+added 187 hold buffers, and routed 378 nets again with no violation.
+
+Its second run, quadrant_eco1_2, ran the ECO's stages as make gives them on
+the same build, and gave the same database byte for byte. The whole
+sign-off of ``signoff/l3_quadrant_eco1.toml`` then gave SIGNOFF PASS on it
+in the func and shift modes at SS, TT and FF, with the frozen check against
+the released top's database: ports, pins, their order, the outline, the
+logic and the clock tree unchanged, 187 cells added, 4 resized, none moved
+or removed, and 405 nets whose routing changed. Setup (+60.0 ps at SS),
+hold (+1.4 ps at FF), slew, capacitance, static drop (0.85% VDD, 0.84% VSS)
+and the flat skew (53.9 ps at SS) stayed as they were, and the hold buffers
+rose from 4.7% to 4.9% of cell area. On that run's netlist and extraction
+every copy's outside delay lies within its group's budget in both modes at
+SS and FF, by 2.5 ps or more, and every own check passed.
+
+A closing run of ``make signoff`` from an empty build folder with the ECO
+has not been run yet, so release 1.1 is not recorded, and until it is the
+figures of release 1.0 above stay those of its closing run.
 
 Flat timing
 ===========
@@ -804,8 +815,8 @@ spine's clock window, both of which the flat skew over both levels serves.
    * - slice port budgets
      - six measured outside delays of the closing run lie 2 to 12 ps beyond
        the budgets (see "Slice port budgets"); ECO 1 brings every copy
-       within its budgets in its first run, whose sign-off and closing run
-       are not done yet
+       within its budgets, and its configuration's whole sign-off passed in
+       quadrant_eco1_2, but the closing run with the ECO is not done yet
    * - SRAM views
      - typical corner only and no layout, so power, drop and SRAM timing
        are estimates

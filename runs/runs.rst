@@ -339,3 +339,13 @@ the run did not reach the stage that gives the figure.
      - none
      - 0
      - 4.9% hold buffers (187 added), 36,511 cells
+   * - `quadrant_eco1_2 <quadrant_eco1_2.rst>`__
+     - bc0a86c, ECO stages of 1c65fcb
+     - l3_quadrant
+     - ECO 1 by make's stages (same database as quadrant_eco1_1), whole sign-off of the ECO configuration SIGNOFF PASS with the frozen check, own checks pass, port budget table passes on the whole run; no closing run
+     - +60.0
+     - 0.0
+     - +1.4
+     - none
+     - 0
+     - 187 cells added, 4 resized, 405 nets rerouted; 4.9% hold buffers

@@ -15,6 +15,22 @@ l3_quadrant,setup_slack_ns,0.070925
 l3_quadrant,synth_cells,20555
 l3_quadrant,timed_endpoints,42008
 l3_quadrant,wire_length_um,566418
+l3_quadrant_eco1,bench_ring_rx_mbps,16000
+l3_quadrant_eco1,bench_ring_tx_mbps,16000
+l3_quadrant_eco1,bench_slice_lookups_mps,1000
+l3_quadrant_eco1,cell_area_um2,6698.66
+l3_quadrant_eco1,core_area_um2,158901
+l3_quadrant_eco1,die_area_um2,159273
+l3_quadrant_eco1,excepted_endpoints,332
+l3_quadrant_eco1,exceptions,18
+l3_quadrant_eco1,hold_slack_ns,0.001384
+l3_quadrant_eco1,max_delays_ns,1
+l3_quadrant_eco1,period_ns,1
+l3_quadrant_eco1,power_mw,291.806
+l3_quadrant_eco1,setup_slack_ns,0.059988
+l3_quadrant_eco1,synth_cells,20555
+l3_quadrant_eco1,timed_endpoints,42008
+l3_quadrant_eco1,wire_length_um,566798
 l3_slice,bench_ring_rx_mbps,16000
 l3_slice,bench_ring_tx_mbps,16000
 l3_slice,bench_slice_lookups_mps,1000

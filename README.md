@@ -27,12 +27,17 @@ Release 1.1 is under way and not signed off. In release 1.0 six measured
 outside delays of the slice copies lie 2 to 12 ps beyond the port budgets
 that the slice was signed off against. ECO 1 (`eco/boundary_timing.tcl`,
 `make quadrant-eco1`) fixes them on the top's routed database, and `make
-port-budget-table` now fails on any such miss. ECO 1's first run
-(`runs/quadrant_eco1_1.rst`) brought every copy within its budgets, as
-measured on the ECO stage's own netlist and extraction. The whole sign-off of
-`signoff/l3_quadrant_eco1.toml` and a closing run of `make signoff` with the
-ECO have not been run yet, so the hand-off that `make handoff` now writes,
-which carries the ECO'd top, is not yet signed off.
+port-budget-table` now fails on any such miss. In `runs/quadrant_eco1_2.rst`
+the ECO's stages ran as make gives them, on a build equal to closing_2's,
+and the whole sign-off of `signoff/l3_quadrant_eco1.toml` gave **SIGNOFF
+PASS** on the ECO'd top, frozen check included (187 cells added, 4 resized,
+none moved, 405 nets rerouted), with every copy within its port budgets and
+every own check passing. A closing run of `make signoff` from an empty build
+folder with the ECO has not been run, so release 1.1 is not recorded and
+the table below keeps release 1.0's figures where it names closing_2. By the
+stage times of closing_2 and quadrant_eco1_2, that run takes about seven
+hours on a machine of 15 cores and 47 GB, since a whole run of the top needs 31 GB and the ECO's detailed route 25 GB,
+so the two whole runs of the top and the ECO go one after another.
 
 ## Targets and results
 
@@ -44,7 +49,7 @@ Each figure names the run that made it. The runs are recorded in `runs/`.
 | clock clk_core, quadrant | 1.000 ns, SS and FF, extracted | setup +60.0 ps at SS, hold +1.4 ps at FF, every mode; SIGNOFF PASS | closing_2 |
 | flat timing over both levels | met in func and shift, SS and FF | setup +15.4 ps (func SS), hold +1.4 ps (func FF) and +7.3 ps (shift FF) | `scripts/flat_timing.tcl` in closing_2 |
 | I/O budgets | ring 400 ps, L2 500 ps, register port 2.25 ns | top budgets and slice budgets per port group held by sign-off's port checks | closing_2 |
-| slice port budgets at each copy | every copy's outside delay within its group's budget, both modes, setup at SS and hold at FF | top as built: 9 of 224 beyond (6 functional, 3 shift), 1.8 to 11.9 ps in the functional mode; after ECO 1: 224 within, 2.5 ps the least room; not signed off | `make port-budget-table` in quadrant_eco1_1, on the ECO stage's netlist and extraction |
+| slice port budgets at each copy | every copy's outside delay within its group's budget, both modes, setup at SS and hold at FF | top as built: 9 of 224 beyond (6 functional, 3 shift), 1.8 to 11.9 ps in the functional mode; after ECO 1: 224 within, 2.5 ps the least room; ECO configuration SIGNOFF PASS, no closing run yet | `make port-budget-table` in quadrant_eco1_2, on the ECO configuration's whole run |
 | SLVT share | at most 35% of cells | slice 11.3%; top 13.5% | `scripts/slvt_share.tcl` in closing_2 |
 | flat skew over both levels | 100 ps | 53.9 ps at SS, 59.8 ps at FF | `scripts/clock_skew.tcl` on closing_2 |
 | insertion from the clock pin | 595 ps | 427.1 ps at SS | `scripts/clock_skew.tcl` on closing_2 |
@@ -95,7 +100,7 @@ minutes on 15 cores shared with a placement of the top, for commit e1ffac1.
 | `make slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-final`, `slice-views` | slice clock tree, global and detailed route, ECO, GDS and hand-off views; `SLICE_ECO=repair` buffers inputs and repairs timing on the routed slice, which the default `report` leaves as routed |
 | `make quadrant-synth`, `quadrant-floorplan`, `quadrant-pdn`, `quadrant-place`, `quadrant-cts`, `quadrant-route`, `quadrant-eco`, `quadrant-final`, `quadrant-views` | top stages and the top's hand-off views; `QUAD_ECO=report` passes the routed top on without its ECO |
 | `make quadrant-eco1`, `quadrant-eco1-views` | ECO 1 on the top's final database (`eco/boundary_timing.tcl`), in `build/l3_quadrant_eco1/` with its own database, GDS, picture and views |
-| `make signoff` | both levels and ECO 1 from a clean checkout to GDS, the whole sign-off of the slice, the top and the ECO'd top, and the own checks on the ECO'd top (hours) |
+| `make signoff` | both levels and ECO 1 from a clean checkout to GDS, the whole sign-off of the slice, the top and the ECO'd top, and the own checks on the ECO'd top; each step starts once the steps that it needs have passed (`flow/run_steps.sh`), in an order set by memory (hours) |
 | `make port-budgets` | the slice's port budgets, derived from both whole runs into `flow/l3_slice/port_budgets.tcl` |
 | `make port-budget-table` | the table of the slice's port budgets, port register latency and each copy's measured delays in both modes for the hand-off; fails when a copy's delay lies beyond its group's budget |
 | `make port-budget-table-released` | the same table for the top before ECO 1, which records its misses without failing on them |
