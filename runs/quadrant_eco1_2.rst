@@ -255,8 +255,9 @@ Memory
 ------
 
 Sampled every 20 s: the whole run of the top reached 31.0 GB of the
-machine's 47 GB (its own process holds 10.5 GB throughout, and the routing
-and drop checks 13 to 15 GB each while they run, in its first 40 minutes),
+machine's 47 GB (signoff's own process held 10.5 GB or more throughout, and
+one OpenROAD session 12 to 14 GB while the routing and drop checks ran, in
+its first 40 minutes),
 the ECO's detailed route 25.3 GB, and one flat timing session 2.6 GB. A
 whole run of the top beside the ECO's route, as ``make signoff`` at 1c65fcb
 would have started them, needs about 56 GB, and two whole runs of the top
@@ -293,6 +294,7 @@ step that needs it refused) and on three of the checks, not on the whole
 list.
 
 By closing_2's stage times and this run's (slice flow 6,065 s, top flow
-7,619 s, the ECO's stages about 3,000 s alone by estimate against 4,568 s here on a shared machine, the ECO'd top's whole run 3,870 s, the
-released top's 3,527 s and the released table 325 s), a closing run takes
-about 6.9 hours on a machine of this kind.
+7,619 s, the ECO's stages about 3,000 s alone by estimate against 4,568 s
+here on a shared machine, the ECO'd top's whole run 3,870 s, the released
+top's 3,527 s and the released table 325 s), a closing run takes about 6.9
+hours on a machine of this kind.
