@@ -173,3 +173,7 @@ fails = "bench:run/test=castout_set"
 [[fault]]
 patch = "tests/faults/r28_own_castout_nacked_behind_lookup.patch"
 fails = "bench:run/test=model_cases"
+
+[[fault]]
+patch = "tests/faults/r33_lost_once_before_clearing.patch"
+fails = "bench:run/test=snoop_storm"

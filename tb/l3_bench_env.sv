@@ -60,6 +60,7 @@ package l3_bench_pkg;
     longint t_place;
     bit presented;
     longint t_data;
+    int outside_nacks;
   endclass
 
   class l3_rxpkt;
@@ -177,6 +178,10 @@ package l3_bench_pkg;
     int wb_delay_max;
     int castout_flows[4];
     int rx_stall_cycles;
+    int wb_outside_nacks;
+    int filler_set;
+    l3_snoop fixed_cresp_snoop[$];
+    int fixed_cresp_delay[$];
 
     // sustained workload
     bit wl_on;
@@ -268,6 +273,7 @@ package l3_bench_pkg;
       wb_delay_min = 2;
       wb_delay_max = 10;
       hit_free_min = 1000;
+      filler_set = -1;
       clear_agents();
     endfunction
 
@@ -311,6 +317,8 @@ package l3_bench_pkg;
       presp_q.delete();
       castout_snoops.delete();
       cresp_q.delete();
+      fixed_cresp_snoop.delete();
+      fixed_cresp_delay.delete();
       flows.delete();
       wait_tag.delete();
       vwait.delete();
@@ -608,6 +616,12 @@ package l3_bench_pkg;
       return new_snoop(null, kind, line, src, delay);
     endfunction
 
+    // a combined response exactly cresp_delay cycles after the snoop, in place of the drawn one
+    function void fix_cresp(l3_snoop s, int cresp_delay);
+      fixed_cresp_snoop.push_back(s);
+      fixed_cresp_delay.push_back(cresp_delay);
+    endfunction
+
     function void junk_beat(bit other_quad);
       l3_rxpkt p = new();
       bit [3:0] dest;
@@ -773,6 +787,11 @@ package l3_bench_pkg;
 
       // outside agents
       s.remote_nack = (s.origin != OR_RAW) && rng.chance(remote_nack_pct);
+      if (flows.exists(s.flow_id))
+        if (flows[s.flow_id].outside_nacks > 0) begin
+          s.remote_nack = 1;
+          flows[s.flow_id].outside_nacks--;
+        end
       if (s.cluster_nack) begin
         s.remote_nack = 1;
         stat_cluster_nacks++;
@@ -911,6 +930,15 @@ package l3_bench_pkg;
 
     function void schedule_cresp(l3_snoop s);
       longint tc = s.ts + rng.range(cresp_min, cresp_max);
+      int fixed = -1;
+      foreach (fixed_cresp_snoop[i])
+        if (fixed_cresp_snoop[i] == s)
+          fixed = i;
+      if (fixed >= 0) begin
+        tc = s.ts + fixed_cresp_delay[fixed];
+        fixed_cresp_snoop.delete(fixed);
+        fixed_cresp_delay.delete(fixed);
+      end
       if (tc <= last_tc)
         tc = last_tc + 1;
       if (tc <= now)
@@ -1177,6 +1205,8 @@ package l3_bench_pkg;
         s = new();
         s.kind = K_READ;
         s.line = filler_base | 34'(rng.below(1 << 28) << 6) | 34'(rng.below(64));
+        if (filler_set >= 0)
+          s.line[5:0] = 6'(filler_set);
         s.src = {1'b0, 3'(rng.below(8)), 4'(node)};
         s.origin = OR_FILLER;
         s.flow_id = -1;
@@ -1408,6 +1438,7 @@ package l3_bench_pkg;
           active[w.line]--;
           begin
             l3_flow wb = new_flow(OR_CL_WB, dest[1:0], w.line);
+            wb.outside_nacks = wb_outside_nacks;
             void'(new_snoop(wb, K_WRITEBACK, w.line, {1'b0, 3'b0, dest}, rng.range(wb_delay_min, wb_delay_max)));
           end
         end

@@ -1068,6 +1068,104 @@ module l3_quadrant_tb;
     end
   endtask
 
+  // R33: slice k holds X in S, and a READ snoop of X takes a snoop entry. Cluster k's L2 READ of X
+  // loses its first cycle to a snoop, wins the next one under the lost-once rule and fails on that
+  // entry, so it has lost 2 lookups when the entry's release wakes it. A snoop comes in every
+  // cycle, so it loses once more and from the next cycle clears its way. Of the snoops in its first
+  // two clearing cycles those of its set are answered nack and the others are looked up, and the
+  // snoop of the third cycle is answered nack as the READ takes the slot. Every other snoop of the
+  // stream misses and is looked up. The stream mixes X's set and another set in a fixed pattern.
+  localparam int CLEAR_STREAM = 90;
+  localparam int CLEAR_CRESP = 40;
+  localparam int CLEAR_WAKE_LIMIT = 20;
+  int clear_cycles_in_set;
+  int clear_cycles_other;
+  task automatic clearing_after_lost_once(int k);
+    int set = 50 + k;
+    int other = 58 + k;
+    bit [33:0] x = line_at(5400 + k, set);
+    l3_flow holder;
+    l3_flow read;
+    l3_snoop stream[CLEAR_STREAM];
+    bit in_set[CLEAR_STREAM];
+    bit nacked[CLEAR_STREAM];
+    bit expected[CLEAR_STREAM];
+    int won = -1;
+    int slot = -1;
+    string seen = "";
+    string wanted = "";
+    keep(k, x, ST_S);
+    wait_idle(3000, "snoop_storm clearing setup");
+    env.cresp_min = CLEAR_CRESP;
+    env.cresp_max = CLEAR_CRESP;
+    holder = env.rem_read(x, 0, 1);
+    for (int i = 0; i < CLEAR_STREAM; i++) begin
+      in_set[i] = ((5 * i + 3 * k) % 7) < 3;
+      stream[i] = env.raw_snoop(K_READ, line_at(5500 + 128 * k + i, in_set[i] ? set : other), remote_src(i), 2 + i);
+    end
+    read = env.cl_read(k, x, 0);
+    read.l2_not_before = env.now + 12;
+    wait_idle(3000, "snoop_storm clearing after a lost-once win");
+    env.cresp_min = CRESP_MIN;
+    env.cresp_max = 20;
+
+    if (read.req == null || !read.done || !read.expect_fill || holder.snoop == null) begin
+      env.error($sformatf("snoop_storm: L2 READ of line %h behind a snoop entry of its line in slice %0d got no FILL",
+                          x, k));
+      return;
+    end
+    foreach (stream[i]) begin
+      nacked[i] = stream[i].observed && stream[i].answer[1];
+      expected[i] = 0;
+      if (stream[i].ts == read.t_accept + 1 - k)
+        won = i;
+      if (nacked[i])
+        slot = i;
+    end
+    if (won < 0 || holder.snoop.answer != A_ACK || stream[0].ts < holder.snoop.ts) begin
+      env.error($sformatf("bench: clearing case in slice %0d not built, READ taken at t=%0d, stream from t=%0d, entry snoop answered %s",
+                          k, read.t_accept, stream[0].ts, answer_name(holder.snoop.answer)));
+      return;
+    end
+
+    // The READ loses its first cycle to stream[won - 1]
+    expected[won] = 1;
+    if (slot < won + 4 || slot + 4 >= CLEAR_STREAM || stream[slot].ts < holder.snoop.tc
+        || stream[slot].ts > holder.snoop.tc + CLEAR_WAKE_LIMIT) begin
+      env.error($sformatf("snoop_storm: L2 READ of line %h in slice %0d, woken by the release of its line's entry at t=%0d, took its slot with the snoop of t=%0d",
+                          x, k, holder.snoop.tc, slot < 0 ? -1 : stream[slot].ts));
+      return;
+    end
+    expected[slot] = 1;
+    expected[slot - 1] = in_set[slot - 1];
+    expected[slot - 2] = in_set[slot - 2];
+    if (in_set[slot - 1])
+      clear_cycles_in_set++;
+    else
+      clear_cycles_other++;
+    if (in_set[slot - 2])
+      clear_cycles_in_set++;
+    else
+      clear_cycles_other++;
+
+    for (int i = won - 2; i <= slot + 2; i++) begin
+      seen = {seen, nacked[i] ? "N" : (in_set[i] ? "s" : "o")};
+      wanted = {wanted, expected[i] ? "N" : (in_set[i] ? "s" : "o")};
+    end
+    foreach (stream[i])
+      if (nacked[i] != expected[i]) begin
+        env.error($sformatf("snoop_storm: clearing in slice %0d after a lost-once win, snoop of t=%0d (set %0d) answered %s; answers from t=%0d seen %s, specified %s (N nack, s and o looked up in the READ's set and another)",
+                            k, stream[i].ts, in_set[i] ? set : other, answer_name(stream[i].answer),
+                            stream[won - 2].ts, seen, wanted));
+        break;
+      end
+    if (read.t_data != stream[slot].ts + 13 + k)
+      env.error($sformatf("snoop_storm: L2 READ of line %h in slice %0d took the slot with the snoop of t=%0d, first FILL beat at t=%0d, expected t=%0d",
+                          x, k, stream[slot].ts, read.t_data, stream[slot].ts + 13 + k));
+    $display("STAT snoop_storm: slice %0d, L2 READ lost to the snoop of t=%0d, entry released at t=%0d, slot with the snoop of t=%0d, answers %s",
+             k, stream[won - 1].ts, holder.snoop.tc, stream[slot].ts, seen);
+  endtask
+
   // R6, R9: a snoop every cycle with L2 traffic, progress and the hit bound
   task automatic test_snoop_storm();
     setup(0);
@@ -1107,6 +1205,11 @@ module l3_quadrant_tb;
       read_gives_way_once(k, 0);
     end
     read_behind_snoop_stream();
+    for (int k = 0; k < 4; k++)
+      clearing_after_lost_once(k);
+    if (clear_cycles_in_set == 0 || clear_cycles_other == 0)
+      env.error($sformatf("bench: clearing cycles met %0d snoops of the READ's set and %0d of another, both kinds needed",
+                          clear_cycles_in_set, clear_cycles_other));
   endtask
 
   // R5, R7: core reset alone in mid-traffic, then traffic in the first cycle after it
