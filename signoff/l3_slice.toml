@@ -177,3 +177,7 @@ fails = "bench:run/test=model_cases"
 [[fault]]
 patch = "tests/faults/r33_lost_once_before_clearing.patch"
 fails = "bench:run/test=snoop_storm"
+
+[[fault]]
+patch = "tests/faults/r29_clearing_nacks_line_only.patch"
+fails = "bench:run/test=castout_set"

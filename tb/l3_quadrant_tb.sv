@@ -693,6 +693,92 @@ module l3_quadrant_tb;
       set_ctrl(k, 0, 32);
   endtask
 
+  // R29: slice k holds V0 to V7 in S in every way of set 58. READ snoops of all eight take snoop
+  // entries, and a READ snoop of V3 follows in every cycle, nacked while V3 has an entry. Castout C
+  // of the set finds every way held and waits for a freed entry. A READ hit of another set is
+  // released first, so C has lost 3 lookups and waits before V3's entry is released, well ahead of
+  // the other seven. That release wakes C, whose clearing nacks the READ snoops of V3, so no snoop
+  // takes the way back and C takes it. No READ of V3 may be acked, C must be placed while the
+  // stream lasts, V3 alone leaves the set, and C's line reads back.
+  localparam int WAY_SET = 58;
+  localparam int WAY_CONTESTED = 3;
+  localparam int WAY_STREAM = 160;
+  task automatic castout_keeps_freed_way(int k);
+    bit [33:0] v[8];
+    bit [33:0] h = line_at(5300 + 16 * k, WAY_SET + 1);
+    bit [33:0] l = line_at(5308 + 16 * k, WAY_SET);
+    l3_snoop warm;
+    l3_snoop first;
+    l3_snoop stream[WAY_STREAM];
+    l3_snoop after[8];
+    l3_flow castout;
+    l3_flow read;
+    int acked = 0;
+    for (int i = 0; i < 8; i++) begin
+      v[i] = line_at(5200 + 16 * k + i, WAY_SET);
+      keep(k, v[i], ST_S);
+    end
+    keep(k, h, ST_S);
+    wait_idle(4000, "castout_set freed way setup");
+    for (int i = 0; i < 8; i++)
+      if (!env.model.present_must(k, v[i])) begin
+        env.error($sformatf("bench: line %h not held in set %0d of slice %0d", v[i], WAY_SET, k));
+        return;
+      end
+
+    // held ways and the stream
+    env.cresp_min = CRESP_MAX;
+    env.cresp_max = CRESP_MAX;
+    warm = env.raw_snoop(K_READ, h, remote_src(0), 1);
+    env.fix_cresp(warm, 21);
+    first = env.raw_snoop(K_READ, v[WAY_CONTESTED], remote_src(1), 2);
+    env.fix_cresp(first, 32);
+    for (int i = 0, n = 0; i < 8; i++)
+      if (i != WAY_CONTESTED) begin
+        void'(env.raw_snoop(K_READ, v[i], remote_src(2 + n), 3 + n));
+        n++;
+      end
+    for (int i = 0; i < WAY_STREAM; i++)
+      stream[i] = env.raw_snoop(K_READ, v[WAY_CONTESTED], remote_src(i), 10 + i);
+    env.give_l2(k, l, ST_M);
+    castout = env.cl_castout(k, l, 40);
+    castout.l2_not_before = env.now + 13 + k;
+    wait_idle(6000, "castout_set castout behind a freed way");
+    env.cresp_min = CRESP_MIN;
+    env.cresp_max = 20;
+
+    if (!first.observed || first.answer != A_ACK || !warm.observed || warm.answer != A_ACK
+        || castout.t_accept < first.ts + 9 + k) begin
+      env.error($sformatf("bench: freed way case in slice %0d not built, castout taken at t=%0d, READ of V3 at t=%0d answered %s",
+                          k, castout.t_accept, first.ts, answer_name(first.answer)));
+      return;
+    end
+    foreach (stream[i])
+      if (stream[i].observed && stream[i].answer[2])
+        acked++;
+    if (acked > 0)
+      env.error($sformatf("castout_set: %0d READ snoops of line %h acked in slice %0d after its entry was released at t=%0d, so a snoop took the way that castout %h waited for",
+                          acked, v[WAY_CONTESTED], k, first.tc, l));
+    if (!castout.done || castout.t_place == 0 || castout.t_place > stream[WAY_STREAM - 1].ts)
+      env.error($sformatf("castout_set: castout of line %h into a set of held ways in slice %0d not placed while READ snoops of line %h came in every cycle (placed at t=%0d, stream until t=%0d)",
+                          l, k, v[WAY_CONTESTED], castout.t_place, stream[WAY_STREAM - 1].ts));
+    else
+      $display("STAT castout_set: slice %0d, entry of line %h released at t=%0d, castout of line %h placed at t=%0d",
+               k, v[WAY_CONTESTED], first.tc, l, castout.t_place);
+
+    // read back
+    for (int i = 0; i < 8; i++)
+      after[i] = env.raw_snoop(K_READ, v[i], remote_src(i), 1 + 4 * i);
+    read = env.cl_read(k, l, 0);
+    wait_idle(3000, "castout_set freed way read back");
+    foreach (after[i])
+      if (!after[i].observed || after[i].answer != ((i == WAY_CONTESTED) ? A_NONE : A_ACK))
+        env.error($sformatf("castout_set: READ of line %h in set %0d of slice %0d after the castout answered %s, expected %s",
+                            v[i], WAY_SET, k, answer_name(after[i].answer), (i == WAY_CONTESTED) ? "none" : "ack"));
+    if (!read.done || !read.expect_fill)
+      env.error($sformatf("castout_set: L2 read of line %h placed into a freed way of slice %0d got no FILL", l, k));
+  endtask
+
   // R3, S1, S4, S5: castouts meeting on one set, victims, a full tracker
   task automatic test_castout_set();
     bit [33:0] lines[$];
@@ -893,6 +979,11 @@ module l3_quadrant_tb;
     wait_idle(4000, "castout_set castouts beyond the L2 share in two slices");
     castouts_one_set_all_clusters();
     castouts_one_set_accepting(54, 2600);
+    for (int k = 0; k < 4; k++)
+      set_ctrl(k, 0, 32);
+    cycles(220);
+    for (int k = 0; k < 4; k++)
+      castout_keeps_freed_way(k);
   endtask
 
   // R4: the castout data waits at the ring_rx sender while an L2 read of the kept line comes 10
