@@ -181,3 +181,7 @@ fails = "bench:run/test=snoop_storm"
 [[fault]]
 patch = "tests/faults/r29_clearing_nacks_line_only.patch"
 fails = "bench:run/test=castout_set"
+
+[[fault]]
+patch = "tests/faults/r31_clearing_keeps_out_own_snoops.patch"
+fails = "bench:run/test=castout_set"

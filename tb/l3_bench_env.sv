@@ -180,6 +180,8 @@ package l3_bench_pkg;
     int rx_stall_cycles;
     int wb_outside_nacks;
     int filler_set;
+    bit log_snoops;
+    l3_snoop snoop_log[$];
     l3_snoop fixed_cresp_snoop[$];
     int fixed_cresp_delay[$];
 
@@ -1223,6 +1225,8 @@ package l3_bench_pkg;
           s.occupancy[k] = model.occupancy(k, s.line[5:0]);
       end
       presp_q.push_back(s);
+      if (log_snoops)
+        snoop_log.push_back(s);
       if (is_castout(s.kind)) begin
         castout_snoops.push_back(s);
         while (castout_snoops[0].ts < now - 64)

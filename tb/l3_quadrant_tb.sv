@@ -779,6 +779,226 @@ module l3_quadrant_tb;
       env.error($sformatf("castout_set: L2 read of line %h placed into a freed way of slice %0d got no FILL", l, k));
   endtask
 
+  // R31: castout b of cluster k waits for the castout entry of castout a in a set of dirty lines,
+  // and READ hits of another set release entries that wake it. Filler READs of b's set come in
+  // every free cycle, so each clearing shows as nacks. Outside agents nack a's ring castout and
+  // then the WRITEBACK of a's victim several times, and each retry is timed by a release so that
+  // it reaches the slice in a clearing's third cycle. Such a snoop must be looked up and answered
+  // from its entry, and the next snoop is nacked as b takes the slot. a's data waits at the ring_rx
+  // sender meanwhile, so b waits until it is released, and b's ring castout sent WAKE_BOUND cycles
+  // after a's last CO_DATA beat must find b's castout entry.
+  localparam int WAKE_CRESP = 14;
+  localparam int WAKE_RETRY = 24;
+  localparam int WAKE_CASTOUT_NACKS = 6;
+  localparam int WAKE_WB_NACKS = 5;
+  localparam int WAKE_BOUND = 16;
+  localparam int WAKE_LIMIT = 3000;
+  int aligned_total;
+
+  function automatic l3_snoop logged_at(longint ts);
+    foreach (env.snoop_log[i])
+      if (env.snoop_log[i].ts == ts)
+        return env.snoop_log[i];
+    return null;
+  endfunction
+
+  function automatic bit filler_nacked(longint ts, output bit nacked);
+    l3_snoop s = logged_at(ts);
+    nacked = 0;
+    if (s == null)
+      return 0;
+    if (s.origin != OR_FILLER || !s.observed)
+      return 0;
+    nacked = s.answer[1];
+    return 1;
+  endfunction
+
+  task automatic own_snoops_pass_clearings(int k);
+    int set = -1;
+    int other;
+    bit [33:0] dirty[8];
+    bit [33:0] event_lines[6];
+    bit [33:0] a;
+    bit [33:0] b;
+    int next_event = 0;
+    l3_flow first;
+    l3_flow second;
+    l3_flow writeback = null;
+    l3_snoop warm;
+    l3_snoop attempts[$];
+    l3_snoop aligned[$];
+    l3_snoop pending = null;
+    l3_snoop late;
+    longint run_start = -1;
+    longint last_beat;
+    int clear_offset;
+    int waited = 0;
+
+    for (int candidate = 63; candidate >= 0 && set < 0; candidate--)
+      if (env.model.occupancy(k, 6'(candidate)) == 0 && env.model.occupancy(k, 6'(candidate ^ 32)) < 2)
+        set = candidate;
+    if (set < 0) begin
+      env.error($sformatf("bench: no empty set in slice %0d for the own snoop case", k));
+      return;
+    end
+    other = set ^ 32;
+    for (int i = 0; i < 8; i++) begin
+      dirty[i] = line_at(5600 + 32 * k + i, set);
+      keep(k, dirty[i], ST_M);
+    end
+    for (int i = 0; i < 6; i++) begin
+      event_lines[i] = line_at(5610 + 32 * k + i, other);
+      keep(k, event_lines[i], ST_S);
+    end
+    wait_idle(6000, "castout_set own snoops setup");
+    for (int i = 0; i < 8; i++)
+      if (!env.model.present_must(k, dirty[i])) begin
+        env.error($sformatf("bench: line %h not held in set %0d of slice %0d", dirty[i], set, k));
+        return;
+      end
+    for (int i = 0; i < 6; i++)
+      if (!env.model.present_must(k, event_lines[i])) begin
+        env.error($sformatf("bench: line %h not held in set %0d of slice %0d", event_lines[i], other, k));
+        return;
+      end
+
+    // castouts a and b with fillers of their set
+    a = line_at(5620 + 32 * k, set);
+    b = line_at(5621 + 32 * k, set);
+    env.give_l2(k, a, ST_M);
+    env.give_l2(k, b, ST_M);
+    env.cresp_min = WAKE_CRESP;
+    env.cresp_max = WAKE_CRESP;
+    env.retry_min = WAKE_RETRY;
+    env.retry_max = WAKE_RETRY;
+    env.wb_outside_nacks = WAKE_WB_NACKS;
+    env.snoop_log.delete();
+    env.log_snoops = 1;
+    env.filler_set = set;
+    env.filler_on = 1;
+    env.rx_hold = 1;
+    first = env.cl_castout(k, a, 150);
+    first.outside_nacks = WAKE_CASTOUT_NACKS;
+    second = env.cl_castout(k, b, WAKE_LIMIT);
+
+    // Two releases get b to 3 lost lookups, and the second gives the offset of a clearing
+    cycles(30);
+    void'(env.raw_snoop(K_READ, event_lines[next_event++], remote_src(0), 1));
+    cycles(40);
+    warm = env.raw_snoop(K_READ, event_lines[next_event++], remote_src(1), 1);
+    cycles(50);
+    for (longint t = warm.tc; t < warm.tc + 20 && run_start < 0; t++) begin
+      bit n0, n1, n2, n3;
+      if (filler_nacked(t - 1, n0) && filler_nacked(t, n1) && filler_nacked(t + 1, n2) && filler_nacked(t + 2, n3))
+        if (!n0 && n1 && n2 && n3)
+          run_start = t;
+    end
+    if (run_start < 0 || second.req == null || first.req == null) begin
+      env.error($sformatf("bench: no clearing of castout %h in slice %0d seen after the release at t=%0d", b, k,
+                          warm.tc));
+      env.filler_on = 0;
+      env.rx_hold = 0;
+      env.log_snoops = 0;
+      env.filler_set = -1;
+      wait_idle(6000, "castout_set own snoops abandoned");
+      return;
+    end
+    clear_offset = int'(run_start - warm.tc);
+
+    // Each retry of a's ring castout, then of its victim's WRITEBACK, gets a release timed so that
+    // the retry reaches the slice in the third cycle of the clearing that follows.
+    while (waited < WAKE_LIMIT && !(first.done && writeback != null && writeback.done)) begin
+      l3_flow owner;
+      cycles(1);
+      waited++;
+      if (writeback == null && first.done)
+        foreach (env.flows[id])
+          if (env.flows[id].origin == OR_CL_WB && env.flows[id].agent == k) begin
+            writeback = env.flows[id];
+            env.wb_outside_nacks = 0;
+          end
+      owner = (writeback != null) ? writeback : first;
+      if (owner.snoop != null && owner.snoop != pending && !owner.done) begin
+        if (pending != null)
+          attempts.push_back(pending);
+        pending = owner.snoop;
+        if (owner.attempts > 0) begin
+          longint arrival = pending.not_before;
+          longint release_ts = arrival - 2 - clear_offset - WAKE_CRESP;
+          if (release_ts > env.now + 2) begin
+            void'(env.raw_snoop(K_READ, event_lines[next_event % 6], remote_src(next_event), int'(release_ts - env.now)));
+            next_event++;
+            aligned.push_back(pending);
+          end
+        end
+      end
+    end
+    if (pending != null)
+      attempts.push_back(pending);
+
+    // a's data, then b
+    env.rx_hold = 0;
+    waited = 0;
+    do begin
+      bit held = 0;
+      cycles(1);
+      waited++;
+      foreach (env.rx_q[i])
+        if (env.rx_q[i].slice == k)
+          held = 1;
+      if (!held)
+        break;
+    end while (waited < 400);
+    last_beat = env.last_rx_to[k];
+    late = second.snoop;
+    if (late != null && late.ts == 0)
+      late.not_before = last_beat + WAKE_BOUND;
+    cycles(WAKE_BOUND + 20);
+    env.filler_on = 0;
+    env.log_snoops = 0;
+    env.filler_set = -1;
+    wait_idle(6000, "castout_set own snoops in clearings");
+    env.cresp_min = CRESP_MIN;
+    env.cresp_max = 20;
+    env.retry_min = 2;
+    env.retry_max = 12;
+    env.wb_outside_nacks = 0;
+
+    // checks
+    if (!first.done || writeback == null || !writeback.done || !second.done)
+      env.error($sformatf("castout_set: own castouts %h and %h and the write-back of a's victim in slice %0d not complete",
+                          a, b, k));
+    foreach (attempts[i])
+      if (!attempts[i].observed || attempts[i].answer[1])
+        env.error($sformatf("castout_set: own %s of line %h from cluster %0d at t=%0d answered %s in slice %0d, while castout %h cleared its way",
+                            kind_name(attempts[i].kind), attempts[i].line, k, attempts[i].ts,
+                            answer_name(attempts[i].answer), k, b));
+    foreach (aligned[i]) begin
+      bit n[5];
+      bit fillers = 1;
+      string seen = "";
+      longint x = aligned[i].ts;
+      for (int j = 0; j < 5; j++)
+        if (j != 3 && !filler_nacked(x - 3 + j, n[j]))
+          fillers = 0;
+      for (int j = 0; j < 5; j++)
+        seen = {seen, (j == 3) ? (aligned[i].answer[1] ? "X" : "O") : (n[j] ? "N" : "s")};
+      if (!fillers)
+        env.error($sformatf("bench: own snoop of t=%0d in slice %0d not among fillers", x, k));
+      else if (n[0] || !n[1] || !n[2] || aligned[i].answer[1] || !n[4])
+        env.error($sformatf("castout_set: own %s of line %h at t=%0d in slice %0d, timed for a clearing's third cycle, answers from t=%0d seen %s, specified sNNON (N nack, s looked up, O own snoop answered from its entry)",
+                            kind_name(aligned[i].kind), aligned[i].line, x, k, x - 3, seen));
+      else
+        aligned_total++;
+    end
+    if (late == null || !late.observed || late.answer[1])
+      env.error($sformatf("castout_set: ring castout of line %h at t=%0d, %0d cycles after the last CO_DATA beat of castout %h at t=%0d, answered %s in slice %0d, expected its castout entry",
+                          b, late == null ? -1 : late.ts, WAKE_BOUND, a, last_beat,
+                          late == null ? "nothing" : answer_name(late.answer), k));
+    $display("STAT castout_set: slice %0d, clearing %0d cycles after a release at the top pins, %0d own snoops in clearings, %0d timed for the third cycle, ring castout of b at t=%0d after a's last beat at t=%0d",
+             k, clear_offset, attempts.size(), aligned.size(), late == null ? -1 : late.ts, last_beat);
+  endtask
+
   // R3, S1, S4, S5: castouts meeting on one set, victims, a full tracker
   task automatic test_castout_set();
     bit [33:0] lines[$];
@@ -984,6 +1204,10 @@ module l3_quadrant_tb;
     cycles(220);
     for (int k = 0; k < 4; k++)
       castout_keeps_freed_way(k);
+    for (int k = 0; k < 4; k++)
+      own_snoops_pass_clearings(k);
+    if (aligned_total == 0)
+      env.error("bench: no own castout or WRITEBACK snoop met a clearing's third cycle");
   endtask
 
   // R4: the castout data waits at the ring_rx sender while an L2 read of the kept line comes 10
