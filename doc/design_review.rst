@@ -431,7 +431,15 @@ on it.
        those of its line, so its lookup meets no lookup of its set and a
        way freed by the event is still free.
      - castout_set (an L2 hit meets the 8-cycle bound while 28 READ hits want
-       snoop entries). The castout that loses a way to a snoop is not run.
+       snoop entries). castout_set also holds every way of a set with snoop
+       entries in each slice, sends a READ snoop of one of those lines in
+       every cycle, and lets a castout of the set wait for an entry. Another
+       set's entry is released first, and the contested line's entry well
+       ahead of the other seven. The run asserts that no READ of that line is
+       acked after its entry's release, that the castout is placed while the
+       READ snoops last, that only the contested line leaves the set, and
+       that the castout's line reads back. Fault r29_clearing_nacks_line_only
+       fails castout_set.
    * - R30
      - The 18-cycle bound was stated for any snoops, and the 8-cycle bound
        for a read that lost one cycle of arbitration. A READ snoop of the
@@ -466,8 +474,17 @@ on it.
      - castout_set, in each slice (a castout that waits for a freed entry
        nacks no snoop when the castout ahead of it writes its tag at PLACE),
        and credits (a READ that waits for a miss notice behind a stalled
-       ring_tx nacks no snoop while UPGRADEs free entries). No run aligns an
-       own castout's retries with the wakes.
+       ring_tx nacks no snoop while UPGRADEs free entries). castout_set also
+       lets a castout wait for the castout entry ahead of it in each slice,
+       while outside agents nack the ring castout of the first castout and
+       then the WRITEBACK of its victim. Each retry gets a release of another
+       set's entry timed so that the retry reaches the slice in the third
+       cycle of the clearing that follows. The run asserts that none of these
+       own snoops is nacked, that each timed one is looked up and the next
+       snoop nacked as the waiting castout takes the slot, and that the
+       waiting castout's ring castout 16 cycles after the last CO_DATA beat
+       ahead of it finds its castout entry. Fault
+       r31_clearing_keeps_out_own_snoops fails castout_set.
    * - R32
      - The R26 rule blocked a line read for a ready castout beat of either
        bank. With slice 0 taking accepted castouts at the link rate while
@@ -488,8 +505,14 @@ on it.
      - low
      - From the cycle after the count reaches 3, the clearing takes the
        place of the lost-once rule and of giving way.
-     - none. snoop_storm passes through that cycle, but does not check which
-       snoop is answered nack.
+     - snoop_storm, in each slice. An L2 READ fails on a snoop entry of its
+       line after a lost-once win, and that entry's release wakes it into a
+       snoop in every cycle, which mixes the READ's set and another set. The
+       run asserts that exactly the snoop of the lost-once win, the snoops of
+       the READ's set in the two clearing cycles and the snoop of the third
+       cycle are answered nack, and that the first FILL beat follows the third
+       cycle by the hit latency. Fault r33_lost_once_before_clearing fails
+       snoop_storm.
    * - R34
      - The row "two castouts to one set" said that a foreign castout of the
        set is answered none while an own castout waits. Rule 7 answers a

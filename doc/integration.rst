@@ -820,12 +820,3 @@ spine's clock window, both of which the flat skew over both levels serves.
    * - SRAM views
      - typical corner only and no layout, so power, drop and SRAM timing
        are estimates
-   * - review R29
-     - the case of a castout that loses a way to a snoop is not run by the
-       bench
-   * - review R31
-     - no bench run aligns an own castout's retries with the wakes of a
-       waiting request
-   * - review R33
-     - no bench run checks which snoop is answered nack in the cycle where a
-       clearing takes the place of the lost-once rule

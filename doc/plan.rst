@@ -822,14 +822,17 @@ dut.u_slice0 of the same bench. These are its twelve runs, each started as
      - castouts meeting on one set: a castout behind its set's castout
        entry, accept entries, the pseudo-LRU victim, a set full of dirty
        lines with its notices and write-backs, a full tracker, the L2 share
-       of the tracker, and 8 castouts per cluster from four clusters to one
-       set
+       of the tracker, 8 castouts per cluster from four clusters to one
+       set, a castout that waits for a way under READ snoops of that way's
+       line, and own castout and write-back retries in a clearing's third
+       cycle
    * - castout_read
      - L2 reads of a castout's line at PLACE, at acceptance and one cycle
        after its last CO_DATA beat, under read load
    * - snoop_storm
      - a snoop every cycle together with L2 and ring traffic, asserting
-       progress and the hit bound
+       progress and the hit bound, and the snoops that a clearing answers
+       nack after a lost-once win
    * - core_reset
      - core_rst_n alone in mid-traffic and during a register access,
        released between clock edges, then a snoop, more L2 requests than the
