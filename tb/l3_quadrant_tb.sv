@@ -791,6 +791,8 @@ module l3_quadrant_tb;
   localparam int WAKE_RETRY = 24;
   localparam int WAKE_CASTOUT_NACKS = 6;
   localparam int WAKE_WB_NACKS = 5;
+  // The specification states no latency from the last CO_DATA beat to the freed entry or from a
+  // release to the first ask, so WAKE_BOUND allows 16 cycles for both, the clearing and b's lookup.
   localparam int WAKE_BOUND = 16;
   localparam int WAKE_LIMIT = 3000;
   int aligned_total;
@@ -1392,6 +1394,8 @@ module l3_quadrant_tb;
   // stream misses and is looked up. The stream mixes X's set and another set in a fixed pattern.
   localparam int CLEAR_STREAM = 90;
   localparam int CLEAR_CRESP = 40;
+  // No latency from a release to the woken request's first ask is specified, so the bench allows
+  // CLEAR_WAKE_LIMIT cycles from the combined response at the top pins to the third cycle's snoop.
   localparam int CLEAR_WAKE_LIMIT = 20;
   int clear_cycles_in_set;
   int clear_cycles_other;
