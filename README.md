@@ -70,8 +70,9 @@ Each figure names the run that made it. The runs are recorded in `runs/`.
 | scan shift | every chain | 8 of 8 slice chains; 36 of 36 quadrant chains | `scripts/scan_shift.sh` in closing_2 |
 | protocol models | no error, within five minutes | message model 3.6 M states in 239 s, tag pipeline model 0.26 M states in 67 s (safety and liveness) | `make model` at b6f0105 |
 
-The faults of R29, R31 and R33 were added after closing_2. Each of them fails
-its bench run on a patched copy of the RTL, but no sign-off run has included
+The faults of R29, R31 and R33 were added after closing_2. `signoff run
+signoff/l3_slice.toml --only faults` at 8e7fdc9 gave 22 of 22 faults failing
+their bench runs, these three included. No whole sign-off run has included
 them yet (`doc/design_review.rst`).
 
 ## Tools
