@@ -349,3 +349,13 @@ the run did not reach the stage that gives the figure.
      - none
      - 0
      - 187 cells added, 4 resized, 405 nets rerouted; 4.9% hold buffers
+   * - `closing_3 <closing_3.rst>`__
+     - 6c4d21a
+     - both
+     - ``make signoff`` from a clean checkout with ECO 1, every step passed (SIGNOFF PASS for l3_slice, l3_quadrant and l3_quadrant_eco1), port budget check 224 of 224 within, release runs and ``make handoff``; release 1.1
+     - +67.5
+     - 0.0
+     - +2.6
+     - none
+     - 0
+     - 21 cells added, 4 resized, 50 nets rerouted; 4.89% hold buffers, 36,485 cells; slice as slice_route_7
