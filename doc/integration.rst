@@ -12,15 +12,17 @@ M1 to M7 and carries its supply mesh on M8 and M9. The design is specified in
 "Ersekujvar-L3 quadrant", and its ports and protocol in "Ersekujvar-L3
 quadrant interface".
 
-The figures below come from the closing run, closing_2: ``make signoff``
-from a clean checkout of commit 23bfbb8 with an empty build folder, which
-built both levels from synthesis to GDS and their views, ran the whole
-sign-off of each and the project's own checks, and gave SIGNOFF PASS at both
-levels in the func and shift modes. Release 1.0 is that build, with
-``signoff run --release`` on its databases. The run records are in runs/,
-and open items are listed at the end. Every figure that depends on the SRAM
-views is an estimate, because the kit's SRAM views are abstracts with a
-typical corner only.
+The figures below come from the closing run, closing_3: ``make signoff``
+from a clean checkout of commit 6c4d21a with an empty build folder, which
+built both levels from synthesis to GDS and their views, ran ECO 1 on the
+top's routed database, ran the whole sign-off of the slice, of the top as its
+flow builds it and of the ECO'd top, and ran the project's own checks on the
+ECO'd top. It gave SIGNOFF PASS for all three in the func and shift modes.
+Release 1.1 is that build: the slice of release 1.0 and the top with ECO 1,
+with ``signoff run --release`` on the slice's and the ECO'd top's databases.
+The run records are in runs/, and open items are listed at the end. Every
+figure that depends on the SRAM views is an estimate, because the kit's SRAM
+views are abstracts with a typical corner only.
 
 Hand-off views
 ==============
@@ -28,9 +30,9 @@ Hand-off views
 ``make handoff`` copies the views of both levels into
 ``build/handoff/l3_quadrant`` and ``build/handoff/l3_slice``. The netlists
 and SPEFs are those that the whole sign-off runs wrote and judged. The views
-of release 1.0 were written by it in the closing run's checkout, as listed in
-runs/closing_2.rst. The top's views now come from ECO 1's build folder and
-from the whole run of its configuration (see "ECO 1 on the top").
+of release 1.1 were written by it in the closing run's checkout, as listed in
+runs/closing_3.rst. The top's views come from ECO 1's build folder and from
+the whole run of its configuration (see "ECO 1 on the top").
 
 .. list-table::
    :header-rows: 1
@@ -326,16 +328,16 @@ figure after routing, with extracted parasitics.
      - FF
    * - insertion from the clk_core pin
      - 595 ps
-     - 427.1 ps
+     - 425.0 ps
      - 321.1 ps
    * - skew over every clk_core sink
      - 100 ps
-     - 53.9 ps
-     - 59.8 ps
+     - 52.0 ps
+     - 59.9 ps
    * - clock at the slice pins, u_slice0 to u_slice3
      -
-     - 193.0 to 198.3 ps
-     - 145.0 to 149.9 ps
+     - 192.9 to 198.3 ps
+     - 144.9 to 149.8 ps
 
 The first two rows come from ``make check-clock-skew`` on the closing run's
 whole-run netlists and extractions, one session a corner. By instance the
@@ -350,12 +352,12 @@ sinks came as follows:
      - Latency at FF
    * - spine
      - 9,683
-     - 373.2 to 427.1 ps
-     - 261.4 to 302.7 ps
+     - 373.0 to 425.0 ps
+     - 261.3 to 302.4 ps
    * - u_slice0
      - 5,150
-     - 378.4 to 419.4 ps
-     - 274.7 to 320.9 ps
+     - 378.6 to 419.5 ps
+     - 274.8 to 321.0 ps
    * - u_slice1
      - 5,150
      - 378.9 to 419.9 ps
@@ -366,16 +368,16 @@ sinks came as follows:
      - 271.7 to 317.9 ps
    * - u_slice3
      - 5,150
-     - 373.4 to 414.4 ps
-     - 270.0 to 316.2 ps
+     - 373.3 to 414.3 ps
+     - 269.8 to 316.0 ps
 
-At SS the earliest sink is a ring station's dout register and the latest a
-ring station's cresp register, both aimed at their port group's latency in
-the slice. At FF the slices' SRAM clock pins come last, since a slice's tree
-loses a smaller share of its delay from SS to FF (about 23% from its pin)
-than the spine's tree (about 29% from the clock pin). The
-spine's sinks spread over 53.9 ps at SS, more than the plan's 40 ps window,
-which stays open (see "Open items").
+At SS the earliest sink is a ring station's dout register, aimed at its port
+group's latency in the slice, and the latest an L2 link's pin register. At
+FF the slices' SRAM clock pins come last, since a slice's tree loses a
+smaller share of its delay from SS to FF (about 23% from its pin) than the
+spine's tree (about 29% from the clock pin). The spine's sinks spread over
+52.0 ps at SS, more than the plan's 40 ps window, which stays open (see
+"Open items").
 
 Every port budget of the quadrant counts from the mean arrival at its
 registers, so an outside register clocked in step with them sees the budgets
@@ -593,9 +595,10 @@ views. For every group it gives the port register latency inside the slice at
 SS and FF (least, mean and most, from the slice views' latency files), the
 outside and inside budgets, and for each of u_slice0 to u_slice3 the
 measured outside delay and the flat slack at setup (SS) and hold (FF). The
-closing run's table, from the whole runs of both levels, gives the least flat
-slack of each copy's boundary groups, with the group's measured outside delay
-(setup at SS, hold at FF, functional mode, scan_en left out):
+closing run's table, from the whole runs of the slice and the ECO'd top,
+gives the least flat slack of each copy's boundary groups, with the group's
+measured outside delay (setup at SS, hold at FF, functional mode, scan_en
+left out):
 
 .. list-table::
    :header-rows: 1
@@ -604,41 +607,36 @@ slack of each copy's boundary groups, with the group's measured outside delay
      - Least setup slack
      - Least hold slack
    * - u_slice0
-     - 339.4 ps, scan outputs (outside 387.4 ps)
-     - 6.8 ps, dout outputs (outside -41.2 ps)
+     - 339.2 ps, scan outputs (outside 397.9 ps)
+     - 19.8 ps, dout outputs (outside -27.9 ps)
    * - u_slice1
-     - 78.2 ps, l2 inputs (outside 676.9 ps)
-     - 26.8 ps, dout outputs (outside -22.1 ps)
+     - 119.2 ps, l2 inputs (outside 636.0 ps)
+     - 26.9 ps, dout outputs (outside -22.0 ps)
    * - u_slice2
-     - 98.1 ps, l2 inputs (outside 657.1 ps)
-     - 26.6 ps, reg outputs (outside -25.5 ps)
+     - 89.8 ps, scan inputs (outside 713.7 ps)
+     - 26.5 ps, reg outputs (outside -25.6 ps)
    * - u_slice3
-     - 290.7 ps, scan inputs (outside 500.6 ps)
-     - 15.3 ps, dout outputs (outside -35.8 ps)
+     - 303.9 ps, scan inputs (outside 492.6 ps)
+     - 21.8 ps, dout outputs (outside -28.8 ps)
 
-Six measured delays of the closing run lie beyond their budgets, by 2 to
-12 ps. At SS the l2 inputs of u_slice1 arrive 676.9 ps after the clock
-against 665 ps, and the scan inputs of u_slice2 723.4 ps against 721 ps. At
-FF the least outside delay falls below the budget's -min on u_slice0's rst_n
-(38.2 ps against 40 ps), reg outputs (-48.5 ps against -38 ps) and dout
-outputs (-41.2 ps against -32 ps), and on u_slice3's dout outputs (-35.8 ps
-against -32 ps). Every one of these paths meets timing flat, by 6.8 to
-120.0 ps, because the slice keeps more than the rest of its budget. Which
-rows miss, and by how much, depends on the build of the top, whose repair at
-global route differs from machine to machine.
+Every one of the 224 judged figures lies within its group's budget, in both
+modes at SS and FF. The least room is 3.2 ps, on the dout outputs of
+u_slice3 at FF (-28.8 ps against -32 ps), and then 3.6 ps on the reg outputs
+of u_slice0 at FF (-34.4 ps against -38 ps). So integration can plan with
+the budgets of ``port_budgets.tcl`` for every copy.
 
-The table is now also a check. It measures both modes, marks every delay
-beyond its budget in its cell, and fails when any copy's delay lies beyond
-its group's budget, so the budgets that the slice was signed off against are
-the ones that integration may plan with. The top as its own flow builds it
-fails the check, and ECO 1 (see "ECO 1 on the top") is what brings each copy
-within its budgets. scan_en stays in the table with its figures, measured
-with its case analysis lifted. In the functional mode its outside delay at
-SS lies 49 to 271 ps beyond its 300 ps budget, and its least delay at FF
-8 to 9 ps below its 175 ps budget, but no path through scan_en is timed in
-either mode, because the
-functional mode holds it at 0 and the shift mode at 1, so its rows are shown
-and not judged.
+The table is also a check. It measures both modes, marks every delay beyond
+its budget in its cell, and fails when any copy's delay lies beyond its
+group's budget. The top as its own flow builds it fails the check (8 of 224
+figures beyond in the closing run), and ECO 1 (see "ECO 1 on the top") is
+what brings each copy within its budgets. Which rows miss before the ECO,
+and by how much, depends on the build of the top, whose placement and repair
+differ from build to build. scan_en stays in the table with its figures,
+measured with its case analysis lifted. In the functional mode its outside
+delay at SS lies 28 to 248 ps beyond its 300 ps budget, and its least delay
+at FF 23 ps below its 175 ps budget (u_slice0), but no path through scan_en
+is timed in either mode, because the functional mode holds it at 0 and the
+shift mode at 1, so its rows are shown and not judged.
 
 ECO 1 on the top
 ================
@@ -660,36 +658,44 @@ registers held at their size, so that no clock net changes, and adds hold
 buffers ahead of the capture registers. Only the changed nets are routed
 again, after an incremental global route.
 
-The causes differ by row. The l2 inputs of a north slice and a scan input
-of u_slice2 lose their time in the top's data path, in drive and in long
-wires between repeaters, while the launching register's clock lies within
-1 ps of its aim. The hold rows are paths with no cell at all, where a ring
-station register sits at the slice's output pin, and their capture clocks
-land 1.7 to 7.7 ps late against their aim, well inside their group's spread,
-so the fix is delay on the data path and the clock tree stays as built.
+The causes differ by row and by build. In the closing run's top the l2
+inputs of u_slice1, and in shift its presp_nack output, lose their time in
+the top's data path, in drive and in long wires between repeaters (541.3 ps
+of the l2_valid path at SS is the top's, 139.8 ps of it wire), while the
+launching register's clock lies within 1.1 ps of its aim, or early. The
+-min rows are short paths. u_slice0's reg outputs reach a ring station
+register through no cell, and its rst_n and dout_credit inputs come through
+one inverter (13.5 and 10.0 ps) from spine registers clocked 12.1 and
+26.0 ps early at FF against their aim. In closing_2's top the hold rows were
+output paths with no cell, whose capture clocks landed 1.7 to 7.7 ps late.
+In every case the fix is delay or drive on the data path, and the clock tree
+stays as built.
 
 Its first run, quadrant_eco1_1, took a top built from the same scripts as
-the closing run's and equal to it, with the same nine rows beyond their
-budgets (six in the functional mode and three in shift). One round set 187
-exceptions, swapped four cells to a faster threshold voltage for setup,
-added 187 hold buffers, and routed 378 nets again with no violation.
+closing_2's and equal to it, with nine rows beyond their budgets (six in the
+functional mode and three in shift). One round set 187 exceptions, swapped
+four cells to a faster threshold voltage for setup, added 187 hold buffers,
+and routed 378 nets again with no violation. Its second run,
+quadrant_eco1_2, ran the ECO's stages as make gives them on the same build,
+gave the same database byte for byte, and its configuration's whole
+sign-off passed.
 
-Its second run, quadrant_eco1_2, ran the ECO's stages as make gives them on
-the same build, and gave the same database byte for byte. The whole
-sign-off of ``signoff/l3_quadrant_eco1.toml`` then gave SIGNOFF PASS on it
-in the func and shift modes at SS, TT and FF, with the frozen check against
-the released top's database: ports, pins, their order, the outline, the
-logic and the clock tree unchanged, 187 cells added, 4 resized, none moved
-or removed, and 405 nets whose routing changed. Setup (+60.0 ps at SS),
-hold (+1.4 ps at FF), slew, capacitance, static drop (0.85% VDD, 0.84% VSS)
-and the flat skew (53.9 ps at SS) stayed as they were, and the hold buffers
-rose from 4.7% to 4.9% of cell area. On that run's netlist and extraction
-every copy's outside delay lies within its group's budget in both modes at
-SS and FF, by 2.5 ps or more, and every own check passed.
-
-A closing run of ``make signoff`` from an empty build folder with the ECO
-has not been run yet, so release 1.1 is not recorded, and until it is the
-figures of release 1.0 above stay those of its closing run.
+In the closing run, closing_3, the ECO took a top built on a faster machine,
+which equals the earlier build of commit bc0a86c on a machine of that kind
+and differs from closing_2's. Its measurement on the flow's extraction found
+eight rows beyond their budgets (four in each mode) and four more within
+3 ps of them. One round set exceptions on 24 pins, swapped four cells to a
+faster threshold voltage, added 21 hold buffers and routed 50 nets again,
+with no violation after the router's second pass. The whole sign-off of
+``signoff/l3_quadrant_eco1.toml`` gave SIGNOFF PASS in the func and shift
+modes at SS, TT and FF, with the frozen check against the released top's
+database: ports, pins, their order, the outline, the logic and the clock
+tree unchanged, 21 cells added, 4 resized, none moved or removed, and 50
+nets whose routing changed. Setup (+67.5 ps at SS), hold (+2.6 ps at FF),
+slew, capacitance, static drop (0.85% VDD, 0.84% VSS) and the flat skew
+(52.0 ps at SS) are those of the released top's whole run, and the hold
+buffers rose from 4.87% to 4.89% of cell area. Every copy's outside delay
+then lies within its group's budget, as "Slice port budgets" gives.
 
 Flat timing
 ===========
@@ -708,24 +714,26 @@ closing run it gave:
      - Failing endpoints
    * - func, SS
      - +15.4 ps
-     - +28.8 ps
+     - +27.5 ps
      - 0
    * - func, FF
-     - +324.8 ps
-     - +1.4 ps
+     - +316.5 ps
+     - +2.6 ps
      - 0
    * - shift, SS
-     - +693.9 ps
-     - +31.7 ps
+     - +695.7 ps
+     - +31.1 ps
      - 0
    * - shift, FF
-     - +839.7 ps
-     - +7.3 ps
+     - +839.6 ps
+     - +7.7 ps
      - 0
 
-The worst setup path lies inside a slice, and the worst hold path at FF is
-a spine path. The worst boundary path of each slice instance, into or out of
-any of its pins, in the functional mode:
+The worst setup path lies inside a slice (u_data_array's queue head to its
+inline address), and the worst hold path at FF is a spine path, from ring
+station 1's dout register into the data switch's dout buffer. The worst
+boundary path of each slice instance, into or out of any of its pins, in the
+functional mode:
 
 .. list-table::
    :header-rows: 1
@@ -734,22 +742,22 @@ any of its pins, in the functional mode:
      - Setup at SS
      - Hold at FF
    * - u_slice0
-     - +339.4 ps, din_data_q[30] to scan_out[0]
-     - +6.8 ps, u_link.dout_data[71] to g_station[0] dout_data[71]
+     - +339.2 ps, u_link.key_entry[6][8] to scan_out[2]
+     - +19.8 ps, u_link.dout_data[44] to g_station[0] dout_data[44]
    * - u_slice1
-     - +78.2 ps, g_l2_link[1] l2_valid to l2_valid_q
-     - +26.8 ps, u_link.dout_data[5] to g_station[1] dout_data[5]
+     - +119.2 ps, g_l2_link[1] l2_valid to l2_valid_q
+     - +26.9 ps, u_link.dout_data[5] to g_station[1] dout_data[5]
    * - u_slice2
-     - +98.1 ps, g_l2_link[2] l2_valid to l2_valid_q
-     - +26.6 ps, u_regs.reg_rdata[17] to g_station[2] bus_rdata[17]
+     - +89.8 ps, scan_in[16] to snp_line_q[15] (scan input)
+     - +26.5 ps, u_regs.reg_rdata[17] to g_station[2] bus_rdata[17]
    * - u_slice3
-     - +290.7 ps, scan_in[24] to snp_line_q[15] (scan input)
-     - +15.3 ps, u_link.dout_data[59] to g_station[3] dout_data[59]
+     - +303.9 ps, scan_in[24] to snp_line_q[15] (scan input)
+     - +21.8 ps, u_link.dout_data[59] to g_station[3] dout_data[59]
 
-The north slices' setup paths are the L2 request valid from the link stage in
-the spine, which crosses the most wire. The hold paths at FF are the slices'
-dout and register read data outputs into the ring stations, whose registers
-are aimed early at the dout outputs' latency.
+The north slices' setup paths are the L2 request valid from the link stage
+in the spine and a scan input, which cross the most wire. The hold paths at
+FF are the slices' dout and register read data outputs into the ring
+stations, whose registers are aimed early at the dout outputs' latency.
 
 To reproduce it on a build, run ``make check-flat-timing`` after both
 whole sign-off runs. It reads their netlists and SPEFs from
@@ -806,17 +814,13 @@ spine's clock window, both of which the flat skew over both levels serves.
        attempts missed it, and what limits it is the gated trees, whose
        clock gates the tree builder balances as a whole, so whole gated
        trees land early or late. The flat skew over both levels, which is
-       the specification's limit, is 53.9 ps against 100 ps.
+       the specification's limit, is 52.0 ps against 100 ps.
    * - spine clock window, plan's budget 40 ps
-     - 52.1 ps at SS on the routed top (53.9 ps timed flat), 40.3 ps at FF.
-       Three attempts missed it. Both ends of the window are registers
-       aimed at a slice port group's latency, whose targets lie up to
-       22 ps apart, and routing widened the tree stage's 39.7 ps by 12 ps.
-   * - slice port budgets
-     - six measured outside delays of the closing run lie 2 to 12 ps beyond
-       the budgets (see "Slice port budgets"); ECO 1 brings every copy
-       within its budgets, and its configuration's whole sign-off passed in
-       quadrant_eco1_2, but the closing run with the ECO is not done yet
+     - 51.7 ps at SS on the routed top (52.0 ps timed flat over both
+       levels), 40.0 ps at FF. Three attempts missed it (the best, 51.7 ps,
+       is this run's). Both ends of the window are registers aimed at a
+       slice port group's latency, whose targets lie up to 22 ps apart, and
+       routing widened the tree stage's 39.7 ps by 12 ps.
    * - SRAM views
      - typical corner only and no layout, so power, drop and SRAM timing
        are estimates
