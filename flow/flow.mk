@@ -223,8 +223,10 @@ quadrant-pdn: quadrant-floorplan
 
 quadrant-place: quadrant-pdn
 	$(QUAD_STAGE) place $(QUAD_BUILD)/4_place.odb $(QUAD_BUILD)/3_pdn.odb $(QUAD_VIEW_INPUTS) \
-	  $(QUAD_FLOW)/common.tcl flow/common/scan.tcl flow/common/scan_order.tcl $(QUAD_FLOW)/place.tcl $(QUAD_SDC) -- \
-	  $(QUAD_WITH_VIEWS) $(QUAD_OPENROAD) $(QUAD_FLOW)/place.tcl
+	  $(QUAD_FLOW)/common.tcl flow/common/scan.tcl flow/common/scan_order.tcl $(QUAD_FLOW)/place.tcl \
+	  $(QUAD_FLOW)/mirror.tcl $(QUAD_SDC) -- \
+	  bash -c '$(QUAD_WITH_VIEWS) $(QUAD_OPENROAD) $(QUAD_FLOW)/place.tcl && \
+	    $(QUAD_WITH_VIEWS) $(QUAD_OPENROAD) $(QUAD_FLOW)/mirror.tcl'
 
 quadrant-picture: quadrant-place
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp openroad -threads 4 -no_init -no_splash $(QUAD_FLOW)/picture.tcl
@@ -299,6 +301,22 @@ quadrant-views: quadrant-final
 # Constraints and exceptions of the top, read on its synthesized netlist against the slice view
 quadrant-early: quadrant-synth quadrant-view
 	signoff run -j 4 signoff/l3_quadrant.toml --early $(QUAD_BUILD)/1_synth.v --out $(BUILD)/early/l3_quadrant
+
+# Listing of what each stage of both levels and ECO 1 wrote: the sha256 of each database and of the
+# DEF and netlist written from it (scripts/stage_hashes.sh). Two builds of one commit are compared by
+# their listings. A stage that is not built is listed as such.
+STAGE_HASH_DIR := $(abspath $(BUILD))/stage_hashes
+SLICE_STAGE_FILES := 1_synth 2_floorplan 2_pdn 3_place 4_cts 5_1_grt 5_route 5_2_eco 6_final
+QUAD_STAGE_FILES := 2_floorplan 3_pdn 4_place_legal 4_place 4_cts 5_1_grt 5_route 5_2_eco 6_final
+
+.PHONY: stage-hashes
+stage-hashes:
+	@bash scripts/stage_hashes.sh $(STAGE_HASH_DIR) \
+	  $(foreach stage,$(SLICE_STAGE_FILES),slice_$(stage):$(SLICE_BUILD)/$(stage).odb) \
+	  $(foreach file,l3_slice.lef l3_slice_SS.lib l3_slice_TT.lib l3_slice_FF.lib,slice_view_$(file):$(SLICE_BUILD)/views/$(file)) \
+	  quadrant_1_synth:$(abspath $(QUAD_BUILD))/1_synth.v \
+	  $(foreach stage,$(QUAD_STAGE_FILES),quadrant_$(stage):$(abspath $(QUAD_BUILD))/$(stage).odb) \
+	  eco1_6_final:$(abspath $(BUILD))/l3_quadrant_eco1/6_final.odb
 
 # ==== continuous integration ===================================================================
 # Two lanes run side by side: the function checks (bench, coverage and mutants of both levels, the

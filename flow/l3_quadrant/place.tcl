@@ -241,11 +241,12 @@ set_max_fanout 24 [current_design]
 repair_design -max_wire_length 150 -slew_margin 35 -cap_margin 20
 repair_timing -setup -setup_margin 0 -max_passes 200
 detailed_placement
-optimize_mirroring
 check_placement -verbose
-write_db $build/4_place.odb
+write_db $build/4_place_legal.odb
 
-# Timing at SS against the slice view
+# Cells are mirrored in a session of their own (flow/l3_quadrant/mirror.tcl), which writes 4_place.odb.
+
+# Timing at SS against the slice view, on the legalized placement before mirroring
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 \
     > $build/reports/4_place_timing.rpt
@@ -277,7 +278,7 @@ foreach entry $port_registers {
     set farthest [expr {max($farthest, [ord::dbu_to_microns [expr {int($distance)}]])}]
 }
 set summary [open $build/reports/4_place_summary.txt w]
-puts $summary [format "worst slack %.1f ps, TNS %.1f ps (SS, func, placement parasitics, ideal clocks, slice views from %s)" \
+puts $summary [format "before mirroring: worst slack %.1f ps, TNS %.1f ps (SS, func, placement parasitics, ideal clocks, slice views from %s)" \
     [sta::time_sta_ui $worst] [sta::time_sta_ui $total] $slice_view]
 puts $summary [format "spine cells %d, cell area %.0f um2, %.1f%% of the core outside the slices" \
     $cells $area [expr {100.0 * $area / $free}]]
