@@ -12,14 +12,18 @@ M1 to M7 and carries its supply mesh on M8 and M9. The design is specified in
 "Ersekujvar-L3 quadrant", and its ports and protocol in "Ersekujvar-L3
 quadrant interface".
 
-The figures below come from the closing run, closing_3: ``make signoff``
-from a clean checkout of commit 6c4d21a with an empty build folder, which
+The figures below come from the closing run, closing_4: ``make signoff``
+from a clean checkout of commit c6c9e29 with an empty build folder and the
+locked limits beside it, which
 built both levels from synthesis to GDS and their views, ran ECO 1 on the
 top's routed database, ran the whole sign-off of the slice, of the top as its
 flow builds it and of the ECO'd top, and ran the project's own checks on the
 ECO'd top. It gave SIGNOFF PASS for all three in the func and shift modes.
-Release 1.1 is that build: the slice of release 1.0 and the top with ECO 1,
-with ``signoff run --release`` on the slice's and the ECO'd top's databases.
+Release 1.2 is that build: the slice of release 1.0 and the top with ECO 1.
+The top's flow repeats: a second build of the same commit on the same
+machine gave the same database, DEF and netlist at every stage of the top
+through ECO 1's final database (runs/repeat_1.rst), so the released
+database can be rebuilt from the commit and patched.
 The run records are in runs/, and open items are listed at the end. Every
 figure that depends on the SRAM views is an estimate, because the kit's SRAM
 views are abstracts with a typical corner only.
@@ -30,8 +34,8 @@ Hand-off views
 ``make handoff`` copies the views of both levels into
 ``build/handoff/l3_quadrant`` and ``build/handoff/l3_slice``. The netlists
 and SPEFs are those that the whole sign-off runs wrote and judged. The views
-of release 1.1 were written by it in the closing run's checkout, as listed in
-runs/closing_3.rst. The top's views come from ECO 1's build folder and from
+of release 1.2 were written by it in the closing run's checkout, as listed in
+runs/closing_4.rst. The top's views come from ECO 1's build folder and from
 the whole run of its configuration (see "ECO 1 on the top").
 
 .. list-table::
@@ -607,16 +611,16 @@ left out):
      - Least setup slack
      - Least hold slack
    * - u_slice0
-     - 339.2 ps, scan outputs (outside 397.9 ps)
+     - 339.4 ps, scan outputs (outside 397.8 ps)
      - 19.8 ps, dout outputs (outside -27.9 ps)
    * - u_slice1
      - 119.2 ps, l2 inputs (outside 636.0 ps)
      - 26.9 ps, dout outputs (outside -22.0 ps)
    * - u_slice2
-     - 89.8 ps, scan inputs (outside 713.7 ps)
+     - 89.7 ps, scan inputs (outside 713.9 ps)
      - 26.5 ps, reg outputs (outside -25.6 ps)
    * - u_slice3
-     - 303.9 ps, scan inputs (outside 492.6 ps)
+     - 303.7 ps, scan inputs (outside 492.8 ps)
      - 21.8 ps, dout outputs (outside -28.8 ps)
 
 Every one of the 224 judged figures lies within its group's budget, in both
@@ -680,9 +684,8 @@ quadrant_eco1_2, ran the ECO's stages as make gives them on the same build,
 gave the same database byte for byte, and its configuration's whole
 sign-off passed.
 
-In the closing run, closing_3, the ECO took a top built on a faster machine,
-which equals the earlier build of commit bc0a86c on a machine of that kind
-and differs from closing_2's. Its measurement on the flow's extraction found
+In the closing run, closing_4, the ECO took the top as the repeating flow
+builds it. Its measurement on the flow's extraction found
 eight rows beyond their budgets (four in each mode) and four more within
 3 ps of them. One round set exceptions on 24 pins, swapped four cells to a
 faster threshold voltage, added 21 hold buffers and routed 50 nets again,
@@ -742,16 +745,16 @@ functional mode:
      - Setup at SS
      - Hold at FF
    * - u_slice0
-     - +339.2 ps, u_link.key_entry[6][8] to scan_out[2]
+     - +339.4 ps, u_link.key_entry[6][8] to scan_out[2]
      - +19.8 ps, u_link.dout_data[44] to g_station[0] dout_data[44]
    * - u_slice1
      - +119.2 ps, g_l2_link[1] l2_valid to l2_valid_q
      - +26.9 ps, u_link.dout_data[5] to g_station[1] dout_data[5]
    * - u_slice2
-     - +89.8 ps, scan_in[16] to snp_line_q[15] (scan input)
+     - +89.7 ps, scan_in[16] to snp_line_q[15] (scan input)
      - +26.5 ps, u_regs.reg_rdata[17] to g_station[2] bus_rdata[17]
    * - u_slice3
-     - +303.9 ps, scan_in[24] to snp_line_q[15] (scan input)
+     - +303.7 ps, scan_in[24] to snp_line_q[15] (scan input)
      - +21.8 ps, u_link.dout_data[59] to g_station[3] dout_data[59]
 
 The north slices' setup paths are the L2 request valid from the link stage

@@ -38,12 +38,12 @@ Levels and instances
    * - l3_slice
      - l3_slice
      - one slice, hardened and placed four times
-     - 26,400 (12 tracker entries)
+     - 27,213 (12 tracker entries; closing_4)
      - 4 fakeregfile_64x64 (tags), 8 fakeram_256x128 (data)
    * - l3_quadrant
      - l3_quadrant
      - spine logic and four l3_slice instances
-     - 20,600 of its own
+     - 20,555 of its own (closing_4)
      - 4 l3_slice
 
 The instances are u_slice0 (south-west, MY), u_slice1 (north-west, MY),
@@ -54,7 +54,8 @@ copies share one netlist. The tracker depth TRACKER_ENTRIES is the one sizing
 parameter. It may lie between 12 and 24 and is chosen to bring l3_slice
 nearest the 24,000 cells first planned. The first ASAP7 synthesis of the slice
 at 16 entries gave 27,052 cells, and 12 entries gave 26,400, so the default is
-12, the smallest legal value. The slice stays about 10% over the first
+12, the smallest legal value. The RTL that is signed off gives 27,213 cells at
+12 entries (closing_4). The slice stays about 10% over the first
 estimate, because the tracker is searched by every snoop and castout in one
 cycle and its compare logic does not shrink with the entry count.
 
@@ -638,8 +639,8 @@ pin through buffers and inverters, and gives each clock leaf that drives them
 an offset from its group's goal, the mean of its flops' offsets, set between
 the SS and FF values as the padding is. After the tree stage's repair, on placement parasitics, the
 facing registers of each slice instance spread against their targets as
-follows in the closing run (closing_2). The stage reports these spreads for
-every instance and group.
+follows in the closing run of release 1.2 (closing_4). The stage reports
+these spreads for every instance and group.
 
 .. list-table::
    :header-rows: 1
@@ -649,31 +650,32 @@ every instance and group.
      - Spread at FF
    * - u_slice0
      - 33.5 ps (-26.7 to +6.7)
-     - 25.1 ps (-22.8 to +2.4)
+     - 25.1 ps (-22.7 to +2.4)
    * - u_slice1
      - 27.4 ps (-11.6 to +15.7)
-     - 18.5 ps (-20.5 to -2.0)
+     - 18.6 ps (-20.5 to -1.9)
    * - u_slice2
      - 30.2 ps (-10.8 to +19.4)
-     - 22.2 ps (-16.9 to +5.2)
+     - 22.2 ps (-16.9 to +5.3)
    * - u_slice3
      - 19.6 ps (-9.1 to +10.5)
      - 18.3 ps (-12.5 to +5.8)
 
-Timed flat on both levels' extractions in the closing run
-(``make check-clock-skew``, one session a corner), the spine's sinks came
-373.2 to 427.1 ps at SS and each slice's 373.4 to 419.9 ps, for 53.9 ps of
-flat skew over every clk_core flop and SRAM clock pin and 427.1 ps of
-insertion. At FF the skew was 59.8 ps and the insertion 321.1 ps. Both ends
-of the spine's spread at SS are registers that face a slice port group, the
-dout outputs' aimed early and the cresp inputs' aimed late, so the spine's
-53.9 ps misses the 40 ps window above, which stays open, while the flat
-skew keeps 46 ps of its limit. The route stage reports only the slice pins
-and the spine window, so the facing registers' spread against their targets
-on extracted parasitics was first measured by ECO 1's stage, on a top equal to
-closing_2's (quadrant_eco1_1): at SS each slice instance's facing registers
-spread over 30.8 to 41.0 ps, from 12.2 ps early to 28.7 ps late, and at FF
-over 22.3 to 35.2 ps. The flat timing of the boundary paths
+Timed flat on both levels' extractions in the closing run of release 1.2
+(closing_4; ``make check-clock-skew``, one session a corner), the spine's
+sinks came 373.0 to 425.0 ps at SS and each slice's 373.3 to 419.9 ps, for
+52.0 ps of flat skew over every clk_core flop and SRAM clock pin and 425.0
+ps of insertion. At FF the skew was 59.9 ps and the insertion 321.1 ps. The
+early end of the spine's spread at SS is a register that faces a slice port
+group, a dout output's, aimed early, and the late end an L2 link's pin
+register, so the spine's 52.0 ps misses the 40 ps window above, which stays
+open, while the flat skew keeps 48 ps of its limit. The route stage reports
+only the slice pins and the spine window, so the facing registers' spread
+against their targets on extracted parasitics is measured by ECO 1's stage:
+in closing_4, before its repair, at SS each slice instance's facing
+registers spread over 30.4 to 47.0 ps, from 21.0 ps early to 26.0 ps late,
+and at FF over 24.2 to 34.9 ps, from 26.0 ps early to 8.9 ps late. The flat
+timing of the boundary paths
 (``make port-budget-table``) is what judges them.
 
 Each slice's timing view gives the clock latency of each port, and the top

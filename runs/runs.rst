@@ -359,3 +359,23 @@ the run did not reach the stage that gives the figure.
      - none
      - 0
      - 21 cells added, 4 resized, 50 nets rerouted; 4.89% hold buffers, 36,485 cells; slice as slice_route_7
+   * - `repeat_1 <repeat_1.rst>`__
+     - 5b9dd80, c6c9e29
+     - l3_quadrant
+     - where builds of the top parted (``optimize_mirroring`` at the end of the placement session, 11,272 to 11,275 cells mirrored from one legalized placement) and the fix (mirroring in a session of its own: 11,278 every time)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - every step up to legalization repeated; the tree stage repeated from one placement
+   * - `closing_4 <closing_4.rst>`__
+     - c6c9e29
+     - both
+     - ``make signoff`` from a clean checkout with the locked limits beside it, every step passed (SIGNOFF PASS for l3_slice, l3_quadrant and l3_quadrant_eco1, each with its lock check), port budget check 224 of 224 within, ``make handoff``; a second build gave the same stage hashes through ECO 1's final database; release 1.2
+     - +67.5
+     - 0.0
+     - +2.6
+     - none
+     - 0
+     - 21 cells added, 4 resized, 50 nets rerouted; 4.89% hold buffers, 36,485 cells; slice as release 1.1 (final DEF e51358dc)
