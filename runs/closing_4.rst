@@ -69,7 +69,14 @@ same checkout, beside the ECO::
     signoff run -j 6 --release --out build/signoff/l3_slice_release signoff/l3_slice.toml
     SIGNOFF PASS l3_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-RELEASE_TOP
+and that of the ECO'd top after ``make signoff`` had ended::
+
+    signoff run -j 12 --release --out build/signoff/l3_quadrant_eco1_release -D slice_views=build/l3_slice/views signoff/l3_quadrant_eco1.toml
+    SIGNOFF PASS l3_quadrant_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+``signoff run --release`` of the top before the ECO was not run, since
+release 1.2 hands over the ECO'd top; its whole run in ``make signoff``
+passed.
 
 Figures against release 1.1
 ---------------------------

@@ -24,7 +24,8 @@ flow builds it and for the ECO'd top `l3_quadrant_eco1` in their own steps,
 each with its lock check, in the func and shift modes at SS, TT and FF, and
 passed every own check. The port budget check found all 224 figures within
 their budgets (3.2 ps the least room), against 8 beyond on the top before
-the ECO. `make handoff` wrote the views of both levels from it. A second
+the ECO. `signoff run --release` on the same databases passed for the slice and the
+ECO'd top, and `make handoff` wrote the views of both levels from them. A second
 build of the same commit on the same machine gave the same sha256 at every
 stage of the top and for ECO 1's final database (`make stage-hashes`).
 Two clock budgets of the plan stay open in `signoff/pending`, each missed by
