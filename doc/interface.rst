@@ -377,7 +377,9 @@ port sits next to the slice.
    * - reg_rdata[31:0]
      - 32
      - out
-     - read data with reg_ack, 0 for a write and outside reg_ack
+     - read data with reg_ack, 0 for a write and outside reg_ack. A read
+       returns the register as it stands one cycle after reg_valid is at the
+       pin
    * - scan_en, scan_in[7:0]
      - 9
      - in
@@ -441,7 +443,9 @@ that a castout has reserved as its victim. The first of these rules that
 applies gives the answer.
 
 1. During the 64-cycle sweep after reset, the answer is nack.
-2. A snoop of a reserved kind gets presp_valid and no other bit.
+2. A snoop of a reserved kind gets presp_valid and no other bit. It takes
+   no lookup slot, and neither does a snoop during the sweep, so no L2
+   request loses the slot to either.
 3. When an L2 request takes the lookup slot, or keeps the snoop out while
    it clears its way (see "L2 requests"), the snoop is answered nack without
    a lookup.
@@ -760,7 +764,11 @@ UPGRADE before it writes a line granted as S, Ss or O. A READ that misses gets
 one MISS beat, and the cluster then issues the ring request itself. A READ is
 looked up again when it has a tracker hit, when it hits and no entry is free
 for work from the L2 link or the pending tag writes are full, and when it
-misses while 4 miss notices are waiting to leave.
+misses while 4 miss notices are waiting to leave. The pending tag writes are
+full for it when 3 writes wait at the start of its cycle 3, the one that
+leaves the queue in that cycle included. A combined-response rewrite in the
+same cycle enters the queue behind the READ's invalidation and always finds a
+place, because the queue writes one entry into the tag SRAM every cycle.
 
 A CASTOUT is taken when all of these hold:
 
@@ -787,8 +795,23 @@ entry. From this lookup on, the line in the reserved way has a tracker hit, so
 its READ, READ_OWN and UPGRADE snoops are answered nack until the castout is
 kept or freed.
 
+A lookup in T1 or T2 holds the way in which its line hits, and a castout
+lookup also the way that it reserves. The pseudo-LRU state has 7 bits a set.
+Bit 0 picks the half to replace (1 for ways 4 to 7), bits 1 and 2 the pair in
+ways 0 to 3 and in ways 4 to 7 (1 for the higher pair), and bits 3 to 6 the
+way in pairs 0 to 3 (1 for the odd way). The victim walk follows the bits from
+bit 0 and takes the other side wherever the side that a bit picks has no way
+that is free of entries and lookups. A READ, READ_OWN or UPGRADE snoop that
+takes a snoop entry, an accepted castout and a taken L2 castout update the
+bits in their cycle 3, turning each bit on the path to their way away from
+it. A lookup reads the bits in its cycle 1, so it sees the update of a lookup
+3 or more cycles ahead of it. Of two updates 1 or 2 cycles apart, the later
+one is written over the earlier, because each starts from the bits that its
+lookup read.
+
 A cluster must keep these rules, and the testbench's cluster model keeps
-them.
+them. That model starts one request of a line at a time, so two of its
+clusters never request one line on the ring together.
 
 * It starts the ring castout of a line only after l2_k_req_ready has taken
   the castout on the L2 link. A ring castout that overtakes its L2 request is
@@ -798,10 +821,14 @@ them.
   take the line away.
 * It answers nack to READ, READ_OWN and UPGRADE snoops of a line while it has
   a request on that line: from its L2 read until the FILL or MISS arrives,
-  from its ring request until the data arrives, and from its L2 castout until
-  the castout's combined response. Without it a line handed over by an L2 hit
-  is answered by nobody while its beats are on the way, and memory supplies a
-  second Ss copy. It never nacks castout or write-back snoops.
+  from its L2 castout until the castout's combined response, and, for its
+  ring request, to the snoops that follow its own snoop in snoop order until
+  the data arrives or its combined response is RETRY. Without it a line
+  handed over by an L2 hit is answered by nobody while its beats are on the
+  way, and memory supplies a second Ss copy. A snoop ahead of its own is not
+  nacked, so of two clusters that request one line on the ring, the one
+  whose snoop comes first completes. It never nacks castout or write-back
+  snoops.
 * It sends the four CO_DATA beats of a castout to the slice that PLACE
   names, and drops a castout on DROP.
 * It issues a WRITEBACK again only after the combined response RETRY of the
@@ -830,7 +857,8 @@ cluster. V's beats leave before any beat of the kept line is written
 into the way, and the slice takes no CO_DATA beat for that way until V's read
 has been issued. The cluster then owns V's data and issues a WRITEBACK snoop
 for V. READ, READ_OWN and UPGRADE snoops of V are answered nack while the
-victim entry lives. The own WRITEBACK snoop finds the entry and is answered
+victim entry lives. The victim entry guards V's line only and holds no way.
+The own WRITEBACK snoop finds the entry and is answered
 ack, and WB_DONE frees it. A
 clean victim (S, Ss or E) is overwritten without a notice.
 
@@ -956,7 +984,8 @@ are 32 bits, wrap, and restart at 0 with core reset, as do all registers. A
 counter shows an event one cycle late, because every event is registered
 before the counter adds it.
 Registers have no read side effect and no write-1-to-clear bit, because an
-access cut off by a core reset is performed again.
+access cut off by a core reset is performed again. Bits outside the listed
+fields read 0, and writes to them are ignored.
 
 .. list-table:: Spine registers
    :header-rows: 1
@@ -1024,7 +1053,8 @@ access cut off by a core reset is performed again.
      - LOOKUPS
      - RO
      - lookup slots used by snoops and L2 requests, every repeated lookup
-       of an L2 request counted
+       of an L2 request counted. Snoops answered without a lookup (rules 1
+       to 3 under "Snoops and partial responses") are not counted
    * - 0x014
      - HITS
      - RO
