@@ -590,7 +590,9 @@ answered supplier, otherwise a peer slice that answered supplier, and otherwise
 the home slice.
 
 Apart from the history update below, a slice acts on a combined response only
-when a tracker entry waits for it.
+when a tracker entry waits for it. For a snoop entry that did not answer
+supplier, CACHE naming the slice's own node names its cluster, which counts as
+another node.
 
 .. list-table::
    :header-rows: 1
@@ -605,14 +607,14 @@ when a tracker entry waits for it.
    * - snoop entry of a READ
      - MEMORY, or CACHE naming another node
      - M becomes O and E becomes Ss, the others stay, freed
-   * - snoop entry of a READ
+   * - snoop entry of a READ that answered supplier
      - CACHE naming this slice
      - the same change, then four FILL beats with state S to the requester
        (snp_src[3:0]), freed after the last beat has left the slice
    * - snoop entry of a READ_OWN
      - MEMORY, or CACHE naming another node
      - the way becomes I, freed
-   * - snoop entry of a READ_OWN
+   * - snoop entry of a READ_OWN that answered supplier
      - CACHE naming this slice
      - the way becomes I, then four FILL beats to the requester with state
        M if the line was M or O and E otherwise, freed after the last beat

@@ -326,6 +326,8 @@ package l3_ref_pkg;
     bit entry_may[4];
     bit entry_must[4];
     bit own_co_answered[4];
+    bit supplier_may[4];
+    bit supplier_must[4];
     bit lookup_must[4];
     l3_entry entry[4];
     // outside agents and the combined response
@@ -1090,6 +1092,8 @@ package l3_ref_pkg;
       bit entry_all[4];
       bit own_any[4];
       bit own_all[4];
+      bit sup_any[4];
+      bit sup_all[4];
       s.observed = 1;
       s.answer = seen;
       s.answer_slice = seen_slice;
@@ -1103,6 +1107,8 @@ package l3_ref_pkg;
         entry_all[k] = 1;
         own_any[k] = 0;
         own_all[k] = 1;
+        sup_any[k] = 0;
+        sup_all[k] = 1;
       end
       for (int c = 0; c < total; c++) begin
         int rest = c;
@@ -1128,6 +1134,8 @@ package l3_ref_pkg;
           entry_all[k] &= has_entry;
           own_any[k] |= is_own;
           own_all[k] &= is_own;
+          sup_any[k] |= o.answer[0];
+          sup_all[k] &= o.answer[0];
         end
       end
 
@@ -1146,6 +1154,8 @@ package l3_ref_pkg;
           s.entry_may[k] = 0;
           s.entry_must[k] = 0;
           s.own_co_answered[k] = 0;
+          s.supplier_may[k] = 0;
+          s.supplier_must[k] = 0;
           s.lookup_must[k] = 0;
         end
         return;
@@ -1156,6 +1166,8 @@ package l3_ref_pkg;
         s.entry_may[k] = entry_any[k];
         s.entry_must[k] = entry_all[k];
         s.own_co_answered[k] = own_all[k];
+        s.supplier_may[k] = sup_any[k];
+        s.supplier_must[k] = sup_all[k];
         s.lookup_must[k] = lookup_must[k];
         // narrow the state, unless something changed it since the snoop
         if (mask(k, s.line) == s.snap[k] && (s.snap[k] & union_mask[k]) != 0 && !eviction_near(k, s.line, s.ts))
@@ -1197,6 +1209,7 @@ package l3_ref_pkg;
       for (int k = 0; k < 4; k++) begin
         bit [3:0] own = {2'(quad), 2'(k)};
         bit named = s.cresp_node == own;
+        bit supplies = 0;
         bit own_src = !s.src[7] && s.src[3:0] == own;
         smask_t m = mask(k, s.line);
         l3_entry e = s.entry[k];
@@ -1217,7 +1230,14 @@ package l3_ref_pkg;
               e.finish(tc, tc + CRESP_SLACK);
               continue;
             end
-            if (cls == C_CACHE && named) begin
+            // CACHE naming a slice that did not answer supplier names its cluster
+            if (cls == C_CACHE && named && s.kind != K_UPGRADE) begin
+              if (s.supplier_may[k] != s.supplier_must[k])
+                error($sformatf("CACHE names slice %0d for line %h, and its answers allow both supplier and not",
+                                k, s.line));
+              supplies = s.supplier_must[k];
+            end
+            if (supplies) begin
               smask_t narrowed = m & MASK_SUPPLIER;
               if (narrowed == 0)
                 error($sformatf("CACHE names slice %0d for line %h, which it does not hold as supplier (%s)",
@@ -1249,7 +1269,7 @@ package l3_ref_pkg;
               end
               set_mask(k, s.line, next);
             end else if (cls == C_MEMORY || cls == C_CACHE) begin
-              if (cls == C_CACHE && named)
+              if (supplies)
                 s.outcome_mask[k] = m;
               set_mask(k, s.line, MASK_I);
             end

@@ -450,10 +450,14 @@ module l3_resp
   // Actions that leave the tracker: tag rewrite and outgoing packet
   logic answered;
   logic placed;
+  logic supplying;
   logic [2:0] read_state;
 
+  // CACHE naming this node is the slice's to supply only when its entry answered supplier.
+  // Otherwise it names the slice's cluster, which has the same node number.
   assign answered = (cresp_class == CRESP_MEMORY) || (cresp_class == CRESP_CACHE);
   assign placed = (cresp_class == CRESP_PLACE) && cresp_to_us;
+  assign supplying = (cresp_class == CRESP_CACHE) && cresp_to_us && (cresp_state >= STATE_SS);
 
   always_comb begin
     case (cresp_state)
@@ -477,11 +481,11 @@ module l3_resp
             write_b_valid = 1'b1;
             write_b_data = tag_entry(cresp_line[33:6], read_state);
           end
-          packet_c_valid = (cresp_class == CRESP_CACHE) && cresp_to_us;
+          packet_c_valid = supplying;
         end
         KIND_READ_OWN: begin
           write_b_valid = answered;
-          packet_c_valid = (cresp_class == CRESP_CACHE) && cresp_to_us;
+          packet_c_valid = supplying;
         end
         KIND_UPGRADE: begin
           write_b_valid = answered;

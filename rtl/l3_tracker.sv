@@ -237,6 +237,15 @@ module l3_tracker
     end
   end
 
+  // Snoop entries that answered supplier and are named
+  logic [ENTRIES-1:0] supplying;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      supplying[i] = (cresp_class == CRESP_CACHE) && cresp_to_us && (state_q[i] >= STATE_SS);
+    end
+  end
+
   logic place_here;
   logic partner_wake;
   logic partner_release;
@@ -306,7 +315,7 @@ module l3_tracker
       if (cresp_hit[i]) begin
         case (kind_q[i])
           KIND_READ: begin
-            if ((cresp_class == CRESP_CACHE) && cresp_to_us) begin
+            if (supplying[i]) begin
               phase_d[i] = PHASE_SEND;
               state_d[i] = STATE_S;
               packet_pending_d[i] = 1'b1;
@@ -315,7 +324,7 @@ module l3_tracker
             end
           end
           KIND_READ_OWN: begin
-            if ((cresp_class == CRESP_CACHE) && cresp_to_us) begin
+            if (supplying[i]) begin
               phase_d[i] = PHASE_SEND;
               state_d[i] = ((state_q[i] == STATE_M) || (state_q[i] == STATE_O)) ? STATE_M : STATE_E;
               packet_pending_d[i] = 1'b1;
