@@ -361,7 +361,10 @@ port sits next to the slice.
    * - rst_n
      - 1
      - in
-     - synchronous reset, active low, from a spine register
+     - synchronous reset, active low, from a spine register. The slice
+       registers it once more and takes no input (snoop, combined response,
+       beat, credit or register access) at the first rising edge at which
+       rst_n is high.
    * - slice_index[1:0]
      - 2
      - in
@@ -1077,9 +1080,33 @@ must be held low across at least two rising edges of its running clock,
 because its synchronizer samples the pin level and may miss a shorter
 pulse.
 
+Edges below are rising clk_core edges. The quadrant's outputs turn quiet at
+the third edge counted from the first at which core_rst_n is low, and a
+slice's outputs at the second edge at which its rst_n is low. An agent that
+samples the outputs at that edge still sees the cycle before the reset. After
+a reset of exactly two edges this is the first edge at which core_rst_n is
+high, and from the next edge on nothing of the traffic before the reset
+appears.
+
 After a core reset each slice writes all 64 tag sets to state I with correct
 parity, one set a cycle, and clears its pseudo-LRU state. STATUS[0] rises when
-the sweep is done.
+the sweep is done. The table gives the edge at which a snoop is sampled at the
+pins, counting the first edge at which the reset pin is sampled high as edge 1.
+A snoop before the first one answered nack is lost, which the quiet time rules
+out at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Answered nack
+     - Answered by lookup
+   * - top, after core_rst_n
+     - edges 4 to 66
+     - from edge 67
+   * - slice, after rst_n
+     - edges 2 to 64
+     - from edge 65
 
 .. list-table::
    :header-rows: 1
@@ -1118,12 +1145,21 @@ the sweep is done.
      - low
      - as usual
 
-A reset of one domain leaves the other running. When core_rst_n falls during a
-register access, the clk_core side restarts, and because reg_req is still high
-the access is performed again after the reset. When cfg_rst_n falls during an
-access, reg_ack stays low, an access already handed to clk_core completes there
-and its answer is dropped, and the next access starts only after clk_core has
-finished with it.
+A reset of one domain leaves the other running. The register port's cfg_clk
+side holds its request to clk_core until the acknowledge from clk_core has
+passed its synchronizer, and only then raises reg_ack. A core reset clears the
+clk_core side with that acknowledge, and the clk_core side then performs the
+held request again. When core_rst_n falls less than three cfg_clk cycles
+before reg_ack rises, the acknowledge may have passed the synchronizer before
+the reset cleared it. The access may then have taken effect before the reset
+only, so a write is lost and a read returns the value before the reset, and
+the master repeats the access. After an earlier reset the access is performed
+after the reset, a second time if it was performed before, and a read returns
+the value after the reset.
+
+When cfg_rst_n falls during an access, reg_ack stays low, an access already
+handed to clk_core completes there and its answer is dropped, and the next
+access starts only after clk_core has finished with it.
 
 Latency
 =======
@@ -1259,7 +1295,10 @@ the testbench must accept both.
        beats of one packet stay together.
    * - register access and core reset
      - The access is performed after the reset, a second time if it was
-       performed before. A read answers with the value after the reset.
+       performed before, and a read answers with the value after the reset.
+       When reg_ack rises within the window that "Resets" gives, the access
+       may have taken effect before the reset only, and the master repeats
+       it.
    * - register access and cfg_clk reset
      - The access is completed in clk_core and its answer is dropped.
        Whether a write cut off this way took effect is free.

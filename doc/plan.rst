@@ -774,8 +774,12 @@ and asynchronous at the pin. Each goes through a two-flop synchronizer in the
 spine. ASAP7 scan flops have no asynchronous reset, so all logic resets
 synchronously and the synchronizer simply samples the pin level, which means a
 reset is seen only while its clock runs. The spine sends a registered
-synchronous reset to each slice (slice pin rst_n). A reset of one domain alone
-leaves the other running.
+synchronous reset to each slice (slice pin rst_n), which the slice registers
+once more, so a slice enters and leaves reset two cycles after the spine. The
+spine's core reset is held one cycle after its synchronizer releases it. A
+reset across exactly two edges then still covers the stations when they
+register what a slice sent in the cycle before its own reset. A reset of one
+domain alone leaves the other running.
 
 core_rst_n is the reset of the whole clk_core domain of the chip, so the ring
 neighbours, the collection point and the clusters reset with the quadrant and

@@ -61,13 +61,24 @@ module l3_quadrant
 
   // Resets
   logic rst_n;
+  logic core_rst_sync_n;
+  logic core_rst_hold_n;
   logic cfg_rst_sync_n;
 
   l3_reset_sync u_core_reset_sync (
     .clk    (clk_core),
     .arst_n (core_rst_n),
-    .rst_n  (rst_n)
+    .rst_n  (core_rst_sync_n)
   );
+
+  // The spine leaves core reset one cycle after the synchronizer. The slices enter reset two
+  // cycles after the spine, and the stations must still be in reset when they register what
+  // a slice sent just before its reset, however short the reset was.
+  always_ff @(posedge clk_core) begin
+    core_rst_hold_n <= core_rst_sync_n;
+  end
+
+  assign rst_n = core_rst_sync_n && core_rst_hold_n;
 
   l3_reset_sync u_cfg_reset_sync (
     .clk    (cfg_clk),
