@@ -496,7 +496,7 @@ begin
       else
         Rewrite(s, line, state);
       end;
-      if snoop.class = CACHE & !snoop.target_cluster & snoop.target = s then
+      if snoop.class = CACHE & snoop.target = s & Supplies(state) then
         slice[s].entry[line].phase := SEND_FILL;
         slice[s].entry[line].state := S;
         slice[s].entry[line].value := slice[s].way.value;
@@ -506,7 +506,7 @@ begin
       end;
     case READ_OWN:
       assert snoop.class = MEMORY | snoop.class = CACHE "unexpected class for READ_OWN";
-      if snoop.class = CACHE & !snoop.target_cluster & snoop.target = s then
+      if snoop.class = CACHE & snoop.target = s & Supplies(state) then
         slice[s].entry[line].phase := SEND_FILL;
         slice[s].entry[line].state := (Dirty(state) ? M : E);
         slice[s].entry[line].value := slice[s].way.value;
