@@ -127,7 +127,10 @@ package l3_bench_pkg;
     int tx_outstanding_max;
     longint tx_credit_due[$];
     bit tx_hold;
+    int tx_credit_gap;
+    longint tx_credit_last;
     bit [143:0] tx_beats[$];
+    bit tx_broken;
     int tx_length;
     longint tx_first;
     longint tx_prev_last;
@@ -329,6 +332,8 @@ package l3_bench_pkg;
       rx_q.delete();
       tx_credit_due.delete();
       tx_beats.delete();
+      tx_broken = 0;
+      tx_credit_last = -1000;
       for (int n = 0; n < 16; n++)
         for (int t = 0; t < 8; t++)
           tag_busy[n][t] = 0;
@@ -1306,8 +1311,11 @@ package l3_bench_pkg;
       tx_credit = 0;
       if (quiet || tx_hold || tx_credit_due.size() == 0 || tx_credit_due[0] > now + 1)
         return;
+      if (now + 1 < tx_credit_last + tx_credit_gap)
+        return;
       void'(tx_credit_due.pop_front());
       tx_credit = 1;
+      tx_credit_last = now + 1;
       tx_outstanding--;
     endfunction
 
@@ -1318,6 +1326,13 @@ package l3_bench_pkg;
       int number;
       if (window_on && valid !== 1'b1)
         window_tx_idle++;
+      // beats of one packet in consecutive cycles
+      if (valid !== 1'b1 && tx_beats.size() > 0 && !tx_broken) begin
+        bit [15:0] first = tx_beats[0][143:128];
+        error($sformatf("ring_tx packet broken off: no beat at t=%0d after beat %0d of %0d of kind %0d to node %0d, quadrant holding %0d ring_tx credits",
+                        now, tx_beats.size() - 1, tx_length, first[6:4], first[3:0], TX_CREDITS - tx_outstanding));
+        tx_broken = 1;
+      end
       if (valid !== 1'b1)
         return;
       header = beat[143:128];
@@ -1363,6 +1378,7 @@ package l3_bench_pkg;
       if (tx_beats.size() >= tx_length) begin
         on_packet(tx_first);
         tx_beats.delete();
+        tx_broken = 0;
       end
     endfunction
 

@@ -1952,6 +1952,73 @@ module l3_quadrant_tb;
     cycles(300);
     env.tx_hold = 0;
     wait_idle(8000, "credits tracker");
+    fill_on_few_tx_credits();
+    fill_on_few_dout_credits();
+  endtask
+
+  // Three supplies and two MISS beats take 14 of the 16 ring_tx credits, and then an L2 hit of
+  // slice 1 is ready. Credits come back one every TRICKLE_GAP cycles, and the hit's FILL must
+  // leave in four consecutive cycles.
+  localparam int TRICKLE_GAP = 12;
+  task automatic fill_on_few_tx_credits();
+    bit [33:0] x = line_at(3500, 44);
+    l3_flow hit;
+    int waited = 0;
+    keep(1, x, ST_E);
+    wait_idle(3000, "credits few ring_tx credits setup");
+    env.tx_hold = 1;
+    void'(env.rem_read(line_at(1400, 0), 0, 1));
+    void'(env.rem_read(line_at(1400 + 32, 2), 0, 3));
+    void'(env.rem_read(line_at(1400 + 48, 3), 0, 5));
+    void'(env.cl_read(0, line_at(3510, 45), 0));
+    void'(env.cl_read(0, line_at(3511, 46), 0));
+    while (env.tx_outstanding < TX_CREDITS - 2 && waited < 400) begin
+      cycles(1);
+      waited++;
+    end
+    if (env.tx_outstanding != TX_CREDITS - 2)
+      env.error($sformatf("credits: %0d ring_tx beats outstanding before the L2 hit, meant %0d",
+                          env.tx_outstanding, TX_CREDITS - 2));
+    hit = env.cl_read(1, x, 0);
+    cycles(40);
+    env.tx_credit_gap = TRICKLE_GAP;
+    env.tx_hold = 0;
+    wait_idle(3000, "credits few ring_tx credits");
+    env.tx_credit_gap = 0;
+    if (!hit.done || !hit.expect_fill)
+      env.error($sformatf("credits: L2 hit of line %h with 2 ring_tx credits got no FILL", x));
+  endtask
+
+  // Slice 1 sends five MISS beats behind a stalled ring_tx, so the spine holds them and slice 1
+  // keeps 3 of its 8 dout credits. An L2 hit of slice 1 follows, and ring_tx is then freed. A FILL
+  // broken on dout leaves broken on ring_tx when the switch reaches it before its last beat.
+  task automatic fill_on_few_dout_credits();
+    bit [33:0] x = line_at(3520, 47);
+    l3_flow hit;
+    int waited = 0;
+    keep(1, x, ST_E);
+    wait_idle(3000, "credits few dout credits setup");
+    env.tx_hold = 1;
+    for (int k = 0; k < 4; k++)
+      if (k != 1)
+        void'(env.rem_read(line_at(1400 + 16 * k + 1, 6 + k), 0, 1 + 2 * k));
+    void'(env.rem_read(line_at(1400 + 16 * 3 + 2, 12 + 3), 0, 9));
+    while (env.tx_outstanding < TX_CREDITS && waited < 400) begin
+      cycles(1);
+      waited++;
+    end
+    if (env.tx_outstanding != TX_CREDITS)
+      env.error($sformatf("credits: %0d ring_tx beats outstanding before the MISS beats, meant %0d",
+                          env.tx_outstanding, TX_CREDITS));
+    for (int i = 0; i < 5; i++)
+      void'(env.cl_read(1, line_at(3530 + i, 48 + i), 0));
+    cycles(60);
+    hit = env.cl_read(1, x, 0);
+    cycles(40);
+    env.tx_hold = 0;
+    wait_idle(3000, "credits few dout credits");
+    if (!hit.done || !hit.expect_fill)
+      env.error($sformatf("credits: L2 hit of line %h behind five held MISS beats got no FILL", x));
   endtask
 
   // Combined-response rewrites and L2 hit invalidations meet in the pending tag writes. Each
