@@ -763,8 +763,16 @@ package l3_bench_pkg;
       end
       if (valid !== 1'b1)
         return;
+      // A short reset may still show the answers that left before the spine's synchronizer took it,
+      // so the first RESET_GRACE cycles from the fall are not judged, as for the other outputs.
+      if (presp_q.size() == 0 && now - reset_start <= RESET_GRACE)
+        return;
       if (presp_q.size() == 0) begin
-        error($sformatf("partial response without a snoop: %s slice %0d", answer_name(answer), slice));
+        if (now - release_edge <= QUIET_CYCLES + PRESP_CYCLES)
+          error($sformatf("partial response %0d cycles after core_rst_n rose (%0d edges low), with no snoop sent since: %s slice %0d",
+                          now - release_edge, release_edge - reset_start, answer_name(answer), slice));
+        else
+          error($sformatf("partial response without a snoop: %s slice %0d", answer_name(answer), slice));
         return;
       end
       if (presp_q[0].ts + presp_latency != now) begin

@@ -1598,6 +1598,36 @@ module l3_quadrant_tb;
     env.gen_on = 1;
     cycles(1000);
     env.gen_on = 0;
+    wait_idle(6000, "core_reset traffic");
+    reset_under_snoops(3);
+    reset_under_snoops(2);
+  endtask
+
+  // READ snoops in every cycle, each with its combined response 12 cycles later, then core_rst_n
+  // low across exactly the given number of clk_core edges. No partial response may follow the
+  // reset until the ring sends snoops again.
+  task automatic reset_under_snoops(int edges);
+    setup(1);
+    env.cresp_min = CRESP_MIN;
+    env.cresp_max = CRESP_MIN;
+    env.filler_on = 1;
+    cycles(100);
+    @(negedge clk_core);
+    #(0.21 * period_ns);
+    core_rst_n = 0;
+    env.filler_on = 0;
+    repeat (edges) @(posedge clk_core);
+    #(0.33 * period_ns);
+    core_rst_n = 1;
+    env.cresp_min = CRESP_MIN;
+    env.cresp_max = 20;
+    cycles(4);
+    if (env.release_edge - env.reset_start != edges)
+      env.error($sformatf("bench: core_rst_n seen low for %0d edges, meant %0d", env.release_edge - env.reset_start, edges));
+    cycles(QUIET_CYCLES + 40);
+    setup(1);
+    void'(env.raw_snoop(K_READ, line_at(1230 + edges, 5), 8'h0B, 1));
+    wait_idle(2000, $sformatf("core_reset after a reset of %0d edges", edges));
   endtask
 
   // cfg_rst_n alone in mid-traffic, a register access in the first cycle after it
