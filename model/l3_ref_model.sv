@@ -1196,7 +1196,8 @@ package l3_ref_pkg;
       new_places.delete();
       for (int k = 0; k < 4; k++) begin
         bit [3:0] own = {2'(quad), 2'(k)};
-        bit named = s.cresp_node == own;
+        // A CACHE naming this node names the cluster when the slice answered without supplier
+        bit named = s.cresp_node == own && !(cls == C_CACHE && !(s.answer[0] && s.answer_slice == k));
         bit own_src = !s.src[7] && s.src[3:0] == own;
         smask_t m = mask(k, s.line);
         l3_entry e = s.entry[k];

@@ -256,6 +256,10 @@ package l3_bench_pkg;
     int stat_l2_taken;
     int stat_cluster_nacks;
     int stat_castouts_withdrawn;
+    int fills_to[16];
+    // requests that a cluster of the quadrant supplied, by requester node and tag
+    bit [33:0] cluster_supplied[bit [6:0]];
+    int cluster_supplier[bit [6:0]];
 
     function new(longint seed);
       model = new(seed);
@@ -332,6 +336,8 @@ package l3_bench_pkg;
       rx_q.delete();
       tx_credit_due.delete();
       tx_beats.delete();
+      cluster_supplied.delete();
+      cluster_supplier.delete();
       tx_broken = 0;
       tx_credit_last = -1000;
       for (int n = 0; n < 16; n++)
@@ -821,6 +827,11 @@ package l3_bench_pkg;
           end
           if (model.remote_share(s.line) > 0)
             s.remote_ack = 1;
+          for (int c = 0; c < 4; c++)
+            if (model.l2(c, s.line) >= ST_SS && (s.src[7] || s.src[3:0] != local_node(c))) begin
+              s.remote_sup = 1;
+              s.remote_node = local_node(c);
+            end
         end
         K_UPGRADE:
           s.remote_ack = model.remote_share(s.line) > 0 || (model.remote_sup(s.line) != ST_I
@@ -1049,6 +1060,10 @@ package l3_bench_pkg;
         retry(f, s, 1);
         return;
       end
+      if (s.cresp_class == C_CACHE && is_local(s.cresp_node) && !s.answer[0]) begin
+        cluster_supplies(f, s);
+        return;
+      end
       if (f.own)
         drop_l2_sharers(line, -1);
       if (s.cresp_class == C_CACHE && is_local(s.cresp_node)) begin
@@ -1077,6 +1092,37 @@ package l3_bench_pkg;
           error($sformatf("bench: MEMORY for line %h while a remote supplier exists", line));
         model.set_remote(line, ST_SS, node, model.remote_share(line));
       end
+      finish(f);
+    endfunction
+
+    // Cluster c answered supplier and sends the line itself, outside the quadrant's ports.
+    function void cluster_supplies(l3_flow f, l3_snoop s);
+      bit [33:0] line = s.line;
+      int c = s.cresp_node[1:0];
+      int sup = model.l2(c, line);
+      bit to_cluster = f.origin == OR_CL_READ;
+      if (f.own) begin
+        int g = (sup == ST_M || sup == ST_O) ? ST_M : ST_E;
+        model.set_l2(c, line, ST_I);
+        drop_l2_sharers(line, to_cluster ? f.agent : -1);
+        if (to_cluster) begin
+          model.set_remote(line, ST_I, 0, 0);
+          model.set_l2(f.agent, line, g);
+        end else
+          model.set_remote(line, g, f.agent, 0);
+      end else begin
+        if (sup == ST_M)
+          model.set_l2(c, line, ST_O);
+        else if (sup == ST_E)
+          model.set_l2(c, line, ST_SS);
+        if (to_cluster)
+          model.set_l2(f.agent, line, ST_S);
+        else
+          model.set_remote(line, model.remote_sup(line), model.remote_sup(line) != ST_I ?
+                           model.remote_sup_node[line] : 0, model.remote_share(line) + 1);
+      end
+      cluster_supplied[{4'(f.node), f.tag}] = line;
+      cluster_supplier[{4'(f.node), f.tag}] = c;
       finish(f);
     endfunction
 
@@ -1130,6 +1176,10 @@ package l3_bench_pkg;
       int c = f.agent;
       if (s.cresp_class == C_RETRY) begin
         retry(f, s, 0);
+        return;
+      end
+      if (s.cresp_class == C_CACHE && is_local(s.cresp_node) && !s.answer[0]) begin
+        cluster_supplies(f, s);
         return;
       end
       if (f.own) begin
@@ -1417,6 +1467,14 @@ package l3_bench_pkg;
           if (f != null)
             if ((kind == B_FILL && !f.expect_fill) || (kind == B_MISS && !f.expect_miss))
               f = null;
+          if (kind == B_FILL)
+            fills_to[dest]++;
+          if (f == null && kind == B_FILL && cluster_supplied.exists({dest, tag[2:0]})) begin
+            error($sformatf("FILL of line %h to node %0d tag %h from slice %0d, whose READ CACHE named node %0d as supplier while slice %0d answered without supplier, so the requester gets a second FILL",
+                            cluster_supplied[{dest, tag[2:0]}], dest, tag, cluster_supplier[{dest, tag[2:0]}],
+                            local_node(cluster_supplier[{dest, tag[2:0]}]), cluster_supplier[{dest, tag[2:0]}]));
+            return;
+          end
           if (f == null) begin
             error($sformatf("unexpected %s to node %0d tag %h", kind == B_FILL ? "FILL" : "MISS", dest, tag));
             return;

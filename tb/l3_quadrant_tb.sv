@@ -2759,6 +2759,53 @@ module l3_quadrant_tb;
                           c, co.done, env.model.victims[0] - victims_before, env.stat_wb - wb_before));
   endtask
 
+  // R22: cluster n holds X in Ss and cluster a casts out its S copy. Slice n accepts it, the home
+  // slice a advises against keeping it, so PLACE names node n and slice n keeps X in S. A READ or
+  // READ_OWN of X from a node outside then finds X in S in slice n, which answers ack, and cluster
+  // n answers supplier, so CACHE names node n. Cluster n sends the line, and the quadrant must send
+  // no FILL. After the READ_OWN slice n must no longer hold X.
+  task automatic case_cluster_supplies(int n, int a, bit own);
+    bit [33:0] x = line_at(3700 + n, 37 + n);
+    l3_flow co;
+    l3_flow read;
+    int fills_before;
+    set_ctrl(n, 1, 32);
+    set_ctrl(a, 0, 63);
+    cycles(220);
+    env.give_l2(n, x, ST_SS);
+    env.give_l2(a, x, ST_S);
+    co = env.cl_castout(a, x, 20);
+    wait_idle(3000, "model_cases castout accepted beside a cluster supplier");
+    if (co.snoop == null || co.snoop.cresp_class != C_PLACE || co.snoop.cresp_node != env.local_node(n)
+        || !env.model.present_must(n, x)) begin
+      env.error($sformatf("bench: castout of line %h from cluster %0d not placed in slice %0d", x, a, n));
+      return;
+    end
+    read = env.rem_read(x, own, 1);
+    fills_before = env.fills_to[read.node];
+    wait_idle(3000, "model_cases READ that a cluster supplies");
+    if (read.snoop == null || read.snoop.cresp_class != C_CACHE || read.snoop.cresp_node != env.local_node(n)
+        || read.snoop.answer != A_ACK) begin
+      env.error($sformatf("bench: %s of line %h did not meet slice %0d in S and cluster %0d as supplier",
+                          kind_name(read.snoop.kind), x, n, n));
+      return;
+    end
+    if (env.fills_to[read.node] != fills_before)
+      env.error($sformatf("model_cases: %s of line %h from node %0d got %0d FILL packets on ring_tx while CACHE named cluster %0d, whose slice answered ack only; expected none, so the requester got %0d FILLs",
+                          kind_name(read.snoop.kind), x, read.node, env.fills_to[read.node] - fills_before, n,
+                          env.fills_to[read.node] - fills_before + 1));
+    if (own) begin
+      l3_snoop probe = env.raw_snoop(K_READ, x, 8'h0D, 1);
+      wait_idle(1000, "model_cases probe after READ_OWN");
+      if (!probe.observed || probe.answer[2])
+        env.error($sformatf("model_cases: slice %0d still acks line %h after a READ_OWN that cluster %0d supplied",
+                            n, x, n));
+    end
+    set_ctrl(n, 0, 32);
+    set_ctrl(a, 0, 32);
+    cycles(220);
+  endtask
+
   // counterexamples and review cases as directed cases
   task automatic test_model_cases();
     bit [33:0] v;
@@ -3002,6 +3049,8 @@ module l3_quadrant_tb;
     end
     wait_idle(2000, "model_cases tag zero");
     case_victim_in_low_entry();
+    case_cluster_supplies(2, 0, 0);
+    case_cluster_supplies(1, 3, 1);
   endtask
 
   // random mixes of all traffic
