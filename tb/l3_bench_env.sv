@@ -165,6 +165,7 @@ package l3_bench_pkg;
     int pm_rem_write;
     int pm_junk;
     int pm_reserved;
+    bit reads_on_requests;
     int snoop_delay_min;
     int snoop_delay_max;
     int max_cluster_flows;
@@ -257,6 +258,7 @@ package l3_bench_pkg;
     int stat_cluster_nacks;
     int stat_castouts_withdrawn;
     int fills_to[16];
+    int stat_castout_nacks;
     // requests that a cluster of the quadrant supplied, by requester node and tag
     bit [33:0] cluster_supplied[bit [6:0]];
     int cluster_supplier[bit [6:0]];
@@ -805,6 +807,8 @@ package l3_bench_pkg;
       model.match_presp(s, answer, slice);
       if (answer[1])
         stat_nack_answers++;
+      if (answer[1] && is_castout(s.kind))
+        stat_castout_nacks++;
 
       // outside agents
       s.remote_nack = (s.origin != OR_RAW) && rng.chance(remote_nack_pct);
@@ -1469,14 +1473,14 @@ package l3_bench_pkg;
               f = null;
           if (kind == B_FILL)
             fills_to[dest]++;
-          if (f == null && kind == B_FILL && cluster_supplied.exists({dest, tag[2:0]})) begin
-            error($sformatf("FILL of line %h to node %0d tag %h from slice %0d, whose READ CACHE named node %0d as supplier while slice %0d answered without supplier, so the requester gets a second FILL",
-                            cluster_supplied[{dest, tag[2:0]}], dest, tag, cluster_supplier[{dest, tag[2:0]}],
-                            local_node(cluster_supplier[{dest, tag[2:0]}]), cluster_supplier[{dest, tag[2:0]}]));
-            return;
-          end
           if (f == null) begin
-            error($sformatf("unexpected %s to node %0d tag %h", kind == B_FILL ? "FILL" : "MISS", dest, tag));
+            bit [6:0] key = {dest, tag[2:0]};
+            if (kind == B_FILL && cluster_supplied.exists(key))
+              error($sformatf("FILL of line %h to node %0d tag %h from slice %0d, whose READ CACHE named node %0d as supplier while slice %0d answered without supplier, so the requester gets a second FILL",
+                              cluster_supplied[key], dest, tag, cluster_supplier[key], local_node(cluster_supplier[key]),
+                              cluster_supplier[key]));
+            else
+              error($sformatf("unexpected %s to node %0d tag %h", kind == B_FILL ? "FILL" : "MISS", dest, tag));
             return;
           end
           f.t_data = t_first;
@@ -1714,8 +1718,13 @@ package l3_bench_pkg;
             held = 1;
             break;
           end
-          if (model.l2(c, f.line) != ST_I)
+          if (model.l2(c, f.line) != ST_I) begin
+            // the castout carries the state that the L2 holds when it is offered
+            f.state = model.l2(c, f.line);
+            f.word = make_l2(f.line, 1, f.state, 0);
+            f.snoop_kind = (f.state == ST_O || f.state == ST_M) ? K_CO_DIRTY : K_CO_CLEAN;
             break;
+          end
           void'(l2_q[c].pop_front());
           stat_castouts_withdrawn++;
           finish(f);
@@ -1793,6 +1802,37 @@ package l3_bench_pkg;
       return 0;
     endfunction
 
+    // An outside READ or READ_OWN of a pool line may also meet a castout or ring request of a
+    // cluster on that line, once the castout is on its L2 link, so the cluster answers nack until it
+    // ends. The reference model cannot yet tell the state of a line around an L2 read hit that meets
+    // snoops of the line, so no outside request meets an L2 read. One outside request of a line at a
+    // time.
+    function bit [33:0] pick_nacked_read(output bit found);
+      found = 0;
+      if (pool.size() == 0)
+        return 0;
+      for (int tries = 0; tries < 6; tries++) begin
+        bit [33:0] line = pool[rng.below(pool.size())];
+        bit fits = !(busy_until.exists(line) && busy_until[line] >= now);
+        foreach (flows[id]) begin
+          l3_flow f = flows[id];
+          if (f.line != line)
+            continue;
+          if (f.origin == OR_REM_READ || f.origin == OR_REM_UPGRADE || f.origin == OR_REM_CASTOUT || f.origin == OR_CL_WB)
+            fits = 0;
+          if (f.origin == OR_L2_READ || (f.origin == OR_CL_CASTOUT && f.req == null))
+            fits = 0;
+          if (f.origin == OR_L2_OTHER)
+            fits = 0;
+        end
+        if (fits && (active.exists(line) && active[line] > 0 || !l2_supplier_elsewhere(line, -1))) begin
+          found = 1;
+          return line;
+        end
+      end
+      return 0;
+    endfunction
+
     function void generate_traffic();
       bit found;
       bit [33:0] line;
@@ -1844,14 +1884,14 @@ package l3_bench_pkg;
       begin
         int r = rng.below(1000);
         if (r < pm_rem_read) begin
-          line = pick(found, 5, 0);
+          line = reads_on_requests ? pick_nacked_read(found) : pick(found, 5, 0);
           if (found)
             void'(rem_read(line, 0));
           return;
         end
         r -= pm_rem_read;
         if (r < pm_rem_read_own) begin
-          line = pick(found, 5, 0);
+          line = reads_on_requests ? pick_nacked_read(found) : pick(found, 5, 0);
           if (found)
             void'(rem_read(line, 1));
           return;

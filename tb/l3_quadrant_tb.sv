@@ -1210,6 +1210,106 @@ module l3_quadrant_tb;
       own_snoops_pass_clearings(k);
     if (aligned_total == 0)
       env.error("bench: no own castout or WRITEBACK snoop met a clearing's third cycle");
+    wait_idle(4000, "castout_set before the storms");
+    castout_storm(1, 0, 44, 8'h51);
+    castout_storm(1, 63, 45, 8'h52);
+    castout_storm(0, 32, 46, 8'h53);
+  endtask
+
+  // core_rst_n low across 12 edges, then the quiet time
+  task automatic core_reset_pulse();
+    @(negedge clk_core);
+    #(0.21 * period_ns);
+    core_rst_n = 0;
+    repeat (12) @(posedge clk_core);
+    #(0.33 * period_ns);
+    core_rst_n = 1;
+    cycles(4);
+  endtask
+
+  // Castout storm on one set at QUAD_ID 1. Every cluster of the quadrant and nodes outside it cast
+  // out lines of a pool of 16 lines of the set, while outside nodes read them with READ and
+  // READ_OWN, all combined responses come 12 cycles after their snoops and every requester retries
+  // after RETRY. New requests stop after STORM_CYCLES, and every one must be done within
+  // STORM_DRAIN cycles. The quadrant is reset before the storm, and after it when it did not drain.
+  localparam int STORM_CYCLES = 6000;
+  localparam int STORM_DRAIN = 11000;
+  task automatic castout_storm(bit accept, int threshold, int set, bit [7:0] tag_base);
+    int nacks_window[$];
+    int nacks_before;
+    int storm_nacks;
+    int storm_retries;
+    int waited = 0;
+    string name = $sformatf("castout storm on set %0d with CTRL.accept %0d threshold %0d", set, accept, threshold);
+    core_reset_pulse();
+    setup(1, accept, threshold);
+    env.pool.delete();
+    env.fill_pool(16, 1, set, tag_base);
+    env.cresp_min = CRESP_MIN;
+    env.cresp_max = CRESP_MIN;
+    env.retry_limit = 1000000;
+    env.retry_min = 2;
+    env.retry_max = 12;
+    env.snoop_delay_min = 1;
+    env.snoop_delay_max = 40;
+    env.remote_nack_pct = 0;
+    env.remote_accept_pct = 0;
+    env.remote_keep_pct = 0;
+    env.pm_castout = 300;
+    env.pm_read_hit = 100;
+    env.pm_read_miss = 100;
+    env.pm_write = 0;
+    env.pm_upgrade = 0;
+    env.pm_rem_read = 300;
+    env.pm_rem_read_own = 200;
+    env.pm_rem_upgrade = 0;
+    env.pm_rem_castout = 300;
+    env.pm_rem_write = 0;
+    env.pm_junk = 0;
+    env.pm_reserved = 0;
+    env.reads_on_requests = 1;
+    storm_nacks = env.stat_castout_nacks;
+    storm_retries = env.stat_retry;
+    env.gen_on = 1;
+    cycles(STORM_CYCLES);
+    env.gen_on = 0;
+    nacks_before = env.stat_castout_nacks;
+    while (!env.idle() && waited < STORM_DRAIN) begin
+      cycles(1);
+      waited++;
+      if (waited % 1000 == 0) begin
+        nacks_window.push_back(env.stat_castout_nacks - nacks_before);
+        nacks_before = env.stat_castout_nacks;
+      end
+    end
+    $display("STAT castout_set: %s: %0d castout snoops nacked and %0d retries while requests started, drained in %0d cycles",
+             name, nacks_before - storm_nacks, env.stat_retry - storm_retries, waited);
+    if (!env.idle()) begin
+      int castouts = 0;
+      int reads = 0;
+      int l2_reads = 0;
+      string per_thousand = "";
+      foreach (env.flows[id])
+        case (env.flows[id].origin)
+          OR_CL_CASTOUT, OR_REM_CASTOUT: castouts++;
+          OR_REM_READ, OR_CL_READ: reads++;
+          OR_L2_READ: l2_reads++;
+          default: ;
+        endcase
+      foreach (nacks_window[i])
+        per_thousand = {per_thousand, $sformatf(" %0d", nacks_window[i])};
+      env.error($sformatf("castout_set: %s: not drained %0d cycles after new requests stopped, %0d castouts, %0d ring reads and %0d L2 reads pending, castout snoops nacked per 1000 cycles:%s",
+                          name, STORM_DRAIN, castouts, reads, l2_reads, per_thousand));
+      env.gen_on = 0;
+      core_reset_pulse();
+      setup(0);
+    end
+    env.pool.delete();
+    env.reads_on_requests = 0;
+    env.cresp_max = 20;
+    env.retry_limit = 40;
+    env.snoop_delay_min = 30;
+    env.snoop_delay_max = 40;
   endtask
 
   // R4: the castout data waits at the ring_rx sender while an L2 read of the kept line comes 10
