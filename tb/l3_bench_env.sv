@@ -127,7 +127,10 @@ package l3_bench_pkg;
     int tx_outstanding_max;
     longint tx_credit_due[$];
     bit tx_hold;
+    int tx_credit_gap;
+    longint tx_credit_last;
     bit [143:0] tx_beats[$];
+    bit tx_broken;
     int tx_length;
     longint tx_first;
     longint tx_prev_last;
@@ -162,6 +165,7 @@ package l3_bench_pkg;
     int pm_rem_write;
     int pm_junk;
     int pm_reserved;
+    bit reads_on_requests;
     int snoop_delay_min;
     int snoop_delay_max;
     int max_cluster_flows;
@@ -253,6 +257,11 @@ package l3_bench_pkg;
     int stat_l2_taken;
     int stat_cluster_nacks;
     int stat_castouts_withdrawn;
+    int fills_to[16];
+    int stat_castout_nacks;
+    // requests that a cluster of the quadrant supplied, by requester node and tag
+    bit [33:0] cluster_supplied[bit [6:0]];
+    int cluster_supplier[bit [6:0]];
 
     function new(longint seed);
       model = new(seed);
@@ -329,6 +338,10 @@ package l3_bench_pkg;
       rx_q.delete();
       tx_credit_due.delete();
       tx_beats.delete();
+      cluster_supplied.delete();
+      cluster_supplier.delete();
+      tx_broken = 0;
+      tx_credit_last = -1000;
       for (int n = 0; n < 16; n++)
         for (int t = 0; t < 8; t++)
           tag_busy[n][t] = 0;
@@ -758,8 +771,16 @@ package l3_bench_pkg;
       end
       if (valid !== 1'b1)
         return;
+      // A short reset may still show the answers that left before the spine's synchronizer took it,
+      // so the first RESET_GRACE cycles from the fall are not judged, as for the other outputs.
+      if (presp_q.size() == 0 && now - reset_start <= RESET_GRACE)
+        return;
       if (presp_q.size() == 0) begin
-        error($sformatf("partial response without a snoop: %s slice %0d", answer_name(answer), slice));
+        if (now - release_edge <= QUIET_CYCLES + PRESP_CYCLES)
+          error($sformatf("partial response %0d cycles after core_rst_n rose (%0d edges low), with no snoop sent since: %s slice %0d",
+                          now - release_edge, release_edge - reset_start, answer_name(answer), slice));
+        else
+          error($sformatf("partial response without a snoop: %s slice %0d", answer_name(answer), slice));
         return;
       end
       if (presp_q[0].ts + presp_latency != now) begin
@@ -786,6 +807,8 @@ package l3_bench_pkg;
       model.match_presp(s, answer, slice);
       if (answer[1])
         stat_nack_answers++;
+      if (answer[1] && is_castout(s.kind))
+        stat_castout_nacks++;
 
       // outside agents
       s.remote_nack = (s.origin != OR_RAW) && rng.chance(remote_nack_pct);
@@ -808,6 +831,11 @@ package l3_bench_pkg;
           end
           if (model.remote_share(s.line) > 0)
             s.remote_ack = 1;
+          for (int c = 0; c < 4; c++)
+            if (model.l2(c, s.line) >= ST_SS && (s.src[7] || s.src[3:0] != local_node(c))) begin
+              s.remote_sup = 1;
+              s.remote_node = local_node(c);
+            end
         end
         K_UPGRADE:
           s.remote_ack = model.remote_share(s.line) > 0 || (model.remote_sup(s.line) != ST_I
@@ -1036,6 +1064,10 @@ package l3_bench_pkg;
         retry(f, s, 1);
         return;
       end
+      if (s.cresp_class == C_CACHE && is_local(s.cresp_node) && !s.answer[0]) begin
+        cluster_supplies(f, s);
+        return;
+      end
       if (f.own)
         drop_l2_sharers(line, -1);
       if (s.cresp_class == C_CACHE && is_local(s.cresp_node)) begin
@@ -1064,6 +1096,37 @@ package l3_bench_pkg;
           error($sformatf("bench: MEMORY for line %h while a remote supplier exists", line));
         model.set_remote(line, ST_SS, node, model.remote_share(line));
       end
+      finish(f);
+    endfunction
+
+    // Cluster c answered supplier and sends the line itself, outside the quadrant's ports.
+    function void cluster_supplies(l3_flow f, l3_snoop s);
+      bit [33:0] line = s.line;
+      int c = s.cresp_node[1:0];
+      int sup = model.l2(c, line);
+      bit to_cluster = f.origin == OR_CL_READ;
+      if (f.own) begin
+        int g = (sup == ST_M || sup == ST_O) ? ST_M : ST_E;
+        model.set_l2(c, line, ST_I);
+        drop_l2_sharers(line, to_cluster ? f.agent : -1);
+        if (to_cluster) begin
+          model.set_remote(line, ST_I, 0, 0);
+          model.set_l2(f.agent, line, g);
+        end else
+          model.set_remote(line, g, f.agent, 0);
+      end else begin
+        if (sup == ST_M)
+          model.set_l2(c, line, ST_O);
+        else if (sup == ST_E)
+          model.set_l2(c, line, ST_SS);
+        if (to_cluster)
+          model.set_l2(f.agent, line, ST_S);
+        else
+          model.set_remote(line, model.remote_sup(line), model.remote_sup(line) != ST_I ?
+                           model.remote_sup_node[line] : 0, model.remote_share(line) + 1);
+      end
+      cluster_supplied[{4'(f.node), f.tag}] = line;
+      cluster_supplier[{4'(f.node), f.tag}] = c;
       finish(f);
     endfunction
 
@@ -1117,6 +1180,10 @@ package l3_bench_pkg;
       int c = f.agent;
       if (s.cresp_class == C_RETRY) begin
         retry(f, s, 0);
+        return;
+      end
+      if (s.cresp_class == C_CACHE && is_local(s.cresp_node) && !s.answer[0]) begin
+        cluster_supplies(f, s);
         return;
       end
       if (f.own) begin
@@ -1306,8 +1373,11 @@ package l3_bench_pkg;
       tx_credit = 0;
       if (quiet || tx_hold || tx_credit_due.size() == 0 || tx_credit_due[0] > now + 1)
         return;
+      if (now + 1 < tx_credit_last + tx_credit_gap)
+        return;
       void'(tx_credit_due.pop_front());
       tx_credit = 1;
+      tx_credit_last = now + 1;
       tx_outstanding--;
     endfunction
 
@@ -1318,6 +1388,13 @@ package l3_bench_pkg;
       int number;
       if (window_on && valid !== 1'b1)
         window_tx_idle++;
+      // beats of one packet in consecutive cycles
+      if (valid !== 1'b1 && tx_beats.size() > 0 && !tx_broken) begin
+        bit [15:0] first = tx_beats[0][143:128];
+        error($sformatf("ring_tx packet broken off: no beat at t=%0d after beat %0d of %0d of kind %0d to node %0d, quadrant holding %0d ring_tx credits",
+                        now, tx_beats.size() - 1, tx_length, first[6:4], first[3:0], TX_CREDITS - tx_outstanding));
+        tx_broken = 1;
+      end
       if (valid !== 1'b1)
         return;
       header = beat[143:128];
@@ -1363,6 +1440,7 @@ package l3_bench_pkg;
       if (tx_beats.size() >= tx_length) begin
         on_packet(tx_first);
         tx_beats.delete();
+        tx_broken = 0;
       end
     endfunction
 
@@ -1393,8 +1471,16 @@ package l3_bench_pkg;
           if (f != null)
             if ((kind == B_FILL && !f.expect_fill) || (kind == B_MISS && !f.expect_miss))
               f = null;
+          if (kind == B_FILL)
+            fills_to[dest]++;
           if (f == null) begin
-            error($sformatf("unexpected %s to node %0d tag %h", kind == B_FILL ? "FILL" : "MISS", dest, tag));
+            bit [6:0] key = {dest, tag[2:0]};
+            if (kind == B_FILL && cluster_supplied.exists(key))
+              error($sformatf("FILL of line %h to node %0d tag %h from slice %0d, whose READ CACHE named node %0d as supplier while slice %0d answered without supplier, so the requester gets a second FILL",
+                              cluster_supplied[key], dest, tag, cluster_supplier[key], local_node(cluster_supplier[key]),
+                              cluster_supplier[key]));
+            else
+              error($sformatf("unexpected %s to node %0d tag %h", kind == B_FILL ? "FILL" : "MISS", dest, tag));
             return;
           end
           f.t_data = t_first;
@@ -1632,8 +1718,13 @@ package l3_bench_pkg;
             held = 1;
             break;
           end
-          if (model.l2(c, f.line) != ST_I)
+          if (model.l2(c, f.line) != ST_I) begin
+            // the castout carries the state that the L2 holds when it is offered
+            f.state = model.l2(c, f.line);
+            f.word = make_l2(f.line, 1, f.state, 0);
+            f.snoop_kind = (f.state == ST_O || f.state == ST_M) ? K_CO_DIRTY : K_CO_CLEAN;
             break;
+          end
           void'(l2_q[c].pop_front());
           stat_castouts_withdrawn++;
           finish(f);
@@ -1711,6 +1802,37 @@ package l3_bench_pkg;
       return 0;
     endfunction
 
+    // An outside READ or READ_OWN of a pool line may also meet a castout or ring request of a
+    // cluster on that line, once the castout is on its L2 link, so the cluster answers nack until it
+    // ends. The reference model cannot yet tell the state of a line around an L2 read hit that meets
+    // snoops of the line, so no outside request meets an L2 read. One outside request of a line at a
+    // time.
+    function bit [33:0] pick_nacked_read(output bit found);
+      found = 0;
+      if (pool.size() == 0)
+        return 0;
+      for (int tries = 0; tries < 6; tries++) begin
+        bit [33:0] line = pool[rng.below(pool.size())];
+        bit fits = !(busy_until.exists(line) && busy_until[line] >= now);
+        foreach (flows[id]) begin
+          l3_flow f = flows[id];
+          if (f.line != line)
+            continue;
+          if (f.origin == OR_REM_READ || f.origin == OR_REM_UPGRADE || f.origin == OR_REM_CASTOUT || f.origin == OR_CL_WB)
+            fits = 0;
+          if (f.origin == OR_L2_READ || (f.origin == OR_CL_CASTOUT && f.req == null))
+            fits = 0;
+          if (f.origin == OR_L2_OTHER)
+            fits = 0;
+        end
+        if (fits && (active.exists(line) && active[line] > 0 || !l2_supplier_elsewhere(line, -1))) begin
+          found = 1;
+          return line;
+        end
+      end
+      return 0;
+    endfunction
+
     function void generate_traffic();
       bit found;
       bit [33:0] line;
@@ -1762,14 +1884,14 @@ package l3_bench_pkg;
       begin
         int r = rng.below(1000);
         if (r < pm_rem_read) begin
-          line = pick(found, 5, 0);
+          line = reads_on_requests ? pick_nacked_read(found) : pick(found, 5, 0);
           if (found)
             void'(rem_read(line, 0));
           return;
         end
         r -= pm_rem_read;
         if (r < pm_rem_read_own) begin
-          line = pick(found, 5, 0);
+          line = reads_on_requests ? pick_nacked_read(found) : pick(found, 5, 0);
           if (found)
             void'(rem_read(line, 1));
           return;

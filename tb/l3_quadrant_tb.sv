@@ -1210,6 +1210,106 @@ module l3_quadrant_tb;
       own_snoops_pass_clearings(k);
     if (aligned_total == 0)
       env.error("bench: no own castout or WRITEBACK snoop met a clearing's third cycle");
+    wait_idle(4000, "castout_set before the storms");
+    castout_storm(1, 0, 44, 8'h51);
+    castout_storm(1, 63, 45, 8'h52);
+    castout_storm(0, 32, 46, 8'h53);
+  endtask
+
+  // core_rst_n low across 12 edges, then the quiet time
+  task automatic core_reset_pulse();
+    @(negedge clk_core);
+    #(0.21 * period_ns);
+    core_rst_n = 0;
+    repeat (12) @(posedge clk_core);
+    #(0.33 * period_ns);
+    core_rst_n = 1;
+    cycles(4);
+  endtask
+
+  // Castout storm on one set at QUAD_ID 1. Every cluster of the quadrant and nodes outside it cast
+  // out lines of a pool of 16 lines of the set, while outside nodes read them with READ and
+  // READ_OWN, all combined responses come 12 cycles after their snoops and every requester retries
+  // after RETRY. New requests stop after STORM_CYCLES, and every one must be done within
+  // STORM_DRAIN cycles. The quadrant is reset before the storm, and after it when it did not drain.
+  localparam int STORM_CYCLES = 6000;
+  localparam int STORM_DRAIN = 11000;
+  task automatic castout_storm(bit accept, int threshold, int set, bit [7:0] tag_base);
+    int nacks_window[$];
+    int nacks_before;
+    int storm_nacks;
+    int storm_retries;
+    int waited = 0;
+    string name = $sformatf("castout storm on set %0d with CTRL.accept %0d threshold %0d", set, accept, threshold);
+    core_reset_pulse();
+    setup(1, accept, threshold);
+    env.pool.delete();
+    env.fill_pool(16, 1, set, tag_base);
+    env.cresp_min = CRESP_MIN;
+    env.cresp_max = CRESP_MIN;
+    env.retry_limit = 1000000;
+    env.retry_min = 2;
+    env.retry_max = 12;
+    env.snoop_delay_min = 1;
+    env.snoop_delay_max = 40;
+    env.remote_nack_pct = 0;
+    env.remote_accept_pct = 0;
+    env.remote_keep_pct = 0;
+    env.pm_castout = 300;
+    env.pm_read_hit = 100;
+    env.pm_read_miss = 100;
+    env.pm_write = 0;
+    env.pm_upgrade = 0;
+    env.pm_rem_read = 300;
+    env.pm_rem_read_own = 200;
+    env.pm_rem_upgrade = 0;
+    env.pm_rem_castout = 300;
+    env.pm_rem_write = 0;
+    env.pm_junk = 0;
+    env.pm_reserved = 0;
+    env.reads_on_requests = 1;
+    storm_nacks = env.stat_castout_nacks;
+    storm_retries = env.stat_retry;
+    env.gen_on = 1;
+    cycles(STORM_CYCLES);
+    env.gen_on = 0;
+    nacks_before = env.stat_castout_nacks;
+    while (!env.idle() && waited < STORM_DRAIN) begin
+      cycles(1);
+      waited++;
+      if (waited % 1000 == 0) begin
+        nacks_window.push_back(env.stat_castout_nacks - nacks_before);
+        nacks_before = env.stat_castout_nacks;
+      end
+    end
+    $display("STAT castout_set: %s: %0d castout snoops nacked and %0d retries while requests started, drained in %0d cycles",
+             name, nacks_before - storm_nacks, env.stat_retry - storm_retries, waited);
+    if (!env.idle()) begin
+      int castouts = 0;
+      int reads = 0;
+      int l2_reads = 0;
+      string per_thousand = "";
+      foreach (env.flows[id])
+        case (env.flows[id].origin)
+          OR_CL_CASTOUT, OR_REM_CASTOUT: castouts++;
+          OR_REM_READ, OR_CL_READ: reads++;
+          OR_L2_READ: l2_reads++;
+          default: ;
+        endcase
+      foreach (nacks_window[i])
+        per_thousand = {per_thousand, $sformatf(" %0d", nacks_window[i])};
+      env.error($sformatf("castout_set: %s: not drained %0d cycles after new requests stopped, %0d castouts, %0d ring reads and %0d L2 reads pending, castout snoops nacked per 1000 cycles:%s",
+                          name, STORM_DRAIN, castouts, reads, l2_reads, per_thousand));
+      env.gen_on = 0;
+      core_reset_pulse();
+      setup(0);
+    end
+    env.pool.delete();
+    env.reads_on_requests = 0;
+    env.cresp_max = 20;
+    env.retry_limit = 40;
+    env.snoop_delay_min = 30;
+    env.snoop_delay_max = 40;
   endtask
 
   // R4: the castout data waits at the ring_rx sender while an L2 read of the kept line comes 10
@@ -1598,6 +1698,36 @@ module l3_quadrant_tb;
     env.gen_on = 1;
     cycles(1000);
     env.gen_on = 0;
+    wait_idle(6000, "core_reset traffic");
+    reset_under_snoops(3);
+    reset_under_snoops(2);
+  endtask
+
+  // READ snoops in every cycle, each with its combined response 12 cycles later, then core_rst_n
+  // low across exactly the given number of clk_core edges. No partial response may follow the
+  // reset until the ring sends snoops again.
+  task automatic reset_under_snoops(int edges);
+    setup(1);
+    env.cresp_min = CRESP_MIN;
+    env.cresp_max = CRESP_MIN;
+    env.filler_on = 1;
+    cycles(100);
+    @(negedge clk_core);
+    #(0.21 * period_ns);
+    core_rst_n = 0;
+    env.filler_on = 0;
+    repeat (edges) @(posedge clk_core);
+    #(0.33 * period_ns);
+    core_rst_n = 1;
+    env.cresp_min = CRESP_MIN;
+    env.cresp_max = 20;
+    cycles(4);
+    if (env.release_edge - env.reset_start != edges)
+      env.error($sformatf("bench: core_rst_n seen low for %0d edges, meant %0d", env.release_edge - env.reset_start, edges));
+    cycles(QUIET_CYCLES + 40);
+    setup(1);
+    void'(env.raw_snoop(K_READ, line_at(1230 + edges, 5), 8'h0B, 1));
+    wait_idle(2000, $sformatf("core_reset after a reset of %0d edges", edges));
   endtask
 
   // cfg_rst_n alone in mid-traffic, a register access in the first cycle after it
@@ -1952,6 +2082,73 @@ module l3_quadrant_tb;
     cycles(300);
     env.tx_hold = 0;
     wait_idle(8000, "credits tracker");
+    fill_on_few_tx_credits();
+    fill_on_few_dout_credits();
+  endtask
+
+  // Three supplies and two MISS beats take 14 of the 16 ring_tx credits, and then an L2 hit of
+  // slice 1 is ready. Credits come back one every TRICKLE_GAP cycles, and the hit's FILL must
+  // leave in four consecutive cycles.
+  localparam int TRICKLE_GAP = 12;
+  task automatic fill_on_few_tx_credits();
+    bit [33:0] x = line_at(3500, 44);
+    l3_flow hit;
+    int waited = 0;
+    keep(1, x, ST_E);
+    wait_idle(3000, "credits few ring_tx credits setup");
+    env.tx_hold = 1;
+    void'(env.rem_read(line_at(1400, 0), 0, 1));
+    void'(env.rem_read(line_at(1400 + 32, 2), 0, 3));
+    void'(env.rem_read(line_at(1400 + 48, 3), 0, 5));
+    void'(env.cl_read(0, line_at(3510, 45), 0));
+    void'(env.cl_read(0, line_at(3511, 46), 0));
+    while (env.tx_outstanding < TX_CREDITS - 2 && waited < 400) begin
+      cycles(1);
+      waited++;
+    end
+    if (env.tx_outstanding != TX_CREDITS - 2)
+      env.error($sformatf("credits: %0d ring_tx beats outstanding before the L2 hit, meant %0d",
+                          env.tx_outstanding, TX_CREDITS - 2));
+    hit = env.cl_read(1, x, 0);
+    cycles(40);
+    env.tx_credit_gap = TRICKLE_GAP;
+    env.tx_hold = 0;
+    wait_idle(3000, "credits few ring_tx credits");
+    env.tx_credit_gap = 0;
+    if (!hit.done || !hit.expect_fill)
+      env.error($sformatf("credits: L2 hit of line %h with 2 ring_tx credits got no FILL", x));
+  endtask
+
+  // Slice 1 sends five MISS beats behind a stalled ring_tx, so the spine holds them and slice 1
+  // keeps 3 of its 8 dout credits. An L2 hit of slice 1 follows, and ring_tx is then freed. A FILL
+  // broken on dout leaves broken on ring_tx when the switch reaches it before its last beat.
+  task automatic fill_on_few_dout_credits();
+    bit [33:0] x = line_at(3520, 47);
+    l3_flow hit;
+    int waited = 0;
+    keep(1, x, ST_E);
+    wait_idle(3000, "credits few dout credits setup");
+    env.tx_hold = 1;
+    for (int k = 0; k < 4; k++)
+      if (k != 1)
+        void'(env.rem_read(line_at(1400 + 16 * k + 1, 6 + k), 0, 1 + 2 * k));
+    void'(env.rem_read(line_at(1400 + 16 * 3 + 2, 12 + 3), 0, 9));
+    while (env.tx_outstanding < TX_CREDITS && waited < 400) begin
+      cycles(1);
+      waited++;
+    end
+    if (env.tx_outstanding != TX_CREDITS)
+      env.error($sformatf("credits: %0d ring_tx beats outstanding before the MISS beats, meant %0d",
+                          env.tx_outstanding, TX_CREDITS));
+    for (int i = 0; i < 5; i++)
+      void'(env.cl_read(1, line_at(3530 + i, 48 + i), 0));
+    cycles(60);
+    hit = env.cl_read(1, x, 0);
+    cycles(40);
+    env.tx_hold = 0;
+    wait_idle(3000, "credits few dout credits");
+    if (!hit.done || !hit.expect_fill)
+      env.error($sformatf("credits: L2 hit of line %h behind five held MISS beats got no FILL", x));
   endtask
 
   // Combined-response rewrites and L2 hit invalidations meet in the pending tag writes. Each
@@ -2662,6 +2859,53 @@ module l3_quadrant_tb;
                           c, co.done, env.model.victims[0] - victims_before, env.stat_wb - wb_before));
   endtask
 
+  // R22: cluster n holds X in Ss and cluster a casts out its S copy. Slice n accepts it, the home
+  // slice a advises against keeping it, so PLACE names node n and slice n keeps X in S. A READ or
+  // READ_OWN of X from a node outside then finds X in S in slice n, which answers ack, and cluster
+  // n answers supplier, so CACHE names node n. Cluster n sends the line, and the quadrant must send
+  // no FILL. After the READ_OWN slice n must no longer hold X.
+  task automatic case_cluster_supplies(int n, int a, bit own);
+    bit [33:0] x = line_at(3700 + n, 37 + n);
+    l3_flow co;
+    l3_flow read;
+    int fills_before;
+    set_ctrl(n, 1, 32);
+    set_ctrl(a, 0, 63);
+    cycles(220);
+    env.give_l2(n, x, ST_SS);
+    env.give_l2(a, x, ST_S);
+    co = env.cl_castout(a, x, 20);
+    wait_idle(3000, "model_cases castout accepted beside a cluster supplier");
+    if (co.snoop == null || co.snoop.cresp_class != C_PLACE || co.snoop.cresp_node != env.local_node(n)
+        || !env.model.present_must(n, x)) begin
+      env.error($sformatf("bench: castout of line %h from cluster %0d not placed in slice %0d", x, a, n));
+      return;
+    end
+    read = env.rem_read(x, own, 1);
+    fills_before = env.fills_to[read.node];
+    wait_idle(3000, "model_cases READ that a cluster supplies");
+    if (read.snoop == null || read.snoop.cresp_class != C_CACHE || read.snoop.cresp_node != env.local_node(n)
+        || read.snoop.answer != A_ACK) begin
+      env.error($sformatf("bench: %s of line %h did not meet slice %0d in S and cluster %0d as supplier",
+                          kind_name(read.snoop.kind), x, n, n));
+      return;
+    end
+    if (env.fills_to[read.node] != fills_before)
+      env.error($sformatf("model_cases: %s of line %h from node %0d got %0d FILL packets on ring_tx while CACHE named cluster %0d, whose slice answered ack only; expected none, so the requester got %0d FILLs",
+                          kind_name(read.snoop.kind), x, read.node, env.fills_to[read.node] - fills_before, n,
+                          env.fills_to[read.node] - fills_before + 1));
+    if (own) begin
+      l3_snoop probe = env.raw_snoop(K_READ, x, 8'h0D, 1);
+      wait_idle(1000, "model_cases probe after READ_OWN");
+      if (!probe.observed || probe.answer[2])
+        env.error($sformatf("model_cases: slice %0d still acks line %h after a READ_OWN that cluster %0d supplied",
+                            n, x, n));
+    end
+    set_ctrl(n, 0, 32);
+    set_ctrl(a, 0, 32);
+    cycles(220);
+  endtask
+
   // counterexamples and review cases as directed cases
   task automatic test_model_cases();
     bit [33:0] v;
@@ -2905,6 +3149,8 @@ module l3_quadrant_tb;
     end
     wait_idle(2000, "model_cases tag zero");
     case_victim_in_low_entry();
+    case_cluster_supplies(2, 0, 0);
+    case_cluster_supplies(1, 3, 1);
   endtask
 
   // random mixes of all traffic
