@@ -60,6 +60,7 @@ module l3_data_array
   output logic rx_ready,
   output logic tx_valid,
   output logic [BEAT_BITS-1:0] tx_beat,
+  output logic tx_line_start,
   input  logic tx_ready
 );
 
@@ -392,12 +393,14 @@ module l3_data_array
 
   // Beat descriptor beside the address (stage a) and beside the SRAM access (stage b)
   logic a_header_only;
+  logic a_line_start;
   logic [2:0] a_way;
   logic [14:0] a_header;
   logic [36:0] a_inline;
   logic a_done;
   logic [IW-1:0] a_index;
   logic b_header_only;
+  logic b_line_start;
   logic [2:0] b_way;
   logic [14:0] b_header;
   logic [36:0] b_inline;
@@ -416,12 +419,14 @@ module l3_data_array
 
   always_ff @(posedge clk) begin
     a_header_only <= header_only;
+    a_line_start <= line_start;
     a_way <= issue_way;
     a_header <= {issue_tag, issue_beat, issue_kind, issue_dest};
     a_inline <= issue_inline;
     a_done <= issue_done;
     a_index <= issue_index;
     b_header_only <= a_header_only;
+    b_line_start <= a_line_start;
     b_way <= a_way;
     b_header <= a_header;
     b_inline <= a_inline;
@@ -436,6 +441,7 @@ module l3_data_array
   logic [127:0] out_data_q [OUT];
   logic [14:0] out_header_q [OUT];
   logic [OUT-1:0] out_done_q;
+  logic [OUT-1:0] out_line_start_q;
   logic [IW-1:0] out_index_q [OUT];
 
   assign read_beat = b_header_only ? {91'h0, b_inline} : sram_read_data[b_way];
@@ -445,6 +451,7 @@ module l3_data_array
     logic [127:0] data;
     logic [14:0] header;
     logic done;
+    logic line_start;
     logic [IW-1:0] index;
 
     l3_clock_gate u_gate (
@@ -458,12 +465,14 @@ module l3_data_array
       data <= read_beat;
       header <= b_header;
       done <= b_done;
+      line_start <= b_line_start;
       index <= b_index;
     end
 
     assign out_data_q[k] = data;
     assign out_header_q[k] = header;
     assign out_done_q[k] = done;
+    assign out_line_start_q[k] = line_start;
     assign out_index_q[k] = index;
   end
 
@@ -483,9 +492,13 @@ module l3_data_array
     end
   end
 
-  // The link adds the header parity
+  // The link adds the header parity, and it takes the first beat of a line only with credits for
+  // all four. A line read starts without regard to those credits, because the three bank read
+  // registers cover the three stages of a read, so the later beats reach the link one a cycle
+  // behind the first once it leaves.
   assign tx_valid = (out_count_q != 2'd0);
   assign tx_beat = {1'b0, out_header_q[out_read_q], out_data_q[out_read_q]};
+  assign tx_line_start = out_line_start_q[out_read_q];
   assign pop = tx_valid && tx_ready;
   assign packet_done = pop && out_done_q[out_read_q];
   assign packet_done_index = out_index_q[out_read_q];

@@ -635,6 +635,7 @@ module l3_slice
   logic rx_ready;
   logic tx_valid;
   logic [BEAT_BITS-1:0] tx_beat;
+  logic tx_line_start;
   logic tx_ready;
 
   l3_data_array #(
@@ -679,6 +680,7 @@ module l3_slice
     .rx_ready(rx_ready),
     .tx_valid(tx_valid),
     .tx_beat(tx_beat),
+    .tx_line_start(tx_line_start),
     .tx_ready(tx_ready)
   );
 
@@ -698,6 +700,7 @@ module l3_slice
     .rx_parity_error(rx_parity_error),
     .tx_valid(tx_valid),
     .tx_beat(tx_beat),
+    .tx_line_start(tx_line_start),
     .tx_ready(tx_ready),
     .dout_valid(dout_valid),
     .dout_data(dout_data),

@@ -2,7 +2,8 @@
 // written into the receive buffer, so the head shows only good CO_DATA beats
 // and every other beat is popped at once with its credit returned. Beats from
 // the core leave on dout through one register that also inserts the header
-// parity, and the core is held off only when the spine has no buffer entry.
+// parity. The first beat of a line waits until the spine has buffer entries
+// for all four beats of the line, and any other beat for one entry.
 module l3_slice_link #(
   // din loop, in edges after the switch loads its din register beside the
   // slice: slice pin register 1, buffer write 2, pop and din_credit
@@ -32,6 +33,7 @@ module l3_slice_link #(
   // from the core
   input  logic         tx_valid,
   input  logic [143:0] tx_beat,
+  input  logic         tx_line_start,
   output logic         tx_ready,
 
   // to the spine
@@ -150,9 +152,13 @@ module l3_slice_link #(
 
   // Transmit credits
   logic [TX_COUNT_BITS-1:0] tx_credit_count;
+  logic                     tx_beat_credit;
+  logic                     tx_line_credit;
   logic                     tx_send;
 
-  assign tx_ready = (tx_credit_count != '0) | dout_credit;
+  assign tx_beat_credit = (tx_credit_count != '0) | dout_credit;
+  assign tx_line_credit = (tx_credit_count >= TX_COUNT_BITS'(4)) | ((tx_credit_count == TX_COUNT_BITS'(3)) & dout_credit);
+  assign tx_ready = tx_line_start ? tx_line_credit : tx_beat_credit;
   assign tx_send = tx_valid & tx_ready;
 
   always_ff @(posedge clk) begin
