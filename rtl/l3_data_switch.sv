@@ -4,24 +4,28 @@
 // ring_tx by a round robin that moves on only at packet ends, so a 4-beat
 // packet is never interleaved with another. Every link runs on credits, and
 // each buffer covers its credit loop so that one beat a cycle flows.
+//
+// Every output starts a line only with credits for all four beats and then
+// passes the later beats on as they arrive. They arrive one a cycle, from a
+// slice or from the ring neighbour, so the line leaves without a gap.
 module l3_data_switch #(
   // ring_rx loop, counted in edges after the neighbour sends: I/O register 1,
   // buffer write 2, pop and credit register 3, I/O register 4, neighbour
-  // credit register 5, neighbour sends again 6. Eight entries leave two
+  // credit register 5, neighbour sends again 6. Eleven entries leave two
   // cycles for the neighbour's wires.
-  parameter int RING_RX_DEPTH = 8,
+  parameter int RING_RX_DEPTH = 11,
   // ring_tx loop: output register 0, I/O register 1, neighbour input
   // register 2, its pop and credit 3, I/O register 4, send again 5. The
   // specification sets 16 to leave room for a slower neighbour.
   parameter int RING_TX_CREDITS = 16,
   // dout loop, in edges after the link sends: spine boundary register 1,
   // buffer write 2, pop and dout_credit register 3 (beside the slice), slice
-  // pin register 4, link sends again 5. Must equal TX_CREDITS of
-  // l3_slice_link.
+  // pin register 4, link sends again 5. Eight entries cover the loop and the
+  // 3 later beats of a line. Must equal TX_CREDITS of l3_slice_link.
   parameter int SLICE_RX_DEPTH = 8,
   // din loop, 6 edges as counted at RX_DEPTH of l3_slice_link, which this
   // must equal
-  parameter int SLICE_TX_CREDITS = 8
+  parameter int SLICE_TX_CREDITS = 11
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -53,33 +57,38 @@ module l3_data_switch #(
   localparam int RING_TX_COUNT_BITS = $clog2(RING_TX_CREDITS + 1);
   localparam int SLICE_TX_COUNT_BITS = $clog2(SLICE_TX_CREDITS + 1);
 
-  // Ring route, decided on entry
+  // Ring route and line start, decided on entry
   logic [3:0] ring_rx_dest;
   logic [2:0] ring_rx_kind;
   logic       ring_rx_drop;
+  logic       ring_rx_line_start;
 
   assign ring_rx_dest = ring_rx_data[l3_pkg::HDR_DEST_LSB +: 4];
   assign ring_rx_kind = ring_rx_data[l3_pkg::HDR_KIND_LSB +: 3];
   assign ring_rx_drop = (ring_rx_dest[3:2] != quad) | (ring_rx_kind > l3_pkg::BEAT_VDATA);
+  assign ring_rx_line_start = (ring_rx_data[l3_pkg::HDR_BEAT_LSB +: 2] == 2'd0) &
+                              (ring_rx_kind == l3_pkg::BEAT_FILL || ring_rx_kind == l3_pkg::BEAT_CO_DATA ||
+                               ring_rx_kind == l3_pkg::BEAT_VDATA);
 
   // Ring receive buffer
   logic         ring_head_valid;
-  logic [146:0] ring_head;
+  logic [147:0] ring_head;
   logic [143:0] ring_head_beat;
   logic [1:0]   ring_head_slice;
   logic         ring_head_drop;
+  logic         ring_head_line_start;
   logic [3:0]   din_send;
   logic         ring_pop;
 
   l3_beat_fifo #(
     .DEPTH (RING_RX_DEPTH),
-    .WIDTH (147)
+    .WIDTH (148)
   ) u_ring_rx_buffer (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .push       (ring_rx_valid),
-    .push_data  ({ring_rx_drop, ring_rx_dest[1:0], ring_rx_data}),
+    .push_data  ({ring_rx_line_start, ring_rx_drop, ring_rx_dest[1:0], ring_rx_data}),
     .pop        (ring_pop),
     .head_valid (ring_head_valid),
     .head_data  (ring_head)
@@ -88,6 +97,7 @@ module l3_data_switch #(
   assign ring_head_beat = ring_head[143:0];
   assign ring_head_slice = ring_head[145:144];
   assign ring_head_drop = ring_head[146];
+  assign ring_head_line_start = ring_head[147];
   assign ring_pop = ring_head_valid & (ring_head_drop | (din_send != '0));
 
   always_ff @(posedge clk) begin
@@ -105,11 +115,15 @@ module l3_data_switch #(
   // din ports, each register group placed beside its slice
   for (genvar k = 0; k < 4; k++) begin : g_din_port
     logic [SLICE_TX_COUNT_BITS-1:0] credit_count;
+    logic                           beat_credit;
+    logic                           line_credit;
     logic                           credit_ok;
     logic                           data_clk;
     logic [143:0]                   data_register;
 
-    assign credit_ok = (credit_count != '0) | din_credit[k];
+    assign beat_credit = (credit_count != '0) | din_credit[k];
+    assign line_credit = (credit_count >= SLICE_TX_COUNT_BITS'(4)) | ((credit_count == SLICE_TX_COUNT_BITS'(3)) & din_credit[k]);
+    assign credit_ok = ring_head_line_start ? line_credit : beat_credit;
     assign din_send[k] = ring_head_valid & ~ring_head_drop & (ring_head_slice == 2'(k)) & credit_ok;
 
     always_ff @(posedge clk) begin : din_credit_counter
@@ -205,13 +219,23 @@ module l3_data_switch #(
   assign candidate_select = packet_open ? grant_select : rr_select;
 
   // ring_tx credits. The pops are formed per slice so that the buffer
-  // pointers do not wait for the OR of all four.
+  // pointers do not wait for the OR of all four or for the candidate mux.
   logic [RING_TX_COUNT_BITS-1:0] ring_tx_credit_count;
-  logic                          ring_tx_credit_ok;
+  logic                          ring_tx_beat_credit;
+  logic                          ring_tx_line_credit;
+  logic [3:0]                    slice_credit_ok;
   logic                          ring_tx_send;
 
-  assign ring_tx_credit_ok = (ring_tx_credit_count != '0) | ring_tx_credit;
-  assign slice_pop = candidate_select & slice_head_valid & {4{ring_tx_credit_ok}};
+  assign ring_tx_beat_credit = (ring_tx_credit_count != '0) | ring_tx_credit;
+  assign ring_tx_line_credit = (ring_tx_credit_count >= RING_TX_COUNT_BITS'(4)) |
+                               ((ring_tx_credit_count == RING_TX_COUNT_BITS'(3)) & ring_tx_credit);
+
+  // Line start: no packet open and a head that is not single
+  for (genvar k = 0; k < 4; k++) begin : g_slice_credit
+    assign slice_credit_ok[k] = (packet_open | slice_head[k][144]) ? ring_tx_beat_credit : ring_tx_line_credit;
+  end
+
+  assign slice_pop = candidate_select & slice_head_valid & slice_credit_ok;
   assign ring_tx_send = slice_pop != '0;
 
   always_ff @(posedge clk) begin
@@ -273,5 +297,7 @@ module l3_data_switch #(
   always_ff @(posedge ring_tx_clk) begin : ring_tx_data_register
     ring_tx_data <= candidate_head[143:0];
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(packet_open && !ring_tx_send));
 
 endmodule

@@ -8,8 +8,10 @@ module l3_slice_link #(
   // din loop, in edges after the switch loads its din register beside the
   // slice: slice pin register 1, buffer write 2, pop and din_credit
   // register 3, slice output register 4, spine boundary register 5, switch
-  // sends again 6. Eight entries leave two spare.
-  parameter int RX_DEPTH = 8,
+  // sends again 6. The switch starts a line only with four credits, so the
+  // loop and the 3 later beats of a line take nine entries. Eleven leave two
+  // spare.
+  parameter int RX_DEPTH = 11,
   // Entries of the spine buffer for this slice's dout (SLICE_RX_DEPTH of
   // l3_data_switch, where its loop is counted)
   parameter int TX_CREDITS = 8
