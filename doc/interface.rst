@@ -907,6 +907,11 @@ for a snoop supply. A slice holds at most one castout or accept entry per set,
 so the set index in a CO_DATA beat identifies its entry. The beats of one
 packet are contiguous on every link.
 
+A slice sends its packets on dout in the order in which it decided them. Of
+two packets decided in one cycle, the lookup's (the FILL or MISS of an L2
+READ) leaves before the combined response's (a supplied line, or a victim's
+VNOTICE and VDATA).
+
 The spine sends a ring_rx beat to the slice whose node is the destination. A
 beat for another quadrant (destination [3:2] not equal to QUAD_ID) or of a
 reserved kind is dropped, its credit is returned and it is counted in
@@ -921,10 +926,11 @@ been read out, waits at the head of the din buffer.
 Credits
 -------
 
-A sender holds as many credits as the receiver has buffer entries, uses one
-for each beat, and gets one back for each one-cycle credit pulse. Both sides
-restart their counts with core reset. With credits in hand, one beat a cycle
-flows on every link.
+A sender holds as many credits as the receiver has buffer entries and uses
+one for each beat. It starts a packet only when its credits cover all the
+beats of the packet, and then sends them in consecutive cycles. It gets a
+credit back for each one-cycle credit pulse. Both sides restart their counts
+with core reset. With credits in hand, one beat a cycle flows on every link.
 
 .. list-table::
    :header-rows: 1
@@ -934,13 +940,13 @@ flows on every link.
      - Credits after reset
    * - ring_rx
      - ring neighbour
-     - 8
+     - 11
    * - ring_tx
      - quadrant
      - 16
    * - din
      - spine
-     - 8
+     - 11
    * - dout
      - slice
      - 8
@@ -1136,11 +1142,11 @@ These bounds count from the slice pin to the slice pin.
   its link waiting in the slice, an entry free for it within the limit on
   work from the L2 link, no earlier packet of the slice waiting or leaving,
   its bank free, no castout beat for its bank ready to be written when its
-  read starts, and a dout credit. The slice sends its packets in
-  the order it decided them, one line every 4 cycles, so a hit behind
-  another packet waits for it. A lookup of the same line in T1 or T2, or a
-  castout lookup of the same set that holds its chosen victim way, fails
-  the read's lookup, and the read is looked up again. The bound therefore
+  read starts, and dout credits for the whole of its packet. Packets leave
+  a slice in order, one line every 4 cycles, so a hit behind another packet
+  waits for it. A lookup of the same line in T1 or T2, or a castout lookup
+  of the same set that holds its chosen victim way, fails the read's
+  lookup, and the read is looked up again. The bound therefore
   does not cover a read with a snoop of its line, or a castout snoop from
   another node to its set while CTRL.accept is set, at the slice pin from 2
   cycles before the request to the cycle of the request.
@@ -1164,9 +1170,9 @@ These bounds count from the slice pin to the slice pin.
 At the top pins the spine adds 2 cycles before the slice pin (pin register
 and link-stage register) and 4 after it (station register, switch buffer,
 switch output register and pin register). Under the same conditions, with
-the link stage empty and ring_tx free with a credit, the first beat of a hit
-is at the top pins 13 cycles after the request, and 14 after a lost
-arbitration.
+the link stage empty and ring_tx free with credits for the whole packet,
+the first beat of a hit is at the top pins 13 cycles after the request, and
+14 after a lost arbitration.
 
 Where requests meet
 ===================

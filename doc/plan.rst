@@ -395,6 +395,15 @@ a round robin that moves on only at the end of a packet. Each output
 multiplexer sits beside the port that it drives, so the five input buses run
 the spine's length.
 
+Every output of the switch, like a slice's dout, starts a line only with
+credits for its four beats, and a notice with one. The switch then passes the
+later beats on as they arrive, without storing the whole line. A slice or the
+ring neighbour sends a line in four consecutive cycles, so the line leaves the
+switch the same way. In the slice, the first beat of a line waits at the link
+for its credits while the line read goes ahead. The three bank read registers
+cover the three stages of a read, so the later beats reach the link one a
+cycle behind the first, and the read start does not see the credit count.
+
 Throughput
 ==========
 
@@ -413,7 +422,8 @@ notice costs one cycle of the link and not the four of a line. Notices must
 therefore be mixed into the workload outside its measuring window.
 
 A link sustains one beat a cycle only when its sender's credits cover the
-round trip from sending a beat to using the returned credit. The depths below
+round trip from sending a beat to using the returned credit, and three more,
+because a line starts only with credits for its four beats. The depths below
 are set from the register stages in each loop.
 
 .. list-table::
@@ -423,14 +433,14 @@ are set from the register stages in each loop.
      - Receive buffer (credits)
      - Round trip in cycles
    * - ring_rx (neighbour to spine)
-     - 8
+     - 11
      - 6, leaving 2 for the neighbour's wires
    * - ring_tx (spine to neighbour)
      - 16
      - 5 with a neighbour like the spine, the rest left for a slower one
    * - din (spine to slice)
-     - 8
-     - 6
+     - 11
+     - 6, leaving 2 spare
    * - dout (slice to spine)
      - 8
      - 5
@@ -450,9 +460,9 @@ way is sent to the bank in cycle 3, the SRAM reads in cycle 5 and the first
 beat is at the pin in cycle 7. The arbitration rule costs an L2 request at most
 one cycle, so the first beat arrives in cycle 8 at worst, which is the bound.
 There is no margin, and any added stage on this path breaks the bound. The
-bound needs the bank and dout to be free and no castout beat for its bank
-ready to be written when the read starts. Castout beats can add at most 4
-cycles, for 12. A hit behind another line on dout
+bound needs the bank free, dout free with credits for the whole line, and no
+castout beat for its bank ready to be written when the read starts. Castout
+beats can add at most 4 cycles, for 12. A hit behind another line on dout
 waits in order, because dout carries one line every 4 cycles, and the
 testbench reports that wait.
 
