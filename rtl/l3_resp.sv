@@ -66,7 +66,10 @@ module l3_resp
   output logic l2_retire,
   output logic l2_replay,
   output logic l2_crowded,
-  output logic l2_wait_entry,
+  output logic l2_wait_line,
+  output logic l2_wait_castout,
+  output logic l2_wait_way,
+  output logic l2_wait_any,
   output logic l2_wait_write,
   output logic l2_wait_notice,
 
@@ -373,8 +376,8 @@ module l3_resp
     end
   end
 
-  // Failure that an entry or a short resource explains lasts until an entry is freed, a tag is
-  // written or a miss notice leaves, so the request waits for the one that applies. Any other
+  // Failure that an entry or a short resource explains lasts until such an entry is freed, a tag
+  // is written or a miss notice leaves, so the request waits for the one that applies. Any other
   // failure came from lookups ahead of it, which may have left nothing behind, and it asks again
   // at once.
   logic l2_held;
@@ -393,7 +396,17 @@ module l3_resp
   assign l2_crowded = l2_replay && (t2_set_ahead || t2_set_next) && !l2_held;
   assign l2_wait_write = (t2_kind[0] == L2_READ[0]) && read_hit_free && !write_room;
   assign l2_wait_notice = (t2_kind[0] == L2_READ[0]) && !line_busy && !t2_hit && !miss_room;
-  assign l2_wait_entry = !(l2_wait_write || l2_wait_notice) || (read_hit_free && !room_l2_one);
+
+  // Entry that holds the failure. A READ that hits in a way held by an entry of another line
+  // meets the set's castout or accept entry, because only those reserve a way of another line.
+  logic room_short;
+
+  assign room_short = (t2_kind[0] == L2_READ[0]) ? (read_hit_free && !room_l2_one)
+                                                 : !(t2_hit ? room_l2_one : room_l2_need);
+  assign l2_wait_line = t2_tracker_hit;
+  assign l2_wait_castout = (t2_kind[0] == L2_READ[0]) ? t2_entry_way_hit : castout_in_set;
+  assign l2_wait_way = (t2_kind[0] != L2_READ[0]) && !victim_found;
+  assign l2_wait_any = room_short || !(l2_wait_line || l2_wait_castout || l2_wait_way || l2_wait_write || l2_wait_notice);
 
   assign alloc_line = t2_line;
   assign alloc_seq = t2_seq;

@@ -137,13 +137,22 @@ module l3_slice
   logic l2_retire;
   logic l2_replay;
   logic l2_crowded;
-  logic l2_wait_entry;
+  logic l2_wait_line;
+  logic l2_wait_castout;
+  logic l2_wait_way;
+  logic l2_wait_any;
   logic l2_wait_write;
   logic l2_wait_notice;
   logic t1_lookup_valid;
   logic [33:0] t1_lookup_line;
   logic t1_lookup_holds_victim;
   logic entry_freed;
+  logic [TRACKER_ENTRIES-1:0] released_entries;
+  logic [TRACKER_ENTRIES-1:0] castout_taken_entries;
+  logic [TRACKER_ENTRIES-1:0] search_line_entries;
+  logic [TRACKER_ENTRIES-1:0] search_castout_entries;
+  logic [TRACKER_ENTRIES-1:0] search_way_entries;
+  logic [33:0] alloc_line;
   logic tag_written;
   logic miss_sent;
   logic lookup_valid;
@@ -160,7 +169,9 @@ module l3_slice
   logic token_nack;
   logic token_zero;
 
-  l3_slice_ingress u_ingress (
+  l3_slice_ingress #(
+    .ENTRIES(TRACKER_ENTRIES)
+  ) u_ingress (
     .clk(clk),
     .rst_n(reset_n),
     .sweeping(sweeping),
@@ -179,10 +190,19 @@ module l3_slice
     .t1_lookup_valid(t1_lookup_valid),
     .t1_lookup_line(t1_lookup_line),
     .t1_lookup_holds_victim(t1_lookup_holds_victim),
-    .l2_wait_entry(l2_wait_entry),
+    .l2_wait_line(l2_wait_line),
+    .l2_wait_castout(l2_wait_castout),
+    .l2_wait_way(l2_wait_way),
+    .l2_wait_any(l2_wait_any),
     .l2_wait_write(l2_wait_write),
     .l2_wait_notice(l2_wait_notice),
+    .search_line_entries(search_line_entries),
+    .search_castout_entries(search_castout_entries),
+    .search_way_entries(search_way_entries),
+    .castout_taken_entries(castout_taken_entries),
+    .castout_taken_set(alloc_line[5:0]),
     .entry_freed(entry_freed),
+    .released_entries(released_entries),
     .tag_written(tag_written),
     .miss_sent(miss_sent),
     .lookup_valid(lookup_valid),
@@ -213,7 +233,6 @@ module l3_slice
   logic [2:0] alloc_kind;
   logic [2:0] alloc_phase;
   logic alloc_l2;
-  logic [33:0] alloc_line;
   logic [2:0] alloc_way;
   logic [2:0] alloc_state;
   logic [5:0] alloc_seq;
@@ -273,6 +292,9 @@ module l3_slice
     .search_victim_index(search_victim_index),
     .search_set_ways(search_set_ways),
     .search_castout_in_set(search_castout_in_set),
+    .search_line_entries(search_line_entries),
+    .search_castout_entries(search_castout_entries),
+    .search_way_entries(search_way_entries),
     .alloc_valid(alloc_valid),
     .alloc_victim(alloc_victim),
     .alloc_kind(alloc_kind),
@@ -323,7 +345,9 @@ module l3_slice
     .write_last(write_last),
     .used(used),
     .used_l2(used_l2),
-    .entry_freed(entry_freed)
+    .entry_freed(entry_freed),
+    .released_entries(released_entries),
+    .castout_taken_entries(castout_taken_entries)
   );
 
   // Tag pipeline
@@ -567,7 +591,10 @@ module l3_slice
     .l2_retire(l2_retire),
     .l2_replay(l2_replay),
     .l2_crowded(l2_crowded),
-    .l2_wait_entry(l2_wait_entry),
+    .l2_wait_line(l2_wait_line),
+    .l2_wait_castout(l2_wait_castout),
+    .l2_wait_way(l2_wait_way),
+    .l2_wait_any(l2_wait_any),
     .l2_wait_write(l2_wait_write),
     .l2_wait_notice(l2_wait_notice),
     .alloc_valid(alloc_valid),

@@ -1,14 +1,17 @@
 // Ingress: chooses one lookup a cycle from the snoop register and the L2 skid buffer.
-// A snoop wins the slot unless the L2 request lost it in the previous cycle, in which case the
-// snoop is answered nack without a lookup. L2 requests stay in the four-entry skid buffer from
+// A snoop wins the slot unless the oldest L2 request lost it in the previous cycle, in which case
+// the snoop is answered nack without a lookup. L2 requests stay in the four-entry skid buffer from
 // the pin until their lookup succeeds in cycle 3; a failed one rewinds the issue pointer, so
 // it and every younger L2 request are looked up again in order. A replayed request asks for the
-// slot again once the slice has done what it waits for, or at once but behind the snoops when
-// only a lookup ahead of it in its set made it fail. The oldest request that has lost three
-// lookups clears its way: two cycles of nacks to the snoops of its set, then the slot.
+// slot again once an entry that held its failure is freed or the resource it lacked comes back,
+// or at once but behind the snoops when only a lookup ahead of it in its set made it fail. The
+// oldest request that has lost three lookups clears its way: two cycles of nacks to the snoops of
+// its set, then the slot.
 module l3_slice_ingress
   import l3_pkg::*;
-(
+#(
+  parameter int ENTRIES = 12
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic sweeping,
@@ -37,12 +40,26 @@ module l3_slice_ingress
   input  logic t1_lookup_holds_victim,
 
   // What the failed request waits for
-  input  logic l2_wait_entry,
+  input  logic l2_wait_line,
+  input  logic l2_wait_castout,
+  input  logic l2_wait_way,
+  input  logic l2_wait_any,
   input  logic l2_wait_write,
   input  logic l2_wait_notice,
 
+  // Tracker search in cycle 1: entries of the line, the set's castout or accept entry, entries
+  // holding ways of the set
+  input  logic [ENTRIES-1:0] search_line_entries,
+  input  logic [ENTRIES-1:0] search_castout_entries,
+  input  logic [ENTRIES-1:0] search_way_entries,
+
+  // Castout or accept entry taken in cycle 3, and its set
+  input  logic [ENTRIES-1:0] castout_taken_entries,
+  input  logic [5:0] castout_taken_set,
+
   // Release events
   input  logic entry_freed,
+  input  logic [ENTRIES-1:0] released_entries,
   input  logic tag_written,
   input  logic miss_sent,
 
@@ -107,18 +124,47 @@ module l3_slice_ingress
     end
   end
 
-  // Replayed request waits for a change. An event in any of the cycles 1 to 3 of the failed
-  // lookup counts, because the tracker search in cycle 1 may already have missed it. Only the
-  // kind of event that can lift the failure wakes the request, because every wake of a request
-  // that has lost three lookups costs up to three snoop nacks. A request that failed only on
-  // lookups ahead of it that took no entry has nothing to wait for, so it asks again at once but
-  // gives way to snoops. It takes the lost-once priority only after losing to a snoop that, like
-  // the lookup in T1, is neither of its line nor a castout holding a victim way in its set,
-  // because every such win costs a snoop a nack. Younger requests stay back meanwhile.
+  // Entries that can hold the L2 lookups in T1 and T2. The search in cycle 1 finds those that
+  // exist, and a castout or accept entry of the set that a lookup ahead takes in cycle 1 or 2 is
+  // added, because the search came too early to see it. Releases seen since cycle 1 are kept.
+  logic [ENTRIES-1:0] line_entries_q [2];
+  logic [ENTRIES-1:0] castout_entries_q [2];
+  logic [ENTRIES-1:0] way_entries_q [2];
+  logic [ENTRIES-1:0] released_seen_q [2];
+  logic [1:0] freed_seen_q;
+  logic [5:0] set_q [2];
+
+  always_ff @(posedge clk) begin
+    line_entries_q[0] <= search_line_entries;
+    castout_entries_q[0] <= search_castout_entries | ((castout_taken_set == l2_set) ? castout_taken_entries : '0);
+    way_entries_q[0] <= search_way_entries;
+    released_seen_q[0] <= released_entries;
+    freed_seen_q[0] <= entry_freed;
+    set_q[0] <= l2_set;
+    line_entries_q[1] <= line_entries_q[0];
+    castout_entries_q[1] <= castout_entries_q[0] | ((castout_taken_set == set_q[0]) ? castout_taken_entries : '0);
+    way_entries_q[1] <= way_entries_q[0];
+    released_seen_q[1] <= released_seen_q[0] | released_entries;
+    freed_seen_q[1] <= freed_seen_q[0] || entry_freed;
+    set_q[1] <= set_q[0];
+  end
+
+  // Replayed request waits for a release that can lift its failure: the release of an entry of
+  // its line, of its set's castout or accept entry, of an entry holding a way of its set, of any
+  // entry when none was free for it, a tag write or a miss notice. A release in any of the cycles
+  // 1 to 3 of the failed lookup counts, because the tracker search in cycle 1 may already have
+  // missed it. Releases of other entries do not wake it, because every wake of a request that has
+  // lost three lookups costs up to three snoop nacks. A request that failed only on lookups ahead
+  // of it that took no entry has nothing to wait for, so it asks again at once but gives way to
+  // snoops. It takes the lost-once priority only after losing to a snoop that, like the lookup in
+  // T1, is neither of its line nor a castout holding a victim way in its set, because every such
+  // win costs a snoop a nack. Younger requests stay back meanwhile.
   logic [2:0] event_now;
   logic [2:0] event_history_q [2];
-  logic [2:0] wait_cause;
-  logic [2:0] wait_cause_q;
+  logic [ENTRIES-1:0] cause_entries;
+  logic [ENTRIES-1:0] wait_entries_q;
+  logic wait_any_q;
+  logic [1:0] wait_resource_q;
   logic wake_seen;
   logic wake;
   logic l2_waiting_q;
@@ -126,22 +172,33 @@ module l3_slice_ingress
   logic l2_eligible;
 
   assign event_now = {miss_sent, tag_written, entry_freed};
-  assign wait_cause = {l2_wait_notice, l2_wait_write, l2_wait_entry};
-  assign wake_seen = |(wait_cause & (event_now | event_history_q[0] | event_history_q[1]));
-  assign wake = |(wait_cause_q & event_now);
+  assign cause_entries = (l2_wait_line ? line_entries_q[1] : '0)
+                         | (l2_wait_castout ? castout_entries_q[1] : '0)
+                         | (l2_wait_way ? way_entries_q[1] : '0);
+  assign wake_seen = |(cause_entries & (released_seen_q[1] | released_entries))
+                     || (l2_wait_any && (freed_seen_q[1] || entry_freed))
+                     || (l2_wait_write && (tag_written || event_history_q[0][1] || event_history_q[1][1]))
+                     || (l2_wait_notice && (miss_sent || event_history_q[0][2] || event_history_q[1][2]));
+  assign wake = |(wait_entries_q & released_entries)
+                || (wait_any_q && entry_freed)
+                || |(wait_resource_q & {miss_sent, tag_written});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_history_q[0] <= '0;
       event_history_q[1] <= '0;
-      wait_cause_q <= '0;
+      wait_entries_q <= '0;
+      wait_any_q <= 1'b0;
+      wait_resource_q <= '0;
       l2_waiting_q <= 1'b0;
       l2_yield_q <= 1'b0;
     end else begin
       event_history_q[0] <= event_now;
       event_history_q[1] <= event_history_q[0];
       if (l2_replay) begin
-        wait_cause_q <= wait_cause;
+        wait_entries_q <= cause_entries;
+        wait_any_q <= l2_wait_any || ((cause_entries == '0) && !l2_wait_write && !l2_wait_notice);
+        wait_resource_q <= {l2_wait_notice, l2_wait_write};
         l2_waiting_q <= !wake_seen && !l2_crowded;
         l2_yield_q <= !wake_seen && l2_crowded;
       end else if (wake || l2_retire) begin
@@ -164,6 +221,7 @@ module l3_slice_ingress
   logic snoop_cleared;
   logic t1_crowds;
   logic clean_loss;
+  logic older_in_flight;
   logic l2_lost_q;
   logic head_asks;
   logic clearing;
@@ -197,7 +255,13 @@ module l3_slice_ingress
   assign head_asks = l2_eligible && (issue_q == head_q) && !sweeping;
   assign clearing = head_asks && (lost_count_q == 2'd3) && (clear_step_q != 2'd2);
   assign insisting = (lost_count_q == 2'd3) && (issue_q == head_q);
-  assign slot_claimed = insisting ? ((clear_step_q == 2'd2) && !(snoop_request && snoop_releases)) : (!snoop_request || l2_lost_q);
+
+  // A younger request behind an older one in T1, T2 or cycle 3 takes only a slot that no snoop
+  // wants, because the older one's failure discards its lookup and a snoop nacked for it would
+  // be lost for nothing.
+  assign older_in_flight = (issue_q != head_q);
+  assign slot_claimed = insisting ? ((clear_step_q == 2'd2) && !(snoop_request && snoop_releases))
+                                  : (!snoop_request || (l2_lost_q && !older_in_flight));
   assign l2_wins = l2_eligible && !sweeping && slot_claimed;
   assign snoop_wins = snoop_request && !l2_wins;
   assign snoop_cleared = clearing && snoop_request && snoop_in_set && !snoop_releases;

@@ -23,6 +23,9 @@ module l3_tracker
   output logic [IW-1:0] search_victim_index,
   output logic [7:0] search_set_ways,
   output logic search_castout_in_set,
+  output logic [ENTRIES-1:0] search_line_entries,
+  output logic [ENTRIES-1:0] search_castout_entries,
+  output logic [ENTRIES-1:0] search_way_entries,
 
   // Allocation by the lookup decision in cycle 3
   input  logic alloc_valid,
@@ -85,7 +88,9 @@ module l3_tracker
   // Occupancy
   output logic [CW-1:0] used,
   output logic [CW-1:0] used_l2,
-  output logic entry_freed
+  output logic entry_freed,
+  output logic [ENTRIES-1:0] released_entries,
+  output logic [ENTRIES-1:0] castout_taken_entries
 );
 
   // Entry kinds
@@ -207,6 +212,15 @@ module l3_tracker
       if (valid_q[i] && set_equal[i] && castout_type[i]) begin
         search_castout_in_set = 1'b1;
       end
+    end
+  end
+
+  // Entries whose release can lift a failed L2 lookup, by cause
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      search_line_entries[i] = live[i] && line_equal[i];
+      search_castout_entries[i] = valid_q[i] && set_equal[i] && castout_type[i];
+      search_way_entries[i] = valid_q[i] && set_equal[i] && (kind_q[i] != KIND_VICTIM);
     end
   end
 
@@ -509,6 +523,8 @@ module l3_tracker
   assign used = used_q;
   assign used_l2 = used_l2_q;
   assign entry_freed = (released != '0) || written_free;
+  assign released_entries = valid_q & (release_entry | release_written);
+  assign castout_taken_entries = ((alloc_kind == KIND_CASTOUT) || (alloc_kind == KIND_ACCEPT)) ? alloc_main : '0;
 
   assert property (@(posedge clk) disable iff (!rst_n) used_q == CW'($countones(valid_q)));
   assert property (@(posedge clk) disable iff (!rst_n) $onehot0(write_match));
