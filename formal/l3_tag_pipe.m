@@ -39,6 +39,7 @@ const
   DECLINE_WHILE_CASTOUT_WAITS: true;
   CLEAR_WAY: true;
   CASTOUT_SNOOP_PASSES: true;
+  YOUNGER_YIELDS: true;
 
 type
   Way: 0..WAYS-1;
@@ -47,6 +48,7 @@ type
   EntryIndex: 0..ENTRIES-1;
   EntryCount: 0..ENTRIES;
   WayMask: array [Way] of boolean;
+  EntryMask: array [0..ENTRIES-1] of boolean;
 
   State: enum {I, S, O};
 
@@ -79,6 +81,12 @@ type
     entry_hit: boolean;
     castout_in_set: boolean;
     crowded: boolean;
+    took_slot: boolean;
+    guard_hit: boolean;
+    line_entries: EntryMask;
+    castout_entries: EntryMask;
+    way_entries: EntryMask;
+    released: EntryMask;
     freed: boolean;
     written: boolean;
     own_entry: EntryIndex;
@@ -111,7 +119,7 @@ type
   end;
   Tracker: array [EntryIndex] of Entry;
 
-  -- The skid buffer holds one request
+  -- The skid buffer holds the oldest request and a younger READ
   Cause: enum {ENTRY_FREED, TAG_WRITTEN};
   Request: record
     valid: boolean;
@@ -120,6 +128,8 @@ type
     in_flight: boolean;
     waiting: boolean;
     cause: Cause;
+    wait_entries: EntryMask;
+    wait_any: boolean;
     yielding: boolean;
     lost: 0..3;
     step: 0..2;
@@ -136,6 +146,7 @@ var
 
   snoop_pin: Lookup;
   request: Request;
+  younger: Request;
   l2_lost: boolean;
 
   t1: Lookup;
@@ -156,6 +167,7 @@ var
 
   -- release events of the cycle
   freed: boolean;
+  released: EntryMask;
   written: boolean;
 
 
@@ -328,6 +340,7 @@ begin
   undefine entry[e];
   entry[e].kind := FREE;
   freed := true;
+  released[e] := true;
 end;
 
 function Oldest(): EntryIndex;
@@ -470,8 +483,23 @@ begin
   error "no empty way freed by a lookup ahead";
 end;
 
-procedure Answer(lookup: Lookup; old_true: TagSet; var taken: boolean;
-                 var replay: boolean; var held: boolean; var cause: Cause);
+-- Entries whose release can lift the failure of an L2 lookup. None left
+-- means any release.
+procedure WaitFor(lookup: Lookup; line: boolean; castout: boolean; ways: boolean;
+                  var wait_entries: EntryMask; var wait_any: boolean);
+begin
+  for e: EntryIndex do
+    wait_entries[e] := (line & lookup.line_entries[e]) | (castout & lookup.castout_entries[e])
+                       | (ways & lookup.way_entries[e]);
+  end;
+  if !exists e: EntryIndex do wait_entries[e] end then
+    wait_any := true;
+  end;
+end;
+
+procedure Answer(lookup: Lookup; old_true: TagSet; var taken: boolean; var taken_entry: EntryIndex;
+                 var replay: boolean; var held: boolean; var cause: Cause;
+                 var wait_entries: EntryMask; var wait_any: boolean);
 var
   e: EntryIndex;
   hit: boolean;
@@ -555,6 +583,7 @@ begin
         SetGuard(e, victim_valid, victim_line);
         Wait(e);
         taken := true;
+        taken_entry := e;
       end;
     else
     end;
@@ -568,6 +597,10 @@ begin
       held := lookup.entry_hit | !lookup.tracker_hit;
       if !lookup.tracker_hit & Available() > 0 then
         cause := TAG_WRITTEN;
+      elsif lookup.entry_hit then
+        WaitFor(lookup, true, lookup.guard_hit, false, wait_entries, wait_any);
+      else
+        wait_any := true;
       end;
       return;
     end;
@@ -583,6 +616,11 @@ begin
     if lookup.tracker_hit | lookup.castout_in_set | !found | Available() < need then
       replay := true;
       held := lookup.entry_hit | lookup.castout_in_set | Available() = 0;
+      WaitFor(lookup, lookup.entry_hit, lookup.castout_in_set | (lookup.entry_hit & lookup.guard_hit),
+              !found, wait_entries, wait_any);
+      if Available() < need then
+        wait_any := true;
+      end;
       return;
     end;
     e := FirstFree();
@@ -603,6 +641,7 @@ begin
     end;
     SetGuard(e, victim_valid, victim_line);
     taken := true;
+    taken_entry := e;
   end;
   undefine request;
   request.valid := false;
@@ -713,9 +752,12 @@ var
   own_snoop: boolean;
   cleared: boolean;
   l2_wins: boolean;
+  younger_wins: boolean;
+  lost_before: boolean;
 begin
   undefine lookup;
   lookup.valid := false;
+  lost_before := l2_lost;
 
   eligible := request.valid & !request.in_flight & !request.waiting;
   snoop_request := snoop_pin.valid & sweep = 0;
@@ -754,6 +796,15 @@ begin
     request.lost := request.lost + 1;
   end;
 
+  -- The younger request of the link asks while the older one is in flight.
+  -- With YOUNGER_YIELDS it takes only a slot that no snoop asks for, and
+  -- otherwise it may win by the lost-once rule.
+  younger_wins := false;
+  if younger.valid & !younger.in_flight & request.in_flight & !request.yielding then
+    younger_wins := sweep = 0 & (!snoop_request | (lost_before & !YOUNGER_YIELDS));
+    l2_lost := !younger_wins;
+  end;
+
   if l2_wins then
     lookup.valid := true;
     lookup.from_l2 := true;
@@ -764,6 +815,14 @@ begin
     if CLEAR_WAY then
       request.step := 0;
     end;
+  elsif younger_wins then
+    lookup.valid := true;
+    lookup.from_l2 := true;
+    lookup.l2 := younger.kind;
+    lookup.line := younger.line;
+    lookup.holds := younger.kind = L2_CASTOUT;
+    lookup.took_slot := snoop_request;
+    younger.in_flight := true;
   elsif snoop_request & !cleared then
     lookup := snoop_pin;
   else
@@ -773,6 +832,15 @@ begin
   -- tracker search and T1/T2 compare
   lookup.tracker_hit := false;
   lookup.entry_hit := false;
+  if lookup.from_l2 then
+    lookup.guard_hit := false;
+    for e: EntryIndex do
+      lookup.line_entries[e] := old_entry[e].kind != FREE & SameLine(old_entry[e].line, lookup.line);
+      lookup.castout_entries[e] := CastoutType(old_entry[e].kind);
+      lookup.way_entries[e] := old_entry[e].kind != FREE & old_entry[e].kind != VICTIM;
+      lookup.released[e] := false;
+    end;
+  end;
   if lookup.holds then
     lookup.castout_in_set := false;
   end;
@@ -785,6 +853,9 @@ begin
          & old_entry[e].guard_valid & old_entry[e].guard_line = lookup.line then
         lookup.tracker_hit := true;
         lookup.entry_hit := true;
+        if lookup.from_l2 then
+          lookup.guard_hit := true;
+        end;
       end;
     end;
     if old_entry[e].kind != FREE & SameLine(old_entry[e].line, lookup.line) then
@@ -839,9 +910,12 @@ var
   old_true: TagSet;
   next_t1: Lookup;
   taken: boolean;
+  taken_entry: EntryIndex;
   replay: boolean;
   held: boolean;
   cause: Cause;
+  wait_entries: EntryMask;
+  wait_any: boolean;
   seen: boolean;
 begin
   old_entry := entry;
@@ -854,6 +928,10 @@ begin
   replay := false;
   held := false;
   cause := ENTRY_FREED;
+  for e: EntryIndex do
+    wait_entries[e] := false;
+  end;
+  wait_any := false;
 
   -- cycle 1
   Arbitrate(next_t1, old_entry, old_t1, old_t2, old_sram, old_writes, arrived);
@@ -868,7 +946,7 @@ begin
   end;
 
   -- cycle 3
-  Answer(old_t2, old_true, taken, replay, held, cause);
+  Answer(old_t2, old_true, taken, taken_entry, replay, held, cause, wait_entries, wait_any);
 
   DataCycle(data);
 
@@ -905,6 +983,12 @@ begin
     if t2.valid & t2.holds then
       t2.castout_in_set := true;
     end;
+    if t1.valid & t1.from_l2 then
+      t1.castout_entries[taken_entry] := true;
+    end;
+    if t2.valid & t2.from_l2 then
+      t2.castout_entries[taken_entry] := true;
+    end;
   end;
 
   -- Release events count from cycle 1 of an L2 lookup. A replayed request
@@ -912,38 +996,91 @@ begin
   -- ahead failed it. It then asks again at once but gives way to snoops.
   if t1.valid & t1.from_l2 then
     t1.freed := freed;
+    t1.released := released;
     t1.written := written;
   end;
   if t2.valid & t2.from_l2 then
     t2.freed := t2.freed | freed;
+    for e: EntryIndex do
+      t2.released[e] := t2.released[e] | released[e];
+    end;
     t2.written := t2.written | written;
   end;
+
+  -- A release wakes the request only when the entry is one that held its
+  -- failure, or when it waits for any entry
+  -- The older request's failure discards the younger lookups. No snoop may
+  -- have been answered nack for them.
   if replay then
-    seen := (cause = ENTRY_FREED & (old_t2.freed | freed))
-            | (cause = TAG_WRITTEN & (old_t2.written | written));
+    if t1.valid & t1.from_l2 then
+      assert !t1.took_slot "snoop answered nack for a discarded lookup";
+      undefine t1;
+      t1.valid := false;
+      younger.in_flight := false;
+    end;
+    if t2.valid & t2.from_l2 then
+      assert !t2.took_slot "snoop answered nack for a discarded lookup";
+      undefine t2;
+      t2.valid := false;
+      younger.in_flight := false;
+    end;
+  end;
+
+  if replay then
+    if cause = ENTRY_FREED then
+      seen := (wait_any & (old_t2.freed | freed))
+              | exists e: EntryIndex do wait_entries[e] & (old_t2.released[e] | released[e]) end;
+    else
+      seen := old_t2.written | written;
+    end;
     request.in_flight := false;
     request.waiting := !seen & !(old_t2.crowded & !held);
     request.yielding := !seen & old_t2.crowded & !held;
     if request.waiting then
       request.cause := cause;
+      if cause = ENTRY_FREED then
+        request.wait_entries := wait_entries;
+        request.wait_any := wait_any;
+      end;
     end;
     if CLEAR_WAY & request.lost < 3 then
       request.lost := request.lost + 1;
     end;
   elsif request.valid & !request.in_flight then
-    if request.waiting then
-      seen := (request.cause = ENTRY_FREED & freed) | (request.cause = TAG_WRITTEN & written);
+    if request.waiting & request.cause = ENTRY_FREED then
+      seen := (request.wait_any & freed)
+              | exists e: EntryIndex do request.wait_entries[e] & released[e] end;
+    elsif request.waiting then
+      seen := written;
     else
       seen := freed | written;
     end;
     if seen then
       request.waiting := false;
       undefine request.cause;
+      undefine request.wait_entries;
+      undefine request.wait_any;
       request.yielding := false;
     end;
   end;
   freed := false;
+  for e: EntryIndex do
+    released[e] := false;
+  end;
   written := false;
+
+  -- The younger request becomes the oldest when the older one is taken
+  if !request.valid & younger.valid then
+    request := younger;
+    request.waiting := false;
+    request.yielding := false;
+    if CLEAR_WAY then
+      request.lost := 0;
+      request.step := 0;
+    end;
+    undefine younger;
+    younger.valid := false;
+  end;
 end;
 
 
@@ -966,6 +1103,8 @@ begin
   snoop_pin.valid := false;
   undefine request;
   request.valid := false;
+  undefine younger;
+  younger.valid := false;
   l2_lost := false;
   undefine t1;
   t1.valid := false;
@@ -986,6 +1125,9 @@ begin
   undefine storm_kind;
   undefine storm_line;
   freed := false;
+  for e: EntryIndex do
+    released[e] := false;
+  end;
   written := false;
 end;
 
@@ -1075,10 +1217,11 @@ end;
 -- pin (none, READ_OWN of a line, the peer victim, the own castout, a peer
 -- castout of a new line), the L2 link (none, READ of a line, CASTOUT of a
 -- line) and the combined response for the oldest waiting entry (none or a
--- class), and say what the data bank finishes.
+-- class), and say what the data bank finishes. A younger request is a READ
+-- behind a castout, the case where an older request fails most often.
 ruleset snoop: 0..LINES + 3; l2: 0..2 * LINES; cresp: 0..4; data: 0..2 do
   rule "cycle"
-    (l2 > 0 -> (!request.valid & sweep = 0))
+    (l2 > 0 -> ((!request.valid | (!younger.valid & l2 <= LINES & request.kind = L2_CASTOUT)) & sweep = 0))
     & (cresp > 0 -> waiting > 0)
     & (data = 1 -> ReadOut() < ENTRIES)
     & (data = 2 -> Written() < ENTRIES)
@@ -1111,7 +1254,12 @@ ruleset snoop: 0..LINES + 3; l2: 0..2 * LINES; cresp: 0..4; data: 0..2 do
         snoop_pin.line := NEW_LINE;
       end;
     end;
-    if l2 > 0 then
+    if l2 > 0 & request.valid then
+      younger.valid := true;
+      younger.in_flight := false;
+      younger.kind := L2_READ;
+      younger.line := l2 - 1;
+    elsif l2 > 0 then
       request.valid := true;
       request.in_flight := false;
       request.waiting := false;
