@@ -11,7 +11,8 @@ marked open. Bench runs are named by their +test name, and the protocol models
 found by the bench's runs on the RTL, and R18 to R23 by the protocol models
 while the specification was written. R27 was found by the top's first whole
 sign-off run. R28 to R35 came from a review of the fixes for R24 to R26, which
-got only the requirements and the changed sections of the specification. New
+got only the requirements and the changed sections of the specification. R36
+came from cases run at the top and slice pins against release 1.2. New
 findings are added at the end of the table with the next free number. A fault
 named in the last column undoes that one fix in a copy of the slice RTL, and
 the faults check of the slice's sign-off requires the named bench run to fail
@@ -535,3 +536,32 @@ on it.
        is kept on PLACE whatever its keep advice was, so nothing is dropped.
        The specification now says so where acceptance can be declined.
      - castout_set (every castout of the R24 case completes with no loss)
+   * - R36
+     - Castouts to one set from all four clusters, with CTRL.accept set or
+       clear, the combined response 12 cycles after its snoop, and outside
+       READ and READ_OWN snoops of the set's lines. In a slice, an outside
+       READ's snoop entry of the set gets RETRY and is freed. That release
+       wakes the oldest L2 request, a castout that waits for its set's
+       castout entry (which waits for its own cluster's ring castout) and has
+       lost 3 lookups. It clears its way, and the clearing nacks the snoops
+       of the set in two cycles and the snoop of the third cycle, among them
+       other clusters' ring castouts. The next request of the link, an L2
+       READ of the set, loses one cycle and wins the next by the lost-once
+       rule, nacking that cycle's snoop, and its lookup is discarded when the
+       castout fails again. The nacked READs retry, their entries free in the
+       other slices, and each release wakes a clearing there. Every slice's
+       castout entry waits for a ring castout that meets another slice's
+       nack, and nothing completes.
+     - high
+     - A waiting request wakes only on the release of an entry that holds
+       its failure (an entry of its line, its set's castout or accept entry,
+       or an entry holding a way of its set), on any release only when no
+       entry was free for it, and on a tag write or miss notice. A younger
+       request of a link takes the slot only when no snoop asks for it while
+       an older request of its link is in T1 or T2, so a snoop is
+       answered nack only for a lookup that is never discarded. A discarded
+       lookup counts as a lookup in T1 for the one lookup that starts in the
+       cycle of the older request's failure. R31's wake on the kind of event
+       is narrowed to these entries.
+     - tag pipeline model (the wake rule, and YOUNGER_YIELDS for the
+       younger request's rule), castout_set

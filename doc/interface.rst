@@ -679,20 +679,48 @@ stays in the slice's skid buffer of 4 entries and is looked up again, and the
 younger requests of the link are looked up again after it. A request of a
 reserved kind is taken and dropped without a lookup.
 
+A younger request may ask for the slot while an older request of its link is
+in flight, that is in T1 or T2, but it then takes only
+a slot that no snoop asks for. It never takes the slot from a snoop, neither
+after a lost cycle nor by clearing its way, and no snoop is answered nack for
+it. When the older request fails, the younger lookups of its link are
+discarded. A discarded lookup takes no entry and writes no tag. For the
+tracker-hit rule and the set rules of castouts it counts as a lookup in T1 or
+T2 as long as it is there, so the only lookup that meets it is the one that
+starts in the cycle in which the older request fails, which sees it in T1. A
+younger request that lost a cycle to a snoop wins the slot by the lost-once
+rule (see "Where requests meet") only once no older request of its link is in
+flight.
+
 A failed request waits for a release event when an event is the only thing
 that can lift its failure. This holds when its line has a live entry, when a
 READ hits in a way that an entry holds, when its set has a castout or accept
 entry (counting those that the lookups in T1 and T2 take), when no entry is
 free for it, when a READ finds the pending writes or the miss notices full,
 and for every failure of a lookup that met no lookup of its set in T1 or T2.
-Such a request asks for the lookup slot again only after the event that can
+Such a request asks for the lookup slot again only after an event that can
 lift its failure, counted from cycle 1 of its failed lookup:
 
-* a freed tracker entry, when an entry or the lack of a free entry explains
-  the failure, and for a failure that met no lookup of its set,
+* the release of an entry of its line, when its line had a live entry,
+* the release of its set's castout or accept entry, when the set had one,
+  and for a READ that hits in a way that an entry holds, because only a
+  castout or accept entry holds a way of another line,
+* the release of an entry that holds a way of its set, when a castout found
+  every way of its set held by entries,
+* the release of any entry, when no entry was free for it, and for any other
+  failure of a lookup that met no lookup of its set,
 * a pending tag write written into the tag SRAM, when the pending writes were
   full,
 * a miss notice sent, when the miss notices were full.
+
+The entries meant are those that the lookup found in cycle 1 and those that
+the lookups ahead of it in its set took in its cycles 1 and 2. When several
+causes apply, the first of their events wakes the request. The release of an
+entry that lifts none of them does not. A woken request asks for the slot in
+the cycle after the event, and one whose event came in cycles 1 to 3 of its
+failed lookup asks in the cycle after its cycle 3. A combined response frees
+its entry in the cycle after it is at the slice pin, so a request that waits
+for that entry asks 2 cycles after the combined response at the slice pin.
 
 It then competes as a new request does, or clears its way as described below.
 It never waits for an event that does not come, because each of these causes
@@ -740,17 +768,21 @@ request loses at most 3 lookups to the snoops and lookups
 ahead of it before it clears its way. In the longest case three lookups fail 3
 cycles apart and two cycles clear, so its first cleared lookup starts (cycle
 1) at most 11 cycles after the cycle in which the request first asks for the
-slot, plus one cycle for each own castout or WRITEBACK snoop that it lets pass
+slot as the oldest request of its link, plus one cycle for each own castout or WRITEBACK snoop that it lets pass
 in a third cycle.
 
-A snoop is answered nack without a lookup only for a new request, for one
-woken by an event, for one that passed the test, and in a clearing, which
-costs at most 3 nacks. A request clears its way once when its count reaches 3
-and then at most once for each event of the kind that it waits for, so these
-nacks stay bounded by the requests and events of the slice. A clearing never
-keeps out a castout or WRITEBACK snoop of the slice's own cluster, because the
-entry that the request waits for may wait for exactly that snoop, and an
-unrelated event could otherwise nack it at every retry.
+A snoop is answered nack without a lookup only for the oldest request of a
+link in the skid buffer, when it is new, woken by an event or passed the test,
+and in a clearing, which costs at most 3 nacks. Such a lookup is never
+discarded. A request clears its way once when its count reaches 3 and then at
+most once for each release of an entry, tag write or miss notice that can lift
+its failure, so these nacks stay bounded by the requests and events of the
+slice. The nacks of one slice's clearing can make other snoops retry, and
+those retries can free snoop entries, but such a release wakes only a request
+that waits for that entry. A clearing never keeps out a castout or WRITEBACK
+snoop of the slice's own cluster, because the entry that the request waits for
+may wait for exactly that snoop, and an unrelated event could otherwise nack
+it at every retry.
 
 A READ that hits hands the line over to the cluster. The slice sends four FILL
 beats that carry its own state as the granted state, and invalidates its way
@@ -1133,7 +1165,7 @@ These bounds count from the slice pin to the slice pin.
 * The first FILL beat of an L2 read that hits comes 7 cycles after the
   request, or 8 when the request lost one cycle of arbitration to a snoop.
   The bound is 8. It holds for a request that finds no earlier request of
-  its link waiting in the slice, an entry free for it within the limit on
+  its link in the slice, an entry free for it within the limit on
   work from the L2 link, no earlier packet of the slice waiting or leaving,
   its bank free, no castout beat for its bank ready to be written when its
   read starts, and a dout credit. The slice sends its packets in
@@ -1233,8 +1265,9 @@ the testbench must accept both.
        line is written into its way. A tag lookup takes a pending tag write
        of its way instead of the SRAM word.
    * - L2 request and snoop for the lookup slot
-     - The snoop wins, unless the L2 request lost in the cycle before. Then
-       the request wins and the snoop is answered nack without a lookup. A
+     - The snoop wins, unless the L2 request lost in the cycle before and no
+       older request of its link is in flight. Then the request wins and the
+       snoop is answered nack without a lookup. A
        request that waits after a failed lookup takes no part until it may
        ask again. A request that failed only on the lookups ahead of it takes
        the slot from a snoop only after losing to a snoop that passes the

@@ -200,17 +200,38 @@ Units
 Arbitration gives the lookup slot to a snoop, except that an L2 request that
 has lost once wins the next cycle. That cycle's snoop is answered nack without
 a lookup, so a new L2 request waits at most one cycle for the slot. Only a
-request that may ask for the slot takes part. After a failed lookup the
-request waits for the event that can change its outcome, when there is one: a
-freed tracker entry when an entry or the lack of one explains the failure, or
-when the lookup met no lookup of its set in T1 or T2, a written pending tag
-write when the pending-write queue was full, and a sent miss notice when the
-miss-notice queue was full. An event of another kind does not wake it, because
-a request that has lost three lookups clears its way on every wake, which costs
-snoops nacks. Without the wait, a replayed
-request would win every other cycle, and with two slices one cycle apart on
-the ring every castout snoop could be answered nack by one of them, so no
-castout would ever complete.
+request that may ask for the slot takes part. A younger request of a link
+whose older request is in T1 or T2 takes only a slot that no snoop
+asks for, and it wins by the lost-once rule only once the older one has left
+cycle 3. The older request's failure discards the younger lookups, so a snoop
+nacked for one of them would be lost for nothing. The ingress sees this as
+its issue pointer standing ahead of the head of the skid buffer.
+
+After a failed lookup the request waits for the event that can change its
+outcome, when there is one. The cycle-1 search returns three masks of tracker
+entries: the live entries of the line, the set's castout or accept entry, and
+the entries that hold ways of the set. The ingress carries them with the L2
+lookup through T1 and T2, adds a castout or accept entry that a lookup ahead
+of it takes for its set in cycles 1 and 2, and collects the entries released
+meanwhile. In cycle 3 the response unit names the causes of the failure, and
+the request waits for the release of an entry of the masks that they select:
+its line's entries for a tracker hit, the castout or accept entry for a
+castout that meets one and for a READ that hits in a way held by an entry,
+and the entries holding ways for a castout that found no way. It waits for
+any freed entry when no entry was free for it, and when no selected entry is
+left. It waits for a written pending tag write when the pending-write queue
+was full, and for a sent miss notice when the miss-notice queue was full. A
+release of one of its entries in cycles 1 to 3 lets it ask again at once. An
+event of another kind, or the release of another entry, does not wake it,
+because a request that has lost three lookups clears its way on every wake,
+which costs snoops nacks. With a wake on any freed entry, the clearings of
+the four slices fed one another when all four clusters cast out lines of one
+set: a clearing's nacks made outside READs of the set retry, the retries freed
+snoop entries in other slices, and each release woke a castout there that
+waited for its set's castout entry, whose ring castout the next clearing
+nacked. Without the wait, a replayed request would win every other cycle, and
+with two slices one cycle apart on the ring every castout snoop could be
+answered nack by one of them, so no castout would ever complete.
 
 A request that failed only on lookups of its set in T1 or T2 asks again at
 once, because those lookups may have taken no entry and no event may follow.
@@ -868,8 +889,7 @@ The protocol and the tag pipeline are model-checked in Murphi with rumur, and
 missing, when a model reports an error and when a model runs past 300 s. Each
 model has one switch for every rule fix whose failure it can show, and
 clearing a switch replays the counterexample that led to the fix. The figures
-below are from the last run of ``make model`` (commit b6f0105), which shared
-the machine with a slice build.
+below are from the last run of ``make model`` (commit 956e6ab).
 
 .. list-table::
    :header-rows: 1
@@ -885,16 +905,18 @@ the machine with a slice build.
        castouts, peer victims and the dirty-victim flow
      - single owner and supplier, data value, response order, unexpected
        messages, and that every tracker entry can be freed
-     - no error, 3,553,267 states, 239 s
+     - no error, 3,553,267 states, 162 s
    * - l3_tag_pipe
      - one slice and one set cycle by cycle, with one way, two lines, three
-       tracker entries and one skid-buffer entry, the arbitration with giving
-       way, release events and clearing, the T1 and T2 compare, the
+       tracker entries and two skid-buffer entries, the second a READ behind
+       a castout, the arbitration with giving way, the younger request's
+       rule, release events and clearing, the T1 and T2 compare, the
        pending-write bypass, victim choice, acceptance, the sweep and retry
        storms
      - duplicate tags, way reservation, stale answers, the arbitration bound,
-       and that every L2 request can be taken and every tracker entry freed
-     - no error, 256,868 states, 67 s, most of it for liveness
+       no snoop nacked for a discarded lookup, and that every L2 request can
+       be taken and every tracker entry freed
+     - no error, 406,650 states, 118 s, most of it for liveness
 
 The message model leaves out tracker capacity, credits, reset and parity. It
 moves a data packet as one message and hands a snoop, and later its combined
@@ -910,8 +932,10 @@ lines are enough for two castouts to meet on one way (S5), for a castout to
 displace a dirty line with a dormant entry (R23) and for a lookup to meet the
 victim guard (R18). Three entries are the fewest that leave snoop and accept
 entries the one entry that TRACKER_ENTRIES minus 2 becomes at this size. The
-skid buffer holds one request, so younger requests of the link and the L2
-share of TRACKER_ENTRIES minus 4 are left out. The data bank and its write
+skid buffer holds the oldest request and one younger READ, which may arrive
+only behind a castout, the case in which an older request fails most often.
+A younger READ behind a READ, and the L2 share of TRACKER_ENTRIES minus 4, are
+left out. The data bank and its write
 buffer are left out as well, because a line read ends and a kept line's
 fourth CO_DATA beat is written in whatever cycle the environment chooses. Beat
 order, forwarding from the write buffer and the read priority of R4 and R26
@@ -932,7 +956,15 @@ a storm of peer castouts of new lines, because in a single slice either rule
 alone gets the own castout past the accept entries. The cases of R29 and R31
 need more ways, lines or own castouts than the model holds, so their rules
 (the snoop share, waking on the cause of the failure) are in the model without
-a switch, and with either taken out the check still passes.
+a switch, and with either taken out the check still passes. The same holds
+for the wake on the release of an entry that held the failure (R36), because
+R36's livelock needs the clearings of several slices. The check does find a
+request that waits for the wrong entries: a castout that waits only for the
+entries of its line, while its set's castout entry holds it, stops the model
+with a deadlock. Clearing YOUNGER_YIELDS lets the younger READ win the slot
+from a snoop by the lost-once rule while the castout ahead of it is in
+flight, and the model then shows a snoop nacked for a lookup that the
+castout's failure discards (R36).
 
 The models found six faults in the rules while the specification was written
 (R18 to R23 in "Design review"), and settled the cluster's rules in

@@ -256,7 +256,7 @@ module l3_slice_ingress
   assign clearing = head_asks && (lost_count_q == 2'd3) && (clear_step_q != 2'd2);
   assign insisting = (lost_count_q == 2'd3) && (issue_q == head_q);
 
-  // A younger request behind an older one in T1, T2 or cycle 3 takes only a slot that no snoop
+  // A younger request behind an older one in T1 or T2 takes only a slot that no snoop
   // wants, because the older one's failure discards its lookup and a snoop nacked for it would
   // be lost for nothing.
   assign older_in_flight = (issue_q != head_q);
