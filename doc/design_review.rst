@@ -11,7 +11,7 @@ marked open. Bench runs are named by their +test name, and the protocol models
 found by the bench's runs on the RTL, and R18 to R23 by the protocol models
 while the specification was written. R27 was found by the top's first whole
 sign-off run. R28 to R35 came from a review of the fixes for R24 to R26, which
-got only the requirements and the changed sections of the specification. R36
+got only the requirements and the changed sections of the specification. R36 to R39
 came from cases run at the top and slice pins against release 1.2. New
 findings are added at the end of the table with the next free number. A fault
 named in the last column undoes that one fix in a copy of the slice RTL, and
@@ -565,3 +565,43 @@ on it.
        is narrowed to these entries.
      - tag pipeline model (the wake rule, and YOUNGER_YIELDS for the
        younger request's rule), castout_set
+   * - R37
+     - Cluster n holds line X in Ss and slice n keeps X in S after an
+       accepted castout. A READ of X from node r hits S in slice n, which
+       answers ack without supplier, and cluster n answers supplier. CACHE
+       names node n, and slice n took it as its own and sent four FILL beats
+       beside the cluster's, so r got two FILLs, the slice's with stale data
+       once the cluster's line had been written. A READ_OWN sent a FILL with
+       state E beside the real supplier's.
+     - high
+     - A slice supplies on CACHE naming its node only when its snoop entry
+       answered supplier. Otherwise CACHE names its cluster: a READ leaves
+       the S copy and a READ_OWN makes the way I, and no FILL leaves.
+     - model_cases (the R37 case), message model; fault
+       r37_cache_supplied_without_supplier
+   * - R38
+     - The slice sent a line on dout with one credit a beat, so with 3 of its
+       8 dout credits a FILL left three beats and then waited for a credit.
+       The switch did the same on ring_tx and on din, and passed a broken
+       slice packet on as it came. This broke the rule that the beats of one
+       packet are contiguous on every link.
+     - medium
+     - Every sender starts a packet only when its credits cover all its
+       beats. The din buffers and the ring_rx buffer grow from 8 to 11
+       entries so that one line every 4 cycles still flows, and the ring
+       neighbour holds 11 ring_rx credits.
+     - credits (few ring_tx credits), the ring_tx packet monitor of every
+       run, workload (16,000 MB/s each way); fault
+       r38_ring_tx_line_on_one_credit
+   * - R39
+     - core_rst_n low across exactly two rising edges under a snoop every
+       cycle. The spine's reset lasted two cycles and ended before the
+       slices, which enter reset two cycles later, had left theirs, so
+       partial responses that a slice had registered before its reset passed
+       the stations and the collection unit after the reset.
+     - medium
+     - The spine holds its core reset one cycle after the synchronizer
+       releases, so the shortest allowed reset covers the slices' pipelines
+       at both levels.
+     - core_reset (resets of two and three edges under snoops); fault
+       r39_core_reset_not_held

@@ -185,3 +185,15 @@ fails = "bench:run/test=castout_set"
 [[fault]]
 patch = "tests/faults/r31_clearing_keeps_out_own_snoops.patch"
 fails = "bench:run/test=castout_set"
+
+[[fault]]
+patch = "tests/faults/r37_cache_supplied_without_supplier.patch"
+fails = "bench:run/test=model_cases"
+
+[[fault]]
+patch = "tests/faults/r38_ring_tx_line_on_one_credit.patch"
+fails = "bench:run/test=credits"
+
+[[fault]]
+patch = "tests/faults/r39_core_reset_not_held.patch"
+fails = "bench:run/test=core_reset"
