@@ -176,6 +176,12 @@ changed since the first routed top.
      - M5, M7
      - 256.044 to 342.480
 
+The ring data links run on credits. The ring neighbour holds 11 ring_rx
+credits after core reset and the quadrant 16 ring_tx credits, and each side
+starts a packet only when its credits cover all its beats, then sends them in
+consecutive cycles. A neighbour that holds fewer ring_rx credits is safe but
+cannot keep one line every 4 cycles flowing.
+
 The ring's neighbours and the clusters sit to the south, so the ring enters at
 the west end and leaves at the east end. L2 links 0 and 1 serve the west
 slices (u_slice0 and u_slice1), and links 2 and 3 the east ones. The
@@ -409,7 +415,9 @@ checks no hold on it.
        quadrant
      - low across at least two rising edges of clk_core
      - every ring and cluster agent stays quiet for 16 clk_core cycles, and
-       each slice sweeps its 64 tag sets in 64 cycles
+       each slice sweeps its 64 tag sets, so the quadrant answers snoops
+       nack up to the 66th rising edge counted from the first with
+       core_rst_n high
    * - cfg_rst_n
      - the register port's front end on cfg_clk
      - low across at least two rising edges of cfg_clk
