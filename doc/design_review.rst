@@ -12,7 +12,9 @@ found by the bench's runs on the RTL, and R18 to R23 by the protocol models
 while the specification was written. R27 was found by the top's first whole
 sign-off run. R28 to R35 came from a review of the fixes for R24 to R26, which
 got only the requirements and the changed sections of the specification. R36 to R39
-came from cases run at the top and slice pins against release 1.2. New
+came from cases run at the top and slice pins against release 1.2, and R40
+to R42 from a review of the fix for R36, which got only the requirements and
+the changed sections of the specification. New
 findings are added at the end of the table with the next free number. A fault
 named in the last column undoes that one fix in a copy of the slice RTL, and
 the faults check of the slice's sign-off requires the named bench run to fail
@@ -555,11 +557,12 @@ on it.
      - high
      - A waiting request wakes only on the release of an entry that holds
        its failure (an entry of its line, its set's castout or accept entry,
-       or an entry holding a way of its set), on any release only when no
-       entry was free for it, and on a tag write or miss notice. A younger
-       request of a link takes the slot only when no snoop asks for it while
-       an older request of its link is in T1 or T2, so a snoop is
-       answered nack only for a lookup that is never discarded. A discarded
+       or an entry holding a way of its set), on the release of the link's
+       own work when no entry was free for it (R40), and on a tag write or
+       miss notice. A younger request of a link takes the slot only when no
+       snoop asks for it while an older request of its link is in T1 or T2,
+       so a snoop is answered nack without a lookup only for a lookup that
+       is never discarded. A discarded
        lookup counts as a lookup in T1 for the one lookup that starts in the
        cycle of the older request's failure. R31's wake on the kind of event
        is narrowed to these entries.
@@ -605,3 +608,46 @@ on it.
        at both levels.
      - core_reset (resets of two and three edges under snoops); fault
        r39_core_reset_not_held
+   * - R40
+     - The fix for R36 still woke a request on any release when no entry was
+       free for it. In each slice the castouts of its own cluster fill the
+       L2 link's share of 8 entries, each waiting for its ring castout, and
+       the oldest L2 request, a castout with a count of 3, fails only on that
+       share. Outside READs of lines that the slice holds take snoop entries
+       and get RETRY, because the cluster's own READs of those lines are
+       under way. Each release wakes the castout, whose clearing nacks the
+       snoops of its set and one more. With a fixed combined-response delay
+       and retry delay, a nacked ring castout comes back in the same window
+       of the clearing that its READ's retry wakes, so the four slices nack
+       all 16 ring castouts on every retry.
+     - high
+     - A request that found no entry free wakes only on the release of an
+       entry of its link's own work (a castout, its victim entry or a
+       transfer). Snoop and accept entries leave two entries free, so such
+       work exists whenever no entry is free and its end is the event.
+     - tag pipeline model (the wake rule), castout_set
+   * - R41
+     - The specification said that no snoop is answered nack for a younger
+       lookup that is later discarded, but such a lookup counts in T1 for
+       the tracker-hit rule. A younger CASTOUT takes a free slot, holds a
+       victim way, and is discarded when the older request fails. A READ
+       snoop of the victim line in that cycle hits the held way and is
+       answered nack. It also left open whether a discarded lookup counts in
+       LOOKUPS, sends a packet or changes the pseudo-LRU bits.
+     - medium
+     - The specification says that no snoop is answered nack without a
+       lookup for a discarded lookup, names the one cycle in which a snoop
+       can be nacked for it or find its way held, and what a discarded lookup
+       counts and changes. At most one such nack comes with each failure of
+       an older request.
+     - tag pipeline model (YOUNGER_YIELDS)
+   * - R42
+     - The 8-cycle bound of an L2 hit excluded only lookups in T1 and T2. A
+       READ snoop of the line 3 to 48 cycles earlier holds a snoop entry
+       until its combined response, and the L2 READ then waits for it, far
+       beyond 8 cycles. A castout or accept entry that holds the hit way, or
+       a victim entry of the line, does the same.
+     - medium
+     - The bound's conditions include that no live tracker entry holds the
+       line or the way in which it hits.
+     - the bench's hit-bound check, which leaves such reads out

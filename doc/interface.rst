@@ -691,12 +691,17 @@ reserved kind is taken and dropped without a lookup.
 A younger request may ask for the slot while an older request of its link is
 in flight, that is in T1 or T2, but it then takes only
 a slot that no snoop asks for. It never takes the slot from a snoop, neither
-after a lost cycle nor by clearing its way, and no snoop is answered nack for
-it. When the older request fails, the younger lookups of its link are
-discarded. A discarded lookup takes no entry and writes no tag. For the
-tracker-hit rule and the set rules of castouts it counts as a lookup in T1 or
-T2 as long as it is there, so the only lookup that meets it is the one that
-starts in the cycle in which the older request fails, which sees it in T1. A
+after a lost cycle nor by clearing its way, so no snoop is answered nack
+without a lookup for it. When the older request fails, the younger lookups of
+its link are discarded. A discarded lookup takes no entry, writes no tag,
+sends no packet and changes no pseudo-LRU bit. LOOKUPS counts it, and HITS and
+PARITY_ERRORS do not. For the tracker-hit rule and the set rules of castouts
+it counts as a lookup in T1 or T2 as long as it is there, so the only lookup
+that meets it is the one that starts in the cycle in which the older request
+fails, which sees it in T1. A READ, READ_OWN or UPGRADE snoop of that cycle
+is therefore answered nack when the discarded lookup is of its line or holds
+the way in which it hits, and a castout from another node in that cycle is
+not accepted into the way that the discarded lookup holds. A
 younger request that lost a cycle to a snoop wins the slot by the lost-once
 rule (see "Where requests meet") only once no older request of its link is in
 flight.
@@ -716,14 +721,19 @@ lift its failure, counted from cycle 1 of its failed lookup:
   castout or accept entry holds a way of another line,
 * the release of an entry that holds a way of its set, when a castout found
   every way of its set held by entries,
-* the release of any entry, when no entry was free for it, and for any other
-  failure of a lookup that met no lookup of its set,
+* the release of an entry of its link's own work (a castout, its victim
+  entry or a transfer), when no entry was free for it,
+* the release of any entry, for any other failure of a lookup that met no
+  lookup of its set, and when none of the entries named above exists,
 * a pending tag write written into the tag SRAM, when the pending writes were
   full,
 * a miss notice sent, when the miss notices were full.
 
-The entries meant are those that the lookup found in cycle 1 and those that
-the lookups ahead of it in its set took in its cycles 1 and 2. When several
+The entries meant are those that the lookup found in cycle 1, and the castout
+or accept entries that lookups ahead of it in its set took in its cycles 1
+and 2. An entry of its line that a lookup ahead took in those cycles is not
+among them, so a request that failed only on such an entry wakes on the
+release of any entry. When several
 causes apply, the first of their events wakes the request. The release of an
 entry that lifts none of them does not. A woken request asks for the slot in
 the cycle after the event, and one whose event came in cycles 1 to 3 of its
@@ -736,7 +746,9 @@ It never waits for an event that does not come, because each of these causes
 is an entry, a pending write or a notice that already exists, and each ends
 only with its event. A request that waits for a free entry gets one once the
 earlier work of its own link has ended, because snoop and accept entries leave
-at least two entries free of theirs (see "Snoops and partial responses").
+at least two entries free of theirs (see "Snoops and partial responses"). So
+when no entry is free, some of the link's own work holds entries, and the
+release of one of them is the event that it waits for.
 
 Any other failure came from lookups of its set in T1 or T2, which may have left
 nothing behind, so no event may come. The request then asks again at once but
@@ -1239,7 +1251,8 @@ These bounds count from the slice pin to the slice pin.
 * The first FILL beat of an L2 read that hits comes 7 cycles after the
   request, or 8 when the request lost one cycle of arbitration to a snoop.
   The bound is 8. It holds for a request that finds no earlier request of
-  its link in the slice, an entry free for it within the limit on
+  its link in the slice, no live tracker entry that holds its line or the
+  way in which it hits, an entry free for it within the limit on
   work from the L2 link, no earlier packet of the slice waiting or leaving,
   its bank free, no castout beat for its bank ready to be written when its
   read starts, and dout credits for the whole of its packet. Packets leave

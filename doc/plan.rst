@@ -217,9 +217,11 @@ meanwhile. In cycle 3 the response unit names the causes of the failure, and
 the request waits for the release of an entry of the masks that they select:
 its line's entries for a tracker hit, the castout or accept entry for a
 castout that meets one and for a READ that hits in a way held by an entry,
-and the entries holding ways for a castout that found no way. It waits for
-any freed entry when no entry was free for it, and when no selected entry is
-left. It waits for a written pending tag write when the pending-write queue
+and the entries holding ways for a castout that found no way. When no entry
+was free for it, it waits for the release of an entry of its link's own work
+(castouts, their victims and transfers), which the tracker flags, because
+only that release is sure to make room and a snoop entry's release is not. It
+waits for any freed entry when no selected entry is left. It waits for a written pending tag write when the pending-write queue
 was full, and for a sent miss notice when the miss-notice queue was full. A
 release of one of its entries in cycles 1 to 3 lets it ask again at once. An
 event of another kind, or the release of another entry, does not wake it,

@@ -88,6 +88,7 @@ type
     way_entries: EntryMask;
     released: EntryMask;
     freed: boolean;
+    own_freed: boolean;
     written: boolean;
     own_entry: EntryIndex;
     entry_ways: WayMask;
@@ -114,6 +115,7 @@ type
     way: Way;
     state: State;
     order: 0..ENTRIES-1;
+    own: boolean;
     guard_valid: boolean;
     guard_line: Line;
   end;
@@ -130,6 +132,7 @@ type
     cause: Cause;
     wait_entries: EntryMask;
     wait_any: boolean;
+    wait_own: boolean;
     yielding: boolean;
     lost: 0..3;
     step: 0..2;
@@ -167,6 +170,7 @@ var
 
   -- release events of the cycle
   freed: boolean;
+  own_freed: boolean;
   released: EntryMask;
   written: boolean;
 
@@ -337,6 +341,13 @@ end;
 
 procedure Release(e: EntryIndex);
 begin
+  if entry[e].kind = TRANSFER | entry[e].kind = OWN_CASTOUT then
+    own_freed := true;
+  elsif entry[e].kind = VICTIM then
+    if entry[e].own then
+      own_freed := true;
+    end;
+  end;
   undefine entry[e];
   entry[e].kind := FREE;
   freed := true;
@@ -365,6 +376,7 @@ begin
   if Valid(true_set[way]) & Dirty(true_set[way].state) & true_set[way].line != entry[e].line then
     victim := FirstFree();
     entry[victim].kind := VICTIM;
+    entry[victim].own := entry[e].kind = OWN_CASTOUT;
     entry[victim].phase := READ_OUT;
     entry[victim].line := true_set[way].line;
     entry[victim].way := way;
@@ -499,7 +511,7 @@ end;
 
 procedure Answer(lookup: Lookup; old_true: TagSet; var taken: boolean; var taken_entry: EntryIndex;
                  var replay: boolean; var held: boolean; var cause: Cause;
-                 var wait_entries: EntryMask; var wait_any: boolean);
+                 var wait_entries: EntryMask; var wait_any: boolean; var wait_own: boolean);
 var
   e: EntryIndex;
   hit: boolean;
@@ -599,8 +611,11 @@ begin
         cause := TAG_WRITTEN;
       elsif lookup.entry_hit then
         WaitFor(lookup, true, lookup.guard_hit, false, wait_entries, wait_any);
-      else
+      elsif lookup.tracker_hit then
         wait_any := true;
+      else
+        -- no entry free: only the end of the link's own work can make room
+        wait_own := true;
       end;
       return;
     end;
@@ -619,7 +634,8 @@ begin
       WaitFor(lookup, lookup.entry_hit, lookup.castout_in_set | (lookup.entry_hit & lookup.guard_hit),
               !found, wait_entries, wait_any);
       if Available() < need then
-        wait_any := true;
+        wait_own := true;
+        wait_any := false;
       end;
       return;
     end;
@@ -883,6 +899,7 @@ begin
   if lookup.from_l2 then
     lookup.crowded := old_t1.valid | old_t2.valid;
     lookup.freed := false;
+    lookup.own_freed := false;
     lookup.written := false;
   end;
 
@@ -916,6 +933,7 @@ var
   cause: Cause;
   wait_entries: EntryMask;
   wait_any: boolean;
+  wait_own: boolean;
   seen: boolean;
 begin
   old_entry := entry;
@@ -932,6 +950,7 @@ begin
     wait_entries[e] := false;
   end;
   wait_any := false;
+  wait_own := false;
 
   -- cycle 1
   Arbitrate(next_t1, old_entry, old_t1, old_t2, old_sram, old_writes, arrived);
@@ -946,7 +965,7 @@ begin
   end;
 
   -- cycle 3
-  Answer(old_t2, old_true, taken, taken_entry, replay, held, cause, wait_entries, wait_any);
+  Answer(old_t2, old_true, taken, taken_entry, replay, held, cause, wait_entries, wait_any, wait_own);
 
   DataCycle(data);
 
@@ -996,11 +1015,13 @@ begin
   -- ahead failed it. It then asks again at once but gives way to snoops.
   if t1.valid & t1.from_l2 then
     t1.freed := freed;
+    t1.own_freed := own_freed;
     t1.released := released;
     t1.written := written;
   end;
   if t2.valid & t2.from_l2 then
     t2.freed := t2.freed | freed;
+    t2.own_freed := t2.own_freed | own_freed;
     for e: EntryIndex do
       t2.released[e] := t2.released[e] | released[e];
     end;
@@ -1029,6 +1050,7 @@ begin
   if replay then
     if cause = ENTRY_FREED then
       seen := (wait_any & (old_t2.freed | freed))
+              | (wait_own & (old_t2.own_freed | own_freed))
               | exists e: EntryIndex do wait_entries[e] & (old_t2.released[e] | released[e]) end;
     else
       seen := old_t2.written | written;
@@ -1041,6 +1063,7 @@ begin
       if cause = ENTRY_FREED then
         request.wait_entries := wait_entries;
         request.wait_any := wait_any;
+        request.wait_own := wait_own;
       end;
     end;
     if CLEAR_WAY & request.lost < 3 then
@@ -1049,6 +1072,7 @@ begin
   elsif request.valid & !request.in_flight then
     if request.waiting & request.cause = ENTRY_FREED then
       seen := (request.wait_any & freed)
+              | (request.wait_own & own_freed)
               | exists e: EntryIndex do request.wait_entries[e] & released[e] end;
     elsif request.waiting then
       seen := written;
@@ -1060,10 +1084,12 @@ begin
       undefine request.cause;
       undefine request.wait_entries;
       undefine request.wait_any;
+      undefine request.wait_own;
       request.yielding := false;
     end;
   end;
   freed := false;
+  own_freed := false;
   for e: EntryIndex do
     released[e] := false;
   end;
@@ -1125,6 +1151,7 @@ begin
   undefine storm_kind;
   undefine storm_line;
   freed := false;
+  own_freed := false;
   for e: EntryIndex do
     released[e] := false;
   end;

@@ -69,6 +69,7 @@ module l3_resp
   output logic l2_wait_line,
   output logic l2_wait_castout,
   output logic l2_wait_way,
+  output logic l2_wait_room,
   output logic l2_wait_any,
   output logic l2_wait_write,
   output logic l2_wait_notice,
@@ -406,7 +407,8 @@ module l3_resp
   assign l2_wait_line = t2_tracker_hit;
   assign l2_wait_castout = (t2_kind[0] == L2_READ[0]) ? t2_entry_way_hit : castout_in_set;
   assign l2_wait_way = (t2_kind[0] != L2_READ[0]) && !victim_found;
-  assign l2_wait_any = room_short || !(l2_wait_line || l2_wait_castout || l2_wait_way || l2_wait_write || l2_wait_notice);
+  assign l2_wait_room = room_short;
+  assign l2_wait_any = !(room_short || l2_wait_line || l2_wait_castout || l2_wait_way || l2_wait_write || l2_wait_notice);
 
   assign alloc_line = t2_line;
   assign alloc_seq = t2_seq;

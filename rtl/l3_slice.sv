@@ -140,6 +140,7 @@ module l3_slice
   logic l2_wait_line;
   logic l2_wait_castout;
   logic l2_wait_way;
+  logic l2_wait_room;
   logic l2_wait_any;
   logic l2_wait_write;
   logic l2_wait_notice;
@@ -147,6 +148,7 @@ module l3_slice
   logic [33:0] t1_lookup_line;
   logic t1_lookup_holds_victim;
   logic entry_freed;
+  logic l2_work_freed;
   logic [TRACKER_ENTRIES-1:0] released_entries;
   logic [TRACKER_ENTRIES-1:0] castout_taken_entries;
   logic [TRACKER_ENTRIES-1:0] search_line_entries;
@@ -193,6 +195,7 @@ module l3_slice
     .l2_wait_line(l2_wait_line),
     .l2_wait_castout(l2_wait_castout),
     .l2_wait_way(l2_wait_way),
+    .l2_wait_room(l2_wait_room),
     .l2_wait_any(l2_wait_any),
     .l2_wait_write(l2_wait_write),
     .l2_wait_notice(l2_wait_notice),
@@ -202,6 +205,7 @@ module l3_slice
     .castout_taken_entries(castout_taken_entries),
     .castout_taken_set(alloc_line[5:0]),
     .entry_freed(entry_freed),
+    .l2_work_freed(l2_work_freed),
     .released_entries(released_entries),
     .tag_written(tag_written),
     .miss_sent(miss_sent),
@@ -346,6 +350,7 @@ module l3_slice
     .used(used),
     .used_l2(used_l2),
     .entry_freed(entry_freed),
+    .l2_work_freed(l2_work_freed),
     .released_entries(released_entries),
     .castout_taken_entries(castout_taken_entries)
   );
@@ -594,6 +599,7 @@ module l3_slice
     .l2_wait_line(l2_wait_line),
     .l2_wait_castout(l2_wait_castout),
     .l2_wait_way(l2_wait_way),
+    .l2_wait_room(l2_wait_room),
     .l2_wait_any(l2_wait_any),
     .l2_wait_write(l2_wait_write),
     .l2_wait_notice(l2_wait_notice),

@@ -43,6 +43,7 @@ module l3_slice_ingress
   input  logic l2_wait_line,
   input  logic l2_wait_castout,
   input  logic l2_wait_way,
+  input  logic l2_wait_room,
   input  logic l2_wait_any,
   input  logic l2_wait_write,
   input  logic l2_wait_notice,
@@ -59,6 +60,7 @@ module l3_slice_ingress
 
   // Release events
   input  logic entry_freed,
+  input  logic l2_work_freed,
   input  logic [ENTRIES-1:0] released_entries,
   input  logic tag_written,
   input  logic miss_sent,
@@ -132,6 +134,7 @@ module l3_slice_ingress
   logic [ENTRIES-1:0] way_entries_q [2];
   logic [ENTRIES-1:0] released_seen_q [2];
   logic [1:0] freed_seen_q;
+  logic [1:0] work_freed_seen_q;
   logic [5:0] set_q [2];
 
   always_ff @(posedge clk) begin
@@ -140,18 +143,22 @@ module l3_slice_ingress
     way_entries_q[0] <= search_way_entries;
     released_seen_q[0] <= released_entries;
     freed_seen_q[0] <= entry_freed;
+    work_freed_seen_q[0] <= l2_work_freed;
     set_q[0] <= l2_set;
     line_entries_q[1] <= line_entries_q[0];
     castout_entries_q[1] <= castout_entries_q[0] | ((castout_taken_set == set_q[0]) ? castout_taken_entries : '0);
     way_entries_q[1] <= way_entries_q[0];
     released_seen_q[1] <= released_seen_q[0] | released_entries;
     freed_seen_q[1] <= freed_seen_q[0] || entry_freed;
+    work_freed_seen_q[1] <= work_freed_seen_q[0] || l2_work_freed;
     set_q[1] <= set_q[0];
   end
 
   // Replayed request waits for a release that can lift its failure: the release of an entry of
-  // its line, of its set's castout or accept entry, of an entry holding a way of its set, of any
-  // entry when none was free for it, a tag write or a miss notice. A release in any of the cycles
+  // its line, of its set's castout or accept entry, of an entry holding a way of its set, of an
+  // entry of the link's own work (castout, victim or transfer) when none was free for it, a tag
+  // write or a miss notice. Snoop and accept entries always leave room for that work, so a request
+  // short of room gets it once the link's earlier work has ended. A release in any of the cycles
   // 1 to 3 of the failed lookup counts, because the tracker search in cycle 1 may already have
   // missed it. Releases of other entries do not wake it, because every wake of a request that has
   // lost three lookups costs up to three snoop nacks. A request that failed only on lookups ahead
@@ -164,6 +171,7 @@ module l3_slice_ingress
   logic [ENTRIES-1:0] cause_entries;
   logic [ENTRIES-1:0] wait_entries_q;
   logic wait_any_q;
+  logic wait_room_q;
   logic [1:0] wait_resource_q;
   logic wake_seen;
   logic wake;
@@ -176,10 +184,12 @@ module l3_slice_ingress
                          | (l2_wait_castout ? castout_entries_q[1] : '0)
                          | (l2_wait_way ? way_entries_q[1] : '0);
   assign wake_seen = |(cause_entries & (released_seen_q[1] | released_entries))
+                     || (l2_wait_room && (work_freed_seen_q[1] || l2_work_freed))
                      || (l2_wait_any && (freed_seen_q[1] || entry_freed))
                      || (l2_wait_write && (tag_written || event_history_q[0][1] || event_history_q[1][1]))
                      || (l2_wait_notice && (miss_sent || event_history_q[0][2] || event_history_q[1][2]));
   assign wake = |(wait_entries_q & released_entries)
+                || (wait_room_q && l2_work_freed)
                 || (wait_any_q && entry_freed)
                 || |(wait_resource_q & {miss_sent, tag_written});
 
@@ -189,6 +199,7 @@ module l3_slice_ingress
       event_history_q[1] <= '0;
       wait_entries_q <= '0;
       wait_any_q <= 1'b0;
+      wait_room_q <= 1'b0;
       wait_resource_q <= '0;
       l2_waiting_q <= 1'b0;
       l2_yield_q <= 1'b0;
@@ -197,7 +208,8 @@ module l3_slice_ingress
       event_history_q[1] <= event_history_q[0];
       if (l2_replay) begin
         wait_entries_q <= cause_entries;
-        wait_any_q <= l2_wait_any || ((cause_entries == '0) && !l2_wait_write && !l2_wait_notice);
+        wait_room_q <= l2_wait_room;
+        wait_any_q <= l2_wait_any || ((cause_entries == '0) && !l2_wait_room && !l2_wait_write && !l2_wait_notice);
         wait_resource_q <= {l2_wait_notice, l2_wait_write};
         l2_waiting_q <= !wake_seen && !l2_crowded;
         l2_yield_q <= !wake_seen && l2_crowded;

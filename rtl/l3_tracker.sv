@@ -89,6 +89,7 @@ module l3_tracker
   output logic [CW-1:0] used,
   output logic [CW-1:0] used_l2,
   output logic entry_freed,
+  output logic l2_work_freed,
   output logic [ENTRIES-1:0] released_entries,
   output logic [ENTRIES-1:0] castout_taken_entries
 );
@@ -533,6 +534,7 @@ module l3_tracker
   assign used_l2 = used_l2_q;
   assign entry_freed = (released != '0) || written_free;
   assign released_entries = valid_q & (release_entry | release_written);
+  assign l2_work_freed = |(released_entries & l2_q);
   assign castout_taken_entries = ((alloc_kind == KIND_CASTOUT) || (alloc_kind == KIND_ACCEPT)) ? alloc_main : '0;
 
   assert property (@(posedge clk) disable iff (!rst_n) used_q == CW'($countones(valid_q)));
