@@ -625,7 +625,10 @@ on it.
        entry of its link's own work (a castout, its victim entry or a
        transfer). Snoop and accept entries leave two entries free, so such
        work exists whenever no entry is free and its end is the event.
-     - tag pipeline model (the wake rule), castout_set
+     - open: no bench run reaches the case, and the tag pipeline model,
+       which holds the rule, never meets an L2 lookup short of room (a
+       variant that waits for nothing there explores the same 410,864
+       states)
    * - R41
      - The specification said that no snoop is answered nack for a younger
        lookup that is later discarded, but such a lookup counts in T1 for
