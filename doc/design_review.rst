@@ -625,7 +625,7 @@ on it.
        entry of its link's own work (a castout, its victim entry or a
        transfer). Snoop and accept entries leave two entries free, so such
        work exists whenever no entry is free and its end is the event.
-     - open: no bench run reaches the case, and the tag pipeline model,
+     - not covered: no bench run reaches the case, and the tag pipeline model,
        which holds the rule, never meets an L2 lookup short of room (a
        variant that waits for nothing there explores the same 410,864
        states)
