@@ -779,20 +779,27 @@ module l3_quadrant_tb;
       env.error($sformatf("castout_set: L2 read of line %h placed into a freed way of slice %0d got no FILL", l, k));
   endtask
 
-  // R31: castout b of cluster k waits for the castout entry of castout a in a set of dirty lines,
-  // and READ hits of another set release entries that wake it. Filler READs of b's set come in
-  // every free cycle, so each clearing shows as nacks. Outside agents nack a's ring castout and
-  // then the WRITEBACK of a's victim several times, and each retry is timed by a release so that
-  // it reaches the slice in a clearing's third cycle. Such a snoop must be looked up and answered
-  // from its entry, and the next snoop is nacked as b takes the slot. a's data waits at the ring_rx
-  // sender meanwhile, so b waits until it is released, and b's ring castout sent WAKE_BOUND cycles
-  // after a's last CO_DATA beat must find b's castout entry.
+  // R31, R36: cluster k casts out a chain of lines into a set of dirty lines, and each castout
+  // waits for the castout entry of the one ahead, whose CO_DATA beats wait at the ring_rx sender.
+  // Filler READs of the set come in every free cycle, so a clearing shows as nacks. A READ hit of
+  // another set releases an unrelated entry while the castout waits, and no clearing may follow.
+  // The release of the first castout's data shows when the woken castout loses a cycle. From the
+  // second release on, a READ of the woken castout's line takes that cycle, so the castout has
+  // lost 3 lookups either then or when its lookup fails on that READ, and it clears its way. Own
+  // snoops reach the slice in the third cycle of either clearing: the WRITEBACK of the victim that
+  // the castout ahead displaced, which outside agents nack several times, and the woken castout's
+  // ring castout. Each must be looked up, and the next snoop is nacked as the castout takes the
+  // slot. The last castout's ring castout sent WAKE_BOUND cycles after the last CO_DATA beat ahead
+  // of it must find its castout entry.
   localparam int WAKE_CRESP = 14;
   localparam int WAKE_RETRY = 24;
-  localparam int WAKE_CASTOUT_NACKS = 6;
   localparam int WAKE_WB_NACKS = 5;
-  // The specification states no latency from the last CO_DATA beat to the freed entry or from a
-  // release to the first ask, so WAKE_BOUND allows 16 cycles for both, the clearing and b's lookup.
+  localparam int WAKE_CHAIN = 7;
+  localparam int WAKE_LEAD = 40;
+  localparam int WAKE_SHORT = 3;
+  localparam int WAKE_LONG = 6;
+  // The specification states no latency from the last CO_DATA beat to the freed entry, so
+  // WAKE_BOUND allows 16 cycles for it, the wake, the clearing and the castout's lookup.
   localparam int WAKE_BOUND = 16;
   localparam int WAKE_LIMIT = 3000;
   int aligned_total;
@@ -815,26 +822,58 @@ module l3_quadrant_tb;
     return 1;
   endfunction
 
+  // answers by snoop time: s filler looked up, N filler nacked, o and x other snoops, - none
+  function automatic string answers_text(longint from, longint to);
+    string text = "";
+    for (longint t = from; t <= to; t++) begin
+      l3_snoop s = logged_at(t);
+      if (s == null || !s.observed)
+        text = {text, "-"};
+      else if (s.origin == OR_FILLER)
+        text = {text, s.answer[1] ? "N" : "s"};
+      else
+        text = {text, s.answer[1] ? "x" : "o"};
+    end
+    return text;
+  endfunction
+
+  function automatic int fillers_nacked(longint from, longint to);
+    int count = 0;
+    for (longint t = from; t <= to; t++) begin
+      bit nacked;
+      if (filler_nacked(t, nacked) && nacked)
+        count++;
+    end
+    return count;
+  endfunction
+
+  function automatic bit data_held(l3_flow castout);
+    foreach (env.rx_q[i])
+      if (env.rx_q[i].castout == castout)
+        return 1;
+    return 0;
+  endfunction
+
   task automatic own_snoops_pass_clearings(int k);
     int set = -1;
     int other;
     bit [33:0] dirty[8];
     bit [33:0] event_lines[6];
-    bit [33:0] a;
-    bit [33:0] b;
-    int next_event = 0;
-    l3_flow first;
-    l3_flow second;
-    l3_flow writeback = null;
-    l3_snoop warm;
-    l3_snoop attempts[$];
-    l3_snoop aligned[$];
-    l3_snoop pending = null;
-    l3_snoop late;
-    longint run_start = -1;
-    longint last_beat;
-    int clear_offset;
-    int waited = 0;
+    bit [33:0] chain[WAKE_CHAIN];
+    l3_flow castouts[WAKE_CHAIN];
+    l3_flow writebacks[$];
+    bit seen_wb[int];
+    l3_snoop unrelated[$];
+    l3_snoop crowding[$];
+    longint lost_cycles[$];
+    l3_snoop short_snoops[$];
+    l3_snoop long_snoops[$];
+    int aligned = 0;
+    l3_snoop late = null;
+    longint last_beat = -1;
+    int lost_offset = -1;
+    int lag = -1;
+    bit abandoned = 0;
 
     for (int candidate = 63; candidate >= 0 && set < 0; candidate--)
       if (env.model.occupancy(k, 6'(candidate)) == 0 && env.model.occupancy(k, 6'(candidate ^ 32)) < 2)
@@ -864,98 +903,141 @@ module l3_quadrant_tb;
         return;
       end
 
-    // castouts a and b with fillers of their set
-    a = line_at(5620 + 32 * k, set);
-    b = line_at(5621 + 32 * k, set);
-    env.give_l2(k, a, ST_M);
-    env.give_l2(k, b, ST_M);
+    // the chain, its ring castouts held back but the first
     env.cresp_min = WAKE_CRESP;
     env.cresp_max = WAKE_CRESP;
     env.retry_min = WAKE_RETRY;
     env.retry_max = WAKE_RETRY;
-    env.wb_outside_nacks = WAKE_WB_NACKS;
+    env.wb_outside_nacks = 0;
     env.snoop_log.delete();
     env.log_snoops = 1;
     env.filler_set = set;
     env.filler_on = 1;
     env.rx_hold = 1;
-    first = env.cl_castout(k, a, 150);
-    first.outside_nacks = WAKE_CASTOUT_NACKS;
-    second = env.cl_castout(k, b, WAKE_LIMIT);
-
-    // Two releases get b to 3 lost lookups, and the second gives the offset of a clearing
-    cycles(30);
-    void'(env.raw_snoop(K_READ, event_lines[next_event++], remote_src(0), 1));
-    cycles(40);
-    warm = env.raw_snoop(K_READ, event_lines[next_event++], remote_src(1), 1);
-    cycles(50);
-    for (longint t = warm.tc; t < warm.tc + 20 && run_start < 0; t++) begin
-      bit n0, n1, n2, n3;
-      if (filler_nacked(t - 1, n0) && filler_nacked(t, n1) && filler_nacked(t + 1, n2) && filler_nacked(t + 2, n3))
-        if (!n0 && n1 && n2 && n3)
-          run_start = t;
+    for (int i = 0; i < WAKE_CHAIN; i++) begin
+      chain[i] = line_at(5620 + 32 * k + i, set);
+      env.give_l2(k, chain[i], ST_M);
+      castouts[i] = env.cl_castout(k, chain[i], (i == 0) ? 150 : WAKE_LIMIT);
     end
-    if (run_start < 0 || second.req == null || first.req == null) begin
-      env.error($sformatf("bench: no clearing of castout %h in slice %0d seen after the release at t=%0d", b, k,
-                          warm.tc));
-      env.filler_on = 0;
-      env.rx_hold = 0;
-      env.log_snoops = 0;
-      env.filler_set = -1;
-      wait_idle(6000, "castout_set own snoops abandoned");
-      return;
-    end
-    clear_offset = int'(run_start - warm.tc);
 
-    // Each retry of a's ring castout, then of its victim's WRITEBACK, gets a release timed so that
-    // the retry reaches the slice in the third cycle of the clearing that follows.
-    while (waited < WAKE_LIMIT && !(first.done && writeback != null && writeback.done)) begin
-      l3_flow owner;
-      cycles(1);
-      waited++;
-      if (writeback == null && first.done)
-        foreach (env.flows[id])
-          if (env.flows[id].origin == OR_CL_WB && env.flows[id].agent == k) begin
-            writeback = env.flows[id];
-            env.wb_outside_nacks = 0;
-          end
-      owner = (writeback != null) ? writeback : first;
-      if (owner.snoop != null && owner.snoop != pending && !owner.done) begin
-        if (pending != null)
-          attempts.push_back(pending);
-        pending = owner.snoop;
-        if (owner.attempts > 0) begin
-          longint arrival = pending.not_before;
-          longint release_ts = arrival - 2 - clear_offset - WAKE_CRESP;
-          if (release_ts > env.now + 2) begin
-            void'(env.raw_snoop(K_READ, event_lines[next_event % 6], remote_src(next_event), int'(release_ts - env.now)));
-            next_event++;
-            aligned.push_back(pending);
-          end
+    for (int i = 0; i + 1 < WAKE_CHAIN && !abandoned; i++) begin
+      l3_flow next = castouts[i + 1];
+      l3_flow writeback = null;
+      bit timed = (i > 0 && i + 2 < WAKE_CHAIN);
+      int wb_lead = (i % 2 == 1) ? WAKE_SHORT : WAKE_LONG;
+      longint release_at;
+      longint lost_at;
+      int waited = 0;
+
+      // castout i placed, its data held, its victim noticed
+      while (!(data_held(castouts[i]) && writeback != null) && waited < WAKE_LIMIT) begin
+        cycles(1);
+        waited++;
+        if (writeback == null)
+          foreach (env.flows[id])
+            if (env.flows[id].origin == OR_CL_WB && env.flows[id].agent == k && !seen_wb.exists(id)) begin
+              seen_wb[id] = 1;
+              writeback = env.flows[id];
+              writebacks.push_back(writeback);
+              if (timed)
+                writeback.outside_nacks = WAKE_WB_NACKS;
+            end
+      end
+      if (writeback == null || !data_held(castouts[i])) begin
+        env.error($sformatf("bench: castout %h of cluster %0d not placed with a dirty victim in slice %0d", chain[i], k, k));
+        abandoned = 1;
+        break;
+      end
+      if (!timed) begin
+        waited = 0;
+        while (!writeback.done && waited < 400) begin
+          cycles(1);
+          waited++;
         end
       end
-    end
-    if (pending != null)
-      attempts.push_back(pending);
 
-    // a's data, then b
+      // an unrelated release while castout i + 1 waits
+      unrelated.push_back(env.raw_snoop(K_READ, event_lines[i % 6], remote_src(i), 1));
+      cycles(WAKE_CRESP + 30);
+
+      // a retry of the victim's WRITEBACK that leaves time for the release
+      if (timed) begin
+        waited = 0;
+        while (waited < 400) begin
+          if (writeback.snoop != null && !writeback.done)
+            if (writeback.snoop.ts == 0 && writeback.snoop.not_before > env.now + 2 + lag + lost_offset + wb_lead)
+              break;
+          cycles(1);
+          waited++;
+        end
+        if (waited >= 400) begin
+          env.error($sformatf("bench: no retry of the WRITEBACK of line %h from cluster %0d to time", writeback.line, k));
+          abandoned = 1;
+          break;
+        end
+        release_at = writeback.snoop.not_before - wb_lead - lost_offset - lag;
+      end else
+        release_at = env.now + 1;
+
+      // castout i's data at the chosen cycle. A READ of the next castout's line takes the cycle
+      // that the woken castout loses, and the WRITEBACK and the woken castout's own ring castout
+      // come WAKE_SHORT and WAKE_LONG cycles after it.
+      while (env.now + 1 < release_at)
+        cycles(1);
+      lost_at = release_at + lag + lost_offset;
+      if (timed) begin
+        l3_snoop castout_snoop = next.snoop;
+        if (castout_snoop == null || castout_snoop.ts != 0) begin
+          env.error($sformatf("bench: ring castout of line %h from cluster %0d sent before its turn", chain[i + 1], k));
+          abandoned = 1;
+          break;
+        end
+        castout_snoop.not_before = lost_at + WAKE_SHORT + WAKE_LONG - wb_lead;
+        crowding.push_back(env.raw_snoop(K_READ, chain[i + 1], remote_src(i + 1), int'(lost_at - env.now)));
+        lost_cycles.push_back(lost_at);
+        short_snoops.push_back(wb_lead == WAKE_SHORT ? writeback.snoop : castout_snoop);
+        long_snoops.push_back(wb_lead == WAKE_SHORT ? castout_snoop : writeback.snoop);
+      end
+      env.rx_hold = 0;
+      waited = 0;
+      while (data_held(castouts[i]) && waited < 100) begin
+        cycles(1);
+        waited++;
+      end
+      env.rx_hold = 1;
+      if (writeback.outside_nacks > 0)
+        writeback.outside_nacks = 0;
+      last_beat = env.last_rx_to[k];
+      if (i == 0)
+        lag = int'(last_beat - release_at);
+      if (i + 2 == WAKE_CHAIN) begin
+        late = next.snoop;
+        if (late != null && late.ts == 0)
+          late.not_before = last_beat + WAKE_BOUND;
+      end
+      cycles(WAKE_LEAD);
+
+      if (i == 0) begin
+        for (longint t = last_beat; t < last_beat + WAKE_LEAD - 4 && lost_offset < 0; t++) begin
+          bit n0, n1;
+          if (filler_nacked(t, n0) && filler_nacked(t + 1, n1) && !n0 && n1)
+            lost_offset = int'(t - last_beat);
+        end
+        if (lost_offset < 0) begin
+          env.error($sformatf("castout_set: castout %h in slice %0d took no slot after the last CO_DATA beat of castout %h at t=%0d, answers from there %s",
+                              chain[1], k, chain[0], last_beat, answers_text(last_beat, last_beat + WAKE_LEAD - 2)));
+          abandoned = 1;
+          break;
+        end
+      end
+      if (next.snoop != null && i + 2 < WAKE_CHAIN)
+        if (next.snoop.ts == 0)
+          next.snoop.not_before = env.now + 1;
+    end
+
+    // the chain drains
     env.rx_hold = 0;
-    waited = 0;
-    do begin
-      bit held = 0;
-      cycles(1);
-      waited++;
-      foreach (env.rx_q[i])
-        if (env.rx_q[i].slice == k)
-          held = 1;
-      if (!held)
-        break;
-    end while (waited < 400);
-    last_beat = env.last_rx_to[k];
-    late = second.snoop;
-    if (late != null && late.ts == 0)
-      late.not_before = last_beat + WAKE_BOUND;
-    cycles(WAKE_BOUND + 20);
+    cycles(WAKE_BOUND + 40);
     env.filler_on = 0;
     env.log_snoops = 0;
     env.filler_set = -1;
@@ -964,41 +1046,75 @@ module l3_quadrant_tb;
     env.cresp_max = 20;
     env.retry_min = 2;
     env.retry_max = 12;
-    env.wb_outside_nacks = 0;
+    if (abandoned)
+      return;
 
     // checks
-    if (!first.done || writeback == null || !writeback.done || !second.done)
-      env.error($sformatf("castout_set: own castouts %h and %h and the write-back of a's victim in slice %0d not complete",
-                          a, b, k));
-    foreach (attempts[i])
-      if (!attempts[i].observed || attempts[i].answer[1])
-        env.error($sformatf("castout_set: own %s of line %h from cluster %0d at t=%0d answered %s in slice %0d, while castout %h cleared its way",
-                            kind_name(attempts[i].kind), attempts[i].line, k, attempts[i].ts,
-                            answer_name(attempts[i].answer), k, b));
-    foreach (aligned[i]) begin
-      bit n[5];
+    foreach (castouts[i])
+      if (!castouts[i].done)
+        env.error($sformatf("castout_set: own castout %h in slice %0d not complete", chain[i], k));
+    foreach (writebacks[i])
+      if (!writebacks[i].done)
+        env.error($sformatf("castout_set: WRITEBACK of victim line %h of slice %0d not complete", writebacks[i].line, k));
+    foreach (unrelated[i])
+      if (unrelated[i].observed) begin
+        int nacked = fillers_nacked(unrelated[i].tc, unrelated[i].tc + 24);
+        if (nacked > 0)
+          env.error($sformatf("castout_set: %0d READ snoops of set %0d nacked after the combined response at t=%0d freed the entry of line %h in slice %0d, while a castout waited for its set's castout entry",
+                              nacked, set, unrelated[i].tc, unrelated[i].line, k));
+      end
+    foreach (env.snoop_log[i]) begin
+      l3_snoop s = env.snoop_log[i];
+      bit timed_castout = 0;
+      foreach (short_snoops[j])
+        if ((short_snoops[j] == s || long_snoops[j] == s) && is_castout(s.kind))
+          timed_castout = 1;
+      if (s.src != {1'b0, 3'b0, env.local_node(k)} || !(s.kind == K_WRITEBACK || is_castout(s.kind)) || timed_castout)
+        continue;
+      if (!s.observed || s.answer[1])
+        env.error($sformatf("castout_set: own %s of line %h from cluster %0d at t=%0d answered %s in slice %0d while castouts of set %0d cleared their way",
+                            kind_name(s.kind), s.line, k, s.ts, answer_name(s.answer), k, set));
+    end
+
+    // A woken castout that had lost 2 lookups clears its way from the cycle after the READ, and
+    // one that had lost 1 takes the slot then, fails on the READ and clears 3 cycles later.
+    foreach (lost_cycles[j]) begin
+      longint w = lost_cycles[j];
+      bit n[4];
       bit fillers = 1;
-      string seen = "";
-      longint x = aligned[i].ts;
-      for (int j = 0; j < 5; j++)
-        if (j != 3 && !filler_nacked(x - 3 + j, n[j]))
-          fillers = 0;
-      for (int j = 0; j < 5; j++)
-        seen = {seen, (j == 3) ? (aligned[i].answer[1] ? "X" : "O") : (n[j] ? "N" : "s")};
+      bit at_once;
+      longint x;
+      l3_snoop own;
+      if (crowding[j].ts != w || short_snoops[j].ts != w + WAKE_SHORT || long_snoops[j].ts != w + WAKE_LONG) begin
+        env.error($sformatf("bench: READ, own snoops at t=%0d, %0d and %0d in slice %0d, timed for t=%0d, %0d and %0d",
+                            crowding[j].ts, short_snoops[j].ts, long_snoops[j].ts, k, w, w + WAKE_SHORT, w + WAKE_LONG));
+        continue;
+      end
+      if (!filler_nacked(w + 2, at_once)) begin
+        env.error($sformatf("bench: no filler at t=%0d in slice %0d", w + 2, k));
+        continue;
+      end
+      x = at_once ? w + WAKE_SHORT : w + WAKE_LONG;
+      own = at_once ? short_snoops[j] : long_snoops[j];
+      if (!filler_nacked(x - 2, n[0]) || !filler_nacked(x - 1, n[1]) || !filler_nacked(x + 1, n[3]))
+        fillers = 0;
+      n[2] = own.answer[1];
       if (!fillers)
         env.error($sformatf("bench: own snoop of t=%0d in slice %0d not among fillers", x, k));
-      else if (n[0] || !n[1] || !n[2] || aligned[i].answer[1] || !n[4])
-        env.error($sformatf("castout_set: own %s of line %h at t=%0d in slice %0d, timed for a clearing's third cycle, answers from t=%0d seen %s, specified sNNON (N nack, s looked up, O own snoop answered from its entry)",
-                            kind_name(aligned[i].kind), aligned[i].line, x, k, x - 3, seen));
+      else if (!n[0] || !n[1] || !n[3] || (own.kind == K_WRITEBACK && own.answer[1]))
+        env.error($sformatf("castout_set: own %s of line %h at t=%0d in slice %0d, in the third cycle of a clearing, answers from t=%0d %s, specified NN%sN (N nack, s looked up, o own snoop answered from its entry, x nack)",
+                            kind_name(own.kind), own.line, x, k, w, answers_text(w, x + 2),
+                            own.kind == K_WRITEBACK ? "o" : "x"));
       else
-        aligned_total++;
+        aligned++;
     end
+    aligned_total += aligned;
     if (late == null || !late.observed || late.answer[1])
       env.error($sformatf("castout_set: ring castout of line %h at t=%0d, %0d cycles after the last CO_DATA beat of castout %h at t=%0d, answered %s in slice %0d, expected its castout entry",
-                          b, late == null ? -1 : late.ts, WAKE_BOUND, a, last_beat,
-                          late == null ? "nothing" : answer_name(late.answer), k));
-    $display("STAT castout_set: slice %0d, clearing %0d cycles after a release at the top pins, %0d own snoops in clearings, %0d timed for the third cycle, ring castout of b at t=%0d after a's last beat at t=%0d",
-             k, clear_offset, attempts.size(), aligned.size(), late == null ? -1 : late.ts, last_beat);
+                          chain[WAKE_CHAIN - 1], late == null ? -1 : late.ts, WAKE_BOUND, chain[WAKE_CHAIN - 2],
+                          last_beat, late == null ? "nothing" : answer_name(late.answer), k));
+    $display("STAT castout_set: slice %0d, woken castout loses the slot %0d cycles after the last CO_DATA beat at the top pins, %0d of %0d clearings let an own snoop pass in their third cycle, ring castout of the last castout at t=%0d after the last beat at t=%0d",
+             k, lost_offset, aligned, lost_cycles.size(), late == null ? -1 : late.ts, last_beat);
   endtask
 
   // R3, S1, S4, S5: castouts meeting on one set, victims, a full tracker
