@@ -475,13 +475,15 @@ package l3_ref_pkg;
         change_time[key] = now;
       end
       // A definite state settles a possible eviction. Otherwise the eviction's I stays out of the
-      // stored state, unless the state itself allowed I.
+      // stored state, unless the state itself allowed I. A pending L2 read may still take a line
+      // that a snoop found valid or that a combined response changed, so only I settles it.
       if (evicted_by.exists(key) || taken_by.exists(key)) begin
         smask_t base = l3_state.exists(key) ? l3_state[key] : MASK_I;
-        if (m == MASK_I || !m[ST_I]) begin
+        if (m == MASK_I || !m[ST_I])
           evicted_by.delete(key);
+        if (m == MASK_I)
           taken_by.delete(key);
-        end else if (!base[ST_I])
+        if (m != MASK_I && m[ST_I] && !base[ST_I])
           m &= ~MASK_I;
       end
       if (m == MASK_I)
@@ -1443,6 +1445,11 @@ package l3_ref_pkg;
       r.t_lookup_cert = NEVER;
       r.mask_at_accept = mask(c, line);
       r.tracker_may = snoop_near || line_hit_may(c, line, t) || line_hit_may(c, line, t + L2_LOOKUP_MAX);
+      // A request behind an earlier one of its link whose lookup may still fail is looked up at a
+      // time the bench cannot tell, as late as that request's wait allows.
+      foreach (l2reqs[c][i])
+        if (l2reqs[c][i].t_lookup_cert == NEVER)
+          r.tracker_may = 1;
       // Entries live in snoop time, the top-pin time of the snoops that meet them. The request is
       // at the slice pin 2 cycles after the top pin, where slice c sees a snoop 2 + c cycles after it.
       start = t - c - 1;

@@ -817,6 +817,8 @@ package l3_bench_pkg;
           s.remote_nack = 1;
           flows[s.flow_id].outside_nacks--;
         end
+      if (requester_nack(s))
+        s.cluster_nack = 1;
       if (s.cluster_nack) begin
         s.remote_nack = 1;
         stat_cluster_nacks++;
@@ -920,8 +922,7 @@ package l3_bench_pkg;
     endfunction
 
     // A cluster answers nack to READ, READ_OWN and UPGRADE snoops of a line that it has a request
-    // on: an L2 read until its FILL or MISS, a ring request until its data or combined response,
-    // an L2 castout until its combined response.
+    // on: an L2 read until its FILL or MISS, and an L2 castout until its combined response.
     function bit cluster_nack(l3_snoop s);
       if (s.origin == OR_FILLER || !(s.kind == K_READ || s.kind == K_READ_OWN || s.kind == K_UPGRADE))
         return 0;
@@ -933,7 +934,24 @@ package l3_bench_pkg;
           continue;
         if ((f.origin == OR_L2_READ || f.origin == OR_CL_CASTOUT) && f.req != null)
           return 1;
-        if (f.origin == OR_CL_READ || f.origin == OR_CL_UPGRADE)
+      end
+      return 0;
+    endfunction
+
+    // A ring requester, in this quadrant or outside it, answers nack to the READ, READ_OWN and
+    // UPGRADE snoops of its line that follow its own snoop, until its data arrives or its combined
+    // response is RETRY. It answers when the partial response is due, so a RETRY that came by then
+    // has ended its claim, and a retried request claims nothing until its snoop is sent again.
+    function bit requester_nack(l3_snoop s);
+      if (s.origin == OR_FILLER || !(s.kind == K_READ || s.kind == K_READ_OWN || s.kind == K_UPGRADE))
+        return 0;
+      foreach (flows[id]) begin
+        l3_flow f = flows[id];
+        if (f.done || f.line != s.line || f.id == s.flow_id || f.snoop == null)
+          continue;
+        if (!(f.origin == OR_CL_READ || f.origin == OR_CL_UPGRADE || f.origin == OR_REM_READ || f.origin == OR_REM_UPGRADE))
+          continue;
+        if (f.snoop.ts != 0 && f.snoop.ts < s.ts)
           return 1;
       end
       return 0;
@@ -1802,11 +1820,9 @@ package l3_bench_pkg;
       return 0;
     endfunction
 
-    // An outside READ or READ_OWN of a pool line may also meet a castout or ring request of a
-    // cluster on that line, once the castout is on its L2 link, so the cluster answers nack until it
-    // ends. The reference model cannot yet tell the state of a line around an L2 read hit that meets
-    // snoops of the line, so no outside request meets an L2 read. One outside request of a line at a
-    // time.
+    // An outside READ or READ_OWN of a pool line may also meet an L2 read, a castout or a ring
+    // request of a cluster on that line, once the L2 request is on its link, so the cluster answers
+    // nack to it. One outside request of a line at a time.
     function bit [33:0] pick_nacked_read(output bit found);
       found = 0;
       if (pool.size() == 0)
@@ -1820,7 +1836,7 @@ package l3_bench_pkg;
             continue;
           if (f.origin == OR_REM_READ || f.origin == OR_REM_UPGRADE || f.origin == OR_REM_CASTOUT || f.origin == OR_CL_WB)
             fits = 0;
-          if (f.origin == OR_L2_READ || (f.origin == OR_CL_CASTOUT && f.req == null))
+          if ((f.origin == OR_L2_READ || f.origin == OR_CL_CASTOUT) && f.req == null)
             fits = 0;
           if (f.origin == OR_L2_OTHER)
             fits = 0;
