@@ -2,7 +2,7 @@
 package l3_bench_pkg;
   import l3_ref_pkg::*;
 
-  localparam int RX_CREDITS = 8;
+  localparam int RX_CREDITS = 11;
   localparam int TX_CREDITS = 16;
   localparam int TX_CREDIT_DELAY = 2;
   // The spine's share of an L2 hit's latency at the top pins is not in the
@@ -122,6 +122,7 @@ package l3_bench_pkg;
     // ring_rx sender and ring_tx receiver
     l3_rxpkt rx_q[$];
     int rx_credits;
+    int rx_credits_min;
     bit rx_hold;
     int tx_outstanding;
     int tx_outstanding_max;
@@ -264,6 +265,7 @@ package l3_bench_pkg;
     int cluster_supplier[bit [6:0]];
 
     function new(longint seed);
+      rx_credits_min = RX_CREDITS;
       model = new(seed);
       rng = new(seed * 7 + 3);
       now = 0;
@@ -1329,20 +1331,28 @@ package l3_bench_pkg;
       stat_snoops_issued++;
     endfunction
 
-    // ring_rx sender
+    // ring_rx sender, which starts a packet only with credits for all its beats
+    function bit rx_short(l3_rxpkt p);
+      return p.sent == 0 && rx_credits < p.beats.size();
+    endfunction
+
     function void drive_rx();
       rx_valid = 0;
-      if (!quiet && rx_q.size() > 0 && rx_credits == 0)
-        rx_stall_cycles++;
+      if (!quiet && rx_q.size() > 0)
+        if (rx_short(rx_q[0]))
+          rx_stall_cycles++;
       if (window_on && rx_q.size() == 0)
         window_rx_empty++;
-      if (window_on && rx_q.size() > 0 && rx_credits == 0) begin
-        window_rx_starved++;
-        if (trace)
-          $display("TRACE %0d ring_rx out of credits, head packet to slice %0d placed at t=%0d", now, rx_q[0].slice,
+      if (window_on && rx_q.size() > 0)
+        if (rx_short(rx_q[0]))
+          window_rx_starved++;
+      if (window_on && trace && rx_q.size() > 0)
+        if (rx_short(rx_q[0]))
+          $display("TRACE %0d ring_rx short of credits, head packet to slice %0d placed at t=%0d", now, rx_q[0].slice,
                    rx_q[0].castout != null ? rx_q[0].castout.t_place : -1);
-      end
-      if (quiet || rx_q.size() == 0 || rx_credits == 0 || (rx_hold && rx_q[0].sent == 0))
+      if (quiet || rx_q.size() == 0 || (rx_hold && rx_q[0].sent == 0))
+        return;
+      if (rx_short(rx_q[0]))
         return;
       begin
         l3_rxpkt p = rx_q[0];
@@ -1352,6 +1362,8 @@ package l3_bench_pkg;
         if (trace)
           $display("TRACE %0d ring_rx beat header %h", now + 1, beat[143:128]);
         rx_credits--;
+        if (rx_credits < rx_credits_min)
+          rx_credits_min = rx_credits;
         p.sent++;
         cnt_rx_beats++;
         if (beat[131:130] != 2'(model.quad) || beat[134:132] > 3'd4)

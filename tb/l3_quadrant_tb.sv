@@ -2189,7 +2189,8 @@ module l3_quadrant_tb;
     cycles(300);
     env.wl_on = 0;
     wait_idle(8000, "credits ring_rx");
-    $display("STAT credits: ring_rx sender out of credits with beats waiting for %0d cycles", env.rx_stall_cycles);
+    $display("STAT credits: ring_rx sender short of credits for its next packet for %0d cycles, at most %0d of %0d beats outstanding",
+             env.rx_stall_cycles, RX_CREDITS - env.rx_credits_min, RX_CREDITS);
     // tracker full behind a stalled ring_tx
     env.tx_hold = 1;
     for (int k = 0; k < 4; k++)
@@ -3393,7 +3394,7 @@ module l3_quadrant_tb;
              window, env.window_start, env.window_tx_data, env.window_tx_beats, env.window_notices, env.window_rx_data);
     $display("STAT workload: whole phase with miss notices: ring_tx %0d data beats and %0d notice beats",
              env.phase_tx_data, env.phase_tx_notices);
-    $display("STAT workload: in the window ring_tx idle %0d cycles, ring_rx sender without a beat %0d cycles and out of credits with beats waiting %0d cycles",
+    $display("STAT workload: in the window ring_tx idle %0d cycles, ring_rx sender without a beat %0d cycles and short of credits for its next packet %0d cycles",
              env.window_tx_idle, env.window_rx_empty, env.window_rx_starved);
     $display("STAT workload: in the window %0d of %0d READ snoops and %0d of %0d castout snoops got RETRY, mean wait for the snoop port %0.1f and %0.1f cycles",
              env.window_retries[0], env.window_snoops[0], env.window_retries[1], env.window_snoops[1],
