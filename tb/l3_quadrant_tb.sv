@@ -443,11 +443,10 @@ module l3_quadrant_tb;
     wait_idle(4000, "castout_set castout behind castout");
   endtask
 
-  // R31: a castout that waits for the castout entry of its set is woken by a freed entry only.
-  // Cluster k's castout b waits behind a. A freed snoop entry wakes it, and by then it has lost 3
-  // lookups, so each later wake is a clearing. The PLACE of a writes its tag while its data waits
-  // at the ring_rx sender, so no entry is freed, and the READ snoops of the set around that write
-  // must all be looked up.
+  // R31: a castout that waits for the castout entry of its set is woken by the release of that
+  // entry only. Cluster k's castout b waits behind a, and a READ hit of another set frees a snoop
+  // entry meanwhile. The PLACE of a writes its tag while its data waits at the ring_rx sender, so
+  // a's entry is not freed, and the READ snoops of the set around that write must all be looked up.
   task automatic castout_wakes_on_freed_entry(int k);
     bit [33:0] h = line_at(2700 + 32 * k, 46);
     bit [33:0] a = line_at(2701 + 32 * k, 45);
