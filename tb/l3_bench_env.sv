@@ -2,7 +2,7 @@
 package l3_bench_pkg;
   import l3_ref_pkg::*;
 
-  localparam int RX_CREDITS = 8;
+  localparam int RX_CREDITS = 11;
   localparam int TX_CREDITS = 16;
   localparam int TX_CREDIT_DELAY = 2;
   // The spine's share of an L2 hit's latency at the top pins is not in the
@@ -122,6 +122,7 @@ package l3_bench_pkg;
     // ring_rx sender and ring_tx receiver
     l3_rxpkt rx_q[$];
     int rx_credits;
+    int rx_credits_min;
     bit rx_hold;
     int tx_outstanding;
     int tx_outstanding_max;
@@ -264,6 +265,7 @@ package l3_bench_pkg;
     int cluster_supplier[bit [6:0]];
 
     function new(longint seed);
+      rx_credits_min = RX_CREDITS;
       model = new(seed);
       rng = new(seed * 7 + 3);
       now = 0;
@@ -817,6 +819,8 @@ package l3_bench_pkg;
           s.remote_nack = 1;
           flows[s.flow_id].outside_nacks--;
         end
+      if (requester_nack(s))
+        s.cluster_nack = 1;
       if (s.cluster_nack) begin
         s.remote_nack = 1;
         stat_cluster_nacks++;
@@ -920,8 +924,7 @@ package l3_bench_pkg;
     endfunction
 
     // A cluster answers nack to READ, READ_OWN and UPGRADE snoops of a line that it has a request
-    // on: an L2 read until its FILL or MISS, a ring request until its data or combined response,
-    // an L2 castout until its combined response.
+    // on: an L2 read until its FILL or MISS, and an L2 castout until its combined response.
     function bit cluster_nack(l3_snoop s);
       if (s.origin == OR_FILLER || !(s.kind == K_READ || s.kind == K_READ_OWN || s.kind == K_UPGRADE))
         return 0;
@@ -933,7 +936,24 @@ package l3_bench_pkg;
           continue;
         if ((f.origin == OR_L2_READ || f.origin == OR_CL_CASTOUT) && f.req != null)
           return 1;
-        if (f.origin == OR_CL_READ || f.origin == OR_CL_UPGRADE)
+      end
+      return 0;
+    endfunction
+
+    // A ring requester, in this quadrant or outside it, answers nack to the READ, READ_OWN and
+    // UPGRADE snoops of its line that follow its own snoop, until its data arrives or its combined
+    // response is RETRY. It answers when the partial response is due, so a RETRY that came by then
+    // has ended its claim, and a retried request claims nothing until its snoop is sent again.
+    function bit requester_nack(l3_snoop s);
+      if (s.origin == OR_FILLER || !(s.kind == K_READ || s.kind == K_READ_OWN || s.kind == K_UPGRADE))
+        return 0;
+      foreach (flows[id]) begin
+        l3_flow f = flows[id];
+        if (f.done || f.line != s.line || f.id == s.flow_id || f.snoop == null)
+          continue;
+        if (!(f.origin == OR_CL_READ || f.origin == OR_CL_UPGRADE || f.origin == OR_REM_READ || f.origin == OR_REM_UPGRADE))
+          continue;
+        if (f.snoop.ts != 0 && f.snoop.ts < s.ts)
           return 1;
       end
       return 0;
@@ -1311,20 +1331,28 @@ package l3_bench_pkg;
       stat_snoops_issued++;
     endfunction
 
-    // ring_rx sender
+    // ring_rx sender, which starts a packet only with credits for all its beats
+    function bit rx_short(l3_rxpkt p);
+      return p.sent == 0 && rx_credits < p.beats.size();
+    endfunction
+
     function void drive_rx();
       rx_valid = 0;
-      if (!quiet && rx_q.size() > 0 && rx_credits == 0)
-        rx_stall_cycles++;
+      if (!quiet && rx_q.size() > 0)
+        if (rx_short(rx_q[0]))
+          rx_stall_cycles++;
       if (window_on && rx_q.size() == 0)
         window_rx_empty++;
-      if (window_on && rx_q.size() > 0 && rx_credits == 0) begin
-        window_rx_starved++;
-        if (trace)
-          $display("TRACE %0d ring_rx out of credits, head packet to slice %0d placed at t=%0d", now, rx_q[0].slice,
+      if (window_on && rx_q.size() > 0)
+        if (rx_short(rx_q[0]))
+          window_rx_starved++;
+      if (window_on && trace && rx_q.size() > 0)
+        if (rx_short(rx_q[0]))
+          $display("TRACE %0d ring_rx short of credits, head packet to slice %0d placed at t=%0d", now, rx_q[0].slice,
                    rx_q[0].castout != null ? rx_q[0].castout.t_place : -1);
-      end
-      if (quiet || rx_q.size() == 0 || rx_credits == 0 || (rx_hold && rx_q[0].sent == 0))
+      if (quiet || rx_q.size() == 0 || (rx_hold && rx_q[0].sent == 0))
+        return;
+      if (rx_short(rx_q[0]))
         return;
       begin
         l3_rxpkt p = rx_q[0];
@@ -1334,6 +1362,8 @@ package l3_bench_pkg;
         if (trace)
           $display("TRACE %0d ring_rx beat header %h", now + 1, beat[143:128]);
         rx_credits--;
+        if (rx_credits < rx_credits_min)
+          rx_credits_min = rx_credits;
         p.sent++;
         cnt_rx_beats++;
         if (beat[131:130] != 2'(model.quad) || beat[134:132] > 3'd4)
@@ -1802,11 +1832,9 @@ package l3_bench_pkg;
       return 0;
     endfunction
 
-    // An outside READ or READ_OWN of a pool line may also meet a castout or ring request of a
-    // cluster on that line, once the castout is on its L2 link, so the cluster answers nack until it
-    // ends. The reference model cannot yet tell the state of a line around an L2 read hit that meets
-    // snoops of the line, so no outside request meets an L2 read. One outside request of a line at a
-    // time.
+    // An outside READ or READ_OWN of a pool line may also meet an L2 read, a castout or a ring
+    // request of a cluster on that line, once the L2 request is on its link, so the cluster answers
+    // nack to it. One outside request of a line at a time.
     function bit [33:0] pick_nacked_read(output bit found);
       found = 0;
       if (pool.size() == 0)
@@ -1820,7 +1848,7 @@ package l3_bench_pkg;
             continue;
           if (f.origin == OR_REM_READ || f.origin == OR_REM_UPGRADE || f.origin == OR_REM_CASTOUT || f.origin == OR_CL_WB)
             fits = 0;
-          if (f.origin == OR_L2_READ || (f.origin == OR_CL_CASTOUT && f.req == null))
+          if ((f.origin == OR_L2_READ || f.origin == OR_CL_CASTOUT) && f.req == null)
             fits = 0;
           if (f.origin == OR_L2_OTHER)
             fits = 0;
