@@ -478,15 +478,17 @@ on it.
        nacks no snoop when the castout ahead of it writes its tag at PLACE),
        and credits (a READ that waits for a miss notice behind a stalled
        ring_tx nacks no snoop while UPGRADEs free entries). castout_set also
-       lets a castout wait for the castout entry ahead of it in each slice,
-       while outside agents nack the ring castout of the first castout and
-       then the WRITEBACK of its victim. Each retry gets a release of another
-       set's entry timed so that the retry reaches the slice in the third
-       cycle of the clearing that follows. The run asserts that none of these
-       own snoops is nacked, that each timed one is looked up and the next
-       snoop nacked as the waiting castout takes the slot, and that the
-       waiting castout's ring castout 16 cycles after the last CO_DATA beat
-       ahead of it finds its castout entry. Fault
+       lets a chain of castouts of one cluster wait in each slice, each for
+       the castout entry of the one ahead. A release of another set's entry
+       meanwhile must start no clearing. Each release of the entry ahead
+       wakes the next castout, and a READ of its line brings it to 3 lost
+       lookups. The WRITEBACK of the victim ahead, which outside agents nack
+       several times, and the castout's own ring castout are timed for the
+       third cycle of its clearing. The run asserts that no own WRITEBACK is
+       nacked, that the own snoop in the third cycle is looked up and the
+       next snoop nacked as the castout takes the slot, and that the last
+       castout's ring castout 16 cycles after the last CO_DATA beat ahead of
+       it finds its castout entry. Fault
        r31_clearing_keeps_out_own_snoops fails castout_set.
    * - R32
      - The R26 rule blocked a line read for a ready castout beat of either
@@ -566,8 +568,11 @@ on it.
        lookup counts as a lookup in T1 for the one lookup that starts in the
        cycle of the older request's failure. R31's wake on the kind of event
        is narrowed to these entries.
-     - tag pipeline model (the wake rule, and YOUNGER_YIELDS for the
-       younger request's rule), castout_set
+     - tag pipeline model (the wake rule, and YOUNGER_YIELDS, which fails
+       with the old younger-request rule). The castout storm at the end of
+       castout_set, with CTRL.accept set and clear, completes, but it also
+       completes on the RTL before the fix, so no bench run reproduces the
+       livelock and no fault covers the fix
    * - R37
      - Cluster n holds line X in Ss and slice n keeps X in S after an
        accepted castout. A READ of X from node r hits S in slice n, which

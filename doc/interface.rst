@@ -859,8 +859,7 @@ one is written over the earlier, because each starts from the bits that its
 lookup read.
 
 A cluster must keep these rules, and the testbench's cluster model keeps
-them. That model starts one request of a line at a time, so two of its
-clusters never request one line on the ring together.
+them.
 
 * It starts the ring castout of a line only after l2_k_req_ready has taken
   the castout on the L2 link. A ring castout that overtakes its L2 request is
@@ -1311,6 +1310,21 @@ the testbench must accept both.
      - A snoop that reaches the slice pin no later than the combined
        response that frees the line's entry is answered nack. A snoop one
        cycle later sees the state that the response wrote.
+   * - last FILL beat and a later snoop to one line
+     - A transfer entry or a supplying snoop entry ends with its last FILL
+       beat at dout (cycle L at the slice pins). A snoop of the line at the
+       slice pin up to cycle L-2 is answered nack, and one from cycle L on
+       is answered from the tag state. The answer in cycle L-1 is free.
+   * - fourth CO_DATA beat and a later snoop to one line
+     - A kept line's entry ends with its fourth CO_DATA beat at din (cycle
+       D). A snoop of the line at the slice pin up to cycle D+2 is answered
+       nack, and one from cycle D+3 on is answered from the tag state.
+   * - sent miss notice and a READ that misses
+     - A miss notice counts as sent when it leaves the slice's packet queue
+       for the data array's output stages, which is before its MISS beat is
+       at dout. A READ that misses while 4 notices wait finds room once the
+       oldest one's MISS beat has been at dout before its cycle 3. Before
+       that the outcome is free.
    * - snoop and L2 castout to one line
      - Whichever is looked up first wins. A READ, READ_OWN or UPGRADE behind
        the castout is answered nack, and a castout or WRITEBACK from another
