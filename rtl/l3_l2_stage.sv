@@ -14,7 +14,6 @@ module l3_l2_stage #(
   // port registers
   input  logic        pin_valid,
   input  logic [63:0] pin_data,
-  input  logic        pin_ready,
   output logic        ready,
 
   // slice side
@@ -25,6 +24,23 @@ module l3_l2_stage #(
 
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
   localparam int SUM_BITS = COUNT_BITS + 2;
+
+  // The pin's ready, one cycle after ready, held here inverted. The port
+  // register holds the same value and must drive the pin alone. Synthesis
+  // merges an equal copy into it, and its output then runs across the spine
+  // to this logic and back to the pin.
+  logic pin_refused;
+  logic pin_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pin_refused <= 1'b1;
+    end else begin
+      pin_refused <= !ready;
+    end
+  end
+
+  assign pin_ready = !pin_refused;
 
   // Transfer at the pin in the previous cycle
   logic ready_shown;

@@ -370,7 +370,6 @@ module l3_quadrant
       .scan_en        (scan_en),
       .pin_valid      (pin_valid),
       .pin_data       (pin_data),
-      .pin_ready      (l2_req_ready[k]),
       .ready          (stage_ready),
       .l2_valid       (slice_l2_valid[k]),
       .l2_data        (slice_l2_data[k]),
