@@ -24,6 +24,10 @@ The top's flow repeats: a second build of the same commit on the same
 machine gave the same database, DEF and netlist at every stage of the top
 through ECO 1's final database (runs/repeat_1.rst), so the released
 database can be rebuilt from the commit and patched.
+The current RTL repairs four defects seen at the ports of release 1.2 and
+has not yet been laid out and signed off to the end (runs/closing_5.rst). Its
+ring neighbour holds 11 ring_rx credits, where release 1.2's layout takes 8,
+and its other port behaviour is that of "Ersekujvar-L3 quadrant interface".
 The run records are in runs/, and open items are listed at the end. Every
 figure that depends on the SRAM views is an estimate, because the kit's SRAM
 views are abstracts with a typical corner only.
@@ -810,9 +814,13 @@ for the whole quadrant, which took the specification's figures alone.
 Open items
 ==========
 
-Both levels sign off. ``signoff/pending`` holds two budgets of the plan that
-are not limits of the specification, the slice tree's own skew and the
-spine's clock window, both of which the flat skew over both levels serves.
+Release 1.2 signs off at both levels. The current RTL does not yet: its
+first build (closing_5) found one slew pin in the routed slice and two L2
+ready outputs short of their budget after the top's placement, each with a
+fix committed and not yet built through sign-off. ``signoff/pending`` lists
+these, and two budgets of the plan that are not limits of the specification,
+the slice tree's own skew and the spine's clock window, both of which the
+flat skew over both levels serves. The table gives release 1.2's state.
 
 .. list-table::
    :header-rows: 1

@@ -38,12 +38,12 @@ Levels and instances
    * - l3_slice
      - l3_slice
      - one slice, hardened and placed four times
-     - 27,213 (12 tracker entries; closing_4)
+     - 28,214 (12 tracker entries; closing_5)
      - 4 fakeregfile_64x64 (tags), 8 fakeram_256x128 (data)
    * - l3_quadrant
      - l3_quadrant
      - spine logic and four l3_slice instances
-     - 20,555 of its own (closing_4)
+     - 21,427 of its own (quadrant_place_3)
      - 4 l3_slice
 
 The instances are u_slice0 (south-west, MY), u_slice1 (north-west, MY),
@@ -54,17 +54,18 @@ copies share one netlist. The tracker depth TRACKER_ENTRIES is the one sizing
 parameter. It may lie between 12 and 24 and is chosen to bring l3_slice
 nearest the 24,000 cells first planned. The first ASAP7 synthesis of the slice
 at 16 entries gave 27,052 cells, and 12 entries gave 26,400, so the default is
-12, the smallest legal value. The RTL that is signed off gives 27,213 cells at
-12 entries (closing_4). The slice stays about 10% over the first
+12, the smallest legal value. The current RTL gives 28,214 cells at 12
+entries (closing_5). The slice stays about 15% over the first
 estimate, because the tracker is searched by every snoop and castout in one
 cycle and its compare logic does not shrink with the entry count.
 
-The spine came out at about 20,600 cells against the 13,000 first planned. Most
-of them are the data switch's credit buffers. Of the spine's 9,860 flops the
-switch holds 6,711: 4,724 in the receive buffers of the four slice data ports
-(eight 147-bit entries each, one for each credit that a slice's dout may hold)
-and 1,181 in the ring receive buffer. The four L2 link stages take 1,356 flops
-and the four ring stations 996. Neither number was padded or cut to meet the
+The spine came out at about 21,400 cells against the 13,000 first planned
+(quadrant_place_3). Most of them are the data switch's credit buffers. Of the
+spine's 10,226 flops the switch holds 7,118: 4,724 in the receive buffers of
+the four slice data ports (eight 147-bit entries each, one for each credit
+that a slice's dout may hold) and 1,635 in the ring receive buffer (eleven
+148-bit entries). The four L2 link stages and their pin registers take 1,348
+flops and the four ring stations 996. Neither number was padded or cut to meet the
 estimate. The buffers are as deep as the credit loops need at 1.0 GHz.
 
 Operation

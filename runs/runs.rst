@@ -379,3 +379,33 @@ the run did not reach the stage that gives the figure.
      - none
      - 0
      - 21 cells added, 4 resized, 50 nets rerouted; 4.89% hold buffers, 36,485 cells; slice as release 1.1 (final DEF e51358dc)
+   * - `port_defects_1 <port_defects_1.rst>`__
+     - 0446ec3, 34f0d6e
+     - both
+     - bench checks of four port defects of release 1.2 (R36 to R39) and the review of the R36 fix (R40 to R42): R37 to R39 fail on 0446ec3 and pass after their fixes, the castout storm does not reproduce R36; faults 25 of 25
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - bench only
+   * - `closing_5 <closing_5.rst>`__
+     - 3ce3f2f
+     - both
+     - ``make signoff`` of the repaired RTL, stopped in the top's detailed route: slice to GDS (SIGNOFF FAIL on one slew pin, 402 ps, and on the bench's stale castout_set case), top through global route with l2_1_req_ready and l2_2_req_ready 257 and 183 ps short after placement
+     - +8.1 (slice)
+     - 0.0 (slice)
+     - +5.2 (slice)
+     - none
+     - 0
+     - slice 28,214 cells at synthesis, 4,869.7 um2
+   * - `quadrant_place_3 <quadrant_place_3.rst>`__
+     - 276f9e6
+     - l3_quadrant
+     - placement with the L2 link stage's own copy of the pin's ready, against closing_5's slice views
+     - +9.8
+     - 0.0
+     - \-
+     - \-
+     - \-
+     - 31,568 spine cells placed

@@ -10,47 +10,47 @@ is in `doc/design_review.rst`.
 
 <img src="runs/closing_4.png" width="300" alt="routed quadrant">
 
-Both levels are **signed off**, and this is release 1.2: the slice of
-release 1.0 and the top with ECO 1 (`eco/boundary_timing.tcl`) on its routed
-database, so that every slice copy's outside delays lie within the port
-budgets that the slice was signed off against. Its top's flow repeats: the
-top is rebuilt from one commit to the same database, DEF and netlist at
-every stage through ECO 1's final database, so that the released database
-can be remade and patched. The closing run (`runs/closing_4.rst`), `make
-signoff` from a clean checkout of commit c6c9e29 with an empty build folder
-and the locked limits beside it, rebuilt both levels and the ECO to GDS and
-their views, gave **SIGNOFF PASS** for `l3_slice`, for `l3_quadrant` as its
-flow builds it and for the ECO'd top `l3_quadrant_eco1` in their own steps,
-each with its lock check, in the func and shift modes at SS, TT and FF, and
-passed every own check. The port budget check found all 224 figures within
-their budgets (3.2 ps the least room), against 8 beyond on the top before
-the ECO. `signoff run --release` on the same databases passed for the slice and the
-ECO'd top, and `make handoff` wrote the views of both levels from them. A second
-build of the same commit on the same machine gave the same sha256 at every
-stage of the top and for ECO 1's final database (`make stage-hashes`).
+This commit is **not signed off**. It repairs four defects that cases at the
+ports of release 1.2 showed (`runs/port_defects_1.rst`, rows R36 to R42 of
+`doc/design_review.rst`): castouts to one set from every cluster could
+livelock, a slice that had only acked a READ also supplied it, packets left
+dout and ring_tx with gaps, and a core reset of two edges let partial
+responses of the traffic before it out. All twelve bench runs pass on it,
+with 16,000 MB/s each way and one lookup a cycle in every slice, and CI
+passed. Its layout has not been rebuilt to the end. The one build so far,
+`make signoff` of commit 3ce3f2f (`runs/closing_5.rst`), took the slice to
+GDS and through its whole sign-off run and the top to global route, and was
+stopped there. It found two faults of the layout, which later commits
+address:
+
+* one pin of the routed slice is over the 320 ps slew limit (402 ps at SS),
+  at the end of a 116 um net that the global route estimate held under it;
+  the slice's global route now buffers long wires (`runs/slice_route_8.rst`),
+* the top's l2_1_req_ready and l2_2_req_ready missed their 500 ps budget by
+  257 and 183 ps after placement, because the L2 link stage beside the north
+  slices read their port registers; the stage now keeps its own copy, and the
+  top places with +9.8 ps (`runs/quadrant_place_3.rst`).
+
+Release 1.2 (`runs/closing_4.rst`, built from commit c6c9e29) is the last
+build signed off at both levels. Its RTL has the four defects above. The
+table gives its figures, except in the rows whose run is of a later commit. ECO 1 (`eco/boundary_timing.tcl`) brought
+every slice copy's outside delays within the port budgets on that build and
+runs in `make signoff` by query, so it serves a new build unchanged.
+
+The top's flow repeats: a second build of commit c6c9e29 gave the same
+sha256 at every stage of the top and for ECO 1's final database (`make
+stage-hashes`, `runs/repeat_1.rst`). OpenROAD's `optimize_mirroring` orders
+nets by where they lie in memory, so it runs in a session of its own
+(`flow/l3_quadrant/mirror.tcl`). The slice's flow runs it at the end of its
+placement session, which repeated in every build seen, and its databases
+from global route on differ between runs in data that their DEF, netlist and
+route guides do not hold, which is not traced.
+
 Two clock budgets of the plan stay open in `signoff/pending`, each missed by
-three or more attempts: the slice's own tree keeps 41.0 ps of skew against
-40 ps, and the spine's sinks spread over 51.7 ps at SS against a 40 ps
-window. The specification's limit, which both serve, is the flat skew over
-both levels, 52.0 ps against 100 ps.
-
-Until release 1.1 the top did not repeat: builds of the same scripts
-mirrored 11,270 to 11,276 cells in detailed placement and went on to
-different tops (`runs/repeat_1.rst`). OpenROAD's `optimize_mirroring`
-orders nets by where they lie in memory, which the placement session's
-multithreaded steps left different in each run. It now runs first in a
-session of its own (`flow/l3_quadrant/mirror.tcl`), where seven runs from
-one placement and both builds of c6c9e29 mirrored the same 11,278 cells. The
-slice's flow runs the same command at the end of its placement session and
-repeated in every build seen (final DEF e51358dc), so it is left as it is;
-its databases from global route on differ between runs in data that their
-DEF, netlist and route guides do not hold, which is not traced.
-
-Release 1.1 (`runs/closing_3.rst`, commit 6c4d21a) handed over the same
-slice and a top built by the old placement, with ECO 1; release 1.0
-(`runs/closing_2.rst`, commit 23bfbb8) handed over the top as its flow built
-it, whose copies missed six of the slice's port budgets by 2 to 12 ps on
-that build.
+three or more attempts on release 1.2: the slice's own tree kept 41.0 ps of
+skew against 40 ps, and the spine's sinks spread over 51.7 ps at SS against
+a 40 ps window. The specification's limit, which both serve, is the flat
+skew over both levels, 52.0 ps against 100 ps on release 1.2.
 
 ## Targets and results
 
@@ -71,17 +71,17 @@ Each figure names the run that made it. The runs are recorded in `runs/`.
 | hold buffers | under 10% of cell area | slice 2.84%; top 4.89% | `scripts/hold_buffers.tcl` in closing_4 |
 | slew | 320 ps (Liberty), every corner | slice met, worst 307 ps at FF; top met, worst 248 ps at SS | closing_4 |
 | static IR drop | 2% per rail (0.5% slice, 1.5% top) | slice 0.42% VDD, 0.45% VSS; top 0.85% VDD, 0.84% VSS | closing_4 |
-| ring_tx throughput | 16,000 MB/s | 16,000 | bench workload run in closing_4's sign-off |
-| ring_rx throughput | 16,000 MB/s | 16,000 | bench workload run in closing_4's sign-off |
-| lookups per slice | 1,000 M/s | 1,000 | bench workload run in closing_4's sign-off |
-| slice size | about 24,000 cells | 27,213 at synthesis, 12 tracker entries | closing_4 |
-| spine size | about 13,000 cells | 20,555 at synthesis, 36,485 after routing with tree, repair, hold buffers and ECO 1 | closing_4 |
-| bench and gate-level bench | every run passes | every item passes (bench 15 and 16, gatesim 24 and 24) | closing_4 |
-| coverage | 90% of lines and branches | slice 99.1% and 98.6%, quadrant 99.1% and 98.7% | closing_4 |
-| mutants | 85% of 30, 70% of 20 in control | slice 28 and 17, quadrant 28 and 19; survivors listed in the runs | closing_4 |
-| faults | each fails its run | 22 of 22 | closing_4 |
+| ring_tx throughput | 16,000 MB/s | 16,000 | bench workload, `make sim` at 276f9e6 |
+| ring_rx throughput | 16,000 MB/s | 16,000 | bench workload, `make sim` at 276f9e6 |
+| lookups per slice | 1,000 M/s | 1,000 | bench workload, `make sim` at 276f9e6 |
+| slice size | about 24,000 cells | 28,214 at synthesis, 12 tracker entries (27,213 in release 1.2) | closing_5 (3ce3f2f) |
+| spine size | about 13,000 cells | 21,427 in the synthesis statistics (10,226 flops); release 1.2: 20,555 at synthesis, 36,485 after routing with tree, repair, hold buffers and ECO 1 | quadrant_place_3 (276f9e6), closing_4 |
+| bench and gate-level bench | every run passes | bench 12 of 12 runs; gate level 22 of 24 in closing_5, both misses the castout_set case that the bench has since rewritten for the new wake rule | `make sim` at 276f9e6, closing_5 (3ce3f2f) |
+| coverage | 90% of lines and branches | slice 99.0% and 98.4%, quadrant 99.0% and 98.5% | CI at e5fd737 |
+| mutants | 85% of 30, 70% of 20 in control | slice 28 and 17, quadrant 28 and 18; survivors listed in closing_5 | CI at e5fd737 |
+| faults | each fails its run | 25 of 25 | `signoff run --only faults` of the slice at 34f0d6e |
 | scan shift | every chain | 8 of 8 slice chains; 36 of 36 quadrant chains | `scripts/scan_shift.sh` in closing_4 |
-| protocol models | no error, within five minutes | message model 3.6 M states in 239 s, tag pipeline model 0.26 M states in 67 s (safety and liveness) | `make model` at b6f0105 |
+| protocol models | no error, within five minutes | message model 3.6 M states in 165 s, tag pipeline model 0.41 M states in 117 s (safety and liveness) | `make model` at 3ce3f2f |
 
 ## Tools
 
@@ -97,8 +97,9 @@ rumur (for `make model`).
 It runs, in two lanes side by side, the lock, design, bench, coverage and
 mutant checks of both levels and the four-state run, and the slice flow
 through placement with the early constraint checks of both levels and the
-floorplan check. `.ci/run` installs what it needs and calls it. It took 14
-minutes on 15 cores shared with a placement of the top, for commit e1ffac1.
+floorplan check. `.ci/run` installs what it needs and calls it. It took 742 s
+on 15 cores shared with the flow and whole runs of closing_5, for commit
+e5fd737.
 
 ## Other targets
 
