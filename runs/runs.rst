@@ -409,3 +409,13 @@ the run did not reach the stage that gives the figure.
      - \-
      - \-
      - 31,568 spine cells placed
+   * - `slice_route_8 <slice_route_8.rst>`__
+     - 276f9e6 with ae5781d's global route
+     - l3_slice
+     - global route that buffers wires over 80 um (418 buffers against 14), from closing_5's tree to the views: no slew miss, routed clean, four data array paths short of setup
+     - -5.7
+     - -13.6
+     - +6.3
+     - none
+     - 0
+     - flow's extraction; sign-off not run

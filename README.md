@@ -25,7 +25,9 @@ address:
 
 * one pin of the routed slice is over the 320 ps slew limit (402 ps at SS),
   at the end of a 116 um net that the global route estimate held under it;
-  the slice's global route now buffers long wires (`runs/slice_route_8.rst`),
+  the slice's global route now buffers wires over 80 um, which in a trial
+  removed the miss but left four data array paths up to 5.7 ps short of
+  setup (`runs/slice_route_8.rst`), for the next build to repair,
 * the top's l2_1_req_ready and l2_2_req_ready missed their 500 ps budget by
   257 and 183 ps after placement, because the L2 link stage beside the north
   slices read their port registers; the stage now keeps its own copy, and the
