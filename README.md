@@ -19,8 +19,8 @@ responses of the traffic before it out. All twelve bench runs pass on it,
 with 16,000 MB/s each way and one lookup a cycle in every slice, and CI
 passed. Its layout has not been rebuilt to the end. The one build so far,
 `make signoff` of commit 3ce3f2f (`runs/closing_5.rst`), took the slice to
-GDS and through its whole sign-off run and the top to global route, and was
-stopped there. It found two faults of the layout, which later commits
+GDS and through its whole sign-off run and the top through global route, and
+was stopped in the top's detailed route. It found two faults of the layout, which later commits
 address:
 
 * one pin of the routed slice is over the 320 ps slew limit (402 ps at SS),
@@ -35,9 +35,11 @@ address:
 
 Release 1.2 (`runs/closing_4.rst`, built from commit c6c9e29) is the last
 build signed off at both levels. Its RTL has the four defects above. The
-table gives its figures, except in the rows whose run is of a later commit. ECO 1 (`eco/boundary_timing.tcl`) brought
-every slice copy's outside delays within the port budgets on that build and
-runs in `make signoff` by query, so it serves a new build unchanged.
+table gives its figures, except in the rows whose run is of a later commit.
+ECO 1 (`eco/boundary_timing.tcl`) brought every slice copy's outside delays
+within the port budgets on that build. It finds its rows by query and runs
+in `make signoff` on whatever top the flow builds, and has not yet run on a
+build of the repaired RTL.
 
 The top's flow repeats: a second build of commit c6c9e29 gave the same
 sha256 at every stage of the top and for ECO 1's final database (`make
