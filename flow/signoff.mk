@@ -8,6 +8,10 @@ SIGNOFF_QUADRANT_JOBS := 12
 SIGNOFF_STEPS_DIR := $(BUILD)/signoff/steps
 SIGNOFF_SLICE_VIEWS := $(BUILD)/l3_slice/views
 
+# SIGNOFF_RECORD = --record renews each level's figures in runs/signoff.csv, which the check 'record'
+# compares with, after a change that moves them.
+SIGNOFF_RECORD ?=
+
 # Steps in order, and what each needs (STEP:NEED,NEED). flow/run_steps.sh starts a step as soon as the
 # steps that it needs have passed, beside the others, and refuses it when one of them failed; the last
 # line counts them. The ECO needs the slice's whole run, and the checks that read only databases need
@@ -46,7 +50,7 @@ signoff-eco1-views:
 # the step here although signoff itself exits with 0.
 signoff-slice-run:
 	mkdir -p $(SIGNOFF_STEPS_DIR)
-	set -o pipefail; signoff run -j $(SIGNOFF_SLICE_JOBS) --out $(FLAT_SLICE_OUT) signoff/l3_slice.toml \
+	set -o pipefail; signoff run -j $(SIGNOFF_SLICE_JOBS) $(SIGNOFF_RECORD) --out $(FLAT_SLICE_OUT) signoff/l3_slice.toml \
 	  | tee $(SIGNOFF_STEPS_DIR)/l3_slice.run.log
 	tail -n 1 $(SIGNOFF_STEPS_DIR)/l3_slice.run.log | grep -q '^SIGNOFF PASS l3_slice:'
 
@@ -54,13 +58,13 @@ signoff-slice-run:
 # released top is judged as its flow builds it, and the ECO'd top with its frozen check.
 signoff-quadrant-run:
 	mkdir -p $(SIGNOFF_STEPS_DIR)
-	set -o pipefail; signoff run -j $(SIGNOFF_RELEASED_JOBS) --out $(RELEASED_QUADRANT_OUT) -D slice_views=$(SIGNOFF_SLICE_VIEWS) \
+	set -o pipefail; signoff run -j $(SIGNOFF_RELEASED_JOBS) $(SIGNOFF_RECORD) --out $(RELEASED_QUADRANT_OUT) -D slice_views=$(SIGNOFF_SLICE_VIEWS) \
 	  signoff/l3_quadrant.toml | tee $(SIGNOFF_STEPS_DIR)/l3_quadrant.run.log
 	tail -n 1 $(SIGNOFF_STEPS_DIR)/l3_quadrant.run.log | grep -q '^SIGNOFF PASS l3_quadrant:'
 
 signoff-eco1-run:
 	mkdir -p $(SIGNOFF_STEPS_DIR)
-	set -o pipefail; signoff run -j $(SIGNOFF_QUADRANT_JOBS) --out $(FLAT_QUADRANT_OUT) -D slice_views=$(SIGNOFF_SLICE_VIEWS) \
+	set -o pipefail; signoff run -j $(SIGNOFF_QUADRANT_JOBS) $(SIGNOFF_RECORD) --out $(FLAT_QUADRANT_OUT) -D slice_views=$(SIGNOFF_SLICE_VIEWS) \
 	  signoff/l3_quadrant_eco1.toml | tee $(SIGNOFF_STEPS_DIR)/l3_quadrant_eco1.run.log
 	tail -n 1 $(SIGNOFF_STEPS_DIR)/l3_quadrant_eco1.run.log | grep -q '^SIGNOFF PASS l3_quadrant_eco1:'
 

@@ -27,9 +27,10 @@ report_slack $summary "global route, before repair (global route parasitics)" sl
 # Repair on global route parasitics
 # Slews get 15% to spare. Extraction reads the high-fanout scan-enable and select nets at least
 # 12% above their global routes, and with 5% slice_route_6 came out 22 ps over at FF. Wires over
-# 80 um are buffered whatever their estimate says, because a 116 um two-pin net that the estimate
-# held under the limit read 402 ps routed in closing_5.
-repair_design -slew_margin 15 -max_wire_length 80
+# 100 um are buffered whatever their estimate says, because a 116 um two-pin net that the estimate
+# held under the limit read 402 ps routed in closing_5. A limit of 80 um buffered 386 wires, which
+# left the data array's queue paths 5.7 ps short after routing (slice_route_8); 100 um buffers 141.
+repair_design -slew_margin 15 -max_wire_length 100
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_congestion_repair_design.rpt
