@@ -419,3 +419,23 @@ the run did not reach the stage that gives the figure.
      - none
      - 0
      - flow's extraction; sign-off not run
+   * - `slice_eco_2 <slice_eco_2.rst>`__
+     - a5cc7e9
+     - l3_slice
+     - the ECO stage in repair mode on slice_route_8's routed slice: two cells resized, rerouted clean with no DRT-1231
+     - +6.2
+     - 0.0
+     - +6.4
+     - none
+     - 0
+     - flow's extraction; sign-off not run
+   * - `slice_route_9 <slice_route_9.rst>`__
+     - f73792f
+     - l3_slice
+     - global route with wires over 100 um buffered (152 buffers), from slice_route_8's tree; not routed
+     - +12.4
+     - 0.0
+     - +9.3
+     - none
+     - \-
+     - global route parasitics
