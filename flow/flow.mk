@@ -9,7 +9,7 @@ SLICE_BUILD := $(abspath $(BUILD))/l3_slice
 SLICE_FLOW := $(CURDIR)/flow/l3_slice
 SLICE_RTL_DIR ?= $(CURDIR)/rtl
 SLICE_THREADS := 4
-SLICE_ECO ?= report
+SLICE_ECO ?= repair
 
 SLICE_ORFS := $(MAKE) -C $(FLOW_HOME) --no-print-directory \
   DESIGN_CONFIG=$(SLICE_FLOW)/config.mk \
@@ -119,9 +119,8 @@ $(SLICE_BUILD)/5_route.odb: $(SLICE_BUILD)/stamps/route.sha | $(SLICE_BUILD)/5_1
 	$(call slice_built,route)
 
 # SLICE_ECO = repair buffers any input that still meets logic and repairs the last timing misses on
-# the routed database. Its reroute stopped twice on DRT-1231 on slice_route_5, so the default is
-# report, which measures the routed slice and passes it on unchanged. The choice is part of the
-# stage's key.
+# the routed database, and passes a slice that needs neither on unchanged. SLICE_ECO = report only
+# measures the routed slice. The choice is part of the stage's key.
 $(SLICE_BUILD)/5_2_eco.odb: $(SLICE_BUILD)/stamps/eco.sha | $(SLICE_BUILD)/5_route.odb
 	ECO_MODE=$(SLICE_ECO) $(SLICE_ROUTER) -log $(SLICE_BUILD)/logs/5_2_eco.log $(SLICE_FLOW)/eco.tcl
 	$(call slice_built,eco)

@@ -148,13 +148,13 @@ foreach bterm $port_ports {
 global_connect
 
 # Repair
-# Cells that exist now are locked, so that only new and resized cells move in legalization. Hold
-# is repaired with 5 ps to spare, against the 10 ps of the earlier stages, because each new buffer
-# here costs a reroute of its nets.
+# Cells that exist now are locked, so that only new and resized cells move in legalization. Setup
+# and hold are repaired with 5 ps to spare, against the 10 to 20 ps of the earlier stages, because
+# only the changed nets are routed again.
 if {$setup_failing} {
   read_sdc $::env(PROJECT_ROOT)/flow/l3_slice/l3_slice.func.sdc
   set_propagated_clock [get_clocks clk_core]
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin 5
   read_slice_sdc
   set_propagated_clock [get_clocks clk_core]
 }

@@ -112,7 +112,7 @@ e5fd737.
 | `make sim`, `make sim-TEST` | the bench's twelve runs, or one |
 | `make model` | the two Murphi models (outside CI) |
 | `make slice-synth`, `slice-floorplan`, `slice-pdn`, `slice-place`, `slice-check` | slice stages, each redone when its inputs' content changes |
-| `make slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-final`, `slice-views` | slice clock tree, global and detailed route, ECO, GDS and hand-off views; `SLICE_ECO=repair` buffers inputs and repairs timing on the routed slice, which the default `report` leaves as routed |
+| `make slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-final`, `slice-views` | slice clock tree, global and detailed route, ECO, GDS and hand-off views; the ECO stage buffers inputs and repairs the last timing misses on the routed slice, and `SLICE_ECO=report` only measures it |
 | `make quadrant-synth`, `quadrant-floorplan`, `quadrant-pdn`, `quadrant-place`, `quadrant-cts`, `quadrant-route`, `quadrant-eco`, `quadrant-final`, `quadrant-views` | top stages and the top's hand-off views; `QUAD_ECO=report` passes the routed top on without its ECO |
 | `make quadrant-eco1`, `quadrant-eco1-views` | ECO 1 on the top's final database (`eco/boundary_timing.tcl`), in `build/l3_quadrant_eco1/` with its own database, GDS, picture and views |
 | `make signoff` | both levels and ECO 1 from a clean checkout to GDS, the whole sign-off of the slice, the top and the ECO'd top, and the own checks on the ECO'd top; each step starts once the steps that it needs have passed (`flow/run_steps.sh`), in an order set by memory (hours) |
