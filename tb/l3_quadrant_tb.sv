@@ -2198,8 +2198,70 @@ module l3_quadrant_tb;
     cycles(300);
     env.tx_hold = 0;
     wait_idle(8000, "credits tracker");
+    for (int k = 0; k < 4; k++)
+      read_of_accepted_line(k);
     fill_on_few_tx_credits();
     fill_on_few_dout_credits();
+  endtask
+
+  // A READ whose line has a live entry waits for the release of that entry, also when it misses
+  // while 4 miss notices wait, because a notice that leaves cannot lift a tracker hit. Slice k
+  // accepts a castout of line X from outside the quadrant, and its CO_DATA is held at the
+  // ring_rx sender. Cluster k reads X behind four MISS notices that a stalled ring_tx holds in
+  // the slice. The notices then leave, and the read must not be looked up again until the
+  // accept entry is freed.
+  task automatic read_of_accepted_line(int k);
+    bit [33:0] x = line_at(3600 + k, 58);
+    bit [31:0] lookups_waiting;
+    bit [31:0] lookups_after;
+    l3_flow misses[4];
+    l3_flow co;
+    l3_flow read;
+    int waited = 0;
+    set_ctrl(k, 1, 32);
+    cycles(40);
+
+    // notices held behind supplies
+    env.tx_hold = 1;
+    for (int i = 0; i < 9; i++)
+      void'(env.rem_read(line_at(1400 + 16 * k + i, 6 * i + k), 0, 1 + 2 * i));
+    cycles(80);
+    for (int j = 0; j < 4; j++)
+      misses[j] = env.cl_read(k, line_at(3610 + 4 * k + j, 58), 0);
+    cycles(40);
+
+    // accept entry of X, and the read of X behind it
+    env.rx_hold = 1;
+    env.give_remote(x, ST_O, 0);
+    co = env.rem_castout(x, 1);
+    env.fix_cresp(co.snoop, 44);
+    wait_observed(co, "credits castout accepted beside held notices");
+    read = env.cl_read(k, x, 0);
+    wait_taken(read, "credits read of an accepted line");
+    cycles(20);
+    reg_read_word(slice_reg(k, S_LOOKUPS), lookups_waiting);
+    if (co.snoop.answer != A_SUP)
+      env.error($sformatf("credits: castout of line %h from outside the quadrant answered %s in slice %0d, expected supplier",
+                          x, answer_name(co.snoop.answer), k));
+
+    // notices leave while the accept entry waits for its data
+    env.tx_hold = 0;
+    while (waited < 600 && !(misses[0].done && misses[1].done && misses[2].done && misses[3].done)) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= 600)
+      env.error($sformatf("credits: MISS beats of cluster %0d not all sent %0d cycles after ring_tx was freed", k, waited));
+    cycles(20);
+    reg_read_word(slice_reg(k, S_LOOKUPS), lookups_after);
+    if (lookups_after != lookups_waiting)
+      env.error($sformatf("credits: slice %0d did %0d lookups after its miss notices left, while its READ of line %h waited for the accept entry of the line",
+                          k, lookups_after - lookups_waiting, x));
+    env.rx_hold = 0;
+    wait_idle(3000, "credits read of an accepted line");
+    set_ctrl(k, 0, 32);
+    if (!answered(read) || !read.expect_fill)
+      env.error($sformatf("credits: READ of line %h, kept from an accepted castout in slice %0d, got no FILL", x, k));
   endtask
 
   // Three supplies and two MISS beats take 14 of the 16 ring_tx credits, and then an L2 hit of
