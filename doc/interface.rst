@@ -683,6 +683,9 @@ L2 requests
    * - [63:42]
      - zero
 
+A cluster gives each of its READs in flight a request tag of its own, so a
+link has at most 8 READs in flight.
+
 Requests of one link are looked up in order. A request that cannot proceed
 stays in the slice's skid buffer of 4 entries and is looked up again, and the
 younger requests of the link are looked up again after it. A request of a
@@ -710,8 +713,9 @@ A failed request waits for a release event when an event is the only thing
 that can lift its failure. This holds when its line has a live entry, when a
 READ hits in a way that an entry holds, when its set has a castout or accept
 entry (counting those that the lookups in T1 and T2 take), when no entry is
-free for it, when a READ finds the pending writes or the miss notices full,
-and for every failure of a lookup that met no lookup of its set in T1 or T2.
+free for it, when a READ whose line has no live entry finds the pending writes
+or the miss notices full, and for every failure of a lookup that met no lookup
+of its set in T1 or T2.
 Such a request asks for the lookup slot again only after an event that can
 lift its failure, counted from cycle 1 of its failed lookup:
 
