@@ -439,3 +439,13 @@ the run did not reach the stage that gives the figure.
      - none
      - \-
      - global route parasitics
+   * - `bench_mutants_3 <bench_mutants_3.rst>`__
+     - f73792f, 944221c
+     - both
+     - bench: a credits case for top mutant 96; the other survivors traced to no visible change
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants slice 28 and 17, quadrant 28 and 19
