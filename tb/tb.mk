@@ -1,4 +1,5 @@
-# Testbench: Verilator build of l3_quadrant_tb and one run per test, as the sign-off bench runs them
+# Testbench: Verilator build of l3_quadrant_tb and one run per test, as the sign-off bench runs them,
+# with the slice dout monitor bound in
 
 SIM_DIR := $(BUILD)/sim
 SIM_TESTS := workload snoop_race castout_set castout_read snoop_storm core_reset cfg_reset registers \
@@ -6,7 +7,7 @@ SIM_TESTS := workload snoop_race castout_set castout_read snoop_storm core_reset
 SIM_PERIOD := 1.0
 SIM_DUT ?= rtl/l3_pkg.sv $(filter-out rtl/l3_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_MODELS := $(sort $(wildcard model/sram/*.v)) $(sort $(wildcard model/cells/*.v))
-SIM_BENCH := $(sort $(wildcard model/*.sv)) $(sort $(wildcard tb/*.sv))
+SIM_BENCH := $(sort $(wildcard model/*.sv)) $(sort $(wildcard tb/*.sv)) $(sort $(wildcard tb/slice/*.sv))
 SIM_BIN := $(SIM_DIR)/obj/Vl3_quadrant_tb
 
 sim_plusargs = $(if $(filter random%,$(1)),+test=random +seed=$(patsubst random%,%,$(1)),+test=$(1))
