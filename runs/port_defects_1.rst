@@ -91,6 +91,18 @@ bench's monitor. The slice's dout fix has no fault, because the bench sees
 only the top pins and the spine's buffer covers a slice's dout credit loop,
 so a broken dout packet leaves ring_tx whole. R36 and R40 have none either.
 
+A later monitor on each slice's dout pins (commit 5714c70) sees the slice's
+part of R38. The sign-off bench may not reach inside the design, so
+``make sim`` binds it in and sign-off's bench, gatesim, mutants and faults do
+not run it. On the RTL of 0446ec3 the credits run fails with::
+
+    ERROR t=10162: dout of slice 1 packet broken off: no beat at t=10162 after
+    beat 2 of 4 of kind 0 to node 1, slice holding 0 of 8 dout credits
+
+because the FILL started with 3 of 8 credits. All twelve runs pass on the
+repaired RTL. With the slice link's line start set back to one credit on the
+repaired RTL, five runs fail on dout while ring_tx stays whole.
+
 Protocol models
 ---------------
 
@@ -144,4 +156,4 @@ Not run
 
 No bench run or model reaches R36 or R40, so their fixes rest on the review.
 The din contiguity is not checked by a monitor (the bench's sender builds
-whole packets), and a dout packet is not seen at all.
+whole packets), and the dout monitor runs only in ``make sim``.
