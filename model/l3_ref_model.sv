@@ -303,6 +303,8 @@ package l3_ref_pkg;
     longint t_lookup_cert;
     bit tracker_may;
     smask_t mask_at_accept;
+    // states that the line took in the slice while the read may still take it
+    smask_t mask_held;
     l3_entry entry;
     l3_castout co;
   endclass
@@ -477,6 +479,8 @@ package l3_ref_pkg;
       // A definite state settles a possible eviction. Otherwise the eviction's I stays out of the
       // stored state, unless the state itself allowed I. A pending L2 read may still take a line
       // that a snoop found valid or that a combined response changed, so only I settles it.
+      if (taken_by.exists(key))
+        taken_by[key].mask_held |= m;
       if (evicted_by.exists(key) || taken_by.exists(key)) begin
         smask_t base = l3_state.exists(key) ? l3_state[key] : MASK_I;
         if (m == MASK_I || !m[ST_I])
@@ -1364,6 +1368,14 @@ package l3_ref_pkg;
           end
         end
         p.evict_required = valid_dirty >= 8;
+      end
+      // An L2 read of the line that still waits on its link may take the kept line at any later
+      // lookup, long before its FILL shows.
+      foreach (l2reqs[k][i]) begin
+        l3_l2req r = l2reqs[k][i];
+        if (r.kind == 0 && r.line == co.line && r.tracker_may && r.t_lookup_cert == NEVER
+            && !taken_by.exists({2'(k), co.line}))
+          taken_by[{2'(k), co.line}] = r;
       end
       set_mask(k, co.line, next);
       if (!p.evict_possible)

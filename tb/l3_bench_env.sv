@@ -1609,7 +1609,7 @@ package l3_bench_pkg;
       int g = tag[5:3];
       stat_fills++;
       if (f.origin == OR_L2_READ && f.req.tracker_may)
-        f.fill_states = (f.req.mask_at_accept | model.mask(f.agent, f.line)) & MASK_VALID;
+        f.fill_states = (f.req.mask_at_accept | f.req.mask_held | model.mask(f.agent, f.line)) & MASK_VALID;
       if (!f.fill_states[g])
         error($sformatf("FILL of line %h to node %0d with granted state %s, expected %s", f.line, f.node,
                         state_name(g), mask_name(f.fill_states)));
@@ -1618,7 +1618,20 @@ package l3_bench_pkg;
         OR_L2_READ: begin
           int latency = int'(t_first - f.t_accept);
           tx_pending[f.agent]--;
-          model.set_mask(f.agent, f.line, MASK_I);
+          // A castout of the line kept in the slice after the read was taken may have come after
+          // its lookup, and then the line stays valid there.
+          begin
+            bit [35:0] key = {2'(f.agent), f.line};
+            smask_t after = MASK_I;
+            foreach (model.places[i])
+              if (model.places[i].slice == f.agent && model.places[i].line == f.line
+                  && model.places[i].t_place > f.t_accept)
+                after |= model.mask(f.agent, f.line) & MASK_VALID;
+            if (model.taken_by.exists(key))
+              if (model.taken_by[key] == f.req)
+                model.taken_by.delete(key);
+            model.set_mask(f.agent, f.line, after);
+          end
           model.set_l2(f.agent, f.line, g);
           f.req.entry.finish(-1, now + BEAT_SLACK);
           if (f.req.t_lookup_cert > now)
