@@ -170,6 +170,8 @@ package l3_bench_pkg;
     int snoop_delay_min;
     int snoop_delay_max;
     int max_cluster_flows;
+    longint flow_timeout;
+    bit nack_offered;
     int retry_limit;
     int retry_min;
     int retry_max;
@@ -205,6 +207,21 @@ package l3_bench_pkg;
     int wl_rr;
     int wl_hit_rr;
     int wl_fresh;
+
+    // castout livelock storm, each agent with a queue of its own
+    bit storm_on;
+    int storm_queue;
+    int storm_castouts;
+    int storm_l2_reads;
+    int storm_cluster_pm;
+    int storm_castout_pct;
+    int storm_rem_reads;
+    int storm_rem_read_pm;
+    int storm_readers;
+    int storm_own_pct;
+    int storm_rem_castouts;
+    int storm_rem_castout_pm;
+    int storm_read_back_pct;
 
     // counters as the registers should see them
     longint cnt_snoops;
@@ -254,6 +271,9 @@ package l3_bench_pkg;
     int stat_drops;
     int stat_wb;
     int stat_castouts;
+    int stat_l2_reads;
+    int stat_rem_reads;
+    int stat_rem_castouts;
     int stat_snoops_issued;
     int stat_l2_taken;
     int stat_cluster_nacks;
@@ -277,6 +297,7 @@ package l3_bench_pkg;
       snoop_delay_min = 30;
       snoop_delay_max = 40;
       max_cluster_flows = 4;
+      flow_timeout = FLOW_TIMEOUT;
       retry_limit = 40;
       retry_min = 2;
       retry_max = 12;
@@ -434,7 +455,7 @@ package l3_bench_pkg;
       f.agent = agent;
       f.line = line;
       f.t_start = now;
-      f.deadline = now + FLOW_TIMEOUT;
+      f.deadline = now + flow_timeout;
       f.fill_slice = -1;
       flows[f.id] = f;
       if (active.exists(line))
@@ -544,6 +565,7 @@ package l3_bench_pkg;
       if (tag < 0)
         return null;
       f = new_flow(OR_L2_READ, c, line);
+      stat_l2_reads++;
       f.tag = 3'(tag);
       f.has_tag = 1;
       f.node = local_node(c);
@@ -584,6 +606,7 @@ package l3_bench_pkg;
       if (tag < 0)
         return null;
       f = new_flow(OR_REM_READ, node, line);
+      stat_rem_reads++;
       f.own = own;
       f.tag = 3'(tag);
       f.has_tag = 1;
@@ -622,6 +645,7 @@ package l3_bench_pkg;
       end else
         return null;
       f = new_flow(OR_REM_CASTOUT, node, line);
+      stat_rem_castouts++;
       f.from_supplier = from_sup;
       f.state = state;
       void'(new_snoop(f, (state == ST_O || state == ST_M) ? K_CO_DIRTY : K_CO_CLEAN, line,
@@ -749,6 +773,8 @@ package l3_bench_pkg;
         generate_traffic();
       if (wl_on && !quiet)
         generate_workload();
+      if (storm_on && !quiet)
+        generate_storm();
       drive_l2();
 
       model.refresh_lookups(now);
@@ -924,7 +950,9 @@ package l3_bench_pkg;
     endfunction
 
     // A cluster answers nack to READ, READ_OWN and UPGRADE snoops of a line that it has a request
-    // on: an L2 read until its FILL or MISS, and an L2 castout until its combined response.
+    // on: an L2 read until its FILL or MISS, and an L2 castout until its combined response. With
+    // nack_offered the request counts from the cycle in which it is offered on the link, and a
+    // cluster outside the quadrant nacks in the same way while its castout is under way.
     function bit cluster_nack(l3_snoop s);
       if (s.origin == OR_FILLER || !(s.kind == K_READ || s.kind == K_READ_OWN || s.kind == K_UPGRADE))
         return 0;
@@ -932,9 +960,11 @@ package l3_bench_pkg;
         l3_flow f = flows[id];
         if (f.done || f.line != s.line || f.id == s.flow_id)
           continue;
+        if (nack_offered && f.origin == OR_REM_CASTOUT && (s.src[7] || s.src[3:0] != 4'(f.agent)))
+          return 1;
         if (!s.src[7] && s.src[3:0] == local_node(f.agent))
           continue;
-        if ((f.origin == OR_L2_READ || f.origin == OR_CL_CASTOUT) && f.req != null)
+        if ((f.origin == OR_L2_READ || f.origin == OR_CL_CASTOUT) && (f.req != null || (nack_offered && f.presented)))
           return 1;
       end
       return 0;
@@ -2051,6 +2081,94 @@ package l3_bench_pkg;
           wl_fresh++;
           void'(cl_read(c, line, 1));
         end
+      end
+    endfunction
+
+    // castout storm: every agent keeps a queue of its own on the pool's lines
+    function bit cluster_has(int c, bit [33:0] line);
+      foreach (flows[id])
+        if (flows[id].line == line && flows[id].agent == c && flows[id].origin >= OR_CL_READ
+            && flows[id].origin != OR_CL_WB)
+          return 1;
+      return 0;
+    endfunction
+
+    function int count_flows(int origin);
+      int n = 0;
+      foreach (flows[id])
+        if (flows[id].origin == origin)
+          n++;
+      return n;
+    endfunction
+
+    function int count_readers(bit [33:0] line);
+      int n = 0;
+      foreach (flows[id])
+        if (flows[id].origin == OR_REM_READ && flows[id].line == line)
+          n++;
+      return n;
+    endfunction
+
+    // A cluster casts out a line that it holds and has no request on, at times with an L2 READ of
+    // the same line right behind, or reads a line that it does not hold. A READ that misses goes
+    // to the ring.
+    function void storm_cluster(int c);
+      int start = rng.below(pool.size());
+      bit castout = rng.chance(storm_castout_pct);
+      if (castout && castout_flows[c] >= storm_castouts)
+        castout = 0;
+      if (!castout && cluster_flows[c] - castout_flows[c] >= storm_l2_reads)
+        return;
+      for (int i = 0; i < pool.size(); i++) begin
+        bit [33:0] line = pool[(start + i) % pool.size()];
+        if (cluster_has(c, line))
+          continue;
+        if (castout && model.l2(c, line) != ST_I) begin
+          void'(cl_castout(c, line));
+          if (rng.chance(storm_read_back_pct))
+            void'(cl_read(c, line, 1));
+          return;
+        end
+        if (!castout && model.l2(c, line) == ST_I) begin
+          void'(cl_read(c, line, 1));
+          return;
+        end
+      end
+    endfunction
+
+    // An outside cluster casts out a line that it holds while only outside reads of the line,
+    // none of them under way, wait to be retried.
+    function bit storm_rem_castout_fits(bit [33:0] line);
+      if (l2_any(line) || (model.remote_sup(line) == ST_I && model.remote_share(line) == 0))
+        return 0;
+      foreach (presp_q[i])
+        if (presp_q[i].line == line && presp_q[i].kind <= K_UPGRADE)
+          return 0;
+      foreach (cresp_q[i])
+        if (cresp_q[i].line == line && cresp_q[i].kind <= K_UPGRADE)
+          return 0;
+      foreach (flows[id])
+        if (flows[id].line == line && (flows[id].origin != OR_REM_READ || flows[id].waiting_data))
+          return 0;
+      foreach (vwait[key])
+        if (vwait[key].line == line)
+          return 0;
+      return 1;
+    endfunction
+
+    function void generate_storm();
+      for (int c = 0; c < 4; c++)
+        if (l2_q[c].size() < storm_queue && cluster_flows[c] < max_cluster_flows && rng.below(1000) < storm_cluster_pm)
+          storm_cluster(c);
+      if (count_flows(OR_REM_READ) < storm_rem_reads && rng.below(1000) < storm_rem_read_pm) begin
+        bit [33:0] line = pool[rng.below(pool.size())];
+        if (count_readers(line) < storm_readers)
+          void'(rem_read(line, rng.chance(storm_own_pct)));
+      end
+      if (count_flows(OR_REM_CASTOUT) < storm_rem_castouts && rng.below(1000) < storm_rem_castout_pm) begin
+        bit [33:0] line = pool[rng.below(pool.size())];
+        if (storm_rem_castout_fits(line))
+          void'(rem_castout(line));
       end
     endfunction
 

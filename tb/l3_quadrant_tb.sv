@@ -1427,6 +1427,142 @@ module l3_quadrant_tb;
     env.snoop_delay_max = 40;
   endtask
 
+  // R36: castouts to a pool of 16 lines of one set at QUAD_ID 1. Every cluster of the quadrant
+  // keeps a queue of its own on its link, of castouts of pool lines that it holds, some with an
+  // L2 READ of the line right behind, and of reads of lines that it does not hold. Outside nodes
+  // read the lines with READ and READ_OWN, up to LIVELOCK_READERS nodes a line at once, and
+  // outside clusters cast out lines that they hold. Every combined response comes 12 cycles after
+  // its snoop, and every requester sends its snoop again LIVELOCK_RETRY cycles after RETRY. New
+  // requests stop after STORM_CYCLES, and every one must be done within STORM_DRAIN.
+  //
+  // The ring then carries a snoop in every cycle, and the retried snoops come round in a fixed
+  // order. Whether that order locked the RTL before the fix depends on where the storm stands when
+  // new requests stop, and most generator seeds drained. Each storm therefore restarts the
+  // generator at a seed that locked it, and repeats the lock only while the storm and the slices'
+  // timing before the fix stay as they are.
+  localparam int LIVELOCK_RETRY = 12;
+  localparam int LIVELOCK_READERS = 4;
+  localparam int LIVELOCK_SEED[3] = '{37, 133, 237};
+
+  function automatic string in_flight_text();
+    int castouts = env.count_flows(OR_CL_CASTOUT) + env.count_flows(OR_REM_CASTOUT);
+    int reads = env.count_flows(OR_REM_READ) + env.count_flows(OR_CL_READ);
+    int l2_reads = env.count_flows(OR_L2_READ);
+    return $sformatf("%0d castouts, %0d ring reads and %0d L2 reads", castouts, reads, l2_reads);
+  endfunction
+
+  task automatic livelock_storm(bit accept, int threshold, int set, bit [7:0] tag_base, int seed);
+    int nacks_window[$];
+    int nacks_before;
+    int waited = 0;
+    int started[4];
+    string name = $sformatf("storm on set %0d with CTRL.accept %0d threshold %0d", set, accept, threshold);
+    core_reset_pulse();
+    setup(1, accept, threshold);
+    env.rng = new(seed);
+
+    // three lines of the pool in each cluster, the fourth outside
+    env.pool.delete();
+    for (int i = 0; i < 16; i++) begin
+      bit [33:0] line = line_at({tag_base, 4'(i)}, set);
+      env.pool.push_back(line);
+      void'(env.model.line_value(line));
+      if (i % 4 != 3)
+        env.give_l2(i / 4, line, (i % 2) ? ST_E : ST_M);
+      else
+        env.model.set_remote(line, ST_M, env.remote_node(), 0);
+    end
+
+    // agents
+    env.cresp_min = CRESP_MIN;
+    env.cresp_max = CRESP_MIN;
+    env.retry_limit = 1000000;
+    env.retry_min = LIVELOCK_RETRY;
+    env.retry_max = LIVELOCK_RETRY;
+    env.snoop_delay_min = 1;
+    env.snoop_delay_max = 1;
+    env.remote_nack_pct = 0;
+    env.remote_accept_pct = 0;
+    env.remote_keep_pct = 0;
+    env.flow_timeout = NEVER;
+    env.nack_offered = 1;
+    env.max_cluster_flows = 12;
+    env.storm_queue = 4;
+    env.storm_castouts = 8;
+    env.storm_l2_reads = 4;
+    env.storm_cluster_pm = 200;
+    env.storm_castout_pct = 60;
+    env.storm_read_back_pct = 30;
+    env.storm_rem_reads = 32;
+    env.storm_rem_read_pm = 300;
+    env.storm_readers = LIVELOCK_READERS;
+    env.storm_own_pct = 5;
+    env.storm_rem_castouts = 4;
+    env.storm_rem_castout_pm = 50;
+    started[0] = env.stat_castouts;
+    started[1] = env.stat_l2_reads;
+    started[2] = env.stat_rem_reads;
+    started[3] = env.stat_rem_castouts;
+
+    // new requests, then retries only
+    nacks_before = env.stat_castout_nacks;
+    env.storm_on = 1;
+    for (int n = 0; n < STORM_CYCLES; n++) begin
+      cycles(1);
+      if (env.now % 1000 == 0) begin
+        $display("STAT castout_livelock: %s: t=%0d %s in flight, %0d castout snoops nacked in 1000 cycles",
+                 name, env.now, in_flight_text(), env.stat_castout_nacks - nacks_before);
+        nacks_before = env.stat_castout_nacks;
+      end
+    end
+    env.storm_on = 0;
+    $display("STAT castout_livelock: %s: started %0d cluster castouts, %0d L2 reads, %0d outside reads and %0d outside castouts",
+             name, env.stat_castouts - started[0], env.stat_l2_reads - started[1], env.stat_rem_reads - started[2],
+             env.stat_rem_castouts - started[3]);
+    $display("STAT castout_livelock: %s: %s in flight when new requests stopped", name, in_flight_text());
+    nacks_before = env.stat_castout_nacks;
+    while (!env.idle() && waited < STORM_DRAIN) begin
+      cycles(1);
+      waited++;
+      if (waited % 1000 == 0) begin
+        nacks_window.push_back(env.stat_castout_nacks - nacks_before);
+        nacks_before = env.stat_castout_nacks;
+        $display("STAT castout_livelock: %s: %0d cycles after the last new request %s in flight, %0d castout snoops nacked in 1000 cycles",
+                 name, waited, in_flight_text(), nacks_window[$]);
+      end
+    end
+    if (env.idle())
+      $display("STAT castout_livelock: %s: drained %0d cycles after the last new request", name, waited);
+    else begin
+      string per_thousand = "";
+      foreach (nacks_window[i])
+        per_thousand = {per_thousand, $sformatf(" %0d", nacks_window[i])};
+      env.error($sformatf("castout_livelock: %s: not drained %0d cycles after new requests stopped, %s pending, castout snoops nacked per 1000 cycles:%s",
+                          name, STORM_DRAIN, in_flight_text(), per_thousand));
+      $display("STAT castout_livelock: %s: %s", name, env.pending_text());
+      core_reset_pulse();
+      setup(0);
+    end
+
+    // bench defaults
+    env.pool.delete();
+    env.nack_offered = 0;
+    env.flow_timeout = FLOW_TIMEOUT;
+    env.max_cluster_flows = 4;
+    env.cresp_max = 20;
+    env.retry_limit = 40;
+    env.retry_min = 2;
+    env.retry_max = 12;
+    env.snoop_delay_min = 30;
+    env.snoop_delay_max = 40;
+  endtask
+
+  task automatic test_castout_livelock();
+    livelock_storm(1, 0, 44, 8'h61, LIVELOCK_SEED[0]);
+    livelock_storm(1, 63, 45, 8'h62, LIVELOCK_SEED[1]);
+    livelock_storm(0, 32, 46, 8'h63, LIVELOCK_SEED[2]);
+  endtask
+
   // R4: the castout data waits at the ring_rx sender while an L2 read of the kept line comes 10
   // cycles after its PLACE, so the read must wait for the fourth beat in the data SRAM and return
   // the kept line. A read at PLACE itself still meets the entry before PLACE has changed it.
@@ -3629,6 +3765,7 @@ module l3_quadrant_tb;
       "workload": test_workload();
       "snoop_race": test_snoop_race();
       "castout_set": test_castout_set();
+      "castout_livelock": test_castout_livelock();
       "castout_read": test_castout_read();
       "snoop_storm": test_snoop_storm();
       "core_reset": test_core_reset();

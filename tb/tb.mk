@@ -1,7 +1,7 @@
 # Testbench: Verilator build of l3_quadrant_tb and one run per test, as the sign-off bench runs them
 
 SIM_DIR := $(BUILD)/sim
-SIM_TESTS := workload snoop_race castout_set castout_read snoop_storm core_reset cfg_reset registers \
+SIM_TESTS := workload snoop_race castout_set castout_livelock castout_read snoop_storm core_reset cfg_reset registers \
              credits model_cases random1 random2
 SIM_PERIOD := 1.0
 SIM_DUT ?= rtl/l3_pkg.sv $(filter-out rtl/l3_pkg.sv,$(sort $(wildcard rtl/*.sv)))
