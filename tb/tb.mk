@@ -2,7 +2,7 @@
 # with the slice dout monitor bound in
 
 SIM_DIR := $(BUILD)/sim
-SIM_TESTS := workload snoop_race castout_set castout_read snoop_storm core_reset cfg_reset registers \
+SIM_TESTS := workload snoop_race castout_set castout_livelock castout_read snoop_storm core_reset cfg_reset registers \
              credits model_cases random1 random2
 SIM_PERIOD := 1.0
 SIM_DUT ?= rtl/l3_pkg.sv $(filter-out rtl/l3_pkg.sv,$(sort $(wildcard rtl/*.sv)))
