@@ -14,7 +14,8 @@ sign-off run. R28 to R35 came from a review of the fixes for R24 to R26, which
 got only the requirements and the changed sections of the specification. R36 to R39
 came from cases run at the top and slice pins against release 1.2, and R40
 to R42 from a review of the fix for R36, which got only the requirements and
-the changed sections of the specification. New
+the changed sections of the specification. R43 was found by the bench's
+castout_livelock generator on the repaired RTL. New
 findings are added at the end of the table with the next free number. A fault
 named in the last column undoes that one fix in a copy of the slice RTL, and
 the faults check of the slice's sign-off requires the named bench run to fail
@@ -568,11 +569,13 @@ on it.
        lookup counts as a lookup in T1 for the one lookup that starts in the
        cycle of the older request's failure. R31's wake on the kind of event
        is narrowed to these entries.
-     - tag pipeline model (the wake rule, and YOUNGER_YIELDS, which fails
-       with the old younger-request rule). The castout storm at the end of
-       castout_set, with CTRL.accept set and clear, completes, but it also
-       completes on the RTL before the fix, so no bench run reproduces the
-       livelock and no fault covers the fix
+     - castout_livelock (``make sim`` only), whose three storms lock
+       release 1.2 at the generator seeds that it names and drain now; with
+       only the ingress's wake and younger-request rules set back on the
+       repaired RTL they also drain, so the run does not isolate the change
+       that ends the livelock, and no fault covers the fix. Tag pipeline
+       model (the wake rule, and YOUNGER_YIELDS, which fails with the old
+       younger-request rule)
    * - R37
      - Cluster n holds line X in Ss and slice n keeps X in S after an
        accepted castout. A READ of X from node r hits S in slice n, which
@@ -659,3 +662,18 @@ on it.
      - The bound's conditions include that no live tracker entry holds the
        line or the way in which it hits.
      - the bench's hit-bound check, which leaves such reads out
+   * - R43
+     - A line is held in O by one slice and in S by another, and three to
+       five requesters READ it, each sending its snoop again a fixed 12
+       cycles after RETRY. Each READ takes a snoop entry in one holding
+       slice and is answered nack by the entry that the previous READ left
+       in the other (or by that READ's requester), so every combined
+       response is RETRY. The pattern repeats every 23 cycles with nothing
+       else pending. Seen on the repaired RTL in a sweep of
+       castout_livelock's generator (1 of 120 storms, seed 114, CTRL.accept
+       threshold 63).
+     - medium
+     - Open. Found after the layout of this release was built. A READ that
+       hits S could take no entry, since its combined response changes
+       nothing there, or requesters could vary their retry delay.
+     - not covered: the committed storms use other seeds

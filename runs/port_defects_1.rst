@@ -65,7 +65,59 @@ up to 4 outside READs a line and 12 requests a cluster, tried on a copy of
 the bench, also drained within about 600 cycles. The fix for R36 therefore
 rests on the tag pipeline model and the review below, and no fault covers it.
 One of those variants gave a FILL with granted state O where M was expected
-on 0446ec3, which was not classified.
+on 0446ec3. That is the symptom of a false error of the reference model,
+which commit 7ff09bb mends: a READ's combined response can turn M into O
+while an L2 READ of the line waits on its link, and the model expected the
+state at the READ's acceptance.
+
+The run castout_livelock (commit cfd2836, ``make sim`` only) reproduces R36.
+Every cluster keeps its own queue of castouts of pool lines that it holds,
+some followed at once by an L2 READ of the same line, and of reads of lines
+that it does not hold. Up to four outside nodes read one line at once with
+READ and READ_OWN, outside clusters cast out lines that they hold, and every
+requester sends its snoop again 12 cycles after RETRY. New requests stop
+after 6,000 cycles, and every storm must drain within 11,000 more. On
+0446ec3, with its ring_rx neighbour set to 8 credits, all three storms lock::
+
+    ERROR t=17713: castout_livelock: storm on set 44 with CTRL.accept 1 threshold 0:
+    not drained 11000 cycles after new requests stopped, 13 castouts, 41 ring reads
+    and 8 L2 reads pending, castout snoops nacked per 1000 cycles: 240 243 239 242 ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - CTRL
+     - pending on 0446ec3 (castouts, ring reads, L2 reads)
+     - period (cycles)
+     - castout snoops nacked per 1,000 cycles
+     - repaired RTL
+   * - accept, threshold 0
+     - 13, 41, 8
+     - 54
+     - 239 to 243
+     - drains in 238 cycles
+   * - accept, threshold 63
+     - 13, 39, 9
+     - 52
+     - 248 to 253
+     - drains in 291 cycles
+   * - accept clear
+     - 13, 40, 9
+     - 53
+     - 244 to 247
+     - drains in 187 cycles
+
+The nacks come from the clearing of the oldest castout in each slice, woken
+by the released snoop entries of outside READs, and from the younger L2 READ
+that takes the slot as that castout fails, as in the reported case. Whether
+the order locks depends on the generator's seed: 6 of 120 storms over 40
+seeds locked on 0446ec3, so each storm starts the generator at a seed that
+locked. None of 180 storms locked on the repaired RTL, nor on the repaired
+RTL with only the ingress's wake rule and younger-request rule set back, so
+the run does not show which change of the slice ends the livelock. It is not
+in the sign-off bench, whose list holds its twelve runs. A sweep of the same
+generator on the repaired RTL found R43, a retry pattern of READs between two
+slices that hold one line, in 1 of 120 storms.
 
 Bringing outside READs into the storm showed two faults of the bench itself,
 not of the RTL. The reference model dropped its note that an L2 READ in
@@ -154,6 +206,8 @@ short of the L2 link's share, so it did not reach R40 either.
 Not run
 -------
 
-No bench run or model reaches R36 or R40, so their fixes rest on the review.
+No model reaches R36 or R40 and no bench run reaches R40, and
+castout_livelock reaches R36 on release 1.2 only at the seeds that it names,
+so the fix for R40 rests on the review.
 The din contiguity is not checked by a monitor (the bench's sender builds
 whole packets), and the dout monitor runs only in ``make sim``.
