@@ -841,8 +841,11 @@ The self-checking testbench (l3_quadrant_tb, the quadrant as instance dut) is
 written from the specification alone. Its ring model merges partial responses
 as the collection point does, and its ring and cluster models reset with
 core_rst_n. The slice level is tested where it stands, as instance
-dut.u_slice0 of the same bench. These are its twelve runs, each started as
-``make sim-NAME``.
+dut.u_slice0 of the same bench. These are its thirteen runs, each started as
+``make sim-NAME``. The sign-off bench runs all but castout_livelock, since its
+list holds twelve. ``make sim`` also binds a monitor to each slice's dout
+pins, which the sign-off bench may not reach, and checks that every packet's
+beats leave in consecutive cycles within the slice's 8 dout credits.
 
 .. list-table::
    :header-rows: 1
@@ -866,6 +869,12 @@ dut.u_slice0 of the same bench. These are its twelve runs, each started as
        set, a castout that waits for a way under READ snoops of that way's
        line, and own castout and write-back retries in a clearing's third
        cycle
+   * - castout_livelock
+     - castouts of a pool of lines of one set from every cluster and from
+       outside the quadrant, L2 READs behind some of them, up to four
+       outside READ and READ_OWN requesters of one line, a retry 12 cycles
+       after RETRY, with CTRL.accept set at thresholds 0 and 63 and clear,
+       each storm draining within 11,000 cycles of its last new request
    * - castout_read
      - L2 reads of a castout's line at PLACE, at acceptance and one cycle
        after its last CO_DATA beat, under read load
@@ -886,8 +895,10 @@ dut.u_slice0 of the same bench. These are its twelve runs, each started as
        unmapped space and offsets, and the counters against known traffic
    * - credits
      - ring_tx with its credits withheld, ring_rx back-pressure under
-       castout data, a held way that a castout must not take, and a full
-       tracker behind a stalled ring_tx
+       castout data, a held way that a castout must not take, a full
+       tracker behind a stalled ring_tx, a READ of a line with a live accept
+       entry while its miss notices leave, and FILLs on few ring_tx and dout
+       credits
    * - model_cases
      - every counterexample of the protocol models and every review case
        as a directed case
