@@ -12,22 +12,18 @@ M1 to M7 and carries its supply mesh on M8 and M9. The design is specified in
 "Ersekujvar-L3 quadrant", and its ports and protocol in "Ersekujvar-L3
 quadrant interface".
 
-The figures below come from the closing run, closing_4: ``make signoff``
-from a clean checkout of commit c6c9e29 with an empty build folder and the
-locked limits beside it, which
+The figures below come from closing_6: ``make signoff`` from a clean
+checkout with an empty build folder and the locked limits beside it, which
 built both levels from synthesis to GDS and their views, ran ECO 1 on the
 top's routed database, ran the whole sign-off of the slice, of the top as its
 flow builds it and of the ECO'd top, and ran the project's own checks on the
-ECO'd top. It gave SIGNOFF PASS for all three in the func and shift modes.
-Release 1.2 is that build: the slice of release 1.0 and the top with ECO 1.
-The top's flow repeats: a second build of the same commit on the same
-machine gave the same database, DEF and netlist at every stage of the top
-through ECO 1's final database (runs/repeat_1.rst), so the released
-database can be rebuilt from the commit and patched.
-The current RTL repairs four defects seen at the ports of release 1.2 and
-has not yet been laid out and signed off to the end (runs/closing_5.rst). Its
-ring neighbour holds 11 ring_rx credits, where release 1.2's layout takes 8,
-and its other port behaviour is that of "Ersekujvar-L3 quadrant interface".
+ECO'd top. The slice and the ECO'd top gave SIGNOFF PASS in the func and
+shift modes. Its RTL repairs four defects seen at the ports of release 1.2,
+and its ring neighbour holds 11 ring_rx credits, where release 1.2 took 8.
+The top's flow repeats: a second build of one commit on the same machine gave
+the same database, DEF and netlist at every stage of the top through ECO 1's
+final database (runs/repeat_1.rst), so a released database can be rebuilt
+from its commit.
 The run records are in runs/, and open items are listed at the end. Every
 figure that depends on the SRAM views is an estimate, because the kit's SRAM
 views are abstracts with a typical corner only.
@@ -37,9 +33,8 @@ Hand-off views
 
 ``make handoff`` copies the views of both levels into
 ``build/handoff/l3_quadrant`` and ``build/handoff/l3_slice``. The netlists
-and SPEFs are those that the whole sign-off runs wrote and judged. The views
-of release 1.2 were written by it in the closing run's checkout, as listed in
-runs/closing_4.rst. The top's views come from ECO 1's build folder and from
+and SPEFs are those that the whole sign-off runs wrote and judged, in
+closing_6's checkout. The top's views come from ECO 1's build folder and from
 the whole run of its configuration (see "ECO 1 on the top").
 
 .. list-table::
@@ -91,7 +86,7 @@ Every signal pin of the quadrant is on the south edge, 0.4 um long, on M5 and
 M7 in turn, west to east in the order of the table. A bus runs from bit 0 in
 the west. clk_core sits on the spine's centre line at x = 171.856 um, and the
 pins on either side of it are spread evenly over their half of the edge. The x
-range is that of the closing run's abstract at the pins' centres. The pin
+range is that of closing_6's abstract at the pins' centres. The pin
 placement is scripted from the fixed outline, and the positions have not
 changed since the first routed top.
 
@@ -197,7 +192,7 @@ north in the order below. They alternate between M4 and M6, except that a pin
 on the track of an M6 supply strap goes on M4. In the slice's own frame the
 pin edge is the west one. The west slices are mirrored (MY), so their pin edge
 faces east with the same south to north order. The y range is that of
-the closing run's slice LEF in the slice's own frame.
+closing_6's slice LEF in the slice's own frame.
 
 .. list-table::
    :header-rows: 1
@@ -289,14 +284,14 @@ feed points are listed in ``signoff/l3_quadrant.bumps.toml``, which
        M7 crosses
 
 The current of each rail is the power on sign-off's workload (see "Power")
-over the 0.7 V typical supply at which the drop is judged: 417 mA on VDD and
-the same on VSS for 291.8 mW, or 6.6 mA a bump.
+over the 0.7 V typical supply at which the drop is judged: 421 mA on VDD and
+the same on VSS for 294.7 mW, or 6.7 mA a bump.
 
 Because the drops of the two levels add, the 2% static drop allowed on each
 rail is shared between them. A slice may drop 0.5% and the top 1.5%, which at
 0.7 V is 3.5 mV and 10.5 mV. The chip's own grid and package add to these
 figures and are outside them. The drops below are sign-off's static analysis
-in the closing run, with the top fed from its bumps.
+in closing_6, with the top fed from its bumps.
 
 .. list-table::
    :header-rows: 1
@@ -307,16 +302,16 @@ in the closing run, with the top fed from its bumps.
      - VSS
    * - slice
      - 0.5% (3.5 mV)
-     - 0.42% (2.93 mV)
-     - 0.45% (3.13 mV)
+     - 0.43% (2.99 mV)
+     - 0.46% (3.19 mV)
    * - top
      - 1.5% (10.5 mV)
-     - 0.85% (5.95 mV)
-     - 0.84% (5.87 mV)
+     - 0.86% (6.01 mV)
+     - 0.91% (6.36 mV)
    * - both, added
      - 2% (14 mV)
-     - 1.27% (8.88 mV)
      - 1.29% (9.00 mV)
+     - 1.37% (9.55 mV)
 
 Clocks
 ======
@@ -342,20 +337,20 @@ figure after routing, with extracted parasitics.
      - FF
    * - insertion from the clk_core pin
      - 595 ps
-     - 425.0 ps
-     - 321.1 ps
+     - 432.2 ps
+     - 334.2 ps
    * - skew over every clk_core sink
      - 100 ps
-     - 52.0 ps
-     - 59.9 ps
+     - 43.0 ps
+     - 58.3 ps
    * - clock at the slice pins, u_slice0 to u_slice3
      -
-     - 192.9 to 198.3 ps
-     - 144.9 to 149.8 ps
+     - 212.7 to 217.5 ps
+     - 156.8 to 160.8 ps
 
-The first two rows come from ``make check-clock-skew`` on the closing run's
-whole-run netlists and extractions, one session a corner. By instance the
-sinks came as follows:
+The first two rows come from ``make check-clock-skew`` on closing_6's
+whole-run netlists and extractions of the ECO'd top, one session a corner.
+By instance the sinks came as follows:
 
 .. list-table::
    :header-rows: 1
@@ -365,33 +360,31 @@ sinks came as follows:
      - Latency at SS
      - Latency at FF
    * - spine
-     - 9,683
-     - 373.0 to 425.0 ps
-     - 261.3 to 302.4 ps
+     - 10,140
+     - 401.0 to 431.7 ps
+     - 275.9 to 311.0 ps
    * - u_slice0
-     - 5,150
-     - 378.6 to 419.5 ps
-     - 274.8 to 321.0 ps
+     - 5,698
+     - 391.5 to 429.3 ps
+     - 282.5 to 332.5 ps
    * - u_slice1
-     - 5,150
-     - 378.9 to 419.9 ps
-     - 274.9 to 321.1 ps
+     - 5,698
+     - 391.4 to 429.2 ps
+     - 282.3 to 332.3 ps
    * - u_slice2
-     - 5,150
-     - 375.6 to 416.5 ps
-     - 271.7 to 317.9 ps
+     - 5,698
+     - 394.3 to 432.2 ps
+     - 284.1 to 334.2 ps
    * - u_slice3
-     - 5,150
-     - 373.3 to 414.3 ps
-     - 269.8 to 316.0 ps
+     - 5,698
+     - 389.2 to 427.1 ps
+     - 279.9 to 330.0 ps
 
-At SS the earliest sink is a ring station's dout register, aimed at its port
-group's latency in the slice, and the latest an L2 link's pin register. At
-FF the slices' SRAM clock pins come last, since a slice's tree loses a
-smaller share of its delay from SS to FF (about 23% from its pin) than the
-spine's tree (about 29% from the clock pin). The spine's sinks spread over
-52.0 ps at SS, more than the plan's 40 ps window, which stays open (see
-"Open items").
+At SS the earliest sink is a tracker register of u_slice3 and the latest a
+din buffer register of u_slice2. At FF a dout buffer register of the switch
+comes first and the slices' SRAM clock pins last, since a slice's tree loses
+a smaller share of its delay from SS to FF than the spine's tree. The spine's
+sinks spread over 30.7 ps at SS, within the plan's 40 ps window.
 
 Every port budget of the quadrant counts from the mean arrival at its
 registers, so an outside register clocked in step with them sees the budgets
@@ -482,7 +475,7 @@ BUFx4_ASAP7_75t_R driving every input and a load of 5 fF on every output.
 The scan budgets in the functional mode only keep the test pins constrained,
 since shifting runs at 100 MHz. scan_en has no register in the quadrant. It
 fans out to every scan flop of the spine and the slices, and every sign-off
-mode holds it constant. The closing run's whole sign-off of the top held these
+mode holds it constant. closing_6's whole sign-off of the top held these
 budgets in both modes at SS, TT and FF.
 
 Slice port budgets
@@ -604,14 +597,14 @@ its budget. The outputs' -min is negative, so a slice output must stay stable
 up to 45 ps after the mean clock. The shift mode's budgets stand beside these
 in the same file.
 
-``make port-budget-table`` measures the closing run under these budgets, on
+``make port-budget-table`` measures closing_6 under these budgets, on
 both whole runs' netlists and extractions, and writes
 ``l3_slice_port_budgets.rst``, which the hand-off carries beside the slice
 views. For every group it gives the port register latency inside the slice at
 SS and FF (least, mean and most, from the slice views' latency files), the
 outside and inside budgets, and for each of u_slice0 to u_slice3 the
-measured outside delay and the flat slack at setup (SS) and hold (FF). The
-closing run's table, from the whole runs of the slice and the ECO'd top,
+measured outside delay and the flat slack at setup (SS) and hold (FF).
+closing_6's table, from the whole runs of the slice and the ECO'd top,
 gives the least flat slack of each copy's boundary groups, with the group's
 measured outside delay (setup at SS, hold at FF, functional mode, scan_en
 left out):
@@ -623,28 +616,29 @@ left out):
      - Least setup slack
      - Least hold slack
    * - u_slice0
-     - 339.4 ps, scan outputs (outside 397.8 ps)
-     - 19.8 ps, dout outputs (outside -27.9 ps)
+     - 335.9 ps, scan outputs (outside 413.9 ps)
+     - 21.5 ps, dout outputs (outside -28.9 ps)
    * - u_slice1
-     - 119.2 ps, l2 inputs (outside 636.0 ps)
-     - 26.9 ps, dout outputs (outside -22.0 ps)
+     - 150.3 ps, scan outputs (outside 590.6 ps)
+     - 25.1 ps, reg outputs (outside -33.4 ps)
    * - u_slice2
-     - 89.7 ps, scan inputs (outside 713.9 ps)
-     - 26.5 ps, reg outputs (outside -25.6 ps)
+     - 75.3 ps, scan inputs (outside 708.9 ps)
+     - 28.9 ps, dout outputs (outside -23.8 ps)
    * - u_slice3
-     - 303.7 ps, scan inputs (outside 492.8 ps)
-     - 21.8 ps, dout outputs (outside -28.8 ps)
+     - 308.1 ps, scan inputs (outside 491.0 ps)
+     - 24.9 ps, reg outputs (outside -34.3 ps)
 
 Every one of the 224 judged figures lies within its group's budget, in both
-modes at SS and FF. The least room is 3.2 ps, on the dout outputs of
-u_slice3 at FF (-28.8 ps against -32 ps), and then 3.6 ps on the reg outputs
-of u_slice0 at FF (-34.4 ps against -38 ps). So integration can plan with
-the budgets of ``port_budgets.tcl`` for every copy.
+modes at SS and FF. The least room is 3.1 ps, on the dout outputs of
+u_slice0 at FF (-28.9 ps against -32 ps), then 3.2 ps on those of u_slice3
+and 3.3 ps on the reg outputs of u_slice0 at FF (-34.7 ps against -38 ps),
+all in the functional mode. So integration
+can plan with the budgets of ``port_budgets.tcl`` for every copy.
 
 The table is also a check. It measures both modes, marks every delay beyond
 its budget in its cell, and fails when any copy's delay lies beyond its
-group's budget. The top as its own flow builds it fails the check (8 of 224
-figures beyond in the closing run), and ECO 1 (see "ECO 1 on the top") is
+group's budget. The top as its own flow builds it fails the check (9 of 224
+figures beyond in closing_6, on the flow's extraction), and ECO 1 (see "ECO 1 on the top") is
 what brings each copy within its budgets. Which rows miss before the ECO,
 and by how much, depends on the build of the top, whose placement and repair
 differ from build to build. scan_en stays in the table with its figures,
@@ -674,7 +668,7 @@ registers held at their size, so that no clock net changes, and adds hold
 buffers ahead of the capture registers. Only the changed nets are routed
 again, after an incremental global route.
 
-The causes differ by row and by build. In the closing run's top the l2
+The causes differ by row and by build. In release 1.2's top (closing_4) the l2
 inputs of u_slice1, and in shift its presp_nack output, lose their time in
 the top's data path, in drive and in long wires between repeaters (541.3 ps
 of the l2_valid path at SS is the top's, 139.8 ps of it wire), while the
@@ -696,29 +690,29 @@ quadrant_eco1_2, ran the ECO's stages as make gives them on the same build,
 gave the same database byte for byte, and its configuration's whole
 sign-off passed.
 
-In the closing run, closing_4, the ECO took the top as the repeating flow
-builds it. Its measurement on the flow's extraction found
-eight rows beyond their budgets (four in each mode) and four more within
-3 ps of them. One round set exceptions on 24 pins, swapped four cells to a
-faster threshold voltage, added 21 hold buffers and routed 50 nets again,
-with no violation after the router's second pass. The whole sign-off of
-``signoff/l3_quadrant_eco1.toml`` gave SIGNOFF PASS in the func and shift
-modes at SS, TT and FF, with the frozen check against the released top's
-database: ports, pins, their order, the outline, the logic and the clock
-tree unchanged, 21 cells added, 4 resized, none moved or removed, and 50
-nets whose routing changed. Setup (+67.5 ps at SS), hold (+2.6 ps at FF),
-slew, capacitance, static drop (0.85% VDD, 0.84% VSS) and the flat skew
-(52.0 ps at SS) are those of the released top's whole run, and the hold
-buffers rose from 4.87% to 4.89% of cell area. Every copy's outside delay
-then lies within its group's budget, as "Slice port budgets" gives.
+In closing_6 the ECO took the top of the repaired RTL as its flow built it.
+Its measurement on the flow's extraction found nine rows beyond their
+budgets (five in the functional mode, four in shift) and one more within
+3 ps, the worst u_slice0's dout and reg outputs at FF (-46.9 and -46.1 ps
+against -32 and -38 ps) and u_slice2's dout outputs in shift at SS (274.7 ps
+against 255 ps). One round set exceptions on 38 pins, swapped six cells to a
+faster threshold voltage, added 37 hold buffers and routed 82 nets again,
+with no violation. The whole sign-off of ``signoff/l3_quadrant_eco1.toml``
+gave SIGNOFF PASS in the func and shift modes at SS, TT and FF, with the
+frozen check against the top's database as its flow built it: ports, pins,
+their order, the outline, the logic and the clock tree unchanged. Setup is
++4.5 ps at SS and hold +5.7 ps at FF, the static drop 0.86% on VDD and
+0.91% on VSS, and the hold buffers take 5.06% of cell area. Every copy's
+outside delay then lies within its group's budget, as "Slice port budgets"
+gives.
 
 Flat timing
 ===========
 
 ``make check-flat-timing`` times every path of both levels flat, with the
 slice's netlist and extraction read into each of the four instances of the
-top's (``scripts/flat_timing.tcl``, one session a mode and corner). In the
-closing run it gave:
+top's (``scripts/flat_timing.tcl``, one session a mode and corner). On
+closing_6's ECO'd top it gave:
 
 .. list-table::
    :header-rows: 1
@@ -728,27 +722,24 @@ closing run it gave:
      - Hold WNS
      - Failing endpoints
    * - func, SS
-     - +15.4 ps
-     - +27.5 ps
+     - +4.5 ps
+     - +30.8 ps
      - 0
    * - func, FF
-     - +316.5 ps
-     - +2.6 ps
+     - +308.9 ps
+     - +5.7 ps
      - 0
    * - shift, SS
-     - +695.7 ps
-     - +31.1 ps
+     - +687.3 ps
+     - +35.8 ps
      - 0
    * - shift, FF
-     - +839.6 ps
-     - +7.7 ps
+     - +834.0 ps
+     - +7.4 ps
      - 0
 
-The worst setup path lies inside a slice (u_data_array's queue head to its
-inline address), and the worst hold path at FF is a spine path, from ring
-station 1's dout register into the data switch's dout buffer. The worst
-boundary path of each slice instance, into or out of any of its pins, in the
-functional mode:
+The worst boundary path of each slice instance, into or out of any of its
+pins, in the functional mode:
 
 .. list-table::
    :header-rows: 1
@@ -757,22 +748,22 @@ functional mode:
      - Setup at SS
      - Hold at FF
    * - u_slice0
-     - +339.4 ps, u_link.key_entry[6][8] to scan_out[2]
-     - +19.8 ps, u_link.dout_data[44] to g_station[0] dout_data[44]
+     - +335.9 ps, snp_line_q[0] to scan_out[0]
+     - +21.5 ps, u_link.dout_data[78] to g_station[0] dout_data[78]
    * - u_slice1
-     - +119.2 ps, g_l2_link[1] l2_valid to l2_valid_q
-     - +26.9 ps, u_link.dout_data[5] to g_station[1] dout_data[5]
+     - +150.3 ps, snp_line_q[0] to scan_out[8]
+     - +25.1 ps, u_regs.reg_rdata[5] to g_station[1] bus_rdata[5]
    * - u_slice2
-     - +89.7 ps, scan_in[16] to snp_line_q[15] (scan input)
-     - +26.5 ps, u_regs.reg_rdata[17] to g_station[2] bus_rdata[17]
+     - +75.3 ps, scan_in[16] to snp_line_q[7] (scan input)
+     - +28.9 ps, u_link.dout_data[31] to g_station[2] dout_data[31]
    * - u_slice3
-     - +303.7 ps, scan_in[24] to snp_line_q[15] (scan input)
-     - +21.8 ps, u_link.dout_data[59] to g_station[3] dout_data[59]
+     - +308.1 ps, scan_in[24] to snp_line_q[7] (scan input)
+     - +24.9 ps, u_regs.reg_rdata[31] to g_station[3] bus_rdata[31]
 
-The north slices' setup paths are the L2 request valid from the link stage
-in the spine and a scan input, which cross the most wire. The hold paths at
-FF are the slices' dout and register read data outputs into the ring
-stations, whose registers are aimed early at the dout outputs' latency.
+The setup paths are the scan chains' ends at the top's pins, which cross the
+most wire. The hold paths at FF are the slices' dout and register read data
+outputs into the ring stations, whose registers are aimed early at the
+outputs' latency.
 
 To reproduce it on a build, run ``make check-flat-timing`` after both
 whole sign-off runs. It reads their netlists and SPEFs from
@@ -793,53 +784,46 @@ slice's limits).
    :header-rows: 1
 
    * - Part
-     - Power in the closing run
+     - Power in closing_6
    * - whole quadrant
-     - 291.8 mW
+     - 294.7 mW
    * - four slices
-     - 274.2 mW, each slice at its own run's figure
+     - 276.7 mW, each slice at its own run's figure
    * - one slice, of which SRAMs
-     - 68.6 mW on the slice's own workload, 58.2 mW of it in the SRAMs
+     - 69.2 mW on the slice's own workload, 58.2 mW of it in the SRAMs
    * - spine's own cells
-     - 17.6 mW
+     - 18.0 mW
 
 The kit's SRAMs (fakeram_256x128 and fakeregfile_64x64) are abstracts with no
 layout and with a typical view only. Their power is the model's, and both
 levels time them at SS and FF from the typical view with the 10% derate that
 the SDCs set. The SRAM power, the currents and drops of "Supply", and every
 path into or out of an SRAM are therefore estimates. The SRAMs draw
-4 x 58.2 mW of the 291.8 mW, well above the plan's estimate of about 104 mW
+4 x 58.2 mW of the 294.7 mW, well above the plan's estimate of about 104 mW
 for the whole quadrant, which took the specification's figures alone.
 
 Open items
 ==========
 
-Release 1.2 signs off at both levels. The current RTL does not yet: its
-first build (closing_5) found one slew pin in the routed slice and two L2
-ready outputs short of their budget after the top's placement, each with a
-fix committed and not yet built through sign-off. ``signoff/pending`` lists
-these, and two budgets of the plan that are not limits of the specification,
-the slice tree's own skew and the spine's clock window, both of which the
-flat skew over both levels serves. The table gives release 1.2's state.
+The slice and the ECO'd top sign off. ``signoff/pending`` lists one budget of
+the plan that is not a limit of the specification, and the design review
+keeps R43 open.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - State in the closing run
-   * - slice tree skew, plan's budget 40 ps
-     - 41.0 ps at SS, port registers within 11.5 ps of the mean (the slice
-       of slice_route_7, which the closing run rebuilt unchanged). Four
-       attempts missed it, and what limits it is the gated trees, whose
-       clock gates the tree builder balances as a whole, so whole gated
-       trees land early or late. The flat skew over both levels, which is
-       the specification's limit, is 52.0 ps against 100 ps.
-   * - spine clock window, plan's budget 40 ps
-     - 51.7 ps at SS on the routed top (52.0 ps timed flat over both
-       levels), 40.0 ps at FF. Three attempts missed it (the best, 51.7 ps,
-       is this run's). Both ends of the window are registers aimed at a
-       slice port group's latency, whose targets lie up to 22 ps apart, and
-       routing widened the tree stage's 39.7 ps by 12 ps.
+     - State in closing_6
+   * - slice port registers, plan's budget 10 ps from the mean latency
+     - -9.0 to +15.6 ps at SS. The slice tree's skew (36.0 ps against 40)
+       and insertion (241.7 ps against 260) meet their budgets in this
+       build. The flat skew over both levels, which is the specification's
+       limit, is 43.0 ps against 100 ps.
+   * - READ retries between two holders of a line (R43)
+     - READs of a line held in O by one slice and in S by another can
+       retry in a fixed pattern when every requester waits exactly 12
+       cycles after RETRY. Found by a sweep of the bench's generator after
+       this layout was built, and open.
    * - SRAM views
      - typical corner only and no layout, so power, drop and SRAM timing
        are estimates

@@ -673,8 +673,8 @@ pin through buffers and inverters, and gives each clock leaf that drives them
 an offset from its group's goal, the mean of its flops' offsets, set between
 the SS and FF values as the padding is. After the tree stage's repair, on placement parasitics, the
 facing registers of each slice instance spread against their targets as
-follows in the closing run of release 1.2 (closing_4). The stage reports
-these spreads for every instance and group.
+follows in closing_6. The stage reports these spreads for every instance and
+group.
 
 .. list-table::
    :header-rows: 1
@@ -683,33 +683,29 @@ these spreads for every instance and group.
      - Spread at SS
      - Spread at FF
    * - u_slice0
-     - 33.5 ps (-26.7 to +6.7)
-     - 25.1 ps (-22.7 to +2.4)
+     - 20.8 ps (+3.8 to +24.6)
+     - 13.4 ps (-0.2 to +13.2)
    * - u_slice1
-     - 27.4 ps (-11.6 to +15.7)
-     - 18.6 ps (-20.5 to -1.9)
+     - 29.8 ps (+6.2 to +36.0)
+     - 20.4 ps (-10.3 to +10.1)
    * - u_slice2
-     - 30.2 ps (-10.8 to +19.4)
-     - 22.2 ps (-16.9 to +5.3)
+     - 29.0 ps (+8.8 to +37.7)
+     - 21.4 ps (-8.8 to +12.6)
    * - u_slice3
-     - 19.6 ps (-9.1 to +10.5)
-     - 18.3 ps (-12.5 to +5.8)
+     - 23.4 ps (+6.3 to +29.6)
+     - 16.3 ps (-0.7 to +15.7)
 
-Timed flat on both levels' extractions in the closing run of release 1.2
-(closing_4; ``make check-clock-skew``, one session a corner), the spine's
-sinks came 373.0 to 425.0 ps at SS and each slice's 373.3 to 419.9 ps, for
-52.0 ps of flat skew over every clk_core flop and SRAM clock pin and 425.0
-ps of insertion. At FF the skew was 59.9 ps and the insertion 321.1 ps. The
-early end of the spine's spread at SS is a register that faces a slice port
-group, a dout output's, aimed early, and the late end an L2 link's pin
-register, so the spine's 52.0 ps misses the 40 ps window above, which stays
-open, while the flat skew keeps 48 ps of its limit. The route stage reports
-only the slice pins and the spine window, so the facing registers' spread
-against their targets on extracted parasitics is measured by ECO 1's stage:
-in closing_4, before its repair, at SS each slice instance's facing
-registers spread over 30.4 to 47.0 ps, from 21.0 ps early to 26.0 ps late,
-and at FF over 24.2 to 34.9 ps, from 26.0 ps early to 8.9 ps late. The flat
-timing of the boundary paths
+Timed flat on both levels' extractions in closing_6 (``make
+check-clock-skew``, one session a corner), the spine's sinks came 401.0 to
+431.7 ps at SS and each slice's 389.2 to 432.2 ps, for 43.0 ps of flat skew
+over every clk_core flop and SRAM clock pin and 432.2 ps of insertion, so the
+spine keeps its 40 ps window with 30.7 ps. At FF the skew was 58.3 ps and the
+insertion 334.2 ps. The route stage reports only the slice pins and the spine
+window, so the facing registers' spread against their targets on extracted
+parasitics is measured by ECO 1's stage: in closing_6, before its repair, at
+SS each slice instance's facing registers spread over 19.2 to 23.2 ps, from
+3.2 ps early to 25.4 ps late, and at FF over 16.1 to 24.3 ps, from 22.0 ps
+early to 9.3 ps late. The flat timing of the boundary paths
 (``make port-budget-table``) is what judges them.
 
 Each slice's timing view gives the clock latency of each port, and the top

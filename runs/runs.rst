@@ -449,3 +449,13 @@ the run did not reach the stage that gives the figure.
      - \-
      - \-
      - mutants slice 28 and 17, quadrant 28 and 19
+   * - `closing_6 <closing_6.rst>`__
+     - 1386fe3 (flow and RTL), 8879f3c (bench and lists)
+     - both
+     - ``make signoff`` of the repaired RTL to GDS, ECO 1 and every whole run: SIGNOFF PASS for the slice and the ECO'd top, every own check passed
+     - +4.5 (ECO'd top), +5.6 (slice)
+     - 0.0
+     - +5.7 (ECO'd top), +4.6 (slice)
+     - none
+     - 0
+     - slice 4,906.1 um2 of cells, top 7,006.3 um2, 122,346 cells over both levels
