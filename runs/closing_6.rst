@@ -47,7 +47,7 @@ steps:
 
     SIGNOFF PASS l3_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
     SIGNOFF PASS l3_quadrant_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
-    RELEASED_TOP_VERDICT
+    SIGNOFF PASS l3_quadrant: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 The slice
 ---------
@@ -189,7 +189,17 @@ at SS, hold +5.7 ps at FF, clock skew 33.4 ps, port register skew 17.0 ps,
 worst slew 271 ps, static drop 0.86% VDD and 0.91% VSS, power 294.7 mW,
 cell area 7,006.3 um2, 38,516 placed cells and 122,346 over both levels.
 
-RELEASED_TOP_PARAGRAPH
+The top as its flow built it, before ECO 1, also gave SIGNOFF PASS in its
+whole run (setup +4.5 ps, hold +5.7 ps, 7,003.6 um2 of cells). Its slice
+copies miss nine port budgets in the table below, which is what ECO 1 is
+for; they are the same nine rows that ECO 1 measured on the flow's
+extraction::
+
+    port_budgets: beyond the budget: func u_slice0 dout output -min at FF -46.9 ps against -32 ps, worst pin dout_data[46], flat slack 18.2 ps
+    port_budgets: beyond the budget: func u_slice0 reg output -min at FF -46.1 ps against -38 ps, worst pin reg_rdata[9], flat slack 21.4 ps
+    port_budgets: beyond the budget: shift u_slice2 dout output -max at SS 274.7 ps against 255 ps, worst pin dout_valid, flat slack 9543.8 ps
+
+``make handoff`` then collected 16 files of the slice and 11 of the top.
 
 Own checks
 ----------
@@ -218,7 +228,7 @@ Own checks
      - PORT BUDGETS PASS, 224 of 224 copy figures within, 3.1 ps the least
        room
    * - port budget table, top before ECO 1
-     - RELEASED_TABLE
+     - 9 of 224 beyond (5 functional, 4 shift), recorded, not failing
 
 runs/signoff.csv holds the figures that the three whole runs recorded. The
 slice's dout monitor and castout_livelock run only in ``make sim``. R43, a

@@ -2,47 +2,47 @@ name,figure,value
 l3_quadrant,bench_ring_rx_mbps,16000
 l3_quadrant,bench_ring_tx_mbps,16000
 l3_quadrant,bench_slice_lookups_mps,1000
-l3_quadrant,cell_area_um2,6685.85
+l3_quadrant,cell_area_um2,7003.63
 l3_quadrant,core_area_um2,158901
 l3_quadrant,die_area_um2,159273
 l3_quadrant,excepted_endpoints,332
 l3_quadrant,exceptions,18
-l3_quadrant,hold_slack_ns,0.000551
+l3_quadrant,hold_slack_ns,0.005681
 l3_quadrant,max_delays_ns,1
 l3_quadrant,period_ns,1
-l3_quadrant,power_mw,291.807
-l3_quadrant,setup_slack_ns,0.070925
-l3_quadrant,synth_cells,20555
-l3_quadrant,timed_endpoints,42008
-l3_quadrant,wire_length_um,566418
+l3_quadrant,power_mw,294.667
+l3_quadrant,setup_slack_ns,0.004541
+l3_quadrant,synth_cells,21427
+l3_quadrant,timed_endpoints,43842
+l3_quadrant,wire_length_um,569787
 l3_quadrant_eco1,bench_ring_rx_mbps,16000
 l3_quadrant_eco1,bench_ring_tx_mbps,16000
 l3_quadrant_eco1,bench_slice_lookups_mps,1000
-l3_quadrant_eco1,cell_area_um2,6698.66
+l3_quadrant_eco1,cell_area_um2,7006.33
 l3_quadrant_eco1,core_area_um2,158901
 l3_quadrant_eco1,die_area_um2,159273
 l3_quadrant_eco1,excepted_endpoints,332
 l3_quadrant_eco1,exceptions,18
-l3_quadrant_eco1,hold_slack_ns,0.001384
+l3_quadrant_eco1,hold_slack_ns,0.005681
 l3_quadrant_eco1,max_delays_ns,1
 l3_quadrant_eco1,period_ns,1
-l3_quadrant_eco1,power_mw,291.806
-l3_quadrant_eco1,setup_slack_ns,0.059988
-l3_quadrant_eco1,synth_cells,20555
-l3_quadrant_eco1,timed_endpoints,42008
-l3_quadrant_eco1,wire_length_um,566798
+l3_quadrant_eco1,power_mw,294.668
+l3_quadrant_eco1,setup_slack_ns,0.004478
+l3_quadrant_eco1,synth_cells,21427
+l3_quadrant_eco1,timed_endpoints,43842
+l3_quadrant_eco1,wire_length_um,569863
 l3_slice,bench_ring_rx_mbps,16000
 l3_slice,bench_ring_tx_mbps,16000
 l3_slice,bench_slice_lookups_mps,1000
-l3_slice,cell_area_um2,4538.9
+l3_slice,cell_area_um2,4906.08
 l3_slice,core_area_um2,30300.3
 l3_slice,die_area_um2,31072.9
 l3_slice,excepted_endpoints,0
 l3_slice,exceptions,2
-l3_slice,hold_slack_ns,0.004426
+l3_slice,hold_slack_ns,0.004612
 l3_slice,period_ns,1
-l3_slice,power_mw,68.5556
-l3_slice,setup_slack_ns,0.015425
-l3_slice,synth_cells,27213
-l3_slice,timed_endpoints,24318
-l3_slice,wire_length_um,299008
+l3_slice,power_mw,69.1872
+l3_slice,setup_slack_ns,0.005556
+l3_slice,synth_cells,28214
+l3_slice,timed_endpoints,26516
+l3_slice,wire_length_um,307208

@@ -11,9 +11,9 @@ is in `doc/design_review.rst`.
 <img src="runs/closing_6.png" width="300" alt="routed quadrant">
 
 This commit is **signed off**: `make signoff` of its flow and RTL
-(`runs/closing_6.rst`) gave SIGNOFF PASS for the slice and for the top after
-ECO 1, and the own scripts passed. It repairs four defects that cases at the
-ports of release 1.2 showed (`runs/port_defects_1.rst`, rows R36 to R42 of
+(`runs/closing_6.rst`) gave SIGNOFF PASS for the slice, for the top as its
+flow builds it and for the top after ECO 1, and the own scripts passed. It
+repairs four defects that cases at the ports of release 1.2 showed (`runs/port_defects_1.rst`, rows R36 to R42 of
 `doc/design_review.rst`): castouts to one set from every cluster could
 livelock, a slice that had only acked a READ also supplied it, packets left
 dout and ring_tx with gaps, and a core reset of two edges let partial
@@ -23,8 +23,8 @@ responses of the traffic before it out. All thirteen bench runs pass, with
 The build ran from commit 1386fe3. Before the slice's whole run was
 repeated and the top's whole runs began, the checkout moved to commit
 8879f3c, which changes the bench, the reference model, the documents and the
-pending list, and not the RTL or the flow. This commit differs from that one
-only in documents and run records.
+pending list, and not the RTL or the flow. Later commits change only
+documents and run records.
 
 ECO 1 (`eco/boundary_timing.tcl`) brings every slice copy's outside delays
 within the port budgets. It finds its rows by query and runs in
@@ -40,8 +40,9 @@ Open items:
 * The livelock run castout_livelock locks release 1.2 only at the generator
   seeds that it names, and the fix for R40 rests on the review
   (`runs/port_defects_1.rst`).
-* Two clock budgets of the plan are listed in `signoff/pending` with their
-  figures on this build.
+* One clock budget of the plan, the slice's port registers within 10 ps of
+  its mean latency, is listed in `signoff/pending` with its figure on this
+  build.
 
 The top's flow repeats: a second build of commit c6c9e29 gave the same
 sha256 at every stage of the top and for ECO 1's final database (`make
@@ -58,7 +59,7 @@ Each figure names the run that made it. The runs are recorded in `runs/`.
 | target | limit | measured | run |
 |---|---|---|---|
 | clock clk_core, slice | 1.000 ns, SS and FF, extracted | setup +5.6 ps at SS, hold +4.6 ps at FF, every mode; SIGNOFF PASS | closing_6 |
-| clock clk_core, quadrant | 1.000 ns, SS and FF, extracted | ECO'd top: setup +4.5 ps at SS, hold +5.7 ps at FF, every mode; SIGNOFF PASS | closing_6 |
+| clock clk_core, quadrant | 1.000 ns, SS and FF, extracted | ECO'd top: setup +4.5 ps at SS, hold +5.7 ps at FF, every mode; SIGNOFF PASS (the top before the ECO the same) | closing_6 |
 | flat timing over both levels | met in func and shift, SS and FF | setup +4.5 ps (func SS), hold +5.7 ps (func FF) and +7.4 ps (shift FF) | `scripts/flat_timing.tcl` in closing_6 |
 | I/O budgets | ring 400 ps, L2 500 ps, register port 2.25 ns | top budgets and slice budgets per port group held by sign-off's port checks | closing_6 |
 | slice port budgets at each copy | every copy's outside delay within its group's budget, both modes, setup at SS and hold at FF | ECO'd top: 224 of 224 within, 3.1 ps the least room; ECO 1 found 9 rows beyond on the top as built | `make port-budget-table` and ECO 1 in closing_6 |
@@ -96,9 +97,8 @@ rumur (for `make model`).
 It runs, in two lanes side by side, the lock, design, bench, coverage and
 mutant checks of both levels and the four-state run, and the slice flow
 through placement with the early constraint checks of both levels and the
-floorplan check. `.ci/run` installs what it needs and calls it. It took 742 s
-on 15 cores shared with the flow and whole runs of closing_5, for commit
-e5fd737.
+floorplan check. `.ci/run` installs what it needs and calls it. It took 732 s
+on 15 cores shared with the top's whole run of closing_6, for commit cbb6dfe.
 
 ## Other targets
 
