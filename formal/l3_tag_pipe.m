@@ -39,7 +39,6 @@ const
   DECLINE_WHILE_CASTOUT_WAITS: true;
   CLEAR_WAY: true;
   CASTOUT_SNOOP_PASSES: true;
-  YOUNGER_YIELDS: true;
 
 type
   Way: 0..WAYS-1;
@@ -81,7 +80,6 @@ type
     entry_hit: boolean;
     castout_in_set: boolean;
     crowded: boolean;
-    took_slot: boolean;
     guard_hit: boolean;
     line_entries: EntryMask;
     castout_entries: EntryMask;
@@ -812,13 +810,16 @@ begin
     request.lost := request.lost + 1;
   end;
 
-  -- The younger request of the link asks while the older one is in flight.
-  -- With YOUNGER_YIELDS it takes only a slot that no snoop asks for, and
-  -- otherwise it may win by the lost-once rule.
+  -- The younger request of the link asks while the older one is in flight
+  -- and wins by the lost-once rule too. A cycle that it loses counts once it
+  -- is the oldest.
   younger_wins := false;
   if younger.valid & !younger.in_flight & request.in_flight & !request.yielding then
-    younger_wins := sweep = 0 & (!snoop_request | (lost_before & !YOUNGER_YIELDS));
+    younger_wins := sweep = 0 & (!snoop_request | lost_before);
     l2_lost := !younger_wins;
+    if CLEAR_WAY & !younger_wins & sweep = 0 then
+      younger.lost := 1;
+    end;
   end;
 
   if l2_wins then
@@ -837,7 +838,6 @@ begin
     lookup.l2 := younger.kind;
     lookup.line := younger.line;
     lookup.holds := younger.kind = L2_CASTOUT;
-    lookup.took_slot := snoop_request;
     younger.in_flight := true;
   elsif snoop_request & !cleared then
     lookup := snoop_pin;
@@ -1030,17 +1030,14 @@ begin
 
   -- A release wakes the request only when the entry is one that held its
   -- failure, or when it waits for any entry
-  -- The older request's failure discards the younger lookups. No snoop may
-  -- have been answered nack for them.
+  -- The older request's failure discards the younger lookups
   if replay then
     if t1.valid & t1.from_l2 then
-      assert !t1.took_slot "snoop answered nack for a discarded lookup";
       undefine t1;
       t1.valid := false;
       younger.in_flight := false;
     end;
     if t2.valid & t2.from_l2 then
-      assert !t2.took_slot "snoop answered nack for a discarded lookup";
       undefine t2;
       t2.valid := false;
       younger.in_flight := false;
@@ -1101,7 +1098,6 @@ begin
     request.waiting := false;
     request.yielding := false;
     if CLEAR_WAY then
-      request.lost := 0;
       request.step := 0;
     end;
     undefine younger;
@@ -1286,6 +1282,9 @@ ruleset snoop: 0..LINES + 3; l2: 0..2 * LINES; cresp: 0..4; data: 0..2 do
       younger.in_flight := false;
       younger.kind := L2_READ;
       younger.line := l2 - 1;
+      if CLEAR_WAY then
+        younger.lost := 0;
+      end;
     elsif l2 > 0 then
       request.valid := true;
       request.in_flight := false;

@@ -233,7 +233,6 @@ module l3_slice_ingress
   logic snoop_cleared;
   logic t1_crowds;
   logic clean_loss;
-  logic older_in_flight;
   logic l2_lost_q;
   logic head_asks;
   logic clearing;
@@ -268,12 +267,8 @@ module l3_slice_ingress
   assign clearing = head_asks && (lost_count_q == 2'd3) && (clear_step_q != 2'd2);
   assign insisting = (lost_count_q == 2'd3) && (issue_q == head_q);
 
-  // A younger request behind an older one in T1 or T2 takes only a slot that no snoop
-  // wants, because the older one's failure discards its lookup and a snoop nacked for it would
-  // be lost for nothing.
-  assign older_in_flight = (issue_q != head_q);
   assign slot_claimed = insisting ? ((clear_step_q == 2'd2) && !(snoop_request && snoop_releases))
-                                  : (!snoop_request || (l2_lost_q && !older_in_flight));
+                                  : (!snoop_request || l2_lost_q);
   assign l2_wins = l2_eligible && !sweeping && slot_claimed;
   assign snoop_wins = snoop_request && !l2_wins;
   assign snoop_cleared = clearing && snoop_request && snoop_in_set && !snoop_releases;
@@ -303,6 +298,31 @@ module l3_slice_ingress
     end
   end
 
+  // A younger request that loses a cycle while an older one of its link is in flight starts its
+  // count at 1 once it is the oldest, so that its clearing bound counts from its first ask too.
+  logic [DEPTH-1:0] lost_behind_q;
+  logic behind_loses;
+  logic [2:0] next_head;
+  logic next_lost;
+
+  assign behind_loses = l2_eligible && !sweeping && !l2_wins && (issue_q != head_q);
+  assign next_head = head_q + 3'd1;
+  assign next_lost = lost_behind_q[next_head[1:0]] || (behind_loses && (issue_q[1:0] == next_head[1:0]));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost_behind_q <= '0;
+    end else begin
+      for (int k = 0; k < DEPTH; k++) begin
+        if (behind_loses && (issue_q[1:0] == 2'(k))) begin
+          lost_behind_q[k] <= 1'b1;
+        end else if (l2_write && (tail_q[1:0] == 2'(k))) begin
+          lost_behind_q[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
   // Lost lookups of the oldest request: cycles it asked and a snoop took, and failed lookups
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -310,7 +330,7 @@ module l3_slice_ingress
       clear_step_q <= '0;
     end else begin
       if (l2_retire) begin
-        lost_count_q <= '0;
+        lost_count_q <= {1'b0, next_lost};
       end else if ((lost_count_q != 2'd3) && ((head_asks && !l2_wins) || l2_replay)) begin
         lost_count_q <= lost_count_q + 2'd1;
       end

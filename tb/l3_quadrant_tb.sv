@@ -1836,6 +1836,49 @@ module l3_quadrant_tb;
              k, stream[won - 1].ts, holder.snoop.tc, stream[slot].ts, seen);
   endtask
 
+  // An L2 READ hit one cycle behind an own castout of another set, at slice k, with a READ snoop
+  // of another set in every cycle from the READ's cycle at the slice pin on. The castout takes the
+  // slot at once and is looked up, so the READ finds no earlier request of its link waiting. It
+  // loses one cycle to a snoop and wins the next by the lost-once rule, so its first beat comes
+  // 8 cycles after it at the slice pins.
+  localparam int BEHIND_STREAM = 12;
+  localparam int BEHIND_RING_CASTOUT = 40;
+  task automatic hit_behind_castout(int k);
+    bit [33:0] x = line_at(1700 + k, 0);
+    bit [33:0] v = line_at(1710 + k, 7);
+    l3_flow castout;
+    l3_flow read;
+    l3_snoop stream[BEHIND_STREAM];
+    keep(k, x, ST_E);
+    env.give_l2(k, v, ST_S);
+    env.model.set_remote(v, ST_I, 0, 1);
+    wait_idle(3000, "snoop_storm hit behind a castout setup");
+
+    castout = env.cl_castout(k, v, BEHIND_RING_CASTOUT);
+    castout.l2_not_before = env.now + 6;
+    read = env.cl_read(k, x, 0);
+    read.l2_not_before = env.now + 6;
+    // stream[i] is at slice k's pin i + 1 cycles after the castout, with the READ
+    for (int i = 0; i < BEHIND_STREAM; i++)
+      stream[i] = env.raw_snoop(K_READ, line_at(1720 + 16 * k + i, 30 + i), remote_src(i), 7 + i - k);
+    wait_idle(3000, "snoop_storm hit behind a castout");
+
+    if (read.req == null || read.t_accept != castout.t_accept + 1 || stream[0].ts != castout.t_accept + 1 - k) begin
+      env.error($sformatf("bench: L2 READ of line %h at t=%0d not one cycle behind the castout at t=%0d with the snoops from t=%0d at slice %0d",
+                          x, read.t_accept, castout.t_accept, stream[0].ts, k));
+      return;
+    end
+    if (!read.done || env.model.l2(k, x) == ST_I) begin
+      env.error($sformatf("snoop_storm: L2 READ of line %h behind a castout in slice %0d got no FILL", x, k));
+      return;
+    end
+    $display("STAT snoop_storm: slice %0d, L2 READ hit one cycle behind a castout, first beat %0d cycles after the request at the top pins (bound %0d)",
+             k, read.t_data - read.t_accept, HIT_BOUND);
+    if (read.t_data - read.t_accept > HIT_BOUND)
+      env.error($sformatf("snoop_storm: L2 READ hit of line %h in slice %0d one cycle behind a looked-up castout: first beat %0d cycles after the request at the top pins, bound %0d",
+                          x, k, read.t_data - read.t_accept, HIT_BOUND));
+  endtask
+
   // R6, R9: a snoop every cycle with L2 traffic, progress and the hit bound
   task automatic test_snoop_storm();
     setup(0);
@@ -1877,6 +1920,8 @@ module l3_quadrant_tb;
     read_behind_snoop_stream();
     for (int k = 0; k < 4; k++)
       clearing_after_lost_once(k);
+    for (int k = 0; k < 4; k++)
+      hit_behind_castout(k);
     if (clear_cycles_in_set == 0 || clear_cycles_other == 0)
       env.error($sformatf("bench: clearing cycles met %0d snoops of the READ's set and %0d of another, both kinds needed",
                           clear_cycles_in_set, clear_cycles_other));
