@@ -875,12 +875,24 @@ them.
   a request on that line: from its L2 read until the FILL or MISS arrives,
   from its L2 castout until the castout's combined response, and, for its
   ring request, to the snoops that follow its own snoop in snoop order until
-  the data arrives or its combined response is RETRY. Without it a line
-  handed over by an L2 hit is answered by nobody while its beats are on the
-  way, and memory supplies a second Ss copy. A snoop ahead of its own is not
-  nacked, so of two clusters that request one line on the ring, the one
-  whose snoop comes first completes. It never nacks castout or write-back
+  the data arrives or its combined response is RETRY. Without it a line on
+  its way to the cluster, after an L2 hit or a ring request, is answered by
+  nobody, and memory supplies a second copy. A snoop ahead of its own is not
+  nacked, so the first of two ring requests of one line in snoop order is
+  never nacked by the other requester. It never nacks castout or write-back
   snoops.
+* It sends a ring READ, READ_OWN or UPGRADE of a line, the first time or after
+  RETRY, only when every snoop of that line from another requester that it has
+  seen has had its combined response, and so that its snoop reaches the top
+  pins at least one cycle after those responses. A requester whose snoop will
+  get RETRY still nacks the snoops behind it, and so do the slices' entries
+  for that snoop, so without this rule requesters can keep every snoop of a
+  line behind another's waiting snoop, at some retry delays for ever. With it,
+  ring requests of one line meet in flight only when each was sent before its
+  requester saw the other's snoop. The first of them in snoop order is then
+  retried only for other work on the line (an L2 read, a castout, a write-back
+  or a fill on its way), so some request of the line completes whatever the
+  retry delays.
 * It sends the four CO_DATA beats of a castout to the slice that PLACE
   names, and drops a castout on DROP.
 * It issues a WRITEBACK again only after the combined response RETRY of the
