@@ -19,6 +19,12 @@ const
   MERGE_OWN_HIT: true;
   WRITEBACK_PASSES_ENTRIES: true;
   CASTOUT_ACKS_CASTOUT: true;
+  REQUEST_WAITS_FOR_SNOOPS: true;
+
+  -- A ring request may be retried this often while another requester's
+  -- ring request of its line waits for its combined response. Requesters
+  -- that keep each other retrying exceed any bound.
+  CONTENDED_RETRIES: 2;
 
 type
   Node: scalarset(NODES);
@@ -49,6 +55,7 @@ type
     victim: VictimPhase;
     victim_state: State;
     victim_value: Value;
+    contended: 0..CONTENDED_RETRIES;
   end;
 
   L2Kind: enum {L2_READ, L2_CASTOUT};
@@ -566,6 +573,26 @@ end;
 
 -- Combined response at a cluster and memory
 
+-- Another requester's READ, READ_OWN or UPGRADE of the line behind the
+-- snoop whose combined response is being delivered
+function OtherRequestWaits(c: Node; line: Line): boolean;
+begin
+  return exists i: RingIndex do
+    i > 0 & i < ring_count & ring[i].line = line & ring[i].source != c
+    & (ring[i].kind = READ | ring[i].kind = READ_OWN | ring[i].kind = UPGRADE)
+  end;
+end;
+
+-- Retry bound
+procedure CountRetry(c: Node; line: Line);
+begin
+  if OtherRequestWaits(c, line) then
+    assert cluster[c][line].contended < CONTENDED_RETRIES
+           "ring request retried again and again while other requests of its line waited";
+    cluster[c][line].contended := cluster[c][line].contended + 1;
+  end;
+end;
+
 procedure ClusterCresp(c: Node; snoop: Snoop);
 var
   line: Line;
@@ -582,13 +609,16 @@ begin
       switch snoop.class
       case RETRY:
         cluster[c][line].request := MISSED;
+        CountRetry(c, line);
       case MEMORY:
         assert memory[line] = CURRENT "memory supplied a stale line";
         cluster[c][line].state := (snoop.kind = READ ? SS : E);
         cluster[c][line].value := memory[line];
         cluster[c][line].request := IDLE;
+        cluster[c][line].contended := 0;
       case CACHE:
         cluster[c][line].request := FILL_WAIT;
+        cluster[c][line].contended := 0;
       else
         error "unexpected class for a read";
       end;
@@ -597,10 +627,12 @@ begin
       switch snoop.class
       case RETRY:
         cluster[c][line].request := IDLE;
+        CountRetry(c, line);
       case MEMORY:
         assert state = S | state = SS | state = O "upgrade granted for a line the cluster lost";
         cluster[c][line].state := M;
         cluster[c][line].request := IDLE;
+        cluster[c][line].contended := 0;
       else
         error "unexpected class for an upgrade";
       end;
@@ -681,6 +713,7 @@ begin
       cluster[c][l].state := I;
       cluster[c][l].request := IDLE;
       cluster[c][l].victim := NONE;
+      cluster[c][l].contended := 0;
     end;
   end;
   for s: Node do
@@ -798,10 +831,15 @@ ruleset c: Node; l: Line do
     cluster[c][l].request := CASTOUT_LINK;
   end;
 
+  -- A ring READ, READ_OWN or UPGRADE, first or again, waits while another
+  -- requester's snoop of its line waits. Snoops reach every agent at once
+  -- here, so two ring requests of one line never meet in flight, and the
+  -- nack for a ring request acts only between CACHE and the fill.
   ruleset keep: boolean do
 
     rule "cluster issues a ring read"
       cluster[c][l].request = MISSED & ring_count < RING_DEPTH & !keep
+      & (!REQUEST_WAITS_FOR_SNOOPS | !SnoopInFlight(c, l))
     ==>
     begin
       IssueSnoop(READ, l, c, keep);
@@ -810,6 +848,7 @@ ruleset c: Node; l: Line do
 
     rule "cluster issues a ring read for ownership"
       cluster[c][l].request = MISSED & ring_count < RING_DEPTH & !keep
+      & (!REQUEST_WAITS_FOR_SNOOPS | !SnoopInFlight(c, l))
     ==>
     begin
       IssueSnoop(READ_OWN, l, c, keep);
@@ -819,6 +858,7 @@ ruleset c: Node; l: Line do
     rule "cluster issues an upgrade"
       ClusterIdle(c) & ring_count < RING_DEPTH & !keep
       & (cluster[c][l].state = S | cluster[c][l].state = SS | cluster[c][l].state = O)
+      & (!REQUEST_WAITS_FOR_SNOOPS | !SnoopInFlight(c, l))
     ==>
     begin
       IssueSnoop(UPGRADE, l, c, keep);
