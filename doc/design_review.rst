@@ -15,7 +15,8 @@ got only the requirements and the changed sections of the specification. R36 to 
 came from cases run at the top and slice pins against release 1.2, and R40
 to R42 from a review of the fix for R36, which got only the requirements and
 the changed sections of the specification. R43 was found by the bench's
-castout_livelock generator on the repaired RTL. New
+castout_livelock generator on the repaired RTL, and R44 and R45 were worked
+through the specification's cluster rules after it. New
 findings are added at the end of the table with the next free number. A fault
 named in the last column undoes that one fix in a copy of the slice RTL, and
 the faults check of the slice's sign-off requires the named bench run to fail
@@ -673,7 +674,39 @@ on it.
        castout_livelock's generator (1 of 120 storms, seed 114, CTRL.accept
        threshold 63).
      - medium
-     - Open. Found after the layout of this release was built. A READ that
-       hits S could take no entry, since its combined response changes
-       nothing there, or requesters could vary their retry delay.
-     - not covered: the committed storms use other seeds
+     - Fixed by the send rule of R44. A READ is sent only after the combined
+       response of every other requester's snoop of its line that its
+       cluster has seen, so it meets no snoop entry that such a READ left.
+       The slices are unchanged.
+     - not covered by a committed run: the storms of castout_livelock use
+       other seeds. The message model holds the rule with two requesters.
+   * - R44
+     - Line L is held by no cache. Cluster A's READ_OWN snoop at cycle s is
+       answered nack by a busy agent, and A answers nack to cluster B's
+       READ_OWN snoop at s+5. Combined responses come 12 cycles after their snoops. A gets
+       RETRY at s+12 and sends again at s+15, while B's snoop still waits
+       for its combined response, so B answers A's retry nack. B gets RETRY
+       at s+17 and sends again at s+20, which A's retry nacks, and so on
+       every 15 cycles. The cluster rule claimed that the first of two
+       snoops of a line completes, which holds only while nothing else
+       nacks it.
+     - high
+     - A cluster sends a ring READ, READ_OWN or UPGRADE, the first time or
+       after RETRY, only when every snoop of its line from another
+       requester that it has seen has had its combined response, and its
+       snoop reaches the top pins at least one cycle after those responses.
+       The nack rule stays as it was, because two requests sent before either
+       saw the other's snoop, and a snoop after CACHE, still need it.
+     - message model (REQUEST_WAITS_FOR_SNOOPS, and the bound
+       CONTENDED_RETRIES, which the two-cluster form of the case exceeds
+       with the constant false), cluster_retry cases in model_cases
+   * - R45
+     - Four clusters READ line M, held by no cache, with snoops at s, s+3,
+       s+4 and s+13. The first is answered nack once by a busy agent, and
+       each cluster sends again exactly 12 cycles after RETRY. Every snoop
+       then follows another requester's snoop whose combined response has
+       not come, and the pattern repeats every 24 cycles.
+     - high
+     - As R44.
+     - cluster_retry cases in model_cases. The message model holds two
+       clusters, so it shows this chain only in R44's form.
