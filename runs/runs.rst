@@ -459,3 +459,13 @@ the run did not reach the stage that gives the figure.
      - none
      - 0
      - slice 4,906.1 um2 of cells, top 7,006.3 um2, 122,346 cells over both levels
+   * - `protocol_retry_1 <protocol_retry_1.rst>`__
+     - 29a3766
+     - both
+     - ``make model`` with the cluster's send rule for ring reads: the message model fails on its retry bound with REQUEST_WAITS_FOR_SNOOPS false and passes with it true (3,218,904 states, 138 s), the tag pipeline model passes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - models only
