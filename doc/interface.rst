@@ -1333,8 +1333,10 @@ the testbench must accept both.
        is answered from the tag state. The answer in cycle L-1 is free.
    * - fourth CO_DATA beat and a later snoop to one line
      - A kept line's entry ends with its fourth CO_DATA beat at din (cycle
-       D). A snoop of the line at the slice pin up to cycle D+2 is answered
-       nack, and one from cycle D+3 on is answered from the tag state.
+       D, for a beat that does not wait at the head of the din buffer). A
+       snoop of the line at the slice pin up to cycle D+1 is answered nack,
+       and one from cycle D+2 on is answered from the tag state. A fourth
+       beat that waits there for a victim read ends the entry later.
    * - sent miss notice and a READ that misses
      - A miss notice counts as sent when it leaves the slice's packet queue
        for the data array's output stages, which is before its MISS beat is
