@@ -692,22 +692,18 @@ younger requests of the link are looked up again after it. A request of a
 reserved kind is taken and dropped without a lookup.
 
 A younger request may ask for the slot while an older request of its link is
-in flight, that is in T1 or T2, but it then takes only
-a slot that no snoop asks for. It never takes the slot from a snoop, neither
-after a lost cycle nor by clearing its way, so no snoop is answered nack
-without a lookup for it. When the older request fails, the younger lookups of
-its link are discarded. A discarded lookup takes no entry, writes no tag,
-sends no packet and changes no pseudo-LRU bit. LOOKUPS counts it, and HITS and
+in flight, that is in T1 or T2, and it competes for the slot as the oldest
+request does, by the lost-once rule too (see "Where requests meet"). Only the
+oldest request clears its way. When the older request fails, the younger
+lookups of its link are discarded. A discarded lookup takes no entry, writes
+no tag, sends no packet and changes no pseudo-LRU bit. LOOKUPS counts it, and HITS and
 PARITY_ERRORS do not. For the tracker-hit rule and the set rules of castouts
 it counts as a lookup in T1 or T2 as long as it is there, so the only lookup
 that meets it is the one that starts in the cycle in which the older request
 fails, which sees it in T1. A READ, READ_OWN or UPGRADE snoop of that cycle
 is therefore answered nack when the discarded lookup is of its line or holds
 the way in which it hits, and a castout from another node in that cycle is
-not accepted into the way that the discarded lookup holds. A
-younger request that lost a cycle to a snoop wins the slot by the lost-once
-rule (see "Where requests meet") only once no older request of its link is in
-flight.
+not accepted into the way that the discarded lookup holds.
 
 A failed request waits for a release event when an event is the only thing
 that can lift its failure. This holds when its line has a live entry, when a
@@ -768,12 +764,12 @@ to be freed and is not looked up while castout snoops of the set pass.
 Snoops that all fail the test would keep the request out for ever. An example
 is a stream of READ snoops to the line of an L2 READ, which are retried
 because the requesting cluster answers them nack while its READ is under way.
-The oldest request of the skid buffer therefore counts the lookups that it
-loses: every cycle in which it asks for the slot and a snoop takes it, and
-every lookup of it that fails. The count restarts when the request leaves the
-skid buffer. From the cycle after the count reaches 3, the request clears its
-way every time that it asks, after a release event too, and this takes the
-place of the lost-once rule and of giving way:
+Each request therefore counts the lookups that it loses: every cycle in which
+it asks for the slot and a snoop takes it, also while an older request of its
+link is in flight, and every lookup of it that fails. The count restarts when
+the request leaves the skid buffer. From the cycle after the count reaches 3,
+the oldest request clears its way every time that it asks, after a release
+event too, and this takes the place of the lost-once rule and of giving way:
 
 1. In the first two cycles in which it asks, a snoop of its set is answered
    nack without a lookup, unless it is a castout or WRITEBACK snoop from the
@@ -793,13 +789,16 @@ request loses at most 3 lookups to the snoops and lookups
 ahead of it before it clears its way. In the longest case three lookups fail 3
 cycles apart and two cycles clear, so its first cleared lookup starts (cycle
 1) at most 11 cycles after the cycle in which the request first asks for the
-slot as the oldest request of its link, plus one cycle for each own castout or WRITEBACK snoop that it lets pass
-in a third cycle.
+slot, plus one cycle for each own castout or WRITEBACK snoop that it lets pass
+in a third cycle. This holds for a request whose earlier requests of its link
+are looked up and do not fail.
 
-A snoop is answered nack without a lookup only for the oldest request of a
-link in the skid buffer, when it is new, woken by an event or passed the test,
-and in a clearing, which costs at most 3 nacks. Such a lookup is never
-discarded. A request clears its way once when its count reaches 3 and then at
+A snoop is answered nack without a lookup only for a new request, for one
+woken by an event, for one that passed the test, and in a clearing, which
+costs at most 3 nacks. A younger lookup that took the slot from a snoop is
+discarded when the older request fails, which happens at most twice for each
+failed lookup, since at most two younger lookups are in flight behind it. A
+request clears its way once when its count reaches 3 and then at
 most once for each release of an entry, tag write or miss notice that can lift
 its failure, so these nacks stay bounded by the requests and events of the
 slice. The nacks of one slice's clearing can make other snoops retry, and
@@ -868,37 +867,43 @@ them.
 * It starts the ring castout of a line only after l2_k_req_ready has taken
   the castout on the L2 link. A ring castout that overtakes its L2 request is
   answered nack by the home slice and retried.
-* It starts no castout of a line while another requester's snoop of that
+* It sends no L2 CASTOUT of a line while another requester's snoop of that
   line waits for its combined response, because that response can still
-  take the line away.
+  take the line away. Once l2_k_req_ready has taken the castout, it sends
+  the ring castout and its retries without that wait, since it nacks every
+  later READ, READ_OWN and UPGRADE of the line from then on.
 * It answers nack to READ, READ_OWN and UPGRADE snoops of a line while it has
   a request on that line: from its L2 read until the FILL or MISS arrives,
   from its L2 castout until the castout's combined response, and, for its
   ring request, to the snoops that follow its own snoop in snoop order until
-  the data arrives or its combined response is RETRY. Without it a line on
-  its way to the cluster, after an L2 hit or a ring request, is answered by
-  nobody, and memory supplies a second copy. A snoop ahead of its own is not
+  the data arrives, its UPGRADE gets MEMORY or its combined response is
+  RETRY. Without it a line on its way to the cluster, after an L2 hit or a
+  ring request, is answered by nobody, and memory supplies a second copy. A snoop ahead of its own is not
   nacked, so the first of two ring requests of one line in snoop order is
   never nacked by the other requester. It never nacks castout or write-back
   snoops.
 * It sends a ring READ, READ_OWN or UPGRADE of a line, the first time or after
   RETRY, only when every snoop of that line from another requester that it has
-  seen has had its combined response, and so that its snoop reaches the top
-  pins at least one cycle after those responses. A requester whose snoop will
-  get RETRY still nacks the snoops behind it, and so do the slices' entries
-  for that snoop, so without this rule requesters can keep every snoop of a
-  line behind another's waiting snoop, at some retry delays for ever. With it,
-  ring requests of one line meet in flight only when each was sent before its
-  requester saw the other's snoop. The first of them in snoop order is then
-  retried only for other work on the line (an L2 read, a castout, a write-back
-  or a fill on its way), so some request of the line completes whatever the
-  retry delays.
+  seen has had its combined response, and so that its snoop reaches the pins
+  of every quadrant at least one cycle after those responses. A requester
+  whose snoop will get RETRY still nacks the snoops behind it, and so do the
+  slices' entries for that snoop, so without this rule requesters of one line
+  can keep each other's snoops failing for ever at some retry delays. With
+  it, ring requests of one line meet in flight only when each was sent before
+  its requester saw the other's snoop, and the first of them in snoop order
+  is never nacked by the others. It is then retried only for other work on
+  the line (an L2 read, a castout, a write-back or a fill on its way) or for a
+  slice's own cause, such as a full tracker or a lookup slot taken by an L2
+  request.
 * It sends the four CO_DATA beats of a castout to the slice that PLACE
   names, and drops a castout on DROP.
 * It issues a WRITEBACK again only after the combined response RETRY of the
   previous one, so one write-back of a line is in flight at a time.
 * A line that it reads from memory (MEMORY) is taken as Ss after a READ and
   as E after a READ_OWN.
+
+Every other agent that sends READ, READ_OWN or UPGRADE snoops, a memory
+gateway too, keeps the rule for sending them.
 
 The spine's link stage holds up to 4 requests of each link, 3 in its buffer
 and 1 in its output register beside the slice, so l2_k_req_ready can stay high
@@ -1266,7 +1271,8 @@ These bounds count from the slice pin to the slice pin.
 * The first FILL beat of an L2 read that hits comes 7 cycles after the
   request, or 8 when the request lost one cycle of arbitration to a snoop.
   The bound is 8. It holds for a request that finds no earlier request of
-  its link in the slice, no live tracker entry that holds its line or the
+  its link waiting in the slice, where one in T1 or T2 counts as waiting
+  only if its lookup fails, no live tracker entry that holds its line or the
   way in which it hits, an entry free for it within the limit on
   work from the L2 link, no earlier packet of the slice waiting or leaving,
   its bank free, no castout beat for its bank ready to be written when its
