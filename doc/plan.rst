@@ -202,11 +202,11 @@ Arbitration gives the lookup slot to a snoop, except that an L2 request that
 has lost once wins the next cycle. That cycle's snoop is answered nack without
 a lookup, so a new L2 request waits at most one cycle for the slot. Only a
 request that may ask for the slot takes part. A younger request of a link
-whose older request is in T1 or T2 takes only a slot that no snoop
-asks for, and it wins by the lost-once rule only once the older one has left
-cycle 3. The older request's failure discards the younger lookups, so a snoop
-nacked for one of them would be lost for nothing. The ingress sees this as
-its issue pointer standing ahead of the head of the skid buffer.
+whose older request is in T1 or T2 competes in the same way, so an L2 hit one
+cycle behind a looked-up castout still meets the 8-cycle bound. The older
+request's failure discards the younger lookups, and a snoop nacked for one of
+them is retried for nothing. That costs at most two nacks for each failed
+lookup, so it stays bounded by the events that wake a failed request.
 
 After a failed lookup the request waits for the event that can change its
 outcome, when there is one. The cycle-1 search returns three masks of tracker
@@ -256,7 +256,9 @@ READ, which its own cluster answers nack and which therefore come back as
 retries, all fail the test, and at every free slot the lookup meets the
 previous one in T1. The oldest request of the skid buffer therefore counts the
 cycles in which a snoop took the slot from it and its failed lookups, with 2
-bits that saturate at 3. At 3 it clears its way each time it asks: for two
+bits that saturate at 3. A younger request that lost a cycle while an older
+one was in flight marks its skid-buffer entry, and its count starts at 1 when
+it becomes the oldest, so the clearing bound counts from its first ask too. At 3 it clears its way each time it asks: for two
 cycles the snoops of its set are answered nack without a lookup, and in the
 third cycle it takes the slot. Castout and WRITEBACK snoops of the slice's own
 cluster are let through, because the entry that the request waits for may be
@@ -928,19 +930,20 @@ below are from the last run of ``make model`` (commit 956e6ab).
        lines of one set and one way a slice, every snoop kind, L2 reads and
        castouts, peer victims and the dirty-victim flow
      - single owner and supplier, data value, response order, unexpected
-       messages, and that every tracker entry can be freed
-     - no error, 3,553,267 states, 162 s
+       messages, that every tracker entry can be freed, and that no ring
+       request is retried a third time while another requester's request of
+       its line waits (CONTENDED_RETRIES)
+     - no error, 3,218,904 states, 138 s
    * - l3_tag_pipe
      - one slice and one set cycle by cycle, with one way, two lines, three
        tracker entries and two skid-buffer entries, the second a READ behind
-       a castout, the arbitration with giving way, the younger request's
-       rule, release events and clearing, the T1 and T2 compare, the
+       a castout, the arbitration with giving way and the lost-once rule for
+       both requests, release events and clearing, the T1 and T2 compare, the
        pending-write bypass, victim choice, acceptance, the sweep and retry
        storms
      - duplicate tags, way reservation, stale answers, the arbitration bound,
-       no snoop nacked for a discarded lookup, and that every L2 request can
-       be taken and every tracker entry freed
-     - no error, 406,650 states, 118 s, most of it for liveness
+       and that every L2 request can be taken and every tracker entry freed
+     - no error, 464,802 states, 106 s, most of it for liveness
 
 The message model leaves out tracker capacity, credits, reset and parity. It
 moves a data packet as one message and hands a snoop, and later its combined
@@ -985,10 +988,17 @@ for the wake on the release of an entry that held the failure (R36), because
 R36's livelock needs the clearings of several slices. The check does find a
 request that waits for the wrong entries: a castout that waits only for the
 entries of its line, while its set's castout entry holds it, stops the model
-with a deadlock. Clearing YOUNGER_YIELDS lets the younger READ win the slot
-from a snoop by the lost-once rule while the castout ahead of it is in
-flight, and the model then shows a snoop nacked for a lookup that the
-castout's failure discards (R36).
+with a deadlock. The younger READ wins by the lost-once rule while the
+castout ahead of it is in flight, and a cycle that it loses counts once it is
+the oldest.
+
+The message model's clusters keep the send rule for ring READ, READ_OWN and
+UPGRADE (REQUEST_WAITS_FOR_SNOOPS). With it cleared, two clusters retry each
+other's requests of one line and the retry bound stops the model, which is
+the case of R44. The bound is no proof that every request completes. Since a
+snoop reaches every agent in one step, two ring requests of one line never
+meet in flight in the model, so requests sent before their requesters see
+each other's snoops are left to the bench.
 
 The models found six faults in the rules while the specification was written
 (R18 to R23 in "Design review"), and settled the cluster's rules in
