@@ -3220,6 +3220,114 @@ module l3_quadrant_tb;
     cycles(220);
   endtask
 
+  // Ring requests of one line behind a retried request. Outside nodes send their snoops at fixed
+  // cycles, every combined response comes 12 cycles after its snoop, and every requester sends
+  // again a fixed gap after RETRY. The first snoop is nacked once by a busy outside agent. Every
+  // request must complete within CLUSTER_RETRY_LIMIT cycles of the first snoop.
+  localparam int CLUSTER_RETRY_LIMIT = 3000;
+
+  // A retry is queued in the cycle before its RETRY is at the top pins, so its delay is one more
+  // than the gap at the pins.
+  task automatic retry_gap(int gap);
+    env.retry_min = gap + 1;
+    env.retry_max = gap + 1;
+  endtask
+
+  // the last snoops of a line, oldest first
+  function automatic string line_snoops_text(bit [33:0] line, int count);
+    string text = "";
+    int shown = 0;
+    for (int i = env.snoop_log.size() - 1; i >= 0 && shown < count; i--) begin
+      l3_snoop s = env.snoop_log[i];
+      if (s.line != line)
+        continue;
+      text = {$sformatf(" t=%0d node %0d %s", s.ts, s.src[3:0], s.observed ? class_name(s.cresp_class) : "waiting"),
+              text};
+      shown++;
+    end
+    return text;
+  endfunction
+
+  task automatic cluster_retry_case(string name, bit [33:0] line, bit own, int offsets[$], int gap);
+    l3_flow requests[$];
+    l3_snoop firsts[$];
+    longint first = env.now + 2;
+    longint done_at = -1;
+    int retries = 0;
+    string kind = own ? "READ_OWN" : "READ";
+    env.snoop_log.delete();
+    env.log_snoops = 1;
+    env.cresp_min = CRESP_MIN;
+    env.cresp_max = CRESP_MIN;
+    env.retry_limit = 1000000;
+    retry_gap(gap);
+    foreach (offsets[i]) begin
+      requests.push_back(env.rem_read(line, own, 2 + offsets[i]));
+      firsts.push_back(requests[i].snoop);
+    end
+    requests[0].outside_nacks = 1;
+
+    // all done, or the limit
+    while (done_at < 0 && env.now < first + CLUSTER_RETRY_LIMIT) begin
+      bit open = 0;
+      cycles(1);
+      foreach (requests[i])
+        if (!requests[i].done)
+          open = 1;
+      if (!open)
+        done_at = env.now;
+    end
+    foreach (requests[i])
+      retries += requests[i].attempts;
+    foreach (firsts[i])
+      if (firsts[i].ts != first + offsets[i])
+        env.error($sformatf("bench: cluster_retry case %s: first snoop of node %0d at t=%0d, built for t=%0d", name,
+                            requests[i].node, firsts[i].ts, first + offsets[i]));
+    if (done_at < 0) begin
+      string pending = "";
+      foreach (requests[i])
+        if (!requests[i].done)
+          pending = {pending, $sformatf(" node %0d after %0d retries,", requests[i].node, requests[i].attempts)};
+      env.error($sformatf("model_cases cluster_retry: case %s: %0d %ss of line %h not complete %0d cycles after the first snoop, pending:%s %0d retries in all, last snoops of the line:%s",
+                          name, requests.size(), kind, line, CLUSTER_RETRY_LIMIT, pending, retries,
+                          line_snoops_text(line, 8)));
+      // remote requests give up at their next RETRY
+      env.retry_limit = 0;
+    end else
+      $display("STAT model_cases cluster_retry: case %s: %0d %ss of line %h complete %0d cycles after the first snoop, %0d retries",
+               name, requests.size(), kind, line, done_at - first, retries);
+    wait_idle(2000, {"model_cases cluster_retry ", name});
+
+    // bench defaults
+    env.log_snoops = 0;
+    env.snoop_log.delete();
+    env.cresp_max = 20;
+    env.retry_limit = 40;
+    env.retry_min = 2;
+    env.retry_max = 12;
+  endtask
+
+  // Two READ_OWNs 5 cycles apart, each sent again 3 cycles after RETRY
+  task automatic cluster_retry_two_owners();
+    cluster_retry_case("A", line_at(3800, 41), 1, '{0, 5}, 3);
+  endtask
+
+  // Four READs at 0, 3, 4 and 13, each sent again 12 cycles after RETRY
+  task automatic cluster_retry_four_readers();
+    cluster_retry_case("B", line_at(3810, 42), 0, '{0, 3, 4, 13}, 12);
+  endtask
+
+  // R43: slice 0 holds the line in O and slice 1 in S, and five READs come at the offsets seen in
+  // castout_livelock's storm at seed 114 and threshold 63, each sent again 12 cycles after RETRY
+  task automatic cluster_retry_two_holders();
+    bit [33:0] x = line_at(3820, 43);
+    keep(1, x, ST_S);
+    wait_idle(3000, "model_cases cluster_retry C setup");
+    keep(0, x, ST_O);
+    wait_idle(3000, "model_cases cluster_retry C setup");
+    cluster_retry_case("C", x, 0, '{0, 6, 8, 14, 17}, 12);
+  endtask
+
   // counterexamples and review cases as directed cases
   task automatic test_model_cases();
     bit [33:0] v;
@@ -3465,6 +3573,9 @@ module l3_quadrant_tb;
     case_victim_in_low_entry();
     case_cluster_supplies(2, 0, 0);
     case_cluster_supplies(1, 3, 1);
+    cluster_retry_two_owners();
+    cluster_retry_four_readers();
+    cluster_retry_two_holders();
   endtask
 
   // random mixes of all traffic
