@@ -845,8 +845,6 @@ package l3_bench_pkg;
           s.remote_nack = 1;
           flows[s.flow_id].outside_nacks--;
         end
-      if (requester_nack(s))
-        s.cluster_nack = 1;
       if (s.cluster_nack) begin
         s.remote_nack = 1;
         stat_cluster_nacks++;
@@ -972,8 +970,9 @@ package l3_bench_pkg;
 
     // A ring requester, in this quadrant or outside it, answers nack to the READ, READ_OWN and
     // UPGRADE snoops of its line that follow its own snoop, until its data arrives or its combined
-    // response is RETRY. It answers when the partial response is due, so a RETRY that came by then
-    // has ended its claim, and a retried request claims nothing until its snoop is sent again.
+    // response is RETRY. It is asked as each snoop is sent, so a snoop that comes before that RETRY
+    // is nacked although its partial response is due after it, and a retried request claims
+    // nothing until its snoop is sent again.
     function bit requester_nack(l3_snoop s);
       if (s.origin == OR_FILLER || !(s.kind == K_READ || s.kind == K_READ_OWN || s.kind == K_UPGRADE))
         return 0;
@@ -1334,7 +1333,7 @@ package l3_bench_pkg;
         return;
       s.ts = now + 1;
       s.seq = seq;
-      s.cluster_nack = cluster_nack(s);
+      s.cluster_nack = cluster_nack(s) || requester_nack(s);
       seq = (seq + 1) % 64;
       for (int k = 0; k < 4; k++) begin
         s.snap[k] = model.mask(k, s.line);
