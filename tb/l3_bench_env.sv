@@ -172,6 +172,7 @@ package l3_bench_pkg;
     int max_cluster_flows;
     longint flow_timeout;
     bit nack_offered;
+    bit send_rule;
     int retry_limit;
     int retry_min;
     int retry_max;
@@ -298,6 +299,7 @@ package l3_bench_pkg;
       snoop_delay_max = 40;
       max_cluster_flows = 4;
       flow_timeout = FLOW_TIMEOUT;
+      send_rule = 1;
       retry_limit = 40;
       retry_min = 2;
       retry_max = 12;
@@ -989,16 +991,28 @@ package l3_bench_pkg;
     endfunction
 
     // another requester's READ, READ_OWN or UPGRADE of the line waits for its combined response
-    function bit snoop_pending(int c, bit [33:0] line);
+    function bit snoop_pending(bit [3:0] node, bit [33:0] line);
       foreach (presp_q[i])
         if (presp_q[i].line == line && presp_q[i].kind <= K_UPGRADE && presp_q[i].origin != OR_FILLER
-            && (presp_q[i].src[7] || presp_q[i].src[3:0] != local_node(c)))
+            && (presp_q[i].src[7] || presp_q[i].src[3:0] != node))
           return 1;
       foreach (cresp_q[i])
         if (cresp_q[i].line == line && cresp_q[i].kind <= K_UPGRADE && cresp_q[i].origin != OR_FILLER
-            && (cresp_q[i].src[7] || cresp_q[i].src[3:0] != local_node(c)))
+            && (cresp_q[i].src[7] || cresp_q[i].src[3:0] != node))
           return 1;
       return 0;
+    endfunction
+
+    // A ring READ, READ_OWN or UPGRADE, first or retried, stays in the queue while another
+    // requester's snoop of its line waits for its combined response. Raw snoops of the directed
+    // cases keep their cycles.
+    function bit send_held(l3_snoop s);
+      if (!send_rule || s.kind > K_UPGRADE)
+        return 0;
+      if (!(s.origin == OR_REM_READ || s.origin == OR_REM_UPGRADE || s.origin == OR_CL_READ
+            || s.origin == OR_CL_UPGRADE))
+        return 0;
+      return snoop_pending(s.src[3:0], s.line);
     endfunction
 
     function bit flow_from_supplier(l3_snoop s);
@@ -1308,7 +1322,8 @@ package l3_bench_pkg;
       begin
         int pick = -1;
         for (int i = 0; i < snoop_q.size(); i++) begin
-          if (snoop_q[i].not_before <= now + 1 && (pick < 0 || snoop_q[i].not_before < snoop_q[pick].not_before))
+          if (snoop_q[i].not_before <= now + 1 && !send_held(snoop_q[i])
+              && (pick < 0 || snoop_q[i].not_before < snoop_q[pick].not_before))
             pick = i;
         end
         if (pick >= 0) begin
@@ -1786,7 +1801,7 @@ package l3_bench_pkg;
         bit held = 0;
         while (l2_q[c].size() > 0 && l2_q[c][0].origin == OR_CL_CASTOUT && !l2_q[c][0].presented) begin
           l3_flow f = l2_q[c][0];
-          if (snoop_pending(c, f.line)) begin
+          if (snoop_pending(local_node(c), f.line)) begin
             held = 1;
             break;
           end

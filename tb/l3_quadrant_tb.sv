@@ -259,6 +259,7 @@ module l3_quadrant_tb;
   // test selection and end
   string test_name;
   int seed;
+  int send_rule;
   bit finished;
   bit locked_up;
 
@@ -291,6 +292,10 @@ module l3_quadrant_tb;
       seed = 1;
     env = new(seed + 1000 * test_name.len());
     env.trace = $test$plusargs("trace");
+    // +cluster_send_rule=0 lets ring requesters send while another's snoop of the line waits. It
+    // serves only to show the model_cases cluster_retry cases failing, and no run of make sim sets it.
+    if ($value$plusargs("cluster_send_rule=%d", send_rule))
+      env.send_rule = send_rule;
     #(limit_ns * 1ns);
     if (!finished) begin
       $display("ERROR: watchdog after %0d ns in test %s: %s", limit_ns, test_name, env.pending_text());
@@ -352,10 +357,15 @@ module l3_quadrant_tb;
     bit [33:0] a = line_at(100, 5);
     bit [33:0] b = line_at(101, 5);
     bit [33:0] e = line_at(103, 6);
+    bit send_rule = env.send_rule;
     setup(0);
     keep(0, a, ST_M);
     keep(1, b, ST_S);
     wait_idle(3000, "snoop_race setup");
+
+    // Two requesters on the ring can send in cycles close enough that neither has seen the
+    // other's snoop, so the send rule is off while the READs of one line race.
+    env.send_rule = 0;
     for (int d = 1; d <= 3; d++) begin
       l3_flow f1 = env.rem_read(a, 0, 2);
       l3_flow f2 = env.rem_read(a, 0, 2 + d);
@@ -401,6 +411,7 @@ module l3_quadrant_tb;
       expect_answer(s2, 1, "second of three READs");
       expect_answer(s3, 1, "third of three READs");
     end
+    env.send_rule = send_rule;
     begin
       bit [33:0] d = line_at(110, 7);
       l3_flow f;
@@ -3223,7 +3234,8 @@ module l3_quadrant_tb;
   // Ring requests of one line behind a retried request. Outside nodes send their snoops at fixed
   // cycles, every combined response comes 12 cycles after its snoop, and every requester sends
   // again a fixed gap after RETRY. The first snoop is nacked once by a busy outside agent. Every
-  // request must complete within CLUSTER_RETRY_LIMIT cycles of the first snoop.
+  // request must complete within CLUSTER_RETRY_LIMIT cycles of the first snoop. The send rule holds
+  // each later snoop until the earlier one's combined response, and without it every case locks.
   localparam int CLUSTER_RETRY_LIMIT = 3000;
 
   // A retry is queued in the cycle before its RETRY is at the top pins, so its delay is one more
@@ -3280,7 +3292,7 @@ module l3_quadrant_tb;
     foreach (requests[i])
       retries += requests[i].attempts;
     foreach (firsts[i])
-      if (firsts[i].ts != first + offsets[i])
+      if (!env.send_rule && firsts[i].ts != first + offsets[i])
         env.error($sformatf("bench: cluster_retry case %s: first snoop of node %0d at t=%0d, built for t=%0d", name,
                             requests[i].node, firsts[i].ts, first + offsets[i]));
     if (done_at < 0) begin
