@@ -16,7 +16,10 @@ came from cases run at the top and slice pins against release 1.2, and R40
 to R42 from a review of the fix for R36, which got only the requirements and
 the changed sections of the specification. R43 was found by the bench's
 castout_livelock generator on the repaired RTL, and R44 and R45 were worked
-through the specification's cluster rules after it. New
+through the specification's cluster rules after it. R46 came from a case run
+at the slice pins against the repaired RTL, and R47 to R52 from a review of
+the send rule of R44, which got only the requirements, the plan and the
+changed sections of the specification. New
 findings are added at the end of the table with the next free number. A fault
 named in the last column undoes that one fix in a copy of the slice RTL, and
 the faults check of the slice's sign-off requires the named bench run to fail
@@ -563,20 +566,16 @@ on it.
        its failure (an entry of its line, its set's castout or accept entry,
        or an entry holding a way of its set), on the release of the link's
        own work when no entry was free for it (R40), and on a tag write or
-       miss notice. A younger request of a link takes the slot only when no
-       snoop asks for it while an older request of its link is in T1 or T2,
-       so a snoop is answered nack without a lookup only for a lookup that
-       is never discarded. A discarded
-       lookup counts as a lookup in T1 for the one lookup that starts in the
-       cycle of the older request's failure. R31's wake on the kind of event
-       is narrowed to these entries.
+       miss notice. R31's wake on the kind of event is narrowed to these
+       entries. A rule that kept a younger request of a link from taking
+       the slot from a snoop while an older one was in T1 or T2 came with
+       this fix and was withdrawn by R46.
      - castout_livelock (``make sim`` only), whose three storms lock
        release 1.2 at the generator seeds that it names and drain now; with
        only the ingress's wake and younger-request rules set back on the
        repaired RTL they also drain, so the run does not isolate the change
        that ends the livelock, and no fault covers the fix. Tag pipeline
-       model (the wake rule, and YOUNGER_YIELDS, which fails with the old
-       younger-request rule)
+       model (the wake rule)
    * - R37
      - Cluster n holds line X in Ss and slice n keeps X in S after an
        accepted castout. A READ of X from node r hits S in slice n, which
@@ -647,12 +646,10 @@ on it.
        answered nack. It also left open whether a discarded lookup counts in
        LOOKUPS, sends a packet or changes the pseudo-LRU bits.
      - medium
-     - The specification says that no snoop is answered nack without a
-       lookup for a discarded lookup, names the one cycle in which a snoop
-       can be nacked for it or find its way held, and what a discarded lookup
-       counts and changes. At most one such nack comes with each failure of
-       an older request.
-     - tag pipeline model (YOUNGER_YIELDS)
+     - The specification names the one cycle in which a snoop can be nacked
+       for a discarded lookup or find its way held, and what a discarded
+       lookup counts and changes.
+     - tag pipeline model (discarded lookups stay in T1 and T2)
    * - R42
      - The 8-cycle bound of an L2 hit excluded only lookups in T1 and T2. A
        READ snoop of the line 3 to 48 cycles earlier holds a snoop entry
@@ -665,8 +662,8 @@ on it.
      - the bench's hit-bound check, which leaves such reads out
    * - R43
      - A line is held in O by one slice and in S by another, and three to
-       five requesters READ it, each sending its snoop again a fixed 12
-       cycles after RETRY. Each READ takes a snoop entry in one holding
+       five requesters READ it, each sending its snoop again a fixed delay
+       after RETRY. Each READ takes a snoop entry in one holding
        slice and is answered nack by the entry that the previous READ left
        in the other (or by that READ's requester), so every combined
        response is RETRY. The pattern repeats every 23 cycles with nothing
@@ -678,8 +675,8 @@ on it.
        response of every other requester's snoop of its line that its
        cluster has seen, so it meets no snoop entry that such a READ left.
        The slices are unchanged.
-     - not covered by a committed run: the storms of castout_livelock use
-       other seeds. The message model holds the rule with two requesters.
+     - cluster_retry case C in model_cases, which locks with the send rule
+       off (5 READs pending after 3,000 cycles) and completes with it
    * - R44
      - Line L is held by no cache. Cluster A's READ_OWN snoop at cycle s is
        answered nack by a busy agent, and A answers nack to cluster B's
@@ -694,7 +691,8 @@ on it.
      - A cluster sends a ring READ, READ_OWN or UPGRADE, the first time or
        after RETRY, only when every snoop of its line from another
        requester that it has seen has had its combined response, and its
-       snoop reaches the top pins at least one cycle after those responses.
+       snoop reaches the pins of every quadrant at least one cycle after
+       those responses.
        The nack rule stays as it was, because two requests sent before either
        saw the other's snoop, and a snoop after CACHE, still need it.
      - message model (REQUEST_WAITS_FOR_SNOOPS, and the bound
@@ -710,3 +708,84 @@ on it.
      - As R44.
      - cluster_retry cases in model_cases. The message model holds two
        clusters, so it shows this chain only in R44's form.
+   * - R46
+     - An L2 CASTOUT of line V is taken at the slice pin in cycle t and looked
+       up at once, an L2 READ hit of line X follows in t+1, and a READ snoop
+       of another set comes in every cycle from t+1. A younger request could
+       take only a slot that no snoop asked for while the castout was in T1
+       or T2 (the rule of the R36 fix), so the READ lost two cycles and its
+       first beat came 9 cycles after it, against the bound of 8 for a
+       request that finds no earlier request of its link waiting. The
+       specification had narrowed the bound and the 11-cycle clearing bound
+       to fit.
+     - medium
+     - A younger request wins by the lost-once rule again. Its lookup is
+       discarded if the older request fails, which costs at most two snoop
+       nacks for each failed lookup. A cycle that it loses while an older
+       request is in flight counts toward its clearing, so the clearing bound
+       counts from its first ask. The bounds are stated as before the R36
+       fix.
+     - snoop_storm (hit_behind_castout, 15 cycles at the top pins before the
+       fix, 14 after). Fault r46_younger_waits_for_older fails snoop_storm.
+   * - R47
+     - Combined responses reach agents at different delays. With slices of
+       one quadrant holding a line in O and S that see each combined
+       response 18 cycles after its snoop, and two READ requesters that see
+       theirs after 12, a requester that waits only for the response as it
+       sees it sends while a holder still keeps the previous snoop's entry,
+       so each READ is nacked by the entry that the other left, every 32
+       cycles.
+     - high
+     - The send rule counts the responses at the pins of every quadrant. A
+       requester's snoop reaches them at least one cycle after the responses
+       that it waited for.
+     - not covered: the bench has one quadrant and hands a combined response
+       to every modelled agent in one cycle
+   * - R48
+     - Waiting requesters are released by the combined response of a snoop
+       that succeeded, so their first send meets its requester's nack until
+       its data arrives, and the next tie is settled by their fixed send
+       delays. One requester can then complete again and again while
+       another never does.
+     - medium
+     - None in this release. Some request of the line completes, which is
+       what the rule is for. Fairness between requesters is left to their
+       retry delays, which the bench draws at random.
+     - not covered
+   * - R49
+     - Cluster c's L2 CASTOUT of a line is taken, and another requester's
+       READ_OWN of the line, nacked by c and by the castout entry, is sent
+       again at once. If c waited for every such snoop before its ring
+       castout as well, neither request would ever complete.
+     - high
+     - The wait applies to the L2 CASTOUT only. Once l2_k_req_ready has
+       taken it, the ring castout and its retries go without it, since c
+       nacks every later READ, READ_OWN and UPGRADE of the line.
+     - the bench's cluster model, which holds only the L2 CASTOUT; no
+       directed case
+   * - R50
+     - A lone requester whose retry period is a multiple of 3 cycles meets
+       slice h at the phase at which an L2 request of cluster h wins the
+       slot by the lost-once rule, under a snoop in every cycle and an
+       unending stream of cluster h's L2 requests. Every retry is answered
+       nack without a lookup.
+     - medium
+     - None in this release. It needs the slice's own L2 traffic to go on
+       for ever at one phase, and requesters that vary their retry delay,
+       as the bench's do, leave that phase.
+     - not covered
+   * - R51
+     - An UPGRADE gets no data, so a nack window that lasts until the data
+       arrives never closes after MEMORY, and every later READ, READ_OWN or
+       UPGRADE of the line is nacked for ever.
+     - medium
+     - The window of an UPGRADE ends when it gets MEMORY.
+     - the bench's cluster model, whose UPGRADE ends on MEMORY
+   * - R52
+     - Memory gateways and other agents outside the clusters also send READ
+       snoops. Two of them that do not keep the send rule loop as in R43.
+     - medium
+     - Every agent that sends READ, READ_OWN or UPGRADE snoops keeps the send
+       rule.
+     - cluster_retry cases in model_cases, whose requesters are outside
+       nodes

@@ -197,3 +197,7 @@ fails = "bench:run/test=credits"
 [[fault]]
 patch = "tests/faults/r39_core_reset_not_held.patch"
 fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/r46_younger_waits_for_older.patch"
+fails = "bench:run/test=snoop_storm"
