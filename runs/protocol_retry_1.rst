@@ -14,9 +14,9 @@ chain through the slices' entries.
 
 A requester now sends a ring READ, READ_OWN or UPGRADE, the first time or
 after RETRY, only when every snoop of its line from another requester that it
-has seen has had its combined response, and its snoop reaches the top pins at
-least one cycle after those responses, when the slices have freed their
-entries. The nack rule stays as it was. Requests sent before either requester
+has seen has had its combined response, and its snoop reaches the pins of
+every quadrant at least one cycle after those responses, when the slices have
+freed their entries. The nack rule stays as it was. Requests sent before either requester
 saw the other's snoop still meet in flight, and the later ones must be
 nacked, or memory supplies a second copy. Because a requester never nacks a
 snoop ahead of its own, the first of them is nacked by no other requester.
@@ -83,7 +83,7 @@ The bound passes because the send rule keeps the count at 0 when snoops
 arrive everywhere at once. It shows that R44's chain cannot start in the
 model, not that every request completes, and it says nothing of requests
 retried for other agents' work. Requests sent before either requester saw the
-other's snoop, and the one-cycle margin at the top pins, are outside the
+other's snoop, and the one-cycle margin at the quadrants' pins, are outside the
 model, as are R45's four requesters and R43's storm, since the model has two
 clusters. No bench run was made. The RTL does not change, and the
 testbench's cluster model must keep the new rule for the cluster_retry cases
