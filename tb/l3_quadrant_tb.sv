@@ -789,7 +789,10 @@ module l3_quadrant_tb;
   // the castout ahead displaced, which outside agents nack several times, and the woken castout's
   // ring castout. Each must be looked up, and the next snoop is nacked as the castout takes the
   // slot. The last castout's ring castout sent WAKE_BOUND cycles after the last CO_DATA beat ahead
-  // of it must find its castout entry.
+  // of it must find its castout entry. No other own castout or WRITEBACK snoop may be nacked but
+  // one that the next castout of the chain takes the slot from by the lost-once rule while the
+  // castout ahead of it is in T1 or T2, and every castout of the chain and every WRITEBACK of its
+  // victims must complete.
   localparam int WAKE_CRESP = 14;
   localparam int WAKE_RETRY = 24;
   localparam int WAKE_WB_NACKS = 5;
@@ -853,6 +856,33 @@ module l3_quadrant_tb;
     return 0;
   endfunction
 
+  // The pins show a younger castout's lost-once win as a filler nacked two cycles before the own
+  // snoop, when the castout ahead took the slot, and a filler looked up in the cycle before, which
+  // the younger castout lost. Fillers miss and take no entry, so only the slot or a clearing nacks
+  // one, and a clearing would have nacked the filler between. Two castouts of the chain must be
+  // taken and not yet answered from their castout entries.
+  function automatic bit lost_once_behind(l3_snoop s, l3_flow castouts[WAKE_CHAIN]);
+    bit slot_taken;
+    bit looked_up;
+    int waiting = 0;
+    if (!filler_nacked(s.ts - 2, slot_taken) || !filler_nacked(s.ts - 1, looked_up))
+      return 0;
+    if (!slot_taken || looked_up)
+      return 0;
+    foreach (castouts[j]) begin
+      bit placed = 0;
+      if (castouts[j].t_accept == 0 || castouts[j].t_accept > s.ts - 3)
+        continue;
+      foreach (env.snoop_log[i])
+        if (env.snoop_log[i].flow_id == castouts[j].id && is_castout(env.snoop_log[i].kind) &&
+            env.snoop_log[i].ts < s.ts && env.snoop_log[i].observed && !env.snoop_log[i].answer[1])
+          placed = 1;
+      if (!placed)
+        waiting++;
+    end
+    return waiting >= 2;
+  endfunction
+
   task automatic own_snoops_pass_clearings(int k);
     int set = -1;
     int other;
@@ -868,6 +898,7 @@ module l3_quadrant_tb;
     l3_snoop short_snoops[$];
     l3_snoop long_snoops[$];
     int aligned = 0;
+    int behind = 0;
     l3_snoop late = null;
     longint last_beat = -1;
     int lost_offset = -1;
@@ -1070,9 +1101,12 @@ module l3_quadrant_tb;
           timed_castout = 1;
       if (s.src != {1'b0, 3'b0, env.local_node(k)} || !(s.kind == K_WRITEBACK || is_castout(s.kind)) || timed_castout)
         continue;
-      if (!s.observed || s.answer[1])
-        env.error($sformatf("castout_set: own %s of line %h from cluster %0d at t=%0d answered %s in slice %0d while castouts of set %0d cleared their way",
-                            kind_name(s.kind), s.line, k, s.ts, answer_name(s.answer), k, set));
+      if (!s.observed || (s.answer[1] && !lost_once_behind(s, castouts)))
+        env.error($sformatf("castout_set: own %s of line %h from cluster %0d at t=%0d answered %s in slice %0d while castouts of set %0d cleared their way, answers from t=%0d %s",
+                            kind_name(s.kind), s.line, k, s.ts, answer_name(s.answer), k, set, s.ts - 3,
+                            answers_text(s.ts - 3, s.ts + 1)));
+      else if (s.answer[1])
+        behind++;
     end
 
     // A woken castout that had lost 2 lookups clears its way from the cycle after the READ, and
@@ -1112,8 +1146,8 @@ module l3_quadrant_tb;
       env.error($sformatf("castout_set: ring castout of line %h at t=%0d, %0d cycles after the last CO_DATA beat of castout %h at t=%0d, answered %s in slice %0d, expected its castout entry",
                           chain[WAKE_CHAIN - 1], late == null ? -1 : late.ts, WAKE_BOUND, chain[WAKE_CHAIN - 2],
                           last_beat, late == null ? "nothing" : answer_name(late.answer), k));
-    $display("STAT castout_set: slice %0d, woken castout loses the slot %0d cycles after the last CO_DATA beat at the top pins, %0d of %0d clearings let an own snoop pass in their third cycle, ring castout of the last castout at t=%0d after the last beat at t=%0d",
-             k, lost_offset, aligned, lost_cycles.size(), late == null ? -1 : late.ts, last_beat);
+    $display("STAT castout_set: slice %0d, woken castout loses the slot %0d cycles after the last CO_DATA beat at the top pins, %0d of %0d clearings let an own snoop pass in their third cycle, %0d own snoops nacked for a younger castout's lost-once win, ring castout of the last castout at t=%0d after the last beat at t=%0d",
+             k, lost_offset, aligned, lost_cycles.size(), behind, late == null ? -1 : late.ts, last_beat);
   endtask
 
   // R3, S1, S4, S5: castouts meeting on one set, victims, a full tracker
