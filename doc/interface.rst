@@ -1390,9 +1390,8 @@ the testbench must accept both.
        line is written into its way. A tag lookup takes a pending tag write
        of its way instead of the SRAM word.
    * - L2 request and snoop for the lookup slot
-     - The snoop wins, unless the L2 request lost in the cycle before and no
-       older request of its link is in flight. Then the request wins and the
-       snoop is answered nack without a lookup. A
+     - The snoop wins, unless the L2 request lost in the cycle before. Then
+       the request wins and the snoop is answered nack without a lookup. A
        request that waits after a failed lookup takes no part until it may
        ask again. A request that failed only on the lookups ahead of it takes
        the slot from a snoop only after losing to a snoop that passes the

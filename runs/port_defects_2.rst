@@ -36,7 +36,26 @@ r46_younger_waits_for_older sets the younger request's rule back and fails
 snoop_storm the same way. Faults r6 and r33 were written again for the
 changed lines and still fail snoop_storm.
 
-CASTOUT_SET_PLACEHOLDER
+castout_set then failed in own_snoops_pass_clearings, which counted every
+nacked own castout or WRITEBACK snoop as one that a clearing kept out::
+
+    ERROR t=24708: castout_set: own WRITEBACK of line 0000578be from cluster 0 at t=24107 answered ack=0 nack=1 sup=0 in slice 0 while castouts of set 62 cleared their way
+
+A probe bound into a separate build, and not kept, printed the ingress of each
+slice in every cycle of the case. Each of the 16 nacked own snoops came with
+the ingress's issue pointer ahead of its head and no clearing, so each was the
+lost-once win of the younger castout of the chain while the woken castout's
+cleared lookup was in flight, as the restored rule allows. The case now
+passes a nacked own snoop only when the pins show that pattern (the filler
+two cycles before nacked, the one before looked up, and two castouts of the
+chain taken and not yet answered from their entries), and it reports any
+other. It passes, with 2 such nacks a slice, and castout_set still fails with
+each of the faults r15, r24, r29, r31, s1 and s4.
+
+A probe mutant in which a clearing nacks own castout and WRITEBACK snoops in
+its first two cycles, with the third cycle unchanged, passes castout_set and
+every other run. The case never puts an own snoop into those two cycles, so
+this gap was there before the change too, and it stays open.
 
 Ring requesters of one line
 ---------------------------
@@ -91,7 +110,7 @@ the pins, at which the directed case does not lock.
 Runs
 ----
 
-``make sim`` on the merged branch: THIRTEEN_PLACEHOLDER The workload gives
+``make sim`` on the merged branch: all 13 runs pass. The workload gives
 FIGURE ring_tx_mbps 16000, ring_rx_mbps 16000 and slice_lookups_mps 1000,
 unchanged. ``make model``: l3_messages passes with 3,218,904 states in 138 s
 and l3_tag_pipe with 464,802 states in 106 s.
