@@ -469,3 +469,13 @@ the run did not reach the stage that gives the figure.
      - \-
      - \-
      - models only
+   * - `port_defects_2 <port_defects_2.rst>`__
+     - 06c3295, 2d399d1
+     - both
+     - bench: an L2 READ hit one cycle behind a looked-up castout (15 cycles at the top pins before the fix, 14 after), and the cluster_retry cases of the send rule (all three lock without it and complete with it)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``make sim`` 13 of 13
