@@ -432,6 +432,20 @@ there with its answer dropped. A reset of one domain leaves the other running.
 The behaviour of every port in reset is in "Ersekujvar-L3 quadrant interface",
 section "Resets".
 
+Ring agents
+===========
+
+The quadrant relies on every agent of the ring to keep the cluster rules of
+"Ersekujvar-L3 quadrant interface", section "L2 requests". Two of them reach
+beyond the clusters. Every agent that sends READ, READ_OWN or UPGRADE snoops,
+a memory gateway too, sends one, the first time or after RETRY, only when
+every other requester's snoop of that line that it has seen has had its
+combined response. Its snoop must reach the pins of every quadrant at least
+one cycle after those combined responses, so the ring has to bound the
+difference between the cycles in which its agents see one combined response.
+Without these rules requesters of one line can keep each other's snoops
+failing for ever (rows R44, R45 and R47 of "Design review").
+
 Interface timing
 ================
 
