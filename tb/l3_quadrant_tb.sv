@@ -1976,7 +1976,12 @@ module l3_quadrant_tb;
   task automatic test_core_reset();
     bit [31:0] status;
     longint release_at;
+    l3_snoop probes[4];
     setup(1);
+    // one line held in every slice before the reset, looked up again after the sweep
+    for (int k = 0; k < 4; k++)
+      keep(k, line_at(1240 + k, 10 + k), ST_M);
+    wait_idle(3000, "core_reset kept lines");
     env.fill_pool(48, 6, 10, 8'h41);
     env.pm_castout = 40;
     env.pm_read_hit = 30;
@@ -2031,6 +2036,13 @@ module l3_quadrant_tb;
     end
     env.filler_on = 0;
     wait_idle(4000, "core_reset restart");
+    for (int k = 0; k < 4; k++)
+      probes[k] = env.raw_snoop(K_READ, line_at(1240 + k, 10 + k), remote_src(k), 1 + k);
+    wait_idle(2000, "core_reset lines kept before the reset");
+    for (int k = 0; k < 4; k++)
+      if (!probes[k].observed || probes[k].answer != A_NONE)
+        env.error($sformatf("core_reset: READ of line %h, kept in slice %0d before the reset, answered %s after the sweep, expected a miss",
+                            probes[k].line, k, answer_name(probes[k].answer)));
     reg_expect(R_QUAD_ID, 0, "QUAD_ID after core reset");
     set_quad(1);
     cycles(100);
