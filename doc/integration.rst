@@ -12,14 +12,15 @@ M1 to M7 and carries its supply mesh on M8 and M9. The design is specified in
 "Ersekujvar-L3 quadrant", and its ports and protocol in "Ersekujvar-L3
 quadrant interface".
 
-The figures below come from closing_6: ``make signoff`` from a clean
+The figures below come from closing_7: ``make signoff`` from a clean
 checkout with an empty build folder and the locked limits beside it, which
 built both levels from synthesis to GDS and their views, ran ECO 1 on the
 top's routed database, ran the whole sign-off of the slice, of the top as its
 flow builds it and of the ECO'd top, and ran the project's own checks on the
 ECO'd top. The slice and the ECO'd top gave SIGNOFF PASS in the func and
-shift modes. Its RTL repairs four defects seen at the ports of release 1.2,
-and its ring neighbour holds 11 ring_rx credits, where release 1.2 took 8.
+shift modes. Its RTL repairs five defects seen at the ports of release 1.2
+and of its first repair, and its ring neighbour holds 11 ring_rx credits,
+where release 1.2 took 8.
 The top's flow repeats: a second build of one commit on the same machine gave
 the same database, DEF and netlist at every stage of the top through ECO 1's
 final database (runs/repeat_1.rst), so a released database can be rebuilt
@@ -34,7 +35,7 @@ Hand-off views
 ``make handoff`` copies the views of both levels into
 ``build/handoff/l3_quadrant`` and ``build/handoff/l3_slice``. The netlists
 and SPEFs are those that the whole sign-off runs wrote and judged, in
-closing_6's checkout. The top's views come from ECO 1's build folder and from
+closing_7's checkout. The top's views come from ECO 1's build folder and from
 the whole run of its configuration (see "ECO 1 on the top").
 
 .. list-table::
@@ -86,7 +87,7 @@ Every signal pin of the quadrant is on the south edge, 0.4 um long, on M5 and
 M7 in turn, west to east in the order of the table. A bus runs from bit 0 in
 the west. clk_core sits on the spine's centre line at x = 171.856 um, and the
 pins on either side of it are spread evenly over their half of the edge. The x
-range is that of closing_6's abstract at the pins' centres. The pin
+range is that of closing_7's abstract at the pins' centres. The pin
 placement is scripted from the fixed outline, and the positions have not
 changed since the first routed top.
 
@@ -192,7 +193,7 @@ north in the order below. They alternate between M4 and M6, except that a pin
 on the track of an M6 supply strap goes on M4. In the slice's own frame the
 pin edge is the west one. The west slices are mirrored (MY), so their pin edge
 faces east with the same south to north order. The y range is that of
-closing_6's slice LEF in the slice's own frame.
+closing_7's slice LEF in the slice's own frame.
 
 .. list-table::
    :header-rows: 1
@@ -285,13 +286,13 @@ feed points are listed in ``signoff/l3_quadrant.bumps.toml``, which
 
 The current of each rail is the power on sign-off's workload (see "Power")
 over the 0.7 V typical supply at which the drop is judged: 421 mA on VDD and
-the same on VSS for 294.7 mW, or 6.7 mA a bump.
+the same on VSS for 294.9 mW, or 6.7 mA a bump.
 
 Because the drops of the two levels add, the 2% static drop allowed on each
 rail is shared between them. A slice may drop 0.5% and the top 1.5%, which at
 0.7 V is 3.5 mV and 10.5 mV. The chip's own grid and package add to these
 figures and are outside them. The drops below are sign-off's static analysis
-in closing_6, with the top fed from its bumps.
+in closing_7, with the top fed from its bumps.
 
 .. list-table::
    :header-rows: 1
@@ -302,16 +303,16 @@ in closing_6, with the top fed from its bumps.
      - VSS
    * - slice
      - 0.5% (3.5 mV)
-     - 0.43% (2.99 mV)
-     - 0.46% (3.19 mV)
+     - 0.42% (2.95 mV)
+     - 0.49% (3.40 mV)
    * - top
      - 1.5% (10.5 mV)
      - 0.86% (6.01 mV)
-     - 0.91% (6.36 mV)
+     - 0.92% (6.45 mV)
    * - both, added
      - 2% (14 mV)
-     - 1.29% (9.00 mV)
-     - 1.37% (9.55 mV)
+     - 1.28% (8.96 mV)
+     - 1.41% (9.85 mV)
 
 Clocks
 ======
@@ -337,18 +338,18 @@ figure after routing, with extracted parasitics.
      - FF
    * - insertion from the clk_core pin
      - 595 ps
-     - 432.2 ps
-     - 334.2 ps
+     - 440.3 ps
+     - 343.8 ps
    * - skew over every clk_core sink
      - 100 ps
-     - 43.0 ps
-     - 58.3 ps
+     - 51.2 ps
+     - 65.6 ps
    * - clock at the slice pins, u_slice0 to u_slice3
      -
-     - 212.7 to 217.5 ps
-     - 156.8 to 160.8 ps
+     - 214.9 to 219.6 ps
+     - 158.6 to 162.6 ps
 
-The first two rows come from ``make check-clock-skew`` on closing_6's
+The first two rows come from ``make check-clock-skew`` on closing_7's
 whole-run netlists and extractions of the ECO'd top, one session a corner.
 By instance the sinks came as follows:
 
@@ -361,30 +362,30 @@ By instance the sinks came as follows:
      - Latency at FF
    * - spine
      - 10,140
-     - 401.0 to 431.7 ps
-     - 275.9 to 311.0 ps
+     - 403.3 to 432.6 ps
+     - 278.2 to 311.9 ps
    * - u_slice0
-     - 5,698
-     - 391.5 to 429.3 ps
-     - 282.5 to 332.5 ps
+     - 5,702
+     - 390.8 to 437.1 ps
+     - 284.6 to 342.0 ps
    * - u_slice1
-     - 5,698
-     - 391.4 to 429.2 ps
-     - 282.3 to 332.3 ps
+     - 5,702
+     - 389.7 to 436.0 ps
+     - 283.6 to 341.0 ps
    * - u_slice2
-     - 5,698
-     - 394.3 to 432.2 ps
-     - 284.1 to 334.2 ps
+     - 5,702
+     - 394.0 to 440.3 ps
+     - 286.4 to 343.8 ps
    * - u_slice3
-     - 5,698
-     - 389.2 to 427.1 ps
-     - 279.9 to 330.0 ps
+     - 5,702
+     - 389.0 to 435.3 ps
+     - 282.3 to 339.8 ps
 
-At SS the earliest sink is a tracker register of u_slice3 and the latest a
-din buffer register of u_slice2. At FF a dout buffer register of the switch
+At SS the earliest sink is a skid-buffer register of u_slice3 and the latest
+a din buffer register of u_slice2. At FF a dout buffer register of the switch
 comes first and the slices' SRAM clock pins last, since a slice's tree loses
 a smaller share of its delay from SS to FF than the spine's tree. The spine's
-sinks spread over 30.7 ps at SS, within the plan's 40 ps window.
+sinks spread over 29.3 ps at SS, within the plan's 40 ps window.
 
 Every port budget of the quadrant counts from the mean arrival at its
 registers, so an outside register clocked in step with them sees the budgets
@@ -489,7 +490,7 @@ BUFx4_ASAP7_75t_R driving every input and a load of 5 fF on every output.
 The scan budgets in the functional mode only keep the test pins constrained,
 since shifting runs at 100 MHz. scan_en has no register in the quadrant. It
 fans out to every scan flop of the spine and the slices, and every sign-off
-mode holds it constant. closing_6's whole sign-off of the top held these
+mode holds it constant. closing_7's whole sign-off of the top held these
 budgets in both modes at SS, TT and FF.
 
 Slice port budgets
@@ -611,14 +612,14 @@ its budget. The outputs' -min is negative, so a slice output must stay stable
 up to 45 ps after the mean clock. The shift mode's budgets stand beside these
 in the same file.
 
-``make port-budget-table`` measures closing_6 under these budgets, on
+``make port-budget-table`` measures closing_7 under these budgets, on
 both whole runs' netlists and extractions, and writes
 ``l3_slice_port_budgets.rst``, which the hand-off carries beside the slice
 views. For every group it gives the port register latency inside the slice at
 SS and FF (least, mean and most, from the slice views' latency files), the
 outside and inside budgets, and for each of u_slice0 to u_slice3 the
 measured outside delay and the flat slack at setup (SS) and hold (FF).
-closing_6's table, from the whole runs of the slice and the ECO'd top,
+closing_7's table, from the whole runs of the slice and the ECO'd top,
 gives the least flat slack of each copy's boundary groups, with the group's
 measured outside delay (setup at SS, hold at FF, functional mode, scan_en
 left out):
@@ -630,29 +631,29 @@ left out):
      - Least setup slack
      - Least hold slack
    * - u_slice0
-     - 335.9 ps, scan outputs (outside 413.9 ps)
-     - 21.5 ps, dout outputs (outside -28.9 ps)
+     - 350.4 ps, scan outputs (outside 398.6 ps)
+     - 17.0 ps, dout outputs (outside -28.5 ps)
    * - u_slice1
-     - 150.3 ps, scan outputs (outside 590.6 ps)
-     - 25.1 ps, reg outputs (outside -33.4 ps)
+     - 135.1 ps, scan outputs (outside 591.8 ps)
+     - 29.7 ps, dout outputs (outside -28.0 ps)
    * - u_slice2
-     - 75.3 ps, scan inputs (outside 708.9 ps)
-     - 28.9 ps, dout outputs (outside -23.8 ps)
+     - 95.8 ps, scan inputs (outside 711.6 ps)
+     - 23.1 ps, din inputs (outside 9.3 ps)
    * - u_slice3
-     - 308.1 ps, scan inputs (outside 491.0 ps)
-     - 24.9 ps, reg outputs (outside -34.3 ps)
+     - 304.5 ps, scan outputs (outside 440.9 ps)
+     - 19.8 ps, reg outputs (outside -33.5 ps)
 
 Every one of the 224 judged figures lies within its group's budget, in both
-modes at SS and FF. The least room is 3.1 ps, on the dout outputs of
-u_slice0 at FF (-28.9 ps against -32 ps), then 3.2 ps on those of u_slice3
-and 3.3 ps on the reg outputs of u_slice0 at FF (-34.7 ps against -38 ps),
-all in the functional mode. So integration
+modes at SS and FF. The least room is 1.8 ps, on the dout outputs of
+u_slice3 at FF in the functional mode (-30.2 ps against -32 ps), then 3.4 ps
+on the reg outputs of u_slice1 at FF in shift (-34.6 ps against -38 ps) and
+3.5 ps on the dout outputs of u_slice0 at FF in the functional mode. So integration
 can plan with the budgets of ``port_budgets.tcl`` for every copy.
 
 The table is also a check. It measures both modes, marks every delay beyond
 its budget in its cell, and fails when any copy's delay lies beyond its
-group's budget. The top as its own flow builds it fails the check (9 of 224
-figures beyond in closing_6, on the flow's extraction), and ECO 1 (see "ECO 1 on the top") is
+group's budget. The top as its own flow builds it fails the check (11 rows
+beyond in closing_7, on the flow's extraction), and ECO 1 (see "ECO 1 on the top") is
 what brings each copy within its budgets. Which rows miss before the ECO,
 and by how much, depends on the build of the top, whose placement and repair
 differ from build to build. scan_en stays in the table with its figures,
@@ -704,19 +705,19 @@ quadrant_eco1_2, ran the ECO's stages as make gives them on the same build,
 gave the same database byte for byte, and its configuration's whole
 sign-off passed.
 
-In closing_6 the ECO took the top of the repaired RTL as its flow built it.
-Its measurement on the flow's extraction found nine rows beyond their
-budgets (five in the functional mode, four in shift) and one more within
-3 ps, the worst u_slice0's dout and reg outputs at FF (-46.9 and -46.1 ps
-against -32 and -38 ps) and u_slice2's dout outputs in shift at SS (274.7 ps
-against 255 ps). One round set exceptions on 38 pins, swapped six cells to a
-faster threshold voltage, added 37 hold buffers and routed 82 nets again,
-with no violation. The whole sign-off of ``signoff/l3_quadrant_eco1.toml``
-gave SIGNOFF PASS in the func and shift modes at SS, TT and FF, with the
-frozen check against the top's database as its flow built it: ports, pins,
-their order, the outline, the logic and the clock tree unchanged. Setup is
-+4.5 ps at SS and hold +5.7 ps at FF, the static drop 0.86% on VDD and
-0.91% on VSS, and the hold buffers take 5.06% of cell area. Every copy's
+In closing_7 the ECO took the top of the repaired RTL as its flow built it.
+Its measurement on the flow's extraction found 11 rows beyond their budgets
+(five in the functional mode, six in shift), the worst u_slice0's reg and
+dout outputs at FF (-52.6 and -49.5 ps against -38 and -32 ps) and
+u_slice2's functional scan inputs at SS (736.4 ps against 721 ps). One round
+set exceptions on 194 pins, swapped nine cells to a faster threshold
+voltage, added 245 hold buffers and routed 450 nets again, with no
+violation. The whole sign-off of ``signoff/l3_quadrant_eco1.toml`` gave
+SIGNOFF PASS in the func and shift modes at SS, TT and FF, with the frozen
+check against the top's database as its flow built it: ports, pins, their
+order, the outline, the logic and the clock tree unchanged. Setup is +6.9 ps
+at SS and hold +4.1 ps at FF, the static drop 0.86% on VDD and 0.92% on VSS,
+and the hold buffers take 4.92% of cell area. Every copy's
 outside delay then lies within its group's budget, as "Slice port budgets"
 gives.
 
@@ -726,7 +727,7 @@ Flat timing
 ``make check-flat-timing`` times every path of both levels flat, with the
 slice's netlist and extraction read into each of the four instances of the
 top's (``scripts/flat_timing.tcl``, one session a mode and corner). On
-closing_6's ECO'd top it gave:
+closing_7's ECO'd top it gave:
 
 .. list-table::
    :header-rows: 1
@@ -736,20 +737,20 @@ closing_6's ECO'd top it gave:
      - Hold WNS
      - Failing endpoints
    * - func, SS
-     - +4.5 ps
-     - +30.8 ps
+     - +6.9 ps
+     - +25.6 ps
      - 0
    * - func, FF
-     - +308.9 ps
-     - +5.7 ps
+     - +315.6 ps
+     - +2.9 ps
      - 0
    * - shift, SS
-     - +687.3 ps
-     - +35.8 ps
+     - +688.7 ps
+     - +34.2 ps
      - 0
    * - shift, FF
-     - +834.0 ps
-     - +7.4 ps
+     - +834.1 ps
+     - +2.9 ps
      - 0
 
 The worst boundary path of each slice instance, into or out of any of its
@@ -762,22 +763,24 @@ pins, in the functional mode:
      - Setup at SS
      - Hold at FF
    * - u_slice0
-     - +335.9 ps, snp_line_q[0] to scan_out[0]
-     - +21.5 ps, u_link.dout_data[78] to g_station[0] dout_data[78]
+     - +350.4 ps, u_tracker.seq_q[11][0] to scan_out[3]
+     - +17.0 ps, u_link.dout_data[93] to g_station[0] dout_data[93]
    * - u_slice1
-     - +150.3 ps, snp_line_q[0] to scan_out[8]
-     - +25.1 ps, u_regs.reg_rdata[5] to g_station[1] bus_rdata[5]
+     - +135.1 ps, slice_index_q[1] to scan_out[10]
+     - +29.7 ps, u_link.dout_data[8] to g_station[1] dout_data[8]
    * - u_slice2
-     - +75.3 ps, scan_in[16] to snp_line_q[7] (scan input)
-     - +28.9 ps, u_link.dout_data[31] to g_station[2] dout_data[31]
+     - +95.8 ps, scan_in[18] to din_data_q[112] (scan input)
+     - +23.1 ps, the switch's din register 70 to din_data_q[70]
    * - u_slice3
-     - +308.1 ps, scan_in[24] to snp_line_q[7] (scan input)
-     - +24.9 ps, u_regs.reg_rdata[31] to g_station[3] bus_rdata[31]
+     - +304.5 ps, u_tracker.seq_q[11][0] to scan_out[27]
+     - +19.8 ps, u_regs.reg_rdata[0] to g_station[3] bus_rdata[0]
 
 The setup paths are the scan chains' ends at the top's pins, which cross the
 most wire. The hold paths at FF are the slices' dout and register read data
 outputs into the ring stations, whose registers are aimed early at the
-outputs' latency.
+outputs' latency, and one din input from the switch. The worst hold of the
+flat timing, +2.9 ps at FF in both modes, lies inside the slices, whose own
+worst hold is +0.87 ps on an SRAM write enable.
 
 To reproduce it on a build, run ``make check-flat-timing`` after both
 whole sign-off runs. It reads their netlists and SPEFs from
@@ -798,11 +801,11 @@ slice's limits).
    :header-rows: 1
 
    * - Part
-     - Power in closing_6
+     - Power in closing_7
    * - whole quadrant
-     - 294.7 mW
+     - 294.9 mW
    * - four slices
-     - 276.7 mW, each slice at its own run's figure
+     - 276.9 mW, each slice at its own run's figure
    * - one slice, of which SRAMs
      - 69.2 mW on the slice's own workload, 58.2 mW of it in the SRAMs
    * - spine's own cells
@@ -813,31 +816,33 @@ layout and with a typical view only. Their power is the model's, and both
 levels time them at SS and FF from the typical view with the 10% derate that
 the SDCs set. The SRAM power, the currents and drops of "Supply", and every
 path into or out of an SRAM are therefore estimates. The SRAMs draw
-4 x 58.2 mW of the 294.7 mW, well above the plan's estimate of about 104 mW
+4 x 58.2 mW of the 294.9 mW, well above the plan's estimate of about 104 mW
 for the whole quadrant, which took the specification's figures alone.
 
 Open items
 ==========
 
-The slice and the ECO'd top sign off. ``signoff/pending`` lists one budget of
-the plan that is not a limit of the specification, and the design review
-keeps R43 open.
+The slice and the ECO'd top sign off. ``signoff/pending`` lists two budgets
+of the plan for the slice's tree that are not limits of the specification,
+and the design review keeps R48 and R50 without a fix.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - State in closing_6
-   * - slice port registers, plan's budget 10 ps from the mean latency
-     - -9.0 to +15.6 ps at SS. The slice tree's skew (36.0 ps against 40)
-       and insertion (241.7 ps against 260) meet their budgets in this
-       build. The flat skew over both levels, which is the specification's
-       limit, is 43.0 ps against 100 ps.
-   * - READ retries between two holders of a line (R43)
-     - READs of a line held in O by one slice and in S by another can
-       retry in a fixed pattern when every requester waits exactly 12
-       cycles after RETRY. Found by a sweep of the bench's generator after
-       this layout was built, and open.
+     - State in closing_7
+   * - slice tree, plan's budgets of 40 ps skew and 10 ps from the mean
+       latency at the port registers
+     - 44.5 ps of skew and -14.4 to +6.7 ps at the port registers, at SS.
+       The insertion (241.1 ps against 260) meets its budget. The flat
+       skew over both levels, which is the specification's limit, is
+       51.2 ps against 100 ps.
+   * - requesters of one line (R48, R50)
+     - With the send rule some request of a line completes, but one
+       requester can lose to another again and again, and a lone requester
+       whose retries keep meeting a slice's lost-once wins at one phase is
+       nacked each time. Requesters that vary their retry delays leave
+       both patterns.
    * - SRAM views
      - typical corner only and no layout, so power, drop and SRAM timing
        are estimates

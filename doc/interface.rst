@@ -696,14 +696,14 @@ in flight, that is in T1 or T2, and it competes for the slot as the oldest
 request does, by the lost-once rule too (see "Where requests meet"). Only the
 oldest request clears its way. When the older request fails, the younger
 lookups of its link are discarded. A discarded lookup takes no entry, writes
-no tag, sends no packet and changes no pseudo-LRU bit. LOOKUPS counts it, and HITS and
-PARITY_ERRORS do not. For the tracker-hit rule and the set rules of castouts
-it counts as a lookup in T1 or T2 as long as it is there, so the only lookup
-that meets it is the one that starts in the cycle in which the older request
-fails, which sees it in T1. A READ, READ_OWN or UPGRADE snoop of that cycle
-is therefore answered nack when the discarded lookup is of its line or holds
-the way in which it hits, and a castout from another node in that cycle is
-not accepted into the way that the discarded lookup holds.
+no tag, sends no packet and changes no pseudo-LRU bit. LOOKUPS counts it, and
+HITS and PARITY_ERRORS do not. For the tracker-hit rule and the set rules of
+castouts it counts as a lookup in T1 or T2 as long as it is there, so the only
+lookup that meets it is the one that starts in the cycle in which the older
+request fails, which sees it in T1. A READ, READ_OWN or UPGRADE snoop of that
+cycle is therefore answered nack when the discarded lookup is of its line or
+holds the way in which it hits, and a castout from another node in that cycle
+is not accepted into the way that the discarded lookup holds.
 
 A failed request waits for a release event when an event is the only thing
 that can lift its failure. This holds when its line has a live entry, when a
@@ -878,9 +878,8 @@ them.
   ring request, to the snoops that follow its own snoop in snoop order until
   the data arrives, its UPGRADE gets MEMORY or its combined response is
   RETRY. Without it a line on its way to the cluster, after an L2 hit or a
-  ring request, is answered by nobody, and memory supplies a second copy. A snoop ahead of its own is not
-  nacked, so the first of two ring requests of one line in snoop order is
-  never nacked by the other requester. It never nacks castout or write-back
+  ring request, is answered by nobody, and memory supplies a second copy. A
+  snoop ahead of its own is not nacked. It never nacks castout or write-back
   snoops.
 * It sends a ring READ, READ_OWN or UPGRADE of a line, the first time or after
   RETRY, only when every snoop of that line from another requester that it has

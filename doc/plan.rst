@@ -675,7 +675,7 @@ pin through buffers and inverters, and gives each clock leaf that drives them
 an offset from its group's goal, the mean of its flops' offsets, set between
 the SS and FF values as the padding is. After the tree stage's repair, on placement parasitics, the
 facing registers of each slice instance spread against their targets as
-follows in closing_6. The stage reports these spreads for every instance and
+follows in closing_7. The stage reports these spreads for every instance and
 group.
 
 .. list-table::
@@ -685,29 +685,29 @@ group.
      - Spread at SS
      - Spread at FF
    * - u_slice0
-     - 20.8 ps (+3.8 to +24.6)
-     - 13.4 ps (-0.2 to +13.2)
+     - 17.2 ps (+2.8 to +20.0)
+     - 11.3 ps (-0.9 to +10.4)
    * - u_slice1
-     - 29.8 ps (+6.2 to +36.0)
-     - 20.4 ps (-10.3 to +10.1)
+     - 37.5 ps (+5.0 to +42.5)
+     - 20.4 ps (-9.1 to +11.3)
    * - u_slice2
-     - 29.0 ps (+8.8 to +37.7)
-     - 21.4 ps (-8.8 to +12.6)
+     - 35.7 ps (+7.6 to +43.2)
+     - 20.7 ps (-7.9 to +12.8)
    * - u_slice3
-     - 23.4 ps (+6.3 to +29.6)
-     - 16.3 ps (-0.7 to +15.7)
+     - 37.2 ps (+4.4 to +41.6)
+     - 13.8 ps (-1.4 to +12.3)
 
-Timed flat on both levels' extractions in closing_6 (``make
-check-clock-skew``, one session a corner), the spine's sinks came 401.0 to
-431.7 ps at SS and each slice's 389.2 to 432.2 ps, for 43.0 ps of flat skew
-over every clk_core flop and SRAM clock pin and 432.2 ps of insertion, so the
-spine keeps its 40 ps window with 30.7 ps. At FF the skew was 58.3 ps and the
-insertion 334.2 ps. The route stage reports only the slice pins and the spine
+Timed flat on both levels' extractions in closing_7 (``make
+check-clock-skew``, one session a corner), the spine's sinks came 403.3 to
+432.6 ps at SS and each slice's 389.0 to 440.3 ps, for 51.2 ps of flat skew
+over every clk_core flop and SRAM clock pin and 440.3 ps of insertion, so the
+spine keeps its 40 ps window with 29.3 ps. At FF the skew was 65.6 ps and the
+insertion 343.8 ps. The route stage reports only the slice pins and the spine
 window, so the facing registers' spread against their targets on extracted
-parasitics is measured by ECO 1's stage: in closing_6, before its repair, at
-SS each slice instance's facing registers spread over 19.2 to 23.2 ps, from
-3.2 ps early to 25.4 ps late, and at FF over 16.1 to 24.3 ps, from 22.0 ps
-early to 9.3 ps late. The flat timing of the boundary paths
+parasitics is measured by ECO 1's stage: in closing_7, before its repair, at
+SS each slice instance's facing registers spread over 16.3 to 20.9 ps, from
+2.7 ps early to 26.3 ps late, and at FF over 12.7 to 22.4 ps, from 19.0 ps
+early to 9.2 ps late. The flat timing of the boundary paths
 (``make port-budget-table``) is what judges them.
 
 Each slice's timing view gives the clock latency of each port, and the top
@@ -878,13 +878,15 @@ beats leave in consecutive cycles within the slice's 8 dout credits.
        after its last CO_DATA beat, under read load
    * - snoop_storm
      - a snoop every cycle together with L2 and ring traffic, asserting
-       progress and the hit bound, and the snoops that a clearing answers
-       nack after a lost-once win
+       progress and the hit bound, the snoops that a clearing answers
+       nack after a lost-once win, and an L2 hit one cycle behind a
+       looked-up castout
    * - core_reset
      - core_rst_n alone in mid-traffic and during a register access,
        released between clock edges, then a snoop, more L2 requests than the
        link stage and skid buffer hold, and a beat in the first cycle after
-       the 16-cycle quiet time
+       the 16-cycle quiet time, and a line kept before the reset read as a
+       miss after the sweep
    * - cfg_reset
      - cfg_rst_n alone during a register write in mid-traffic, reg_ack low
        in reset, and the registers read after it
@@ -899,7 +901,8 @@ beats leave in consecutive cycles within the slice's 8 dout credits.
        credits
    * - model_cases
      - every counterexample of the protocol models and every review case
-       as a directed case
+       as a directed case, among them the cluster_retry cases of ring
+       requesters of one line under the send rule
    * - random1
      - random mixes of all traffic with random CTRL settings,
        combined-response delays, outside nacks and ring_tx stalls, seed 1

@@ -479,3 +479,13 @@ the run did not reach the stage that gives the figure.
      - \-
      - \-
      - ``make sim`` 13 of 13
+   * - `closing_7 <closing_7.rst>`__
+     - 06c3295 (flow and RTL), 9f68629 (bench and lists)
+     - both
+     - the steps of ``make signoff`` for the hit-bound repair, to GDS, ECO 1 and every whole run: SIGNOFF PASS for the slice and the ECO'd top, every own check passed
+     - +6.9 (ECO'd top), +8.7 (slice)
+     - 0.0
+     - +4.1 (ECO'd top), +0.87 (slice)
+     - none
+     - 0
+     - slice 4,885.0 um2 of cells, top 6,995.9 um2, 122,506 cells over both levels
