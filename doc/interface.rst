@@ -762,14 +762,16 @@ castout that follows a kept castout of its set waits for the first one's entry
 to be freed and is not looked up while castout snoops of the set pass.
 
 Snoops that all fail the test would keep the request out for ever. An example
-is a stream of READ snoops to the line of an L2 READ, which are retried
-because the requesting cluster answers them nack while its READ is under way.
-Each request therefore counts the lookups that it loses: every cycle in which
-it asks for the slot and a snoop takes it, also while an older request of its
-link is in flight, and every lookup of it that fails. The count restarts when
-the request leaves the skid buffer. From the cycle after the count reaches 3,
-the oldest request clears its way every time that it asks, after a release
-event too, and this takes the place of the lost-once rule and of giving way:
+is a stream of READ snoops to the line of an L2 READ, which are retried because
+the requesting cluster answers them nack while its READ is under way. The
+oldest request of the skid buffer therefore counts the lookups that it loses:
+every cycle in which it asks for the slot and a snoop takes it, and every
+lookup of it that fails. A request that lost one or more cycles to snoops while
+an older request of its link was in flight starts its count at 1 when it
+becomes the oldest. The count restarts when the request leaves the skid buffer.
+From the cycle after the count reaches 3, the oldest request clears its way
+every time that it asks, after a release event too, and this takes the place of
+the lost-once rule and of giving way:
 
 1. In the first two cycles in which it asks, a snoop of its set is answered
    nack without a lookup, unless it is a castout or WRITEBACK snoop from the
