@@ -755,11 +755,11 @@ nothing behind, so no event may come. The request then asks again at once but
 gives way to every snoop. It takes the slot from a snoop only in the cycle
 after it lost to a snoop that, like the lookup then in T1, is neither for its
 line nor a castout that holds a victim way in its set, so that its lookup meets
-none of the lookups that can fail it for long. While it gives way, the younger
-requests of its link wait too. A request that gives way gets the slot at the
-first snoop that passes the test or at the first free slot. For example, the
-castout that follows a kept castout of its set waits for the first one's entry
-to be freed and is not looked up while castout snoops of the set pass.
+none of the lookups that can fail it for long. Until it takes the slot, the
+younger requests of its link wait. A request that gives way gets the slot at
+the first snoop that passes the test or at the first free slot. For example,
+the castout that follows a kept castout of its set waits for the first one's
+entry to be freed and is not looked up while castout snoops of the set pass.
 
 Snoops that all fail the test would keep the request out for ever. An example
 is a stream of READ snoops to the line of an L2 READ, which are retried because

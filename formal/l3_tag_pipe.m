@@ -814,7 +814,7 @@ begin
   -- and wins by the lost-once rule too. A cycle that it loses counts once it
   -- is the oldest.
   younger_wins := false;
-  if younger.valid & !younger.in_flight & request.in_flight & !request.yielding then
+  if younger.valid & !younger.in_flight & request.in_flight then
     younger_wins := sweep = 0 & (!snoop_request | lost_before);
     l2_lost := !younger_wins;
     if CLEAR_WAY & !younger_wins & sweep = 0 then
@@ -829,6 +829,7 @@ begin
     lookup.line := request.line;
     lookup.holds := request.kind = L2_CASTOUT;
     request.in_flight := true;
+    request.yielding := false;
     if CLEAR_WAY then
       request.step := 0;
     end;

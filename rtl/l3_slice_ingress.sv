@@ -165,7 +165,8 @@ module l3_slice_ingress
   // of it that took no entry has nothing to wait for, so it asks again at once but gives way to
   // snoops. It takes the lost-once priority only after losing to a snoop that, like the lookup in
   // T1, is neither of its line nor a castout holding a victim way in its set, because every such
-  // win costs a snoop a nack. Younger requests stay back meanwhile.
+  // win costs a snoop a nack. Once it has the slot, younger requests ask as they would behind any
+  // request in flight.
   logic [2:0] event_now;
   logic [2:0] event_history_q [2];
   logic [ENTRIES-1:0] cause_entries;
@@ -216,11 +217,13 @@ module l3_slice_ingress
       end else if (wake || l2_retire) begin
         l2_waiting_q <= 1'b0;
         l2_yield_q <= 1'b0;
+      end else if (l2_wins) begin
+        l2_yield_q <= 1'b0;
       end
     end
   end
 
-  assign l2_eligible = l2_candidate && !l2_waiting_q && !(l2_yield_q && (issue_q != head_q));
+  assign l2_eligible = l2_candidate && !l2_waiting_q;
 
   // Arbitration
   logic snoop_request;

@@ -201,3 +201,7 @@ fails = "bench:run/test=core_reset"
 [[fault]]
 patch = "tests/faults/r46_younger_waits_for_older.patch"
 fails = "bench:run/test=snoop_storm"
+
+[[fault]]
+patch = "tests/faults/r53_younger_waits_behind_yield.patch"
+fails = "bench:run/test=snoop_storm"
