@@ -179,6 +179,7 @@ module l3_slice_ingress
   logic l2_waiting_q;
   logic l2_yield_q;
   logic l2_eligible;
+  logic l2_wins;
 
   assign event_now = {miss_sent, tag_written, entry_freed};
   assign cause_entries = (l2_wait_line ? line_entries_q[1] : '0)
@@ -241,7 +242,6 @@ module l3_slice_ingress
   logic clearing;
   logic insisting;
   logic slot_claimed;
-  logic l2_wins;
   logic snoop_wins;
   logic [1:0] lost_count_q;
   logic [1:0] clear_step_q;
