@@ -19,7 +19,8 @@ castout_livelock generator on the repaired RTL, and R44 and R45 were worked
 through the specification's cluster rules after it. R46 came from a case run
 at the slice pins against the repaired RTL, and R47 to R52 from a review of
 the send rule of R44, which got only the requirements, the plan and the
-changed sections of the specification. New
+changed sections of the specification. R53 came from a case run at the slice
+pins against the RTL of the R46 fix. New
 findings are added at the end of the table with the next free number. A fault
 named in the last column undoes that one fix in a copy of the slice RTL, and
 the faults check of the slice's sign-off requires the named bench run to fail
@@ -789,3 +790,19 @@ on it.
        rule.
      - cluster_retry cases in model_cases, whose requesters are outside
        nodes
+   * - R53
+     - Line V of set 7 is held S by the own cluster and by no cache of the
+       slice. A READ snoop of V from another node is at the slice pin in
+       cycle t-1, the own cluster's L2 CASTOUT of V in t and an L2 READ hit
+       of line X of set 0 in t+4. The castout meets the snoop in T1, fails
+       with nothing to wait for and gives way, then takes the free slot in
+       t+4. The younger requests of the link stayed back until the
+       castout's lookup ended in t+6, so the READ was looked up from t+7 and
+       its first beat came 9 cycles after it, against the bound of 8. A READ
+       that missed was held back the same way.
+     - medium
+     - A request that gives way stops holding back the younger requests of
+       its link once it takes the slot, so they ask as behind any request
+       in flight.
+     - snoop_storm (hit_behind_yield). Fault r53_younger_waits_behind_yield
+       fails snoop_storm.

@@ -150,11 +150,12 @@ global_connect
 # Repair
 # Cells that exist now are locked, so that only new and resized cells move in legalization. Setup
 # and hold are repaired with 5 ps to spare, against the 10 to 20 ps of the earlier stages, because
-# only the changed nets are routed again.
+# only the changed nets are routed again. Buffer removal is left out: on one routed slice its slew
+# estimate crashed the resizer (signal 11 in stitchTrees), and it would reroute nets that are fine.
 if {$setup_failing} {
   read_sdc $::env(PROJECT_ROOT)/flow/l3_slice/l3_slice.func.sdc
   set_propagated_clock [get_clocks clk_core]
-  repair_timing -setup -setup_margin 5
+  repair_timing -setup -setup_margin 5 -skip_buffer_removal
   read_slice_sdc
   set_propagated_clock [get_clocks clk_core]
 }
