@@ -5,8 +5,7 @@ package l3_bench_pkg;
   localparam int RX_CREDITS = 11;
   localparam int TX_CREDITS = 16;
   localparam int TX_CREDIT_DELAY = 2;
-  // The spine's share of an L2 hit's latency at the top pins is not in the
-  // interface specification, so we allow 3 cycles each way around the slice bound.
+  // The spine adds 2 cycles before the slice pin and 4 after it.
   localparam int HIT_SPINE_CYCLES = 6;
   localparam int HIT_BOUND = 8 + HIT_SPINE_CYCLES;
   localparam int RESET_GRACE = 6;
@@ -48,6 +47,7 @@ package l3_bench_pkg;
     smask_t fill_states;
     int fill_slice;
     bit free_candidate;
+    l3_l2req castout_ahead;
     longint t_accept;
     int snoop_delay;
     bit from_supplier;
@@ -104,6 +104,7 @@ package l3_bench_pkg;
     l3_snoop snoop_q[$];
     l3_snoop presp_q[$];
     l3_snoop castout_snoops[$];
+    l3_snoop recent_snoops[$];
     l3_snoop cresp_q[$];
     longint last_tc;
     int seq;
@@ -352,6 +353,7 @@ package l3_bench_pkg;
       snoop_q.delete();
       presp_q.delete();
       castout_snoops.delete();
+      recent_snoops.delete();
       cresp_q.delete();
       fixed_cresp_snoop.delete();
       fixed_cresp_delay.delete();
@@ -1358,6 +1360,9 @@ package l3_bench_pkg;
       presp_q.push_back(s);
       if (log_snoops)
         snoop_log.push_back(s);
+      recent_snoops.push_back(s);
+      while (recent_snoops[0].ts < now - 256)
+        void'(recent_snoops.pop_front());
       if (is_castout(s.kind)) begin
         castout_snoops.push_back(s);
         while (castout_snoops[0].ts < now - 64)
@@ -1680,7 +1685,8 @@ package l3_bench_pkg;
           f.req.entry.finish(-1, now + BEAT_SLACK);
           if (f.req.t_lookup_cert > now)
             f.req.t_lookup_cert = now;
-          if (f.free_candidate && tx_prev_last < f.t_accept && !castout_lookup_near(f.agent, f.line, f.t_accept)) begin
+          if (f.free_candidate && tx_prev_last < f.t_accept && !castout_lookup_near(f.agent, f.line, f.t_accept)
+              && (f.castout_ahead == null || castout_ahead_clear(f))) begin
             hit_free_count++;
             if (latency < hit_free_min)
               hit_free_min = latency;
@@ -1741,7 +1747,11 @@ package l3_bench_pkg;
       end
     endfunction
 
-    function bit slice_quiet(int c);
+    // An earlier request of the link whose lookups are certainly over waits for nothing. One castout
+    // that may still be in T1 or T2 is passed on to castout_ahead_clear, which decides at the hit's
+    // first beat.
+    function bit slice_quiet(int c, output l3_l2req ahead);
+      ahead = null;
       if (tx_pending[c] > 0 || now - last_rx_to[c] < 48 || tx_outstanding > TX_CREDITS - 8)
         return 0;
       foreach (model.places[i]) begin
@@ -1749,9 +1759,58 @@ package l3_bench_pkg;
           return 0;
       end
       foreach (model.l2reqs[c][i]) begin
-        if (model.l2reqs[c][i].t_accept > now - 20 || model.l2reqs[c][i].t_lookup_cert > now)
+        l3_l2req r = model.l2reqs[c][i];
+        if (r.t_lookup_cert <= now)
+          continue;
+        if (r.co == null || ahead != null)
+          return 0;
+        ahead = r;
+      end
+      return 1;
+    endfunction
+
+    // A castout ahead of an L2 hit on its link counts as waiting unless its first lookup cannot fail
+    // and started no later than the hit's cycle at the slice pin. The castout asks in the cycle
+    // after its own pin cycle and loses it to a snoop that reached the pin with it. In snoop time
+    // its lookup lies within [t_accept - c - 4, t_accept + 2].
+    function bit castout_ahead_clear(l3_flow f);
+      l3_l2req r = f.castout_ahead;
+      int c = f.agent;
+      bit [5:0] set = r.line[5:0];
+      longint pin = r.t_accept + 2;
+      bit lost = 0;
+      if (r.t_accept <= release_edge + SWEEP_CYCLES || set == f.line[5:0])
+        return 0;
+
+      // requests before it answered or certain by its acceptance
+      foreach (model.l2reqs[c][i])
+        if (model.l2reqs[c][i] != r && model.l2reqs[c][i].t_accept < r.t_accept
+            && model.l2reqs[c][i].t_lookup_cert > r.t_accept)
+          return 0;
+
+      // snoops at the slice pin around its lookup
+      foreach (recent_snoops[i]) begin
+        longint at = recent_snoops[i].ts + 2 + c;
+        if (at == pin)
+          lost = 1;
+        if (recent_snoops[i].line[5:0] == set && at >= pin - 3 && at <= pin + 1)
           return 0;
       end
+      if (pin + 1 + lost > f.t_accept + 2)
+        return 0;
+
+      // entries that may fail it, with room for its victim entry and the hit's transfer entry
+      for (longint t = r.t_accept - c - 4; t <= f.t_accept + 2; t++)
+        if (model.line_hit_may(c, r.line, t, r.co.entry) || model.set_held_may(c, set, t) >= 7
+            || model.count_may(c, t, 1) >= TRACKER_MIN - SNOOP_RESERVE - 2 || model.count_may(c, t) >= TRACKER_MIN - 2)
+          return 0;
+      if (model.set_castout_may(c, set, r.t_accept - c - 4, r.t_accept + 2, r.co.entry))
+        return 0;
+
+      // no castout data or victim read in the slice before the hit's first beat
+      foreach (model.places[i])
+        if (model.places[i].slice == c && model.places[i].t_place >= r.t_accept)
+          return 0;
       return 1;
     endfunction
 
@@ -1761,11 +1820,14 @@ package l3_bench_pkg;
         $display("TRACE %0d l2_%0d takes %h (flow %0d origin %0d)", now, c, f.word, f.id, f.origin);
       case (f.origin)
         OR_L2_READ: begin
-          bit quiet_slice = slice_quiet(c);
+          bit quiet_slice = slice_quiet(c, f.castout_ahead);
           bit snoop_near = 0;
+          bit line_free;
           foreach (presp_q[i])
             if (presp_q[i].line == f.line)
               snoop_near = 1;
+          line_free = !snoop_near && !model.line_hit_may(c, f.line, now)
+                      && !model.line_hit_may(c, f.line, now + L2_LOOKUP_MAX);
           f.req = model.l2_accept(c, 0, f.line, 0, f.tag, now, snoop_near);
           if (f.req.tracker_may) begin
             f.expect_fill = 1;
@@ -1776,6 +1838,11 @@ package l3_bench_pkg;
             f.fill_states = f.req.mask_at_accept & MASK_VALID;
           end
           f.free_candidate = quiet_slice && f.expect_fill && !f.expect_miss;
+          // The model leaves the outcome open behind a castout whose lookup is not yet certain, but
+          // a castout of another set cannot change this line, so a certain hit stays one.
+          if (f.req.tracker_may && f.castout_ahead != null && line_free)
+            f.free_candidate = quiet_slice && (f.req.mask_at_accept & MASK_VALID) != 0
+                               && !f.req.mask_at_accept[ST_I];
           f.fill_slice = c;
           wait_tag[{4'(f.node), f.tag}] = f;
           tx_pending[c]++;

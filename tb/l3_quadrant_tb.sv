@@ -1924,6 +1924,84 @@ module l3_quadrant_tb;
                           x, k, read.t_data - read.t_accept, HIT_BOUND));
   endtask
 
+  // Cluster k's L2 CASTOUT of V reaches slice k's pin in cycle t, one cycle behind a castout
+  // snoop of V from a sharer outside the quadrant. Its lookup from t+1 meets that snoop in T1 and
+  // fails with nothing to wait for, so it gives way, and as no snoop follows it takes the free slot
+  // in t+4. An L2 READ hit of X at the pin in t+gap then finds no request of its link waiting, and
+  // its first beat comes exactly 7 cycles after it at the slice pins.
+  // The cluster sends no L2 CASTOUT while another requester's READ snoop of the line waits for its
+  // combined response, so the case meets the castout with a castout snoop of V instead. With
+  // CTRL.accept clear that snoop misses, takes no entry and fails the castout in the same way.
+  localparam int YIELD_RING_CASTOUT = 40;
+  localparam int HIT_CYCLES = 7 + HIT_SPINE_CYCLES;
+  task automatic hit_behind_yield(int k, int gap);
+    bit [33:0] x = line_at(1900 + 8 * k + gap, 0);
+    bit [33:0] v = line_at(1940 + 8 * k + gap, 7);
+    l3_flow castout;
+    l3_flow read;
+    l3_snoop ahead;
+    l3_snoop ring_castout = null;
+    int latency;
+    keep(k, x, ST_E);
+    env.give_l2(k, v, ST_S);
+    env.model.set_remote(v, ST_I, 0, 1);
+    wait_idle(3000, "snoop_storm hit behind a yielding castout setup");
+
+    env.snoop_log.delete();
+    env.log_snoops = 1;
+    castout = env.cl_castout(k, v, YIELD_RING_CASTOUT);
+    castout.l2_not_before = env.now + 6;
+    read = env.cl_read(k, x, 0);
+    read.l2_not_before = env.now + 6 + gap;
+    // at slice k's pin one cycle before the castout
+    ahead = env.raw_snoop(K_CO_CLEAN, v, remote_src(0), 5 - k);
+    wait_idle(3000, "snoop_storm hit behind a yielding castout");
+    env.log_snoops = 0;
+
+    // the case as built at the pins
+    if (read.req == null || castout.req == null || read.t_accept != castout.t_accept + gap
+        || ahead.ts != castout.t_accept - 1 - k) begin
+      env.error($sformatf("bench: L2 READ of line %h at t=%0d not %0d cycles behind the castout at t=%0d, or the castout snoop of line %h at t=%0d not one cycle ahead of it at slice %0d",
+                          x, read.t_accept, gap, castout.t_accept, v, ahead.ts, k));
+      return;
+    end
+    if (!ahead.observed || ahead.answer[1]) begin
+      env.error($sformatf("bench: castout snoop of line %h at t=%0d answered %s, so it was not looked up ahead of the L2 castout in slice %0d",
+                          v, ahead.ts, answer_name(ahead.answer), k));
+      return;
+    end
+    foreach (env.snoop_log[i]) begin
+      l3_snoop s = env.snoop_log[i];
+      if (s.flow_id == castout.id) begin
+        if (ring_castout == null)
+          ring_castout = s;
+      end else if (s != ahead && s.ts <= read.t_data) begin
+        env.error($sformatf("bench: snoop %s of line %h at t=%0d between the castout snoop of line %h and the READ's first beat at t=%0d",
+                            kind_name(s.kind), s.line, s.ts, v, read.t_data));
+        return;
+      end
+    end
+
+    // castout in its entry by its ring snoop
+    if (ring_castout == null || !ring_castout.observed || ring_castout.answer[1])
+      env.error($sformatf("snoop_storm: L2 castout of line %h in slice %0d not in its castout entry at its ring castout snoop (t=%0d)",
+                          v, k, ring_castout == null ? -1 : ring_castout.ts));
+    if (!read.done || env.model.l2(k, x) == ST_I) begin
+      env.error($sformatf("snoop_storm: L2 READ of line %h behind a yielding castout in slice %0d got no FILL", x, k));
+      return;
+    end
+
+    latency = int'(read.t_data - read.t_accept);
+    $display("STAT snoop_storm: slice %0d, L2 READ hit %0d cycles behind a castout that gave way, first beat %0d cycles after the request at the top pins (expected %0d, bound %0d)",
+             k, gap, latency, HIT_CYCLES, HIT_BOUND);
+    if (latency > HIT_BOUND)
+      env.error($sformatf("snoop_storm: L2 READ hit of line %h in slice %0d %0d cycles behind a castout that gave way: first beat %0d cycles after the request at the top pins, bound %0d",
+                          x, k, gap, latency, HIT_BOUND));
+    else if (latency != HIT_CYCLES)
+      env.error($sformatf("snoop_storm: L2 READ hit of line %h in slice %0d %0d cycles behind a castout that gave way, with no snoop in its way: first beat %0d cycles after the request at the top pins, expected %0d",
+                          x, k, gap, latency, HIT_CYCLES));
+  endtask
+
   // R6, R9: a snoop every cycle with L2 traffic, progress and the hit bound
   task automatic test_snoop_storm();
     setup(0);
@@ -1967,6 +2045,9 @@ module l3_quadrant_tb;
       clearing_after_lost_once(k);
     for (int k = 0; k < 4; k++)
       hit_behind_castout(k);
+    for (int k = 0; k < 4; k++)
+      for (int gap = 4; gap <= 5; gap++)
+        hit_behind_yield(k, gap);
     if (clear_cycles_in_set == 0 || clear_cycles_other == 0)
       env.error($sformatf("bench: clearing cycles met %0d snoops of the READ's set and %0d of another, both kinds needed",
                           clear_cycles_in_set, clear_cycles_other));
