@@ -879,8 +879,9 @@ beats leave in consecutive cycles within the slice's 8 dout credits.
    * - snoop_storm
      - a snoop every cycle together with L2 and ring traffic, asserting
        progress and the hit bound, the snoops that a clearing answers
-       nack after a lost-once win, and an L2 hit one cycle behind a
-       looked-up castout
+       nack after a lost-once win, an L2 hit one cycle behind a
+       looked-up castout, and an L2 hit 4 or 5 cycles behind a castout
+       that gave way, whose first beat must come 7 cycles after it
    * - core_reset
      - core_rst_n alone in mid-traffic and during a register access,
        released between clock edges, then a snoop, more L2 requests than the

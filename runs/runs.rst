@@ -489,3 +489,13 @@ the run did not reach the stage that gives the figure.
      - none
      - 0
      - slice 4,885.0 um2 of cells, top 6,995.9 um2, 122,506 cells over both levels
+   * - `port_defects_3 <port_defects_3.rst>`__
+     - 792b73f, bb2c833
+     - l3_slice
+     - bench: an L2 READ hit 4 or 5 cycles behind a castout that gave way (15 and 14 cycles at the top pins on the old hold, 13 after the fix)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``make sim`` 13 of 13
