@@ -186,8 +186,8 @@ on it.
        the way is invalidated at once under a transfer entry, and the
        cluster must UPGRADE before writing a line granted as S, Ss or O.
      - castout_read, message model. Fault s2_l2_hit_keeps_way fails
-       snoop_storm, model_cases, core_reset, cfg_reset and both random runs,
-       but not castout_read.
+       model_cases, castout_set, core_reset, cfg_reset and both random runs,
+       but not castout_read or snoop_storm.
    * - S3
      - Castout A waits for a way with the slice's l2_ready low, but the
        spine's link stage still takes castout B, and the cluster starts B's

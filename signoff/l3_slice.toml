@@ -124,7 +124,7 @@ fails = "bench:run/test=castout_set"
 
 [[fault]]
 patch = "tests/faults/s2_l2_hit_keeps_way.patch"
-fails = "bench:run/test=snoop_storm"
+fails = "bench:run/test=model_cases"
 
 [[fault]]
 patch = "tests/faults/s3_own_castout_without_entry.patch"

@@ -104,7 +104,29 @@ set setup_failing [expr {[sta::worst_slack_cmd max] < 0}]
 read_slice_sdc
 set_propagated_clock [get_clocks clk_core]
 set hold_failing [expr {[sta::worst_slack_cmd min] < 0}]
-set failing [expr {$setup_failing || $hold_failing}]
+
+# Slew on the extracted wires
+# The earlier stages judge slew on estimated wires, which read a long net of many loads too fast: a
+# tracker payload enable with 31 loads over 50 um reached 333 ps at FF once extracted, against the
+# Liberty limit of 320 ps. Nets over 300 ps at either corner are found here and split below.
+proc slew_nets {limit} {
+  set_max_transition $limit [current_design]
+  with_output_to_variable report {report_check_types -max_slew -violators}
+  set nets [dict create]
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} continue
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      dict set nets [$net getName] $net
+    }
+  }
+  read_slice_sdc
+  set_propagated_clock [get_clocks clk_core]
+  return [dict values $nets]
+}
+set long_nets [slew_nets 300]
+set failing [expr {$setup_failing || $hold_failing || [llength $long_nets]}]
 
 # A routed slice that meets setup and hold, with every input buffered, passes on unchanged.
 if {!$failing && ![llength $port_ports]} {
@@ -162,6 +184,40 @@ if {$setup_failing} {
 if {$hold_failing} {
   repair_hold 5
 }
+
+# Long nets
+# The loads farther from the driver than the median get a buffer of their own at their centre, so
+# that each driver sees about half of the wire.
+set slew_buffer 0
+foreach net $long_nets {
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getAvgXY]
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq {} || [llength $loads] < 4} continue
+  lassign [lrange $driver 1 2] driver_x driver_y
+  set ranked [lsort -real -index 0 [lmap iterm $loads {
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y
+  }]]
+  set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+  set pins [lmap entry $far {
+    set iterm [lindex $entry 1]
+    get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+  }]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry 2}]] / [llength $far] / double($dbu)}]
+  set y [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry 3}]] / [llength $far] / double($dbu)}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins -location [list $x $y] \
+    -buffer_name slew_buffer -net_name slew_net
+  puts "ECO: net [$net getName] split, [llength $far] of [llength $loads] loads behind a new buffer"
+  incr slew_buffer
+}
 eco_release_resized $block $before
 detailed_placement
 
@@ -177,7 +233,7 @@ dict for {name net} $changed_nets {
 }
 global_route -end_incremental -congestion_report_file $reports/5_2_eco_congestion.rpt
 set stream [open $summary a]
-puts $stream "ECO: [llength $port_ports] input buffers, $changed_cells cells new or changed, [dict size $changed_nets] nets rerouted"
+puts $stream "ECO: [llength $port_ports] input buffers, $slew_buffer slew buffers, $changed_cells cells new or changed, [dict size $changed_nets] nets rerouted"
 close $stream
 
 if {[dict size $changed_nets]} {
