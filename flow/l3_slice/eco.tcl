@@ -225,6 +225,35 @@ detailed_placement
 # do nets whose pins changed. The router still takes the whole slice through its passes, so even
 # one new buffer costs about as long as the first detailed route.
 lassign [eco_end $block $before] changed_cells changed_nets
+
+# Neighbours of new and moved cells
+# The router stopped on a flop's D pin beside a new slew buffer with no access point (DRT-1231),
+# because that pin's net kept its wires. The nets of every cell within 3 um of a new, resized or
+# moved cell are routed again too.
+set cells_before [lindex $before 1]
+set areas {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} continue
+  set box [$inst getBBox]
+  lappend areas [list [expr {[$box xMin] - 3000}] [expr {[$box yMin] - 3000}] \
+    [expr {[$box xMax] + 3000}] [expr {[$box yMax] + 3000}]]
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach area $areas {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+        dict set changed_nets [$net getName] $net
+      }
+    }
+    break
+  }
+}
 dict for {name net} $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -236,8 +265,20 @@ set stream [open $summary a]
 puts $stream "ECO: [llength $port_ports] input buffers, $slew_buffer slew buffers, $changed_cells cells new or changed, [dict size $changed_nets] nets rerouted"
 close $stream
 
+# Should the router still find a pin without an access point, every signal net loses its wires
+# and the slice is routed again from its guides, which takes about as long.
 if {[dict size $changed_nets]} {
-  detailed_route -output_drc $reports/5_2_eco_drc.rpt -verbose 1
+  if {[catch {detailed_route -output_drc $reports/5_2_eco_drc.rpt -verbose 1} message]} {
+    puts "ECO: detailed route stopped ($message), every signal net is routed again"
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    detailed_route -output_drc $reports/5_2_eco_drc.rpt -verbose 1
+  }
 }
 check_antennas -report_file $reports/5_2_eco_antennas.rpt
 write_db $::env(SLICE_BUILD)/5_2_eco.odb
