@@ -25,6 +25,13 @@ The top's flow repeats: a second build of one commit on the same machine gave
 the same database, DEF and netlist at every stage of the top through ECO 1's
 final database (runs/repeat_1.rst), so a released database can be rebuilt
 from its commit.
+The RTL of this checkout also fixes row R53 of "Design review" (a younger L2
+request no longer waits behind an older request that gave way once it has
+the slot). Its slice was laid out and signed off in closing_8, and its top
+has not been built yet, so every figure below describes closing_7's design,
+on the RTL of commit 06c3295. The slice of closing_8 has its own tree and
+views: its flops' mean clock latency at SS is 186.0 ps in its view, against
+181.2 ps in closing_7's, so the top must be built and ECO 1 run again on it.
 The run records are in runs/, and open items are listed at the end. Every
 figure that depends on the SRAM views is an estimate, because the kit's SRAM
 views are abstracts with a typical corner only.

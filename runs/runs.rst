@@ -499,3 +499,13 @@ the run did not reach the stage that gives the figure.
      - \-
      - \-
      - ``make sim`` 13 of 13
+   * - `closing_8 <closing_8.rst>`__
+     - 792b73f to f04dd2a (flow fixes between attempts)
+     - l3_slice
+     - the steps of ``make signoff`` for the yield repair: the slice to GDS and its whole run, SIGNOFF PASS after two fixes of the slice's ECO stage (buffer removal crash, long-net slew); the top's flow not finished at the time of the record
+     - +1.9 (slice)
+     - 0.0
+     - +4.9 (slice)
+     - none
+     - 0
+     - slice 4,926.0 um2 of cells

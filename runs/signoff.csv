@@ -34,15 +34,15 @@ l3_quadrant_eco1,wire_length_um,569470
 l3_slice,bench_ring_rx_mbps,16000
 l3_slice,bench_ring_tx_mbps,16000
 l3_slice,bench_slice_lookups_mps,1000
-l3_slice,cell_area_um2,4885.01
+l3_slice,cell_area_um2,4926.04
 l3_slice,core_area_um2,30300.3
 l3_slice,die_area_um2,31072.9
 l3_slice,excepted_endpoints,0
 l3_slice,exceptions,2
-l3_slice,hold_slack_ns,0.000866
+l3_slice,hold_slack_ns,0.004941
 l3_slice,period_ns,1
-l3_slice,power_mw,69.2327
-l3_slice,setup_slack_ns,0.008744
-l3_slice,synth_cells,28241
+l3_slice,power_mw,69.1521
+l3_slice,setup_slack_ns,0.001858
+l3_slice,synth_cells,28124
 l3_slice,timed_endpoints,26532
-l3_slice,wire_length_um,313556
+l3_slice,wire_length_um,311517

@@ -8,31 +8,13 @@ specification is in `doc/plan.rst` (design, floorplan, clocking) and
 `doc/interface.rst` (ports, registers, protocol), and the review of the plan
 is in `doc/design_review.rst`.
 
-<img src="runs/closing_7.png" width="300" alt="routed quadrant">
+<img src="runs/closing_7.png" width="300" alt="routed quadrant of closing_7">
 
-This commit is **signed off**: the steps of `make signoff` on its flow and
-RTL (`runs/closing_7.rst`) gave SIGNOFF PASS for the slice, for the top as
-its flow builds it and for the top after ECO 1, and the own scripts passed.
-
-It repairs a defect that the repair of release 1.2's castout livelock brought
-in (`runs/port_defects_2.rst`, row R46 of `doc/design_review.rst`): an L2
-READ hit one cycle behind a looked-up castout came 9 cycles after the request
-at the slice pins, against the bound of 8. A younger request of a link again
-wins the lookup slot by the lost-once rule, and the latency and clearing
-bounds hold as release 1.2 stated them, for a request whose earlier requests
-of its link are looked up and do not fail. The cluster rules of the interface also gain
-a send rule, so that ring requesters of one line can no longer keep each
-other's snoops failing for ever (R43 to R45, and R47 to R52 from its review);
-that change is in the protocol and the bench, not in the RTL. All thirteen
-bench runs pass, with 16,000 MB/s each way and one lookup a cycle in every
-slice.
-
-The build ran from commit 06c3295, whose RTL and flow no later commit
-changes. The checkout moved to 6083cd7 and 9f68629 during the slice's flow
-(bench cases, documents and a fault), and the steps of `make signoff` ran
-in two parts from 9f68629 with its own make targets, in the same order and
-with the same needs (`runs/closing_7.rst`). Later commits change only
-documents and run records.
+This commit is **not signed off**. The slice on this RTL gave SIGNOFF PASS in
+its whole run (`runs/closing_8.rst`, commit f04dd2a). The top on this RTL has
+not been through its flow, ECO 1 and sign-off yet, so its figures below are
+those of closing_7, on the RTL of commit 06c3295, which lacks the fix of row
+R53 of `doc/design_review.rst`. The picture is closing_7's quadrant.
 
 ECO 1 (`eco/boundary_timing.tcl`) brings every slice copy's outside delays
 within the port budgets. It finds its rows by query and runs in
@@ -51,10 +33,12 @@ Open items:
   seeds that it names, and the fixes for R36 and R40 rest on the review and
   the models (`runs/port_defects_1.rst`). castout_livelock and the slice dout
   monitor run in `make sim` only.
+* The top's build and sign-off on this RTL (`quadrant_signoff` in
+  `signoff/pending`).
 * Two clock budgets of the plan for the slice's tree, its skew within 40 ps
   and its port registers within 10 ps of its mean latency, are listed in
-  `signoff/pending` with their figures on this build. The specification's
-  limit, the flat skew over both levels, is met.
+  `signoff/pending` with their figures on this slice. The specification's
+  limit, the flat skew over both levels, was met in closing_7.
 
 The top's flow repeats: a second build of commit c6c9e29 gave the same
 sha256 at every stage of the top and for ECO 1's final database (`make
@@ -65,33 +49,35 @@ nets by where they lie in memory, so it runs in a session of its own
 ## Targets and results
 
 Each figure names the run that made it. The runs are recorded in `runs/`.
+Figures of closing_7 alone measure the RTL of commit 06c3295, before the
+R53 fix.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock clk_core, slice | 1.000 ns, SS and FF, extracted | setup +8.7 ps at SS, hold +0.87 ps at FF, every mode; SIGNOFF PASS | closing_7 |
-| clock clk_core, quadrant | 1.000 ns, SS and FF, extracted | ECO'd top: setup +6.9 ps at SS, hold +4.1 ps at FF, every mode; SIGNOFF PASS (the top before the ECO: +7.0 ps and +4.8 ps) | closing_7 |
+| clock clk_core, slice | 1.000 ns, SS and FF, extracted | setup +1.9 ps at SS, hold +4.9 ps at FF, every mode; SIGNOFF PASS | closing_8 |
+| clock clk_core, quadrant | 1.000 ns, SS and FF, extracted | ECO'd top: setup +6.9 ps at SS, hold +4.1 ps at FF, every mode; SIGNOFF PASS (the top before the ECO: +7.0 ps and +4.8 ps); not run on this RTL | closing_7 |
 | flat timing over both levels | met in func and shift, SS and FF | setup +6.9 ps (func SS), hold +2.9 ps (func FF and shift FF) | `scripts/flat_timing.tcl` in closing_7 |
 | I/O budgets | ring 400 ps, L2 500 ps, register port 2.25 ns | top budgets and slice budgets per port group held by sign-off's port checks | closing_7 |
 | slice port budgets at each copy | every copy's outside delay within its group's budget, both modes, setup at SS and hold at FF | ECO'd top: 224 of 224 within, 1.8 ps the least room; ECO 1 found 11 rows beyond on the top as built | `make port-budget-table` and ECO 1 in closing_7 |
-| SLVT share | at most 35% of cells | slice 10.1%; top 12.4% | `scripts/slvt_share.tcl` in closing_7 |
+| SLVT share | at most 35% of cells | slice 10.1%; top 12.4% (before the R53 fix) | `scripts/slvt_share.tcl` in closing_7 |
 | flat skew over both levels | 100 ps | 51.2 ps at SS, 65.6 ps at FF | `scripts/clock_skew.tcl` in closing_7 |
 | insertion from the clock pin | 595 ps | 440.3 ps at SS | `scripts/clock_skew.tcl` in closing_7 |
-| slice tree (plan's budget) | skew 40 ps, insertion 260 ps, port registers within 10 ps | skew 44.5 ps, missed (36.0 ps in closing_6); insertion 241.1 ps at SS; port registers -14.4 to +6.7 ps from the mean, missed (four attempts on release 1.2, limited by the gated trees that set the mean and the spread) | sign-off and the ECO stage's report in closing_7 |
+| slice tree (plan's budget) | skew 40 ps, insertion 260 ps, port registers within 10 ps | skew 47.4 ps, missed (36.0 ps in closing_6); insertion 253.2 ps at SS; port registers -19.9 to +22.4 ps from the mean, missed (four attempts on release 1.2, limited by the gated trees that set the mean and the spread) | sign-off and the ECO stage's report in closing_8 |
 | spine clock window (plan's budget) | 40 ps at SS | 29.3 ps at SS, 33.7 ps at FF, timed flat | `scripts/clock_skew.tcl` in closing_7 |
-| hold buffers | under 10% of cell area | slice 2.79%; top 4.92% | `scripts/hold_buffers.tcl` in closing_7 |
-| slew | 320 ps (Liberty), every corner | slice met, worst 295 ps at FF; top met, worst 246 ps at SS | closing_7 |
-| static IR drop | 2% per rail (0.5% slice, 1.5% top) | slice 0.42% VDD, 0.49% VSS; top 0.86% VDD, 0.92% VSS | closing_7 |
-| ring_tx throughput | 16,000 MB/s | 16,000 | bench workload in closing_7 |
-| ring_rx throughput | 16,000 MB/s | 16,000 | bench workload in closing_7 |
-| lookups per slice | 1,000 M/s | 1,000 | bench workload in closing_7 |
-| slice size | about 24,000 cells | 28,241 at synthesis, 12 tracker entries | closing_7 |
-| spine size | about 13,000 cells | 21,427 at synthesis (10,226 flops), 38,378 after routing with tree, repair, hold buffers and ECO 1 | closing_7 |
-| bench and gate-level bench | every run passes | slice 15 of 15 and 24 of 24, ECO'd top 16 of 16 and 24 of 24; `make sim` 13 of 13 | closing_7, `make sim` at 9f68629 |
-| coverage | 90% of lines and branches | slice 99.0% and 98.4%, quadrant 99.0% and 98.6% | closing_7 |
-| mutants | 85% of 30, 70% of 20 in control | slice 28 and 17, quadrant 28 and 19; survivors in `runs/bench_mutants_3.rst` | closing_7 |
-| faults | each fails its run | 26 of 26 | closing_7 |
-| scan shift | every chain | 8 of 8 slice chains; 36 of 36 quadrant chains | `scripts/scan_shift.sh` in closing_7 |
-| protocol models | no error, within five minutes | message model 3.2 M states in 138 s (with the send rule and its retry bound), tag pipeline model 0.46 M states in 106 s (safety and liveness) | `make model` at 29a3766 and 06c3295 |
+| hold buffers | under 10% of cell area | slice 2.79%; top 4.92% (before the R53 fix) | `scripts/hold_buffers.tcl` in closing_7 |
+| slew | 320 ps (Liberty), every corner | slice met, worst 285 ps at FF (closing_8); top met, worst 246 ps at SS (closing_7) | closing_8, closing_7 |
+| static IR drop | 2% per rail (0.5% slice, 1.5% top) | slice 0.44% VDD, 0.47% VSS (closing_8); top 0.86% VDD, 0.92% VSS (closing_7) | closing_8, closing_7 |
+| ring_tx throughput | 16,000 MB/s | 16,000 | bench workload in closing_8 |
+| ring_rx throughput | 16,000 MB/s | 16,000 | bench workload in closing_8 |
+| lookups per slice | 1,000 M/s | 1,000 | bench workload in closing_8 |
+| slice size | about 24,000 cells | 28,124 at synthesis, 12 tracker entries | closing_8 |
+| spine size | about 13,000 cells | 21,427 at synthesis (10,226 flops), 38,378 after routing with tree, repair, hold buffers and ECO 1 (before the R53 fix) | closing_7 |
+| bench and gate-level bench | every run passes | slice 15 of 15 and 24 of 24 (closing_8); ECO'd top 16 of 16 and 24 of 24 (closing_7, before the R53 fix); `make sim` 13 of 13 | closing_8, closing_7, `make sim` at 402292a |
+| coverage | 90% of lines and branches | slice 99.2% and 98.7% (closing_8); quadrant 99.0% and 98.6% (closing_7) | closing_8, closing_7 |
+| mutants | 85% of 30, 70% of 20 in control | slice 28 and 17 (closing_8), quadrant 28 and 19 (closing_7); survivors in `runs/bench_mutants_3.rst` | closing_8, closing_7 |
+| faults | each fails its run | 27 of 27 | closing_8 |
+| scan shift | every chain | 8 of 8 slice chains; 36 of 36 quadrant chains (before the R53 fix) | `scripts/scan_shift.sh` in closing_7 |
+| protocol models | no error, within five minutes | message model 3.2 M states in 138 s (with the send rule and its retry bound), tag pipeline model 0.41 M states in 105 s (safety and liveness) | `make model` at 29a3766 and a4e3526 |
 
 ## Tools
 
@@ -107,9 +93,9 @@ rumur (for `make model`).
 It runs, in two lanes side by side, the lock, design, bench, coverage and
 mutant checks of both levels and the four-state run, and the slice flow
 through placement with the early constraint checks of both levels and the
-floorplan check. `.ci/run` installs what it needs and calls it. It took 614 s
-on 15 cores shared with the slice's ECO stage of closing_7, for commit
-7e7d18d.
+floorplan check. `.ci/run` installs what it needs and calls it. It took 658 s
+on 15 cores shared with the slice's ECO stage of closing_8, for commit
+f04dd2a.
 
 ## Other targets
 
@@ -118,7 +104,7 @@ on 15 cores shared with the slice's ECO stage of closing_7, for commit
 | `make sim`, `make sim-TEST` | the bench's thirteen runs, or one, with the slice dout monitor; `+cluster_send_rule=0` on the bench binary turns the ring requesters' send rule off, only to show the cluster_retry cases failing |
 | `make model` | the two Murphi models (outside CI) |
 | `make slice-synth`, `slice-floorplan`, `slice-pdn`, `slice-place`, `slice-check` | slice stages, each redone when its inputs' content changes |
-| `make slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-final`, `slice-views` | slice clock tree, global and detailed route, ECO, GDS and hand-off views; the ECO stage buffers inputs and repairs the last timing misses on the routed slice, and `SLICE_ECO=report` only measures it |
+| `make slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-final`, `slice-views` | slice clock tree, global and detailed route, ECO, GDS and hand-off views; the ECO stage buffers inputs, repairs the last timing misses and splits nets whose extracted slew passes 300 ps on the routed slice, and `SLICE_ECO=report` only measures it |
 | `make quadrant-synth`, `quadrant-floorplan`, `quadrant-pdn`, `quadrant-place`, `quadrant-cts`, `quadrant-route`, `quadrant-eco`, `quadrant-final`, `quadrant-views` | top stages and the top's hand-off views; `QUAD_ECO=report` passes the routed top on without its ECO |
 | `make quadrant-eco1`, `quadrant-eco1-views` | ECO 1 on the top's final database (`eco/boundary_timing.tcl`), in `build/l3_quadrant_eco1/` with its own database, GDS, picture and views |
 | `make signoff` | both levels and ECO 1 from a clean checkout to GDS, the whole sign-off of the slice, the top and the ECO'd top, and the own checks on the ECO'd top; each step starts once the steps that it needs have passed (`flow/run_steps.sh`), in an order set by memory (hours) |
