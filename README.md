@@ -59,24 +59,24 @@ R53 fix.
 | flat timing over both levels | met in func and shift, SS and FF | setup +6.9 ps (func SS), hold +2.9 ps (func FF and shift FF) | `scripts/flat_timing.tcl` in closing_7 |
 | I/O budgets | ring 400 ps, L2 500 ps, register port 2.25 ns | top budgets and slice budgets per port group held by sign-off's port checks | closing_7 |
 | slice port budgets at each copy | every copy's outside delay within its group's budget, both modes, setup at SS and hold at FF | ECO'd top: 224 of 224 within, 1.8 ps the least room; ECO 1 found 11 rows beyond on the top as built | `make port-budget-table` and ECO 1 in closing_7 |
-| SLVT share | at most 35% of cells | slice 10.1%; top 12.4% (before the R53 fix) | `scripts/slvt_share.tcl` in closing_7 |
+| SLVT share | at most 35% of cells | slice 10.1%; top 12.4% | `scripts/slvt_share.tcl` in closing_7 |
 | flat skew over both levels | 100 ps | 51.2 ps at SS, 65.6 ps at FF | `scripts/clock_skew.tcl` in closing_7 |
 | insertion from the clock pin | 595 ps | 440.3 ps at SS | `scripts/clock_skew.tcl` in closing_7 |
 | slice tree (plan's budget) | skew 40 ps, insertion 260 ps, port registers within 10 ps | skew 47.4 ps, missed (36.0 ps in closing_6); insertion 253.2 ps at SS; port registers -19.9 to +22.4 ps from the mean, missed (four attempts on release 1.2, limited by the gated trees that set the mean and the spread) | sign-off and the ECO stage's report in closing_8 |
 | spine clock window (plan's budget) | 40 ps at SS | 29.3 ps at SS, 33.7 ps at FF, timed flat | `scripts/clock_skew.tcl` in closing_7 |
-| hold buffers | under 10% of cell area | slice 2.79%; top 4.92% (before the R53 fix) | `scripts/hold_buffers.tcl` in closing_7 |
+| hold buffers | under 10% of cell area | slice 2.79%; top 4.92% | `scripts/hold_buffers.tcl` in closing_7 |
 | slew | 320 ps (Liberty), every corner | slice met, worst 285 ps at FF (closing_8); top met, worst 246 ps at SS (closing_7) | closing_8, closing_7 |
 | static IR drop | 2% per rail (0.5% slice, 1.5% top) | slice 0.44% VDD, 0.47% VSS (closing_8); top 0.86% VDD, 0.92% VSS (closing_7) | closing_8, closing_7 |
 | ring_tx throughput | 16,000 MB/s | 16,000 | bench workload in closing_8 |
 | ring_rx throughput | 16,000 MB/s | 16,000 | bench workload in closing_8 |
 | lookups per slice | 1,000 M/s | 1,000 | bench workload in closing_8 |
 | slice size | about 24,000 cells | 28,124 at synthesis, 12 tracker entries | closing_8 |
-| spine size | about 13,000 cells | 21,427 at synthesis (10,226 flops), 38,378 after routing with tree, repair, hold buffers and ECO 1 (before the R53 fix) | closing_7 |
-| bench and gate-level bench | every run passes | slice 15 of 15 and 24 of 24 (closing_8); ECO'd top 16 of 16 and 24 of 24 (closing_7, before the R53 fix); `make sim` 13 of 13 | closing_8, closing_7, `make sim` at 402292a |
+| spine size | about 13,000 cells | 21,427 at synthesis (10,226 flops), 38,378 after routing with tree, repair, hold buffers and ECO 1 | closing_7 |
+| bench and gate-level bench | every run passes | slice 15 of 15 and 24 of 24 (closing_8); ECO'd top 16 of 16 and 24 of 24 (closing_7); `make sim` 13 of 13 | closing_8, closing_7, `make sim` at 402292a |
 | coverage | 90% of lines and branches | slice 99.2% and 98.7% (closing_8); quadrant 99.0% and 98.6% (closing_7) | closing_8, closing_7 |
 | mutants | 85% of 30, 70% of 20 in control | slice 28 and 17 (closing_8), quadrant 28 and 19 (closing_7); survivors in `runs/bench_mutants_3.rst` | closing_8, closing_7 |
 | faults | each fails its run | 27 of 27 | closing_8 |
-| scan shift | every chain | 8 of 8 slice chains; 36 of 36 quadrant chains (before the R53 fix) | `scripts/scan_shift.sh` in closing_7 |
+| scan shift | every chain | 8 of 8 slice chains; 36 of 36 quadrant chains | `scripts/scan_shift.sh` in closing_7 |
 | protocol models | no error, within five minutes | message model 3.2 M states in 138 s (with the send rule and its retry bound), tag pipeline model 0.41 M states in 105 s (safety and liveness) | `make model` at 29a3766 and a4e3526 |
 
 ## Tools
