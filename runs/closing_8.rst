@@ -8,7 +8,8 @@ stops holding back the younger requests of its link once it takes the slot
 (R53, port_defects_3). The slice came out of its flow twice with a fault of
 the flow's ECO stage, which was mended twice, and the slice of commit f04dd2a
 then gave SIGNOFF PASS. The top's flow against that slice was still running
-when this record was written, so the top has no sign-off on this RTL yet.
+when this record was written (it had passed its ECO stage), so the top has
+no sign-off on this RTL yet.
 
 Attempts
 --------
@@ -162,6 +163,35 @@ The surviving mutants are those of closing_7 (10, 20, 90, 96 and 100). The
 slice's tree has 47.4 ps of skew against the plan's budget of 40 ps, and its
 port registers lie -19.9 to +22.4 ps from the flops' mean latency in the
 flow's extraction, against 10 ps (signoff/pending).
+
+The top
+-------
+
+The top's flow against this slice started at 16:32. At the time of this
+record it had passed its ECO stage, in the flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (the flow's reports)
+     - setup at SS
+     - hold at FF
+   * - placement, after mirroring
+     - +16.6 ps
+     - \-
+   * - clock tree, after repair
+     - +8.0 ps
+     - +9.4 ps
+   * - detailed route, extracted
+     - -8.2 ps, one endpoint
+     - +0.5 ps
+   * - ECO stage (70 cells new or changed, every signal net rerouted)
+     - +4.6 ps
+     - +3.6 ps
+
+At global route the four slice clock pins lay within 3.4 ps of each other at
+SS after rebalancing, with the slice's view giving 186.0 ps of mean latency.
+These are the flow's own figures, not sign-off's.
 
 Not run or not covered
 ----------------------
