@@ -84,6 +84,14 @@ proc measured_outside {} {
 read_corners
 read_db $build/6_final.odb
 set block [ord::get_db_block]
+
+# The start's extraction is read, never made here, since extraction drops the router's patches from
+# the database in memory and this session writes the database. It is read ahead of the SDC, whose
+# mean-arrival reference register is chosen on the parasitics loaded at the time, as in sign-off.
+foreach corner {SS FF} {
+    read_spef -corner $corner $eco/start.spef
+}
+
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc flow/l3_quadrant/l3_quadrant.func.sdc
@@ -92,12 +100,6 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 set_routing_layers -signal M2-M7 -clock M6-M7
-
-# The start's extraction is read, never made here, since extraction drops the router's patches from
-# the database in memory and this session writes the database.
-foreach corner {SS FF} {
-    read_spef -corner $corner $eco/start.spef
-}
 
 # The top's side of a slice pin: the pin itself for an input, the leaf loads of its net for an output
 proc pin_ends {pin direction} {

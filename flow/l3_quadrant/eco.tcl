@@ -7,6 +7,18 @@ set_thread_count 4
 
 read_corners
 read_db $build/5_route.odb
+# The SDC takes as its reference the register nearest the mean clock arrival under the parasitics
+# loaded when it is read, as sign-off does on its extraction, so the extraction is read first. On
+# estimated wires the reference came out 7 ps late at FF and hid hold misses at the top's inputs.
+proc read_extraction {} {
+    global platform build
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/5_2_eco.spef
+    foreach corner {SS FF} {
+        read_spef -corner $corner $build/5_2_eco.spef
+    }
+}
+read_extraction
 set ::clock_tree_built 1
 read_sdc flow/l3_quadrant/l3_quadrant.func.sdc
 source $platform/setRC.tcl
@@ -17,15 +29,6 @@ set summary $reports/5_2_eco_summary.txt
 file delete $summary
 set_routing_layers -signal M2-M7 -clock M6-M7
 
-proc read_extraction {} {
-    global platform build
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build/5_2_eco.spef
-    foreach corner {SS FF} {
-        read_spef -corner $corner $build/5_2_eco.spef
-    }
-}
-read_extraction
 report_slack $summary "routed, before the ECO (extracted parasitics)" SS FF
 
 # A routed top that meets setup, hold, slew and capacitance passes on unchanged. Extraction drops

@@ -27,11 +27,11 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 foreach corner {SS FF} {
     write_spef $build/6_final_$corner.spef
 }
-set ::clock_tree_built 1
-read_sdc flow/l3_quadrant/l3_quadrant.func.sdc
 foreach corner {SS FF} {
     read_spef -corner $corner $build/6_final_$corner.spef
 }
+set ::clock_tree_built 1
+read_sdc flow/l3_quadrant/l3_quadrant.func.sdc
 
 # Timing
 report_clock_tree SS $summary "final, extracted"

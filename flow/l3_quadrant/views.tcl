@@ -9,6 +9,13 @@ file mkdir $views
 read_libraries $corner
 read_db $build/6_final.odb
 
+# Parasitics
+# They are read ahead of the SDC, whose mean-arrival reference register is chosen on the parasitics
+# loaded at the time, as in sign-off.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $views/l3_quadrant_$corner.spef
+read_spef $views/l3_quadrant_$corner.spef
+
 # Constraints
 # The top's SDC gives every input a BUFx4 driver, and write_timing_model would count it into every
 # arc, as it did at the slice (hold about 23 ps better than flat timing). The SDC has no switch for
@@ -39,11 +46,6 @@ close $stream
 if {[string first set_driving_cell $text] >= 0} {
     error "$written still gives a port a driving cell"
 }
-
-# Parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/l3_quadrant_$corner.spef
-read_spef $views/l3_quadrant_$corner.spef
 
 # Every driver that has a load must be annotated, or the view would time its net as an ideal wire.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
