@@ -283,6 +283,27 @@ set registers [all_registers -cells]
 set_dont_touch $registers
 
 remove_fillers
+
+# Global routes for the resizer
+# After the top's ECO stage some nets' guides leave a pin's cell without a guide on the pin's layer,
+# and the resizer then cannot build that net's tree from them (RSZ-0074). The global routes are made
+# again with the routing stage's reserve, and every net that this ECO leaves unchanged gets its own
+# guides back before the detailed route, since the router does badly from wires that do not follow
+# their guides.
+set saved_guides [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    dict set saved_guides [$net getName] $guides
+}
+set_global_routing_layer_adjustment M2-M7 0.1
+global_route -congestion_iterations 50
+
 set baseline [eco_begin $block]
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -skip_gate_cloning -skip_pin_swap
@@ -297,6 +318,24 @@ foreach entry $exceptions {
     lassign $entry check through pin
     unset_path_exceptions $check $through $pin
 }
+
+set restored 0
+dict for {name guides} $saved_guides {
+    if {[dict exists $changed_nets $name]} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+    }
+    foreach record $guides {
+        lassign $record layer via_layer x0 y0 x1 y1 congested jumper to_term
+        set guide [odb::dbGuide_create $net $layer $via_layer [odb::Rect x $x0 $y0 $x1 $y1] $congested]
+        $guide setIsJumper $jumper
+        $guide setIsConnectedToTerm $to_term
+    }
+    incr restored
+}
+note "ECO: guides of $restored unchanged nets restored"
 
 # Only the changed nets lose their wires, and the router routes them on their new guides.
 dict for {name net} $changed_nets {
