@@ -282,33 +282,34 @@ note "exceptions on [llength $exceptions] pins"
 set registers [all_registers -cells]
 set_dont_touch $registers
 
-remove_fillers
-
-# Global routes for the resizer
-# After the top's ECO stage some nets' guides leave a pin's cell without a guide on the pin's layer,
-# and the resizer then cannot build that net's tree from them (RSZ-0074). The global routes are made
-# again with the routing stage's reserve, and every net that this ECO leaves unchanged gets its own
-# guides back before the detailed route, since the router does badly from wires that do not follow
-# their guides.
-set saved_guides [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set guides {}
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+# The resizer stops when it can't build a net's tree from its global route (RSZ-0074). On the top of
+# closing_8 that was a station's reset net whose global route misses one of its loads' cells. Such a
+# net is kept as it is and the repair runs again, five times at most.
+proc repair_keeping_stuck_nets {args} {
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {repair_timing {*}$args} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} return
+        if {$attempt >= 5 || ![regexp {RSZ-0074\] Failed to build tree from global routes for pin '[^']*' and net '([^']+)'} \
+                $log -> name]} {
+            error "repair_timing $args: $message"
+        }
+        set net [get_nets -quiet $name]
+        if {$net eq ""} {
+            error "repair_timing $args stopped on net $name, which the timer does not find"
+        }
+        set_dont_touch $net
+        note "ECO: repair stopped on net $name (RSZ-0074), which is kept as it is"
     }
-    dict set saved_guides [$net getName] $guides
 }
-set_global_routing_layer_adjustment M2-M7 0.1
-global_route -congestion_iterations 50
 
+remove_fillers
 set baseline [eco_begin $block]
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -skip_gate_cloning -skip_pin_swap
+repair_keeping_stuck_nets -setup -setup_margin 0 -skip_gate_cloning -skip_pin_swap
 unset_dont_touch $registers
-repair_timing -hold -hold_margin 0
+repair_keeping_stuck_nets -hold -hold_margin 0
 eco_release_resized $block $baseline
 detailed_placement
 check_placement -verbose
@@ -318,24 +319,6 @@ foreach entry $exceptions {
     lassign $entry check through pin
     unset_path_exceptions $check $through $pin
 }
-
-set restored 0
-dict for {name guides} $saved_guides {
-    if {[dict exists $changed_nets $name]} continue
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    foreach guide [$net getGuides] {
-        odb::dbGuide_destroy $guide
-    }
-    foreach record $guides {
-        lassign $record layer via_layer x0 y0 x1 y1 congested jumper to_term
-        set guide [odb::dbGuide_create $net $layer $via_layer [odb::Rect x $x0 $y0 $x1 $y1] $congested]
-        $guide setIsJumper $jumper
-        $guide setIsConnectedToTerm $to_term
-    }
-    incr restored
-}
-note "ECO: guides of $restored unchanged nets restored"
 
 # Only the changed nets lose their wires, and the router routes them on their new guides.
 dict for {name net} $changed_nets {
@@ -351,8 +334,11 @@ if {[info exists ::env(ROUTE_THREADS)]} {
 # The router can stop on a pin that it finds no access point for (DRT-1231) on a net that the ECO did
 # not touch. That net then loses its wires too, and the router runs again, three times at most.
 for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]} break
-    if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $message -> stuck]} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> stuck]} {
         error "detailed route of the ECO: $message"
     }
     set stuck [string map {\\ {}} $stuck]
