@@ -320,7 +320,36 @@ foreach entry $exceptions {
     unset_path_exceptions $check $through $pin
 }
 
-# Only the changed nets lose their wires, and the router routes them on their new guides.
+# Neighbours of new and moved cells
+# The router stopped on a spine flop's D pin beside a new hold buffer with no access point
+# (DRT-1231), because that pin's net kept its wires. The nets of every cell within 3 um of a new,
+# resized or moved cell are routed again too. Clock nets keep their wires.
+set cells_before [lindex $baseline 1]
+set areas {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} continue
+    set box [$inst getBBox]
+    lappend areas [list [expr {[$box xMin] - 3000}] [expr {[$box yMin] - 3000}] \
+        [expr {[$box xMax] + 3000}] [expr {[$box yMax] + 3000}]]
+}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach area $areas {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+                dict set changed_nets [$net getName] $net
+            }
+        }
+        break
+    }
+}
+
+# Only these nets lose their wires, and the router routes them on their new guides.
 dict for {name net} $changed_nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -331,26 +360,24 @@ note "ECO: $changed_cells cells new or changed, [dict size $changed_nets] nets r
 if {[info exists ::env(ROUTE_THREADS)]} {
     set_thread_count $::env(ROUTE_THREADS)
 }
-# The router can stop on a pin that it finds no access point for (DRT-1231) on a net that the ECO did
-# not touch. That net then loses its wires too, and the router runs again, three times at most.
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> stuck]} {
+# Should the router still find a pin without an access point, every signal net but the clock's
+# loses its wires and the top is routed again from its guides.
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
+set log [utl::teeStringEnd]
+if {$failed} {
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> stuck]} {
         error "detailed route of the ECO: $message"
     }
-    set stuck [string map {\\ {}} $stuck]
-    set iterm [$block findITerm $stuck]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "detailed route of the ECO stopped on $stuck, which is on no net"
+    note "ECO detailed route: stopped on $stuck (DRT-1231), every signal net but the clock's is routed again"
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    note "ECO detailed route: attempt $attempt stopped on $stuck, whose net [$net getName] is routed again too"
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 }
 set_thread_count 4
 note "ECO detailed route: [route_violations $reports/eco_drc.rpt] violations"
