@@ -360,8 +360,10 @@ note "ECO: $changed_cells cells new or changed, [dict size $changed_nets] nets r
 if {[info exists ::env(ROUTE_THREADS)]} {
     set_thread_count $::env(ROUTE_THREADS)
 }
-# Should the router still find a pin without an access point, every signal net but the clock's
-# loses its wires and the top is routed again from its guides.
+# Should the router still find a pin without an access point, the top is routed again as the top's
+# ECO stage routes it: global routes made again with the routing stage's reserve, and every signal
+# wire taken off. Taking off every wire but the clock's and routing on the kept guides left 3,770
+# violations after 64 passes on closing_8's top.
 utl::teeStringBegin
 set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
 set log [utl::teeStringEnd]
@@ -369,13 +371,19 @@ if {$failed} {
     if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> stuck]} {
         error "detailed route of the ECO: $message"
     }
-    note "ECO detailed route: stopped on $stuck (DRT-1231), every signal net but the clock's is routed again"
+    note "ECO detailed route: stopped on $stuck (DRT-1231), the top is routed again from new global routes"
+    set_thread_count 4
+    set_global_routing_layer_adjustment M2-M7 0.1
+    global_route -congestion_iterations 50
     foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[$net getSigType] in {POWER GROUND}} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
+    }
+    if {[info exists ::env(ROUTE_THREADS)]} {
+        set_thread_count $::env(ROUTE_THREADS)
     }
     detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 }
