@@ -388,7 +388,11 @@ if {$failed} {
     detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 }
 set_thread_count 4
-note "ECO detailed route: [route_violations $reports/eco_drc.rpt] violations"
+if {![file exists $reports/eco_drc.rpt]} {
+    error "the detailed route of the ECO wrote no report $reports/eco_drc.rpt"
+}
+set violations [route_violations $reports/eco_drc.rpt]
+note "ECO detailed route: $violations violations"
 check_antennas -report_file $reports/eco_antennas.rpt
 
 fill_and_connect $block
@@ -418,3 +422,9 @@ report_hold_buffers $summary
 report_checks -path_delay max -group_path_count 20 -format summary -scenes SS > $reports/eco_setup.rpt
 report_checks -path_delay min -group_path_count 20 -format summary -scenes FF > $reports/eco_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
+
+# A route with violations is written and reported for inspection, and the stage fails, so that
+# make stops here rather than in sign-off.
+if {$violations > 0} {
+    error "detailed route of the ECO left $violations violations ($reports/eco_drc.rpt)"
+}
