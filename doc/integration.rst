@@ -12,26 +12,19 @@ M1 to M7 and carries its supply mesh on M8 and M9. The design is specified in
 "Ersekujvar-L3 quadrant", and its ports and protocol in "Ersekujvar-L3
 quadrant interface".
 
-The figures below come from closing_7: ``make signoff`` from a clean
+The figures below come from closing_8: ``make signoff`` from a clean
 checkout with an empty build folder and the locked limits beside it, which
-built both levels from synthesis to GDS and their views, ran ECO 1 on the
-top's routed database, ran the whole sign-off of the slice, of the top as its
-flow builds it and of the ECO'd top, and ran the project's own checks on the
-ECO'd top. The slice and the ECO'd top gave SIGNOFF PASS in the func and
-shift modes. Its RTL repairs five defects seen at the ports of release 1.2
-and of its first repair, and its ring neighbour holds 11 ring_rx credits,
-where release 1.2 took 8.
+built both levels from synthesis to GDS and their views and ran the whole
+sign-off of the slice and of the top as its flow builds it. Both gave
+SIGNOFF PASS in the func and shift modes, and the project's own checks passed
+on them. ECO 1, which brings every slice copy's outside delays within the
+port budgets, has no clean route on this top (see "ECO 1 on the top"), so the
+top as built is what is handed off, and 13 of its 224 port budget figures lie
+beyond their budgets. The quadrant is therefore not signed off.
 The top's flow repeats: a second build of one commit on the same machine gave
 the same database, DEF and netlist at every stage of the top through ECO 1's
 final database (runs/repeat_1.rst), so a released database can be rebuilt
 from its commit.
-The RTL of this checkout also fixes row R53 of "Design review" (a younger L2
-request no longer waits behind an older request that gave way once it has
-the slot). Its slice was laid out and signed off in closing_8, and its top
-has not been built yet, so every figure below describes closing_7's design,
-on the RTL of commit 06c3295. The slice of closing_8 has its own tree and
-views: its flops' mean clock latency at SS is 186.0 ps in its view, against
-181.2 ps in closing_7's, so the top must be built and ECO 1 run again on it.
 The run records are in runs/, and open items are listed at the end. Every
 figure that depends on the SRAM views is an estimate, because the kit's SRAM
 views are abstracts with a typical corner only.
@@ -41,9 +34,12 @@ Hand-off views
 
 ``make handoff`` copies the views of both levels into
 ``build/handoff/l3_quadrant`` and ``build/handoff/l3_slice``. The netlists
-and SPEFs are those that the whole sign-off runs wrote and judged, in
-closing_7's checkout. The top's views come from ECO 1's build folder and from
-the whole run of its configuration (see "ECO 1 on the top").
+and SPEFs are those that the whole sign-off runs wrote and judged. In
+closing_8 the top's views come from the top's own build folder and from the
+whole run of ``signoff/l3_quadrant.toml``, by ``make handoff
+ECO1_BUILD=build/l3_quadrant FLAT_QUADRANT_OUT=build/signoff/l3_quadrant``
+with the table of the top as built, since ECO 1 has no clean route. With a
+clean ECO 1 the views come from its build folder and whole run.
 
 .. list-table::
    :header-rows: 1
@@ -293,13 +289,13 @@ feed points are listed in ``signoff/l3_quadrant.bumps.toml``, which
 
 The current of each rail is the power on sign-off's workload (see "Power")
 over the 0.7 V typical supply at which the drop is judged: 421 mA on VDD and
-the same on VSS for 294.9 mW, or 6.7 mA a bump.
+the same on VSS for 294.5 mW, or 6.7 mA a bump.
 
 Because the drops of the two levels add, the 2% static drop allowed on each
 rail is shared between them. A slice may drop 0.5% and the top 1.5%, which at
 0.7 V is 3.5 mV and 10.5 mV. The chip's own grid and package add to these
 figures and are outside them. The drops below are sign-off's static analysis
-in closing_7, with the top fed from its bumps.
+in closing_8, with the top fed from its bumps.
 
 .. list-table::
    :header-rows: 1
@@ -310,16 +306,16 @@ in closing_7, with the top fed from its bumps.
      - VSS
    * - slice
      - 0.5% (3.5 mV)
-     - 0.42% (2.95 mV)
-     - 0.49% (3.40 mV)
+     - 0.44% (3.08 mV)
+     - 0.47% (3.29 mV)
    * - top
      - 1.5% (10.5 mV)
      - 0.86% (6.01 mV)
      - 0.92% (6.45 mV)
    * - both, added
      - 2% (14 mV)
-     - 1.28% (8.96 mV)
-     - 1.41% (9.85 mV)
+     - 1.30% (9.09 mV)
+     - 1.39% (9.74 mV)
 
 Clocks
 ======
@@ -345,19 +341,19 @@ figure after routing, with extracted parasitics.
      - FF
    * - insertion from the clk_core pin
      - 595 ps
-     - 440.3 ps
-     - 343.8 ps
+     - 446.7 ps
+     - 340.3 ps
    * - skew over every clk_core sink
      - 100 ps
-     - 51.2 ps
-     - 65.6 ps
+     - 58.9 ps
+     - 61.6 ps
    * - clock at the slice pins, u_slice0 to u_slice3
      -
-     - 214.9 to 219.6 ps
-     - 158.6 to 162.6 ps
+     - 211.4 to 217.3 ps
+     - 156.7 to 161.7 ps
 
-The first two rows come from ``make check-clock-skew`` on closing_7's
-whole-run netlists and extractions of the ECO'd top, one session a corner.
+The first two rows come from ``make check-clock-skew`` on closing_8's
+whole-run netlists and extractions of the top as built, one session a corner.
 By instance the sinks came as follows:
 
 .. list-table::
@@ -369,30 +365,31 @@ By instance the sinks came as follows:
      - Latency at FF
    * - spine
      - 10,140
-     - 403.3 to 432.6 ps
-     - 278.2 to 311.9 ps
+     - 399.8 to 446.7 ps
+     - 278.7 to 317.9 ps
    * - u_slice0
      - 5,702
-     - 390.8 to 437.1 ps
-     - 284.6 to 342.0 ps
+     - 394.5 to 443.7 ps
+     - 287.2 to 340.3 ps
    * - u_slice1
      - 5,702
-     - 389.7 to 436.0 ps
-     - 283.6 to 341.0 ps
+     - 391.8 to 441.0 ps
+     - 284.7 to 337.8 ps
    * - u_slice2
      - 5,702
-     - 394.0 to 440.3 ps
-     - 286.4 to 343.8 ps
+     - 392.6 to 441.9 ps
+     - 285.7 to 338.8 ps
    * - u_slice3
      - 5,702
-     - 389.0 to 435.3 ps
-     - 282.3 to 339.8 ps
+     - 387.9 to 437.1 ps
+     - 281.9 to 335.0 ps
 
-At SS the earliest sink is a skid-buffer register of u_slice3 and the latest
-a din buffer register of u_slice2. At FF a dout buffer register of the switch
-comes first and the slices' SRAM clock pins last, since a slice's tree loses
-a smaller share of its delay from SS to FF than the spine's tree. The spine's
-sinks spread over 29.3 ps at SS, within the plan's 40 ps window.
+At SS the earliest sink is a snoop register of u_slice3 and the latest a dout
+register of ring station 0. At FF a dout buffer register of the switch comes
+first and an SRAM clock pin of u_slice0 last, since a slice's tree loses a
+smaller share of its delay from SS to FF than the spine's tree. The spine's
+sinks spread over 46.9 ps at SS, beyond the plan's 40 ps window (29.3 ps in
+closing_7), and over 39.2 ps at FF.
 
 Every port budget of the quadrant counts from the mean arrival at its
 registers, so an outside register clocked in step with them sees the budgets
@@ -497,7 +494,7 @@ BUFx4_ASAP7_75t_R driving every input and a load of 5 fF on every output.
 The scan budgets in the functional mode only keep the test pins constrained,
 since shifting runs at 100 MHz. scan_en has no register in the quadrant. It
 fans out to every scan flop of the spine and the slices, and every sign-off
-mode holds it constant. closing_7's whole sign-off of the top held these
+mode holds it constant. closing_8's whole sign-off of the top held these
 budgets in both modes at SS, TT and FF.
 
 Slice port budgets
@@ -619,48 +616,52 @@ its budget. The outputs' -min is negative, so a slice output must stay stable
 up to 45 ps after the mean clock. The shift mode's budgets stand beside these
 in the same file.
 
-``make port-budget-table`` measures closing_7 under these budgets, on
-both whole runs' netlists and extractions, and writes
-``l3_slice_port_budgets.rst``, which the hand-off carries beside the slice
-views. For every group it gives the port register latency inside the slice at
-SS and FF (least, mean and most, from the slice views' latency files), the
-outside and inside budgets, and for each of u_slice0 to u_slice3 the
-measured outside delay and the flat slack at setup (SS) and hold (FF).
-closing_7's table, from the whole runs of the slice and the ECO'd top,
-gives the least flat slack of each copy's boundary groups, with the group's
-measured outside delay (setup at SS, hold at FF, functional mode, scan_en
-left out):
+``make port-budget-table`` measures a build under these budgets, on both
+whole runs' netlists and extractions, and writes ``l3_slice_port_budgets.rst``,
+which the hand-off carries beside the slice views. For every group it gives
+the port register latency inside the slice at SS and FF (least, mean and
+most, from the slice views' latency files), the outside and inside budgets,
+and for each of u_slice0 to u_slice3 the measured outside delay and the flat
+slack at setup (SS) and hold (FF). In closing_8 the table was made for the
+top as built. The least flat slack of each copy's boundary paths, from the
+flat timing of the same runs in the functional mode, is:
 
 .. list-table::
    :header-rows: 1
 
    * - Instance
-     - Least setup slack
-     - Least hold slack
+     - Least setup slack at SS
+     - Least hold slack at FF
    * - u_slice0
-     - 350.4 ps, scan outputs (outside 398.6 ps)
-     - 17.0 ps, dout outputs (outside -28.5 ps)
+     - 350.5 ps, snp input
+     - 8.5 ps, dout output
    * - u_slice1
-     - 135.1 ps, scan outputs (outside 591.8 ps)
-     - 29.7 ps, dout outputs (outside -28.0 ps)
+     - 147.7 ps, scan input
+     - 25.5 ps, reg output
    * - u_slice2
-     - 95.8 ps, scan inputs (outside 711.6 ps)
-     - 23.1 ps, din inputs (outside 9.3 ps)
+     - 60.0 ps, scan input
+     - 27.9 ps, dout output
    * - u_slice3
-     - 304.5 ps, scan outputs (outside 440.9 ps)
-     - 19.8 ps, reg outputs (outside -33.5 ps)
+     - 259.4 ps, scan input
+     - 7.9 ps, reg output
 
-Every one of the 224 judged figures lies within its group's budget, in both
-modes at SS and FF. The least room is 1.8 ps, on the dout outputs of
-u_slice3 at FF in the functional mode (-30.2 ps against -32 ps), then 3.4 ps
-on the reg outputs of u_slice1 at FF in shift (-34.6 ps against -38 ps) and
-3.5 ps on the dout outputs of u_slice0 at FF in the functional mode. So integration
-can plan with the budgets of ``port_budgets.tcl`` for every copy.
+Every boundary path has positive flat slack, but 13 of the 224 judged figures
+lie beyond their group's budget, eight in the functional mode and five in
+shift. Nine are hold on the dout and reg outputs of u_slice0, u_slice1 and
+u_slice3, the worst u_slice0's dout outputs at FF (-61.4 ps against -32 ps)
+and reg outputs (-59.5 ps against -38 ps). The others are u_slice1's
+din_credit output at SS (358.0 ps against 355 ps), u_slice2's functional
+scan inputs (722.2 ps against 721 ps), its shift dout_valid output (266.7 ps
+against 255 ps) and u_slice3's shift presp_nack hold (-45.3 ps against
+-45 ps). A copy with a row beyond its budget meets timing flat in this
+quadrant, but integration can't plan that copy's ports with the budgets of
+``port_budgets.tcl`` until ECO 1 brings them within, as it did in closing_7,
+where all 224 figures were within and the least room was 1.8 ps.
 
 The table is also a check. It measures both modes, marks every delay beyond
 its budget in its cell, and fails when any copy's delay lies beyond its
 group's budget. The top as its own flow builds it fails the check (11 rows
-beyond in closing_7, on the flow's extraction), and ECO 1 (see "ECO 1 on the top") is
+beyond in closing_7 and 13 in closing_8), and ECO 1 (see "ECO 1 on the top") is
 what brings each copy within its budgets. Which rows miss before the ECO,
 and by how much, depends on the build of the top, whose placement and repair
 differ from build to build. scan_en stays in the table with its figures,
@@ -726,7 +727,20 @@ order, the outline, the logic and the clock tree unchanged. Setup is +6.9 ps
 at SS and hold +4.1 ps at FF, the static drop 0.86% on VDD and 0.92% on VSS,
 and the hold buffers take 4.92% of cell area. Every copy's
 outside delay then lies within its group's budget, as "Slice port budgets"
-gives.
+gave for that build.
+
+In closing_8 the ECO measured 13 rows beyond their budgets on the top as
+built and set exceptions on 310 pins. The resizer could not build one
+station's reset net from its global route (RSZ-0074), so that net is kept as
+it is and the repair runs again. The repair added 432 hold buffers, all in
+the spine and most of them beside the ring stations between 160 and 360 um
+up, where the spine's vertical buses run. The router then found no access
+point for a switch register's D pin beside one of them, and two whole
+reroutes, one on the kept guides and one on new global routes, each left
+about 3,770 violations, nearly all in the spine's column. ECO 1 therefore
+has no clean database on this top, the stage fails on a route with
+violations, and the ECO'd top was not signed off. The records are in
+runs/closing_8.rst.
 
 Flat timing
 ===========
@@ -734,7 +748,7 @@ Flat timing
 ``make check-flat-timing`` times every path of both levels flat, with the
 slice's netlist and extraction read into each of the four instances of the
 top's (``scripts/flat_timing.tcl``, one session a mode and corner). On
-closing_7's ECO'd top it gave:
+closing_8's top as built it gave:
 
 .. list-table::
    :header-rows: 1
@@ -744,20 +758,20 @@ closing_7's ECO'd top it gave:
      - Hold WNS
      - Failing endpoints
    * - func, SS
-     - +6.9 ps
-     - +25.6 ps
+     - +1.9 ps
+     - +16.2 ps
      - 0
    * - func, FF
-     - +315.6 ps
-     - +2.9 ps
+     - +315.2 ps
+     - +4.9 ps
      - 0
    * - shift, SS
-     - +688.7 ps
-     - +34.2 ps
+     - +687.4 ps
+     - +16.2 ps
      - 0
    * - shift, FF
-     - +834.1 ps
-     - +2.9 ps
+     - +834.6 ps
+     - +5.6 ps
      - 0
 
 The worst boundary path of each slice instance, into or out of any of its
@@ -770,24 +784,24 @@ pins, in the functional mode:
      - Setup at SS
      - Hold at FF
    * - u_slice0
-     - +350.4 ps, u_tracker.seq_q[11][0] to scan_out[3]
-     - +17.0 ps, u_link.dout_data[93] to g_station[0] dout_data[93]
+     - +350.5 ps, g_station[0] snp_addr[20] to snp_line_q[14]
+     - +8.5 ps, u_link.dout_data[40] to g_station[0] dout_data[40]
    * - u_slice1
-     - +135.1 ps, slice_index_q[1] to scan_out[10]
-     - +29.7 ps, u_link.dout_data[8] to g_station[1] dout_data[8]
+     - +147.7 ps, scan_in[8] to snp_line_q[1] (scan input)
+     - +25.5 ps, u_regs.reg_rdata[29] to g_station[1] bus_rdata[29]
    * - u_slice2
-     - +95.8 ps, scan_in[18] to din_data_q[112] (scan input)
-     - +23.1 ps, the switch's din register 70 to din_data_q[70]
+     - +60.0 ps, scan_in[21] to reset_n (scan input)
+     - +27.9 ps, u_link.dout_data[21] to g_station[2] dout_data[21]
    * - u_slice3
-     - +304.5 ps, u_tracker.seq_q[11][0] to scan_out[27]
-     - +19.8 ps, u_regs.reg_rdata[0] to g_station[3] bus_rdata[0]
+     - +259.4 ps, scan_in[29] to reset_n (scan input)
+     - +7.9 ps, u_regs.reg_rdata[5] to g_station[3] bus_rdata[5]
 
-The setup paths are the scan chains' ends at the top's pins, which cross the
-most wire. The hold paths at FF are the slices' dout and register read data
-outputs into the ring stations, whose registers are aimed early at the
-outputs' latency, and one din input from the switch. The worst hold of the
-flat timing, +2.9 ps at FF in both modes, lies inside the slices, whose own
-worst hold is +0.87 ps on an SRAM write enable.
+The setup paths are mostly the scan chains' starts at the top's pins, which
+cross the most wire. The hold paths at FF are the slices' dout and register
+read data outputs into the ring stations, whose registers are aimed early at
+the outputs' latency. The worst setup of the flat timing, +1.9 ps at SS, lies
+inside the slices (the data array's write queue), and the worst hold, +4.9 ps
+at FF, inside them too.
 
 To reproduce it on a build, run ``make check-flat-timing`` after both
 whole sign-off runs. It reads their netlists and SPEFs from
@@ -808,42 +822,54 @@ slice's limits).
    :header-rows: 1
 
    * - Part
-     - Power in closing_7
+     - Power in closing_8
    * - whole quadrant
-     - 294.9 mW
+     - 294.5 mW
    * - four slices
-     - 276.9 mW, each slice at its own run's figure
-   * - one slice, of which SRAMs
-     - 69.2 mW on the slice's own workload, 58.2 mW of it in the SRAMs
+     - 276.6 mW, each slice at its own run's figure
+   * - one slice
+     - 69.15 mW on the slice's own workload
    * - spine's own cells
-     - 18.0 mW
+     - 17.9 mW
 
 The kit's SRAMs (fakeram_256x128 and fakeregfile_64x64) are abstracts with no
 layout and with a typical view only. Their power is the model's, and both
 levels time them at SS and FF from the typical view with the 10% derate that
 the SDCs set. The SRAM power, the currents and drops of "Supply", and every
-path into or out of an SRAM are therefore estimates. The SRAMs draw
-4 x 58.2 mW of the 294.9 mW, well above the plan's estimate of about 104 mW
-for the whole quadrant, which took the specification's figures alone.
+path into or out of an SRAM are therefore estimates. The four slices draw
+276.6 of the 294.5 mW, most of it in their SRAMs (58.2 of a slice's 69.2 mW
+in closing_7), well above the plan's estimate of about 104 mW for the whole
+quadrant, which took the specification's figures alone.
 
 Open items
 ==========
 
-The slice and the ECO'd top sign off. ``signoff/pending`` lists two budgets
-of the plan for the slice's tree that are not limits of the specification,
-and the design review keeps R48 and R50 without a fix.
+The slice and the top as built sign off, and the ECO'd top does not, since
+ECO 1 has no clean route. ``signoff/pending`` lists ECO 1, the 13 port budget
+figures beyond their budgets and three budgets of the plan for the clock
+trees that are not limits of the specification, and the design review keeps
+R48 and R50 without a fix.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - State in closing_7
+     - State in closing_8
+   * - ECO 1 on the top
+     - 432 hold buffers in the spine beside the ring stations; three ways of
+       routing them stop on a pin without an access point or leave about
+       3,770 violations
+   * - slice port budgets at each copy
+     - 13 of 224 figures beyond their budgets on the top as built, each
+       with positive flat slack
    * - slice tree, plan's budgets of 40 ps skew and 10 ps from the mean
        latency at the port registers
-     - 44.5 ps of skew and -14.4 to +6.7 ps at the port registers, at SS.
-       The insertion (241.1 ps against 260) meets its budget. The flat
+     - 47.4 ps of skew and -19.9 to +22.4 ps at the port registers, at SS.
+       The insertion (253.2 ps against 260) meets its budget. The flat
        skew over both levels, which is the specification's limit, is
-       51.2 ps against 100 ps.
+       58.9 ps against 100 ps.
+   * - spine's clock window, plan's budget of 40 ps
+     - 46.9 ps at SS, 39.2 ps at FF
    * - requesters of one line (R48, R50)
      - With the send rule some request of a line completes, but one
        requester can lose to another again and again, and a lone requester

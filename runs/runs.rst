@@ -500,12 +500,12 @@ the run did not reach the stage that gives the figure.
      - \-
      - ``make sim`` 13 of 13
    * - `closing_8 <closing_8.rst>`__
-     - 792b73f to f04dd2a (flow fixes between attempts)
-     - l3_slice
-     - the steps of ``make signoff`` for the yield repair: the slice to GDS and its whole run, SIGNOFF PASS after two fixes of the slice's ECO stage (buffer removal crash, long-net slew); the top's flow not finished at the time of the record
-     - +1.9 (slice)
+     - 792b73f to 0a3ef62 (flow fixes between attempts)
+     - both
+     - the steps of ``make signoff`` for the yield repair: slice SIGNOFF PASS after two fixes of its ECO stage; top as built SIGNOFF PASS once its ECO stage read the extraction ahead of the SDC; ECO 1 stopped by the resizer and the router, then 3,770 and 3,769 violations in two whole reroutes, so no ECO'd top and 13 port budget rows beyond
+     - +1.9 (slice), +5.0 (top as built)
      - 0.0
-     - +4.9 (slice)
+     - +4.9 (slice), +3.2 (top as built)
      - none
-     - 0
-     - slice 4,926.0 um2 of cells
+     - 0 (slice, top as built); 3,769 (ECO 1)
+     - slice 4,926.0 um2 of cells, top 6,978.2 um2, 123,102 cells over both levels

@@ -2,19 +2,19 @@ name,figure,value
 l3_quadrant,bench_ring_rx_mbps,16000
 l3_quadrant,bench_ring_tx_mbps,16000
 l3_quadrant,bench_slice_lookups_mps,1000
-l3_quadrant,cell_area_um2,6978.08
+l3_quadrant,cell_area_um2,6978.22
 l3_quadrant,core_area_um2,158901
 l3_quadrant,die_area_um2,159273
 l3_quadrant,excepted_endpoints,332
 l3_quadrant,exceptions,18
-l3_quadrant,hold_slack_ns,0.004823
+l3_quadrant,hold_slack_ns,0.00319
 l3_quadrant,max_delays_ns,1
 l3_quadrant,period_ns,1
-l3_quadrant,power_mw,294.849
-l3_quadrant,setup_slack_ns,0.007028
+l3_quadrant,power_mw,294.522
+l3_quadrant,setup_slack_ns,0.004989
 l3_quadrant,synth_cells,21427
 l3_quadrant,timed_endpoints,43842
-l3_quadrant,wire_length_um,568853
+l3_quadrant,wire_length_um,568571
 l3_quadrant_eco1,bench_ring_rx_mbps,16000
 l3_quadrant_eco1,bench_ring_tx_mbps,16000
 l3_quadrant_eco1,bench_slice_lookups_mps,1000

@@ -8,21 +8,24 @@ specification is in `doc/plan.rst` (design, floorplan, clocking) and
 `doc/interface.rst` (ports, registers, protocol), and the review of the plan
 is in `doc/design_review.rst`.
 
-<img src="runs/closing_7.png" width="300" alt="routed quadrant of closing_7">
+<img src="runs/closing_8.png" width="300" alt="routed quadrant of closing_8, the top as built">
 
-This commit is **not signed off**. The slice on this RTL gave SIGNOFF PASS in
-its whole run (`runs/closing_8.rst`, commit f04dd2a). The top on this RTL has
-not been through its flow, ECO 1 and sign-off yet, so its figures below are
-those of closing_7, on the RTL of commit 06c3295, which lacks the fix of row
-R53 of `doc/design_review.rst`. The picture is closing_7's quadrant.
-
-ECO 1 (`eco/boundary_timing.tcl`) brings every slice copy's outside delays
-within the port budgets. It finds its rows by query and runs in
-`make signoff` on whatever top the flow builds, so it needs no patch for a new
-layout.
+This commit is **not signed off**. In `runs/closing_8.rst` the slice gave
+SIGNOFF PASS (commit f04dd2a) and so did the top as its flow builds it
+(commit 0a3ef62), and every own check passed on them. ECO 1
+(`eco/boundary_timing.tcl`), which brings every slice copy's outside delays
+within the port budgets, leaves 3,769 routing violations on this top, so the
+ECO'd top has no sign-off and 13 of the 224 port budget figures of the top as
+built stay beyond their budgets, each with positive flat slack. The hand-off
+is the top as built. The RTL, the slice and the top's flow are unchanged
+since 0a3ef62; later commits change documents and run records only.
 
 Open items:
 
+* ECO 1 on this top (`quadrant_eco1` in `signoff/pending`): its 432 hold
+  buffers in the spine beside the ring stations leave 3,769 violations in
+  three ways of routing them. The slice copies' 13 figures beyond their port
+  budgets (`port_budget_table`) wait for it.
 * Rows R48 and R50 of `doc/design_review.rst` are not fixed: one requester of
   a line can lose to another again and again while the other completes, and
   a lone requester whose retries keep meeting a slice's lost-once wins at one
@@ -33,12 +36,12 @@ Open items:
   seeds that it names, and the fixes for R36 and R40 rest on the review and
   the models (`runs/port_defects_1.rst`). castout_livelock and the slice dout
   monitor run in `make sim` only.
-* The top's build and sign-off on this RTL (`quadrant_signoff` in
-  `signoff/pending`).
-* Two clock budgets of the plan for the slice's tree, its skew within 40 ps
-  and its port registers within 10 ps of its mean latency, are listed in
-  `signoff/pending` with their figures on this slice. The specification's
-  limit, the flat skew over both levels, was met in closing_7.
+* Three clock budgets of the plan, which are not limits of the
+  specification, are missed and listed in `signoff/pending` with their
+  figures: the slice tree's skew within 40 ps, its port registers within
+  10 ps of its mean latency, and the spine's window of 40 ps (46.9 ps at SS).
+  The specification's limit, the flat skew over both levels, is 58.9 ps
+  against 100 ps.
 
 The top's flow repeats: a second build of commit c6c9e29 gave the same
 sha256 at every stage of the top and for ECO 1's final database (`make
@@ -49,34 +52,33 @@ nets by where they lie in memory, so it runs in a session of its own
 ## Targets and results
 
 Each figure names the run that made it. The runs are recorded in `runs/`.
-Figures of closing_7 alone measure the RTL of commit 06c3295, before the
-R53 fix.
+"Top" is the top as its flow builds it, without ECO 1.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | clock clk_core, slice | 1.000 ns, SS and FF, extracted | setup +1.9 ps at SS, hold +4.9 ps at FF, every mode; SIGNOFF PASS | closing_8 |
-| clock clk_core, quadrant | 1.000 ns, SS and FF, extracted | ECO'd top: setup +6.9 ps at SS, hold +4.1 ps at FF, every mode; SIGNOFF PASS (the top before the ECO: +7.0 ps and +4.8 ps); not run on this RTL | closing_7 |
-| flat timing over both levels | met in func and shift, SS and FF | setup +6.9 ps (func SS), hold +2.9 ps (func FF and shift FF) | `scripts/flat_timing.tcl` in closing_7 |
-| I/O budgets | ring 400 ps, L2 500 ps, register port 2.25 ns | top budgets and slice budgets per port group held by sign-off's port checks | closing_7 |
-| slice port budgets at each copy | every copy's outside delay within its group's budget, both modes, setup at SS and hold at FF | ECO'd top: 224 of 224 within, 1.8 ps the least room; ECO 1 found 11 rows beyond on the top as built | `make port-budget-table` and ECO 1 in closing_7 |
-| SLVT share | at most 35% of cells | slice 10.1%; top 12.4% | `scripts/slvt_share.tcl` in closing_7 |
-| flat skew over both levels | 100 ps | 51.2 ps at SS, 65.6 ps at FF | `scripts/clock_skew.tcl` in closing_7 |
-| insertion from the clock pin | 595 ps | 440.3 ps at SS | `scripts/clock_skew.tcl` in closing_7 |
-| slice tree (plan's budget) | skew 40 ps, insertion 260 ps, port registers within 10 ps | skew 47.4 ps, missed (36.0 ps in closing_6); insertion 253.2 ps at SS; port registers -19.9 to +22.4 ps from the mean, missed (four attempts on release 1.2, limited by the gated trees that set the mean and the spread) | sign-off and the ECO stage's report in closing_8 |
-| spine clock window (plan's budget) | 40 ps at SS | 29.3 ps at SS, 33.7 ps at FF, timed flat | `scripts/clock_skew.tcl` in closing_7 |
-| hold buffers | under 10% of cell area | slice 2.79%; top 4.92% | `scripts/hold_buffers.tcl` in closing_7 |
-| slew | 320 ps (Liberty), every corner | slice met, worst 285 ps at FF (closing_8); top met, worst 246 ps at SS (closing_7) | closing_8, closing_7 |
-| static IR drop | 2% per rail (0.5% slice, 1.5% top) | slice 0.44% VDD, 0.47% VSS (closing_8); top 0.86% VDD, 0.92% VSS (closing_7) | closing_8, closing_7 |
+| clock clk_core, quadrant | 1.000 ns, SS and FF, extracted | top: setup +5.0 ps at SS, hold +3.2 ps at FF, every mode; SIGNOFF PASS. ECO'd top: no clean route, not signed off | closing_8 |
+| flat timing over both levels | met in func and shift, SS and FF | setup +1.9 ps (func SS), hold +4.9 ps (func FF) | `scripts/flat_timing.tcl` in closing_8 |
+| I/O budgets | ring 400 ps, L2 500 ps, register port 2.25 ns | top budgets and slice budgets per port group held by sign-off's port checks | closing_8 |
+| slice port budgets at each copy | every copy's outside delay within its group's budget, both modes, setup at SS and hold at FF | top: 211 of 224 within, 13 beyond (worst u_slice0's dout hold, -61.4 ps against -32 ps), all with positive flat slack; missed, ECO 1 has no clean route | `make port-budget-table-released` in closing_8 |
+| SLVT share | at most 35% of cells | slice 8.9%; top 12.4% | `scripts/slvt_share.tcl` in closing_8 |
+| flat skew over both levels | 100 ps | 58.9 ps at SS, 61.6 ps at FF | `scripts/clock_skew.tcl` in closing_8 |
+| insertion from the clock pin | 595 ps | 446.7 ps at SS | `scripts/clock_skew.tcl` in closing_8 |
+| slice tree (plan's budget) | skew 40 ps, insertion 260 ps, port registers within 10 ps | skew 47.4 ps, missed; insertion 253.2 ps at SS; port registers -19.9 to +22.4 ps from the mean, missed (four attempts on release 1.2, limited by the gated trees that set the mean and the spread) | sign-off and the ECO stage's report in closing_8 |
+| spine clock window (plan's budget) | 40 ps at SS | 46.9 ps at SS, missed; 39.2 ps at FF, timed flat | `scripts/clock_skew.tcl` in closing_8 |
+| hold buffers | under 10% of cell area | slice 2.83%; top 4.68% | `scripts/hold_buffers.tcl` in closing_8 |
+| slew | 320 ps (Liberty), every corner | slice worst 285 ps at FF; top worst 258 ps at SS | closing_8 |
+| static IR drop | 2% per rail (0.5% slice, 1.5% top) | slice 0.44% VDD, 0.47% VSS; top 0.86% VDD, 0.92% VSS | closing_8 |
 | ring_tx throughput | 16,000 MB/s | 16,000 | bench workload in closing_8 |
 | ring_rx throughput | 16,000 MB/s | 16,000 | bench workload in closing_8 |
 | lookups per slice | 1,000 M/s | 1,000 | bench workload in closing_8 |
 | slice size | about 24,000 cells | 28,124 at synthesis, 12 tracker entries | closing_8 |
-| spine size | about 13,000 cells | 21,427 at synthesis (10,226 flops), 38,378 after routing with tree, repair, hold buffers and ECO 1 | closing_7 |
-| bench and gate-level bench | every run passes | slice 15 of 15 and 24 of 24 (closing_8); ECO'd top 16 of 16 and 24 of 24 (closing_7); `make sim` 13 of 13 | closing_8, closing_7, `make sim` at 402292a |
-| coverage | 90% of lines and branches | slice 99.2% and 98.7% (closing_8); quadrant 99.0% and 98.6% (closing_7) | closing_8, closing_7 |
-| mutants | 85% of 30, 70% of 20 in control | slice 28 and 17 (closing_8), quadrant 28 and 19 (closing_7); survivors in `runs/bench_mutants_3.rst` | closing_8, closing_7 |
+| spine size | about 13,000 cells | 21,427 at synthesis (10,226 flops), 38,130 after routing with tree, repair and hold buffers | closing_8 |
+| bench and gate-level bench | every run passes | slice 15 of 15 and 24 of 24; top 16 of 16 and 24 of 24; `make sim` 13 of 13 | closing_8, `make sim` at 402292a |
+| coverage | 90% of lines and branches | slice 99.2% and 98.7%; quadrant 99.2% and 98.8% | closing_8 |
+| mutants | 85% of 30, 70% of 20 in control | slice 28 and 17, quadrant 28 and 19; survivors in `runs/bench_mutants_3.rst` and `runs/closing_8.rst` | closing_8 |
 | faults | each fails its run | 27 of 27 | closing_8 |
-| scan shift | every chain | 8 of 8 slice chains; 36 of 36 quadrant chains | `scripts/scan_shift.sh` in closing_7 |
+| scan shift | every chain | 8 of 8 slice chains; 36 of 36 quadrant chains | `scripts/scan_shift.sh` in closing_8 |
 | protocol models | no error, within five minutes | message model 3.2 M states in 138 s (with the send rule and its retry bound), tag pipeline model 0.41 M states in 105 s (safety and liveness) | `make model` at 29a3766 and a4e3526 |
 
 ## Tools
@@ -107,11 +109,11 @@ f04dd2a.
 | `make slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-final`, `slice-views` | slice clock tree, global and detailed route, ECO, GDS and hand-off views; the ECO stage buffers inputs, repairs the last timing misses and splits nets whose extracted slew passes 300 ps on the routed slice, and `SLICE_ECO=report` only measures it |
 | `make quadrant-synth`, `quadrant-floorplan`, `quadrant-pdn`, `quadrant-place`, `quadrant-cts`, `quadrant-route`, `quadrant-eco`, `quadrant-final`, `quadrant-views` | top stages and the top's hand-off views; `QUAD_ECO=report` passes the routed top on without its ECO |
 | `make quadrant-eco1`, `quadrant-eco1-views` | ECO 1 on the top's final database (`eco/boundary_timing.tcl`), in `build/l3_quadrant_eco1/` with its own database, GDS, picture and views |
-| `make signoff` | both levels and ECO 1 from a clean checkout to GDS, the whole sign-off of the slice, the top and the ECO'd top, and the own checks on the ECO'd top; each step starts once the steps that it needs have passed (`flow/run_steps.sh`), in an order set by memory (hours) |
+| `make signoff` | both levels and ECO 1 from a clean checkout to GDS, the whole sign-off of the slice, the top and the ECO'd top, and the own checks on the ECO'd top (`FINAL_QUADRANT_ODB` and `FLAT_QUADRANT_OUT` point `make checks` at the top as built instead); each step starts once the steps that it needs have passed (`flow/run_steps.sh`), in an order set by memory (hours) |
 | `make port-budgets` | the slice's port budgets, derived from both whole runs into `flow/l3_slice/port_budgets.tcl` |
 | `make port-budget-table` | the table of the slice's port budgets, port register latency and each copy's measured delays in both modes for the hand-off; fails when a copy's delay lies beyond its group's budget |
 | `make port-budget-table-released` | the same table for the top before ECO 1, which records its misses without failing on them |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of the slice and of the ECO'd top, and the port budget table, in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of the slice and of the ECO'd top, and the port budget table, in `build/handoff/`; the top as built is handed off with `ECO1_BUILD=build/l3_quadrant FLAT_QUADRANT_OUT=build/signoff/l3_quadrant BUDGET_TABLE_DIR=$PWD/build/port_budget_table_released` |
 | `make stage-hashes` | the sha256 of each stage's database of both levels and ECO 1, and of the DEF and netlist written from it, for comparing two builds; a listing, not a check |
 | `make checks`, `make checks-bad` | the own checks, and their runs on bad inputs |
 
