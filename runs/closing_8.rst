@@ -284,7 +284,8 @@ The detailed route then stopped on a pin without an access point::
 
     [ERROR DRT-1231] Pin u_switch.g_dout_port\[1\].u_dout_buffer.g_entry\[6\].entry_data\[80\]$_DFF_P_/D does not have access point
 
-Three ways of routing the ECO'd top were tried, and none converged:
+Three ways of routing the ECO'd top were tried, and a fourth placement of
+it, and none converged:
 
 .. list-table::
    :header-rows: 1
@@ -303,6 +304,11 @@ Three ways of routing the ECO'd top were tried, and none converged:
      - the same 7,962; then every signal net, on new global routes, as the
        top's ECO stage routes
      - stopped on the same pin; then 3,769 violations after 64 passes
+   * - 0a3ef62 with one free site beside each new cell (a trial in the
+       build folder, not committed)
+     - the changed nets and their neighbours' (8,046)
+     - stopped on the same pin, so the new cells' closeness to the flop is
+       not the cause; stopped there
 
 In the last route, 3,743 of the 3,769 violations lie in the spine's column
 (x 135 to 205 um) and 2,819 between 160 and 360 um up: 1,587 shorts, 1,328
@@ -429,3 +435,10 @@ Not run or not covered
   against 40 ps (29.3 ps in closing_7); its cause was not looked into.
 * The first whole run of the slice (third attempt) also passed every other
   check; its figures are not kept.
+* The stage failure that 0a3ef62 adds to ECO 1 on a route with violations
+  has not run yet: every ECO 1 run above predates it.
+* The lines of ECO 1 that take off the nets of cells beside changed cells
+  repeat those of the slice's ECO stage. Moving them into
+  ``flow/common/eco.tcl`` would change the key of both levels' ECO stages,
+  whose databases this record signs off, so they stay repeated until the
+  next layout.

@@ -14,7 +14,7 @@ This commit is **not signed off**. In `runs/closing_8.rst` the slice gave
 SIGNOFF PASS (commit f04dd2a) and so did the top as its flow builds it
 (commit 0a3ef62), and every own check passed on them. ECO 1
 (`eco/boundary_timing.tcl`), which brings every slice copy's outside delays
-within the port budgets, leaves 3,769 routing violations on this top, so the
+within the port budgets, leaves at best 3,769 routing violations on this top, so the
 ECO'd top has no sign-off and 13 of the 224 port budget figures of the top as
 built stay beyond their budgets, each with positive flat slack. The hand-off
 is the top as built. The RTL, the slice and the top's flow are unchanged
@@ -23,8 +23,9 @@ since 0a3ef62; later commits change documents and run records only.
 Open items:
 
 * ECO 1 on this top (`quadrant_eco1` in `signoff/pending`): its 432 hold
-  buffers in the spine beside the ring stations leave 3,769 violations in
-  three ways of routing them. The slice copies' 13 figures beyond their port
+  buffers in the spine beside the ring stations can't be routed. The router
+  stops on a pin without an access point, and two whole reroutes leave 3,770
+  and 3,769 violations. The slice copies' 13 figures beyond their port
   budgets (`port_budget_table`) wait for it.
 * Rows R48 and R50 of `doc/design_review.rst` are not fixed: one requester of
   a line can lose to another again and again while the other completes, and
