@@ -96,9 +96,8 @@ rumur (for `make model`).
 It runs, in two lanes side by side, the lock, design, bench, coverage and
 mutant checks of both levels and the four-state run, and the slice flow
 through placement with the early constraint checks of both levels and the
-floorplan check. `.ci/run` installs what it needs and calls it. It took 658 s
-on 15 cores shared with the slice's ECO stage of closing_8, for commit
-f04dd2a.
+floorplan check. `.ci/run` installs what it needs and calls it. `make ci` took
+606 s on 15 cores in a clean clone with an empty HOME, for commit 20e66e1.
 
 ## Other targets
 
